@@ -27,6 +27,7 @@ help:
 -include formal/model.mk
 -include tb/bench.mk
 -include tests/trace/trace.mk
+-include flow/checks.mk
 
 # ---------------------------------------------------------------- continuous integration
 # Two lanes run side by side: the sign-off function checks on the sources, and
