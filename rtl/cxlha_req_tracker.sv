@@ -242,8 +242,7 @@ module cxlha_req_tracker
   logic                   search_decide;
   logic                   blocked_q;
 
-  assign search_decide            = decide_valid && (!decide_fresh || blocked_q);
-  assign request_search_addr = search_decide ? decide_addr : head_addr;
+  assign search_decide = decide_valid && (!decide_fresh || blocked_q);
 
   always_comb begin
     head_to_decide = 1'b0;
@@ -295,18 +294,29 @@ module cxlha_req_tracker
     end
   end
 
+  logic                   decide_valid_next;
+  logic                   decide_fresh_next;
+  logic                   blocked_next;
+
+  always_comb begin
+    decide_valid_next = decide_valid;
+    decide_fresh_next = search_decide;
+    if (head_to_decide) begin
+      decide_valid_next = 1'b1;
+      decide_fresh_next = 1'b1;
+    end else if (commit) begin
+      decide_valid_next = 1'b0;
+      decide_fresh_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decide_valid <= 1'b0;
       decide_fresh <= 1'b0;
-    end else if (head_to_decide) begin
-      decide_valid <= 1'b1;
-      decide_fresh <= 1'b1;
-    end else if (commit) begin
-      decide_valid <= 1'b0;
-      decide_fresh <= 1'b0;
     end else begin
-      decide_fresh <= search_decide;
+      decide_valid <= decide_valid_next;
+      decide_fresh <= decide_fresh_next;
     end
   end
 
@@ -317,6 +327,27 @@ module cxlha_req_tracker
       decide_cqid   <= head_cqid;
       decide_nt     <= head_nt;
     end
+  end
+
+  // ---------------------------------------------------------------- search address
+  // The line searched in the next cycle is chosen now and registered, so both
+  // CAMs compare against a register rather than a late head-or-decide select.
+  logic                   search_decide_next;
+  logic [LINE_BITS-1:0]   head_addr_next;
+  logic [LINE_BITS-1:0]   decide_addr_next;
+
+  assign search_decide_next = rst_n && decide_valid_next && (!decide_fresh_next || blocked_next);
+  assign decide_addr_next   = head_to_decide ? head_addr : decide_addr;
+
+  always_comb begin
+    head_addr_next = head_addr;
+    if (head_load) begin
+      head_addr_next = queue_valid ? queue_head[ID_BITS + 1 +: LINE_BITS] : d2h_req_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_search_addr <= search_decide_next ? decide_addr_next : head_addr_next;
   end
 
   // ---------------------------------------------------------------- CAM search
@@ -468,11 +499,13 @@ module cxlha_req_tracker
                       !request_match_any && !last_match && !request_snoop_conflict;
   assign event_req  = commit;
 
+  assign blocked_next = decide_valid && !commit && !free_ok;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       blocked_q <= 1'b0;
     end else begin
-      blocked_q <= decide_valid && !commit && !free_ok;
+      blocked_q <= blocked_next;
     end
   end
 
