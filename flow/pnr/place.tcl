@@ -27,6 +27,11 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell [lindex $::tech(buffer) 0]
 repair_design
 
+# Most placed paths are wire-bound broadcasts across the core. Setup repair by
+# sizing, threshold swap and rebuffering is taken here, on placement parasitics,
+# so that the clock tree stage starts near the period.
+repair_timing -setup -setup_margin $place_setup_margin
+
 # ---------------------------------------------------------------- legal placement
 detailed_placement
 optimize_mirroring

@@ -86,6 +86,7 @@ set scan_enable_fanout      32
 set place_density           0.50
 set routability_driven      1
 set timing_driven           0
+set place_setup_margin      0.0
 set dont_touch_ports        0
 
 # ---------------------------------------------------------------- routing
@@ -100,3 +101,35 @@ set congestion_iterations   10
 set slow_supply             0.63
 set filter_macro_power      0.0025
 set payload_macro_power     0.0010
+
+# ---------------------------------------------------------------- clock tree
+# LVT buffers keep the insertion of the 15,000-flop tree under its cap. The
+# SRAM clock pins join the nearest leaf of their own tree after it is built.
+set clock_root_buffer       BUFx24_ASAP7_75t_L
+set clock_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_ndr               half
+set clock_cluster_size      20
+set clock_cluster_diameter  30
+set clock_tree_cell_pattern {^BUFx[0-9]+f?_ASAP7}
+set register_pattern        {^(SDFH|DFFH)}
+set sram_clock_pin          clk
+set sram_leaf_distance      40.0
+set setup_margin            0.0
+set hold_margin             10.0
+set repair_tns_percent      20
+set clock_insertion_limit   350.0
+set clock_skew_limit        80.0
+
+# ---------------------------------------------------------------- global and detailed routing
+# Share of each layer's tracks that the global router leaves free for the
+# detailed router, one layer a line.
+set adjustment_M2           0.25
+set adjustment_M3           0.25
+set adjustment_M4           0.25
+set adjustment_M5           0.25
+set adjustment_M6           0.25
+set adjustment_M7           0.25
+set route_iterations        10
+set route_repair_timing     1
+set antenna_iterations      3
+set droute_end_iteration    64
