@@ -28,3 +28,5 @@ The documents are listed below.
      - Findings against the plan, their fixes and covering tests
    * - `Protocol model check <model_check.rst>`_
      - Results of the two Murphi models and what they leave out
+   * - `Project sign-off checks <signoff_checks.rst>`_
+     - Scan shift, four-state and SLVT checks, their bad cases and results
