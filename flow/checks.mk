@@ -55,9 +55,10 @@ scan-shift-selftest: $(CHECK_NETLIST) ## the scan check fails on two swapped sta
 	@echo "scan-shift-selftest: PASS, the swapped and the open chain failed"
 
 # ---------------------------------------------------------------- four-state simulation
-xstate: $(CHECK_NETLIST) ## control outputs known after reset, on the RTL, the synthesized and the database netlist
+xstate: | $(CHECK_DIR) ## control outputs known after reset, on the RTL, the synthesized and the database netlist
 	python3 -u scripts/xstate_sim.py --rtl --threads $(CHECK_THREADS) --out $(CHECK_DIR)/xstate/rtl
 	python3 -u scripts/xstate_sim.py --netlist $(XSTATE_NETLIST) --out $(CHECK_DIR)/xstate/synth
+	@$(MAKE) --no-print-directory $(CHECK_NETLIST)
 	python3 -u scripts/xstate_sim.py --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/xstate/database
 
 xstate-selftest: | $(CHECK_DIR) ## the four-state check fails on a credit count left without reset
@@ -65,7 +66,8 @@ xstate-selftest: | $(CHECK_DIR) ## the four-state check fails on a credit count 
 	    --replace rtl/cxlha_credit_in.sv=tests/cases/xstate_credit_in_owed.sv; then \
 	  echo "xstate-selftest: FAIL, the unreset credit count passed"; exit 1; \
 	fi
-	@grep -q "unknown samples of control outputs" $(CHECK_DIR)/xstate/bad/xstate.log
+	@grep -q "unknown samples of control outputs" $(CHECK_DIR)/xstate/bad/xstate.log \
+	  || { echo "xstate-selftest: FAIL, the variant failed for another reason"; exit 1; }
 	@echo "xstate-selftest: PASS, the unreset credit count failed"
 
 # ---------------------------------------------------------------- SLVT share

@@ -24,7 +24,7 @@ def derive(out_dir):
     source_dir = platform_dir() / "verilog" / "stdcell"
     sources = sorted(source_dir.glob("asap7sc7p5t_*_RVT_*.v"))
     if not sources:
-        sys.exit(f"cell_models: no RVT cell models in {source_dir}")
+        sys.exit(f"cell_models: FAIL, no RVT cell models in {source_dir}")
     out_dir = Path(out_dir)
     out_dir.mkdir(parents=True, exist_ok=True)
     paths = []
@@ -56,14 +56,14 @@ def derive(out_dir):
 def macro_models():
     paths = sorted((ROOT / "models").glob("*.sv"))
     if not paths:
-        sys.exit("cell_models: no macro models in models/")
+        sys.exit("cell_models: FAIL, no macro models in models/")
     return paths
 
 
 def run(command, log, timeout):
     """Runs a tool, keeps its output, and fails on a missing tool or a time-out."""
     if shutil.which(command[0]) is None:
-        sys.exit(f"{command[0]} not found")
+        sys.exit(f"{Path(sys.argv[0]).stem}: FAIL, {command[0]} not found")
     with open(log, "w") as handle:
         try:
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)

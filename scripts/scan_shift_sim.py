@@ -298,6 +298,8 @@ def main():
     status = run(["vvp", "-n", str(binary)], log, 3600)
     if status is None:
         sys.exit("scan_shift_sim: FAIL, simulation timed out")
+    if status != 0:
+        failures.append(f"simulation ended with status {status} (see {log})")
 
     results = {}
     for line in log.read_text().splitlines():

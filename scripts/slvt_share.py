@@ -6,6 +6,7 @@ import argparse
 import re
 import sys
 from collections import Counter
+from pathlib import Path
 
 from pnr_settings import open_block
 
@@ -22,6 +23,9 @@ def main():
     parser.add_argument("--limit", type=float, default=LIMIT_PCT)
     args = parser.parse_args()
 
+    if not Path(args.database).exists():
+        print(f"slvt_share: FAIL, no database {args.database}")
+        sys.exit(1)
     _, block = open_block(args.database)
     counts = Counter()
     area = Counter()

@@ -25,7 +25,7 @@ def elaborate(design, replacements, out_dir, threads):
     for original, variant in replacements:
         target = str(ROOT / original)
         if target not in files:
-            sys.exit(f"xstate_sim: {original} is not in design.json")
+            sys.exit(f"xstate_sim: FAIL, {original} is not in design.json")
         files[files.index(target)] = str(ROOT / variant)
     stub = out_dir / "clock_gate_stub.v"
     stub.write_text(CLOCK_GATE_STUB)
