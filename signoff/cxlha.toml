@@ -38,3 +38,10 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chains stitched by placement after synthesis"
+
+# ---------------------------------------------------------------- coverage
+
+[[coverage.exclude]]
+module = "cxlha_reset_sync"
+text   = ["test_mode ? rst_n_pin : stable"]
+reason = "the pin bypass is taken only in scan test; functional runs hold test_mode at 0, as [[inserted]] does"

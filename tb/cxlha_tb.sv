@@ -1557,6 +1557,56 @@ module cxlha_tb;
     start_traffic(200, 32);
     `TB_WAIT(traffic_left == 0, 8000, "traffic after the reset")
     wait_idle(4000);
+
+    reset_under_access();
+  endtask
+
+  // ---------------------------------------------------------------- reset under an access
+  // rst_n falls in steps of one clk cycle from the address phase of a CTRL
+  // read on. A read whose address phase is sampled after rst_n fell cannot
+  // reach the clk domain before its reset, so it must end with ERROR. A later
+  // one may still complete, and then carries CTRL's value.
+  task automatic reset_under_access();
+    int errors;
+    int completed;
+    errors    = 0;
+    completed = 0;
+    for (int step = 0; step < 10; step++) begin
+      logic [31:0] data;
+      bit          error;
+      realtime     t_address;
+      realtime     t_fall;
+      fork
+        ahb.read(REG_CTRL, data, error);
+        begin
+          @(negedge hclk);
+          t_address = $realtime + hperiod_ns / 2.0;
+          repeat (step)
+            @(posedge clk);
+          #(period_ns / 3.0) rst_n = 1'b0;
+          t_fall = $realtime;
+        end
+      join
+      if (error)
+        errors++;
+      else
+        completed++;
+      if (t_fall < t_address && !error)
+        fail("reset_clk", $sformatf("read sampled %0.2f ns after rst_n fell answered OKAY", t_address - t_fall));
+      if (!error && data != 32'h3)
+        fail("reset_clk", $sformatf("read cut by rst_n at step %0d completed with %h", step, data));
+
+      // release, then the bridge must serve the next access
+      wait_cycles(4);
+      @(posedge clk);
+      #(period_ns / 3.0) rst_n = 1'b1;
+      wait_for_credits(400);
+      expect_reg(REG_CTRL, 32'h3, "CTRL after a reset under an access");
+    end
+    $display("NOTE reset_clk: of ten reads cut by rst_n, %0d ended with ERROR and %0d completed", errors, completed);
+    if (errors == 0 || completed == 0)
+      fail("reset_clk", $sformatf("reset under an access: %0d reads ended with ERROR and %0d completed, both expected",
+                                  errors, completed));
   endtask
 
   // ---------------------------------------------------------------- background traffic
@@ -1805,6 +1855,7 @@ module cxlha_tb;
 
     last_credit_go();
     last_credit_writeback();
+    last_credit_read();
   endtask
 
   // ---------------------------------------------------------------- the last outbound credit
@@ -1850,6 +1901,25 @@ module cxlha_tb;
     if (fabric.writebacks != writebacks + 1)
       fail("regs", $sformatf("%0d of four write-backs with one fab_wdat credit left", fabric.writebacks - writebacks));
     fabric.credit_hold[2] = 0;
+    wait_idle(2000);
+  endtask
+
+  // A read whose allocation finishes with no fab_req credit waits for one.
+  // Four reads of different banks meet the last credit, then three wait at
+  // zero until the returns are let through.
+  task automatic last_credit_read();
+    logic [4:0] opcodes [4] = '{D2H_RDSHARED, D2H_RDOWN, D2H_RDANY, D2H_RDOWNNODATA};
+    fabric.credit_hold[0] = 1;
+    for (int k = 0; refm.outbound_credit(3) > 1 && k < 64; k++)
+      request_line(D2H_RDSHARED, line_at(968 + k % 4, k + 1));
+    wait_cycles(4);
+    for (int k = 0; k < 4; k++)
+      device.push_request(opcodes[k], line_at(972 + k, 1));
+    wait_cycles(80);
+    if (device.outstanding() != 3 || refm.outbound_credit(3) != 0)
+      fail("regs", $sformatf("%0d of four reads done with one fab_req credit left, %0d credits after them",
+                             4 - device.outstanding(), refm.outbound_credit(3)));
+    fabric.credit_hold[0] = 0;
     wait_idle(2000);
   endtask
 
