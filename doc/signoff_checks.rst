@@ -209,7 +209,7 @@ Each check is seen to fail on the case below.
 7. Results
 ----------
 
-The checks were run at commit 8b8d532 on the placed database of the flow at
+The checks were run at commit f79c00b on the placed database of the flow at
 commit 69d2c2b, whose sources the placement used unchanged. The final
 database does not exist yet, so none of these figures is a sign-off result.
 
