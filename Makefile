@@ -24,6 +24,7 @@ help:
 # ---------------------------------------------------------------- stages
 -include flow/synth.mk
 -include flow/pnr.mk
+-include flow/route.mk
 -include formal/model.mk
 -include tb/bench.mk
 -include tests/trace/trace.mk
@@ -66,3 +67,10 @@ ci: ## continuous integration: sign-off function checks, flow through placement,
 	@rm -rf $(CI_DIR)
 	@$(MAKE) --no-print-directory -j2 ci-function ci-flow
 	@python3 scripts/ci_report.py $(CI_DIR) $(CI_STEPS)
+
+# ---------------------------------------------------------------- sign-off
+# The final database, layout and views are prerequisites, so that a clean
+# checkout builds every stage before the full run.
+.PHONY: signoff
+signoff: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds views checks  ## every stage to GDS and views, own checks, full sign-off run
+	signoff run signoff/cxlha.toml --out $(BUILD)/signoff/full

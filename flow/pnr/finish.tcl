@@ -1,0 +1,62 @@
+# -----------------------------------------------------------------------------
+# finish.tcl : fill, final database, netlist, constraints and parasitics
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
+open_stage [file join $pnr_dir 5_2_route.odb]
+set reports [file join $pnr_dir reports]
+file mkdir $reports
+
+# ---------------------------------------------------------------- fill
+# Fill goes in after routing, so that its cells are the only thing that moves
+# nothing. The decap cells come first in the list and take the wider gaps.
+filler_placement $::tech(fill_cells)
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# ---------------------------------------------------------------- final views
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches from the session.
+save_stage 6_final
+write_def [file join $pnr_dir 6_final.def]
+
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $physical && [llength [get_lib_cells -quiet */$master]] == 0} { lappend physical $master }
+}
+write_verilog -remove_cells $physical [file join $pnr_dir 6_final.v]
+
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+write_sdc [file join $pnr_dir 6_final.sdc]
+
+# ---------------------------------------------------------------- parasitics
+# The kit has one set of extraction rules, so both corners' files come from
+# the same extraction and differ only in name.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $::tech(platform_dir) rcx_patterns.rules]
+foreach corner {slow fast} {
+  write_spef [file join $pnr_dir 6_final_$corner.spef]
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $pnr_dir 6_final_$corner.spef]
+}
+
+# ---------------------------------------------------------------- reports
+set line "finish:"
+foreach corner {slow fast} {
+  append line [format " %s setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f);" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
+    > [file join $reports final_setup_$corner.rpt]
+  report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded \
+    > [file join $reports final_hold_$corner.rpt]
+}
+puts [string trimright $line ";"]
+report_clock_skew -setup > [file join $reports final_skew.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports final_drv.rpt]
+report_design_area

@@ -1,0 +1,42 @@
+# -----------------------------------------------------------------------------
+# route_detail.tcl : detailed route of the globally routed design
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
+open_stage [file join $pnr_dir 5_1_groute.odb]
+set reports [file join $pnr_dir reports]
+file mkdir $reports
+
+if {![grt::have_routes]} {
+  error "route: the database holds no global route"
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# ---------------------------------------------------------------- detailed route
+set drc_report [file join $reports route_drc.rpt]
+detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -droute_end_iter $droute_end_iteration -verbose 1
+
+set antennas [check_antennas -report_file [file join $reports route_antennas_detail.rpt]]
+
+# ---------------------------------------------------------------- results
+set violations 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+puts "route: $violations router violations, $antennas antenna violations, $unrouted unrouted nets"
+report_design_area
+
+save_stage 5_2_route
+if {$unrouted > 0} {
+  error "route: $unrouted nets have no wires"
+}

@@ -1,0 +1,68 @@
+# -----------------------------------------------------------------------------
+# route_global.tcl : global route, antenna check and timing repair
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
+open_stage [file join $pnr_dir 4_cts.odb]
+set reports [file join $pnr_dir reports]
+file mkdir $reports
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  set_global_routing_layer_adjustment $layer [set adjustment_$layer]
+}
+
+# ---------------------------------------------------------------- global route
+# Without -allow_congestion the router stops with an error when overflow
+# remains, and the stage fails there. The report keeps the overflowed edges.
+pin_access
+global_route -verbose -congestion_iterations $route_iterations \
+  -congestion_report_file [file join $reports route_congestion.rpt]
+
+# ---------------------------------------------------------------- timing at global route
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+
+proc slack_line {stage} {
+  set line "$stage:"
+  foreach corner {slow fast} {
+    append line [format " %s setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f);" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  puts [string trimright $line ";"]
+}
+slack_line "route: global route"
+
+if {$route_repair_timing} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [file join $reports route_congestion_repair.rpt]
+  estimate_parasitics -global_routing
+  slack_line "route: after repair"
+}
+
+# ---------------------------------------------------------------- antennas
+# The ASAP7 technology LEF has no antenna rules and the library no diode, so
+# any violation found here stops the stage instead of being repaired.
+set antennas [check_antennas -report_file [file join $reports route_antennas.rpt]]
+puts "route: $antennas antenna violations at global route"
+if {$antennas > 0} {
+  error "route: antenna violations and no diode cell to repair them"
+}
+
+check_placement -verbose
+global_connect
+check_supply_pins
+
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 5 > [file join $reports route_setup_$corner.rpt]
+  report_checks -path_delay min -corner $corner -group_path_count 5 > [file join $reports route_hold_$corner.rpt]
+}
+report_design_area
+
+save_stage 5_1_groute

@@ -1,0 +1,109 @@
+# -----------------------------------------------------------------------------
+# route.mk : clock tree, routing, finishing and hand-off views of cxlha
+# -----------------------------------------------------------------------------
+
+ROUTE_RUN    := THREADS=$(THREADS)
+CLOCK_CHECK  := $(PNR_OPENROAD) scripts/clock_tree_check.tcl
+CLOCK_DB     ?= $(PNR_DIR)/4_cts.odb
+GDS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+VIEWS_DIR    := $(PNR_DIR)/views
+VIEWS        := $(addprefix $(VIEWS_DIR)/cxlha,.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef .sdc)
+
+.PHONY: cts global-route detailed-route final gds views clock-check clock-check-selftest
+
+cts: $(PNR_REPORTS)/cts.rpt                                  ## clock trees, SRAM clock pins on leaves, timing repair at both corners
+global-route: $(PNR_DIR)/5_1_groute.odb                      ## global route without overflow, antenna check, timing repair
+detailed-route: $(PNR_DIR)/5_2_route.odb                     ## detailed route
+final: $(PNR_DIR)/6_final.odb                                ## fill, final database, netlist, SDC and SPEF of each corner
+gds: $(PNR_DIR)/6_final.gds                                  ## final layout merged with the cell layouts
+views: $(VIEWS)                                              ## hand-off views: GDS, LEF abstract, Liberty of each corner, netlist, SPEF, SDC
+
+# A step's own summary lines follow the wrapper's error lines.
+define route_step
+$(call pnr_step,$(1),$(2))
+	@grep -hE "^(cts|sram_clocks|route|finish|gds|views):" $(PNR_DIR)/logs/$(1).log || true
+endef
+
+# ---------------------------------------------------------------- clock tree
+$(PNR_DIR)/4_1_sram_off.odb: scripts/sram_clocks.py $(PNR_DIR)/3_place.odb $(PNR_COMMON)
+	$(call route_step,4_1_sram_off,$(PNR_PYTHON) $< detach $(PNR_DIR)/3_place.odb $@ \
+	  --listing $(PNR_DIR)/4_1_sram_clocks.txt)
+
+$(PNR_DIR)/4_2_tree.odb: flow/pnr/cts.tcl $(PNR_DIR)/4_1_sram_off.odb $(PNR_SDC) $(PNR_COMMON)
+	$(call route_step,4_2_tree,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
+
+$(PNR_DIR)/4_3_sram_on.odb: scripts/sram_clocks.py $(PNR_DIR)/4_2_tree.odb $(PNR_COMMON)
+	$(call route_step,4_3_sram_on,$(PNR_PYTHON) $< attach $(PNR_DIR)/4_2_tree.odb $@ \
+	  --listing $(PNR_DIR)/4_1_sram_clocks.txt)
+
+$(PNR_DIR)/4_cts.odb: flow/pnr/cts_repair.tcl $(PNR_DIR)/4_3_sram_on.odb $(PNR_SDC) $(PNR_COMMON)
+	$(call route_step,4_4_repair,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
+
+$(PNR_REPORTS)/cts.rpt: flow/pnr/cts_report.tcl $(PNR_DIR)/4_cts.odb $(PNR_SDC) $(PNR_COMMON)
+	$(call route_step,4_5_report,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
+	@grep -h "^cts:" $(PNR_DIR)/logs/4_5_report.log > $@
+
+# ---------------------------------------------------------------- routing
+$(PNR_DIR)/5_1_groute.odb: flow/pnr/route_global.tcl $(PNR_DIR)/4_cts.odb $(PNR_SDC) $(PNR_COMMON)
+	$(call route_step,5_1_groute,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
+
+$(PNR_DIR)/5_2_route.odb: flow/pnr/route_detail.tcl $(PNR_DIR)/5_1_groute.odb $(PNR_COMMON)
+	$(call route_step,5_2_route,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
+
+# ---------------------------------------------------------------- final layout
+FINAL_FILES := $(addprefix $(PNR_DIR)/6_final,.def .v .sdc _slow.spef _fast.spef)
+
+$(PNR_DIR)/6_final.odb: flow/pnr/finish.tcl $(PNR_DIR)/5_2_route.odb $(PNR_SDC) $(PNR_COMMON)
+	$(call route_step,6_final,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
+
+$(FINAL_FILES): $(PNR_DIR)/6_final.odb
+	@test -f $@ || { echo "final: $@ is missing"; exit 1; }
+
+# The kit has no layout for the fakeram macros, so their cells stay empty.
+$(PNR_DIR)/6_final.gds: scripts/stream_gds.py $(PNR_DIR)/6_final.def
+	$(call route_step,6_gds,$(GDS_PYTHON) $< --def $(PNR_DIR)/6_final.def --top cxlha \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --gds $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds) \
+	  --allow-empty 'fakeram.*' --out $@)
+
+# ---------------------------------------------------------------- hand-off views
+# Each corner's model is written in a session of its own.
+$(VIEWS_DIR)/cxlha_%.lib: flow/pnr/views.tcl $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final_%.spef $(PNR_SDC)
+	$(call route_step,7_views_$*,VIEW_CORNER=$* $(PNR_OPENROAD) $<)
+
+$(VIEWS_DIR)/cxlha.lef: $(VIEWS_DIR)/cxlha_slow.lib
+	@test -f $@ || { echo "views: $@ is missing"; exit 1; }
+
+$(VIEWS_DIR)/cxlha.gds: $(PNR_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_DIR); cp $< $@
+
+$(VIEWS_DIR)/cxlha%: $(PNR_DIR)/6_final%
+	@mkdir -p $(VIEWS_DIR); cp $< $@
+
+# ---------------------------------------------------------------- clock check
+clock-check: $(CLOCK_DB) scripts/clock_tree_check.tcl     ## clk and hclk insertion and skew over every sink, SRAMs included
+	@mkdir -p $(PNR_REPORTS) $(PNR_DIR)/logs
+	@status=0; for corner in slow fast; do \
+	  CLOCK_DATABASE=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_REPORT=$(PNR_REPORTS)/clock_$$corner.rpt \
+	    $(CLOCK_CHECK) > $(PNR_DIR)/logs/clock_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^clock tree at/,/^macro clock pin/p' $(PNR_DIR)/logs/clock_$$corner.log | grep -v '^macro\|^$$'; \
+	  grep -h "^FAIL\|^clock_tree_check" $(PNR_DIR)/logs/clock_$$corner.log; \
+	done; exit $$status
+
+# The tree before the SRAM pins are hung back must fail, and so must the built
+# one against a skew limit that no tree meets.
+clock-check-selftest: $(PNR_DIR)/4_2_tree.odb $(PNR_DIR)/4_cts.odb scripts/clock_tree_check.tcl  ## the clock check fails on a bad input
+	@mkdir -p $(PNR_DIR)/logs
+	@if CLOCK_DATABASE=$(PNR_DIR)/4_2_tree.odb CLOCK_CORNER=slow $(CLOCK_CHECK) \
+	    > $(PNR_DIR)/logs/clock_bad_pins.log 2>&1; then \
+	  tail -20 $(PNR_DIR)/logs/clock_bad_pins.log; echo "clock-check-selftest: SRAM pins off their tree passed"; exit 1; \
+	fi
+	@grep -q "u_macro/clk is on no net" $(PNR_DIR)/logs/clock_bad_pins.log
+	@grep "^FAIL" $(PNR_DIR)/logs/clock_bad_pins.log | head -3
+	@if CLOCK_DATABASE=$(PNR_DIR)/4_cts.odb CLOCK_CORNER=slow CLOCK_SETTINGS=tests/cases/clock_limits_tight.tcl \
+	    $(CLOCK_CHECK) > $(PNR_DIR)/logs/clock_bad_limits.log 2>&1; then \
+	  tail -20 $(PNR_DIR)/logs/clock_bad_limits.log; echo "clock-check-selftest: a 5 ps skew limit passed"; exit 1; \
+	fi
+	@grep -q "^FAIL: clk: skew .* over 5 ps" $(PNR_DIR)/logs/clock_bad_limits.log
+	@grep "^FAIL" $(PNR_DIR)/logs/clock_bad_limits.log
+	@echo "clock-check-selftest: both bad inputs failed as they should"
