@@ -1034,6 +1034,63 @@ module cxlha_tb;
       fail("victim_full", $sformatf("at most %0d snoop tracker entries held", refm.entries_held_max));
     if (refm.host_snoops_held_max != SNOOP_HOST_MAX)
       fail("victim_full", $sformatf("at most %0d host snoops held", refm.host_snoops_held_max));
+
+    run_victim_queue();
+  endtask
+
+  // ---------------------------------------------------------------- victim behind queued results
+  // Three reads of bank 0 on consecutive cycles, then one read each of banks
+  // 1, 2 and 3, the last taking a victim. A snoop answer writes bank 1 in a
+  // cycle swept by the lag. Where the write meets the second bank 0 read, the
+  // bank 0, 1 and 2 results finish in one cycle, two of them wait in the
+  // filter's result queue, and the victim leaves past them in the next cycle.
+  // Every read must take a victim exactly when its set was full, and leave its
+  // line in the filter.
+  localparam int QUEUE_SETS = 640;
+  localparam int QUEUE_LAGS = 16;
+
+  task automatic run_victim_queue();
+    logic [39:0] lines [6];
+    logic [39:0] snooped;
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 1;
+    for (int k = 1; k <= 4; k++)
+      request_line(D2H_RDSHARED, line_at(QUEUE_SETS + 3, k));
+    wait_cycles(40);
+
+    for (int lag = 0; lag < QUEUE_LAGS; lag++) begin
+      int base;
+      base    = QUEUE_SETS + 4 * (lag + 1);
+      snooped = line_at(QUEUE_SETS + 128 + 4 * lag + 1, 1);
+      for (int k = 0; k < 3; k++)
+        lines[k] = line_at(base, k + 1);
+      lines[3] = line_at(base + 1, 1);
+      lines[4] = line_at(base + 2, 1);
+      lines[5] = line_at(QUEUE_SETS + 3, 10 + lag);
+      request_line(D2H_RDOWN, snooped);
+      wait_cycles(30);
+
+      fabric.send_snoop(FAB_SNPINV, snooped);
+      foreach (lines[k])
+        device.push_request(D2H_RDSHARED, lines[k], lag);
+      wait_idle(2000);
+
+      foreach (lines[k]) begin
+        int read;
+        read = refm.find_request(lines[k]);
+        if (read < 0 || refm.reqs[read].has_victim != (k == 5))
+          fail("victim_full", $sformatf("lag %0d: read %0d of %h %s a victim", lag, k, lines[k],
+                                        read < 0 ? "not seen, so without" : (k == 5 ? "without" : "with")));
+        fabric.send_snoop(FAB_SNPCUR, lines[k]);
+      end
+      wait_idle(2000);
+      foreach (lines[k]) begin
+        int sid;
+        sid = refm.find_host_snoop(lines[k]);
+        if (sid < 0 || !refm.snps[sid].fwd)
+          fail("victim_full", $sformatf("lag %0d: line %h read behind the queued results left the filter", lag, lines[k]));
+      end
+    end
   endtask
 
   // ================================================================ run: ordering
