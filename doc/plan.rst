@@ -896,6 +896,67 @@ engineer other than the RTL's author. The verification items are the following.
        ``signoff`` and the project's scripts. The block is signed off when that
        run gives SIGNOFF PASS and the scripts pass.
 
+17.1 Coverage
+~~~~~~~~~~~~~
+
+Coverage is measured by ``signoff run signoff/cxlha.toml --only coverage``
+over the twelve bench runs. It counts every line of ``rtl/`` and both arms of
+every branch, each module once however many instances it has, and asks 90% of
+each. The figures of run r10 are given below, before and after the runs were
+extended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Bench commit, RTL commit
+     - Lines
+     - Branches
+     - Points left out
+   * - 69d2c2b, 69d2c2b
+     - 99.45% (1,257 of 1,264)
+     - 99.28% (553 of 557)
+     - none
+   * - 5f30b41, a2cd3da
+     - 100% (1,273 of 1,273)
+     - 100% (562 of 562)
+     - 2, test mode
+
+Three gaps were reached by new stimulus. Each stimulus has its own check, and
+each check was seen to fail on a copy of the RTL in which the covered branch
+was broken. They are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Gap
+     - Stimulus
+     - Check
+   * - AHB bridge, clk reset seen while waiting for the acknowledge
+     - ``test=reset_clk``: ten CTRL reads, with ``rst_n`` falling one clk
+       cycle later each time from the read's address phase on
+     - A read sampled after ``rst_n`` fell ends with ERROR, one that completes
+       carries CTRL's value, both outcomes occur, and the next access after
+       the initialization reads CTRL
+   * - Request tracker, an allocation that finishes with no ``fab_req``
+       credit
+     - ``test=regs``: ``fab_req`` credit returns held, then four reads of four
+       banks on the last credit
+     - Exactly one read is served while the credit returns are held, and all
+       four finish once they resume
+   * - Filter result queue, a victim result while two results wait
+     - ``test=victim_full``: three reads of bank 0 on consecutive cycles and
+       one each of banks 1 to 3, the last with a victim, against a snoop
+       answer's write in bank 1 at sixteen lags
+     - Every read takes a victim exactly when its set was full, and a snoop
+       of each line afterwards finds it in the filter
+
+The reset pin bypass of ``cxlha_reset_sync`` (``test_mode`` high) is excluded
+in ``signoff/cxlha.toml`` with its reason, because functional runs hold
+``test_mode`` at 0. The command also leaves out two points that constants
+switch off. The twelve runs took 12.4 s of their 40 s budget in run r10.
+
 18. Model check results
 -----------------------
 

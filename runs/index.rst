@@ -106,6 +106,15 @@ so the DRC column is empty throughout.
      - not run
      - not run
      - 19,224 with macros (52%)
+   * - r10
+     - a2cd3da
+     - RTL coverage of the twelve bench runs, 100% of lines and branches
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run.
@@ -118,3 +127,4 @@ and the fix that followed each run.
 - `r04, timing-driven placement that did not finish <r04_fanout_repair.rst>`_
 - `r05 and r06, placement at depths 64 and 48 <r05_r06_placement.rst>`_
 - `r07 to r09, the committed flow from a clean clone <r07_clean_clone.rst>`_
+- `r10, code coverage of the bench runs <r10_coverage.rst>`_
