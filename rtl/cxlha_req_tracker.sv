@@ -575,6 +575,7 @@ module cxlha_req_tracker
   logic [5:0]             read_index;
   logic [5:0]             read_index_next;
   logic [N-1:0]           read_select;
+  logic [N-1:0]           read_select_next;
 
   assign payload_we    = commit;
   assign payload_ce    = commit || (read_valid && read_job != JOB_FILTER);
@@ -705,9 +706,29 @@ module cxlha_req_tracker
       read_prefetch <= fab_cmp_valid;
       read_for_data  <= writeback_grant;
       read_index    <= read_index_next;
-      for (int i = 0; i < N; i++) begin
-        read_select[i] <= (read_index_next == 6'(i));
-      end
+      read_select   <= read_select_next;
+    end
+  end
+
+  // The completion port arrives late in the cycle, so its tag is decoded on
+  // its own and the port's valid only picks among the decoded rows.
+  logic [N-1:0]           completion_select;
+  logic [N-1:0]           writeback_select;
+  logic [N-1:0]           pick_select;
+
+  for (genvar i = 0; i < N; i++) begin : g_read_select
+    assign completion_select[i] = (fab_cmp_tag == 6'(i));
+    assign writeback_select[i]  = (writeback_index == 6'(i));
+    assign pick_select[i]       = (service_pick == 6'(i));
+  end
+
+  always_comb begin
+    if (fab_cmp_valid) begin
+      read_select_next = completion_select;
+    end else if (writeback_read) begin
+      read_select_next = writeback_select;
+    end else begin
+      read_select_next = pick_select;
     end
   end
 
