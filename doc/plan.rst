@@ -614,10 +614,10 @@ The two modes are the following.
 Full scan is inserted after synthesis in 16 chains, stitched by placement.
 Chains 0 to 14 are on ``clk`` and chain 15 is on ``hclk``, so no chain crosses a
 domain, and no chain ends on the first stage of a synchronizer. The scan flop is
-SDFHx1, which has only a QN output, so the chains invert. With about 11,000
-scan flops, the AHB bridge's 150 or so fill chain 15, and each clk chain holds
-about 720 flops, which takes 7.2 us to load at 100 MHz. The chain lengths are
-not yet measured.
+SDFHx1, which has only a QN output, so the chains invert. The placed design
+of run r09 has 15,156 scan flops. The AHB bridge's 64 fill chain 15, and each
+clk chain holds 1,006 or 1,007 flops, which takes 10.1 us to load at 100 MHz.
+The unit table's estimate of about 150 bridge flops was high.
 
 14. Sizes and margins
 ---------------------

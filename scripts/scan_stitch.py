@@ -348,7 +348,7 @@ def enable_tree(block, settings):
             for start in range(0, len(members), fanout):
                 group = members[start:start + fanout]
                 name = f"scan_enable_{depth}_{len(parents)}"
-                buffer = odb.dbInst.create(block, master, name)
+                buffer = odb.dbInst.create(block, master, f"{name}_buffer")
                 net = odb.dbNet.create(block, name)
                 x = sum(item[1] for item in group) // len(group)
                 y = sum(item[2] for item in group) // len(group)
