@@ -82,6 +82,16 @@ All twelve runs passed with the same figures as before (375 lines per 1,000
 cycles, snoop miss in 5 cycles, mixed run 181 lines per 1,000 cycles). Of the
 ten reads cut by ``rst_n``, nine ended with ERROR and one completed.
 
+The mutant check on the same commit (``--only mutants``, 979 s) passed with
+the same margins as run r09: 26 of 30 caught over all modules (26 needed) and
+17 of 20 in control logic (14 needed). The new tests killed no further
+survivor. The survivors are the clock gates' test pins, the free order of the
+service pick, the re-served parked grant, two clears of a snoop tracker
+entry's pending flags at allocation, which are already 0 whenever an entry is
+free, and the register read data taken in every cycle but the access, which
+returns a value from later in the access than the RTL does. Every read of that
+kind stays within the values that the interface document allows.
+
 5. Not checked
 --------------
 
