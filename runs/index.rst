@@ -116,6 +116,25 @@ so the DRC column is empty throughout.
      - not run
      - not run
 
+   * - r11
+     - a2cd3da
+     - legal placement, setup repair
+     - -62
+     - -2.2
+     - not run
+     - 29,436 (2 extra iterations)
+     - not run
+     - 19,099 with macros (52%)
+   * - r12
+     - 99c22ab
+     - legal placement, setup repair
+     - -0.9
+     - -0.002
+     - not run
+     - see record r13
+     - not run
+     - 19,142 with macros (52%)
+
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run.
 
@@ -128,3 +147,4 @@ and the fix that followed each run.
 - `r05 and r06, placement at depths 64 and 48 <r05_r06_placement.rst>`_
 - `r07 to r09, the committed flow from a clean clone <r07_clean_clone.rst>`_
 - `r10, code coverage of the bench runs <r10_coverage.rst>`_
+- `r11 and r12, placed timing with repair at placement <r11_r12_placed_timing.rst>`_
