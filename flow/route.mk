@@ -36,12 +36,15 @@ $(PNR_DIR)/4_3_sram_on.odb: scripts/sram_clocks.py $(PNR_DIR)/4_2_tree.odb $(PNR
 	$(call route_step,4_3_sram_on,$(PNR_PYTHON) $< attach $(PNR_DIR)/4_2_tree.odb $@ \
 	  --listing $(PNR_DIR)/4_1_sram_clocks.txt)
 
-$(PNR_DIR)/4_cts.odb: flow/pnr/cts_repair.tcl $(PNR_DIR)/4_3_sram_on.odb $(PNR_SDC) $(PNR_COMMON)
+$(PNR_DIR)/4_4_repair.odb: flow/pnr/cts_repair.tcl $(PNR_DIR)/4_3_sram_on.odb $(PNR_SDC) $(PNR_COMMON)
 	$(call route_step,4_4_repair,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
 
+$(PNR_DIR)/4_cts.odb: flow/pnr/cts_hold.tcl $(PNR_DIR)/4_4_repair.odb $(PNR_SDC) $(PNR_COMMON)
+	$(call route_step,4_5_hold,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
+
 $(PNR_REPORTS)/cts.rpt: flow/pnr/cts_report.tcl $(PNR_DIR)/4_cts.odb $(PNR_SDC) $(PNR_COMMON)
-	$(call route_step,4_5_report,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
-	@grep -h "^cts:" $(PNR_DIR)/logs/4_5_report.log > $@
+	$(call route_step,4_6_report,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
+	@grep -h "^cts:" $(PNR_DIR)/logs/4_6_report.log > $@
 
 # ---------------------------------------------------------------- routing
 $(PNR_DIR)/5_1_groute.odb: flow/pnr/route_global.tcl $(PNR_DIR)/4_cts.odb $(PNR_SDC) $(PNR_COMMON)

@@ -28,6 +28,72 @@ proc slack_line {stage} {
 }
 slack_line "cts: before repair"
 
+# ---------------------------------------------------------------- gated branches
+# The builder balances the clock gates' subtrees against the ungated register
+# tree only coarsely (gated registers came 30 to 110 ps early), so each gate
+# whose registers are early gets buffers ahead of its clock pin, one a round,
+# until their mean is within the threshold of the ungated registers' midrange.
+proc gate_of {net} {
+  upvar #0 ::gate_cache cache
+  set key [$net getId]
+  if {[info exists cache($key)]} { return $cache($key) }
+  set result ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp $::clock_gate_pattern $master]} {
+      set result [$inst getName]
+    } elseif {[regexp $::clock_tree_cell_pattern $master]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set result [gate_of [$input getNet]] }
+      }
+    }
+  }
+  set cache($key) $result
+  return $result
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set free {}
+set gates [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set gate [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "" : [gate_of [$iterm getNet]]}]
+  if {$gate eq ""} {
+    lappend free [get_property $pin arrival_max_rise]
+  } else {
+    dict lappend gates $gate $pin
+  }
+}
+set target [expr {([tcl::mathfunc::min {*}$free] + [tcl::mathfunc::max {*}$free]) / 2.0}]
+
+set added 0
+for {set round 0} {$round < $gate_balance_rounds} {incr round} {
+  set early {}
+  dict for {gate pins} $gates {
+    set arrivals {}
+    foreach pin $pins { lappend arrivals [get_property $pin arrival_max_rise] }
+    if {$target - [mean $arrivals] > $gate_balance_threshold} { lappend early $gate }
+  }
+  if {![llength $early]} break
+  foreach gate $early {
+    set location [[$block findInst $gate] getLocation]
+    insert_buffer -buffer_cell $gate_delay_buffer -load_pins [get_pins "$gate/CLK"] \
+      -buffer_name gate_delay_$added -net_name gate_delay_$added \
+      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    incr added
+  }
+  estimate_parasitics -placement
+}
+puts [format "cts: %d buffers ahead of %d clock gates, ungated registers %.1f to %.1f ps" $added \
+  [dict size $gates] [tcl::mathfunc::min {*}$free] [tcl::mathfunc::max {*}$free]]
+
 # ---------------------------------------------------------------- repair
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
@@ -39,4 +105,4 @@ check_placement -verbose
 global_connect
 check_supply_pins
 
-save_stage 4_cts
+save_stage 4_4_repair
