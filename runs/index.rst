@@ -134,6 +134,24 @@ so the DRC column is empty throughout.
      - see record r13
      - not run
      - 19,142 with macros (52%)
+   * - r14a
+     - 59f29bd
+     - clock tree and repair on the r09 placement, global route stopped
+     - -112
+     - -0.52
+     - +9.5
+     - stopped after 13 extra iterations
+     - not run
+     - 20,362 with macros (55%)
+   * - r14b
+     - a2cd3da
+     - clock tree, gate balancing and repair on the r11 placement, global route
+     - -109
+     - -4.1
+     - +10.1
+     - not finished, see record
+     - not run
+     - 20,460 with macros (56%)
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run.
@@ -148,3 +166,4 @@ and the fix that followed each run.
 - `r07 to r09, the committed flow from a clean clone <r07_clean_clone.rst>`_
 - `r10, code coverage of the bench runs <r10_coverage.rst>`_
 - `r11 and r12, placed timing with repair at placement <r11_r12_placed_timing.rst>`_
+- `r14, clock tree and global route of the design <r14_clock_tree_and_global_route.rst>`_

@@ -9,9 +9,14 @@ set reports [file join $pnr_dir reports]
 file mkdir $reports
 
 # ---------------------------------------------------------------- fill
-# Fill goes in after routing, so that its cells are the only thing that moves
-# nothing. The decap cells come first in the list and take the wider gaps.
-filler_placement $::tech(fill_cells)
+# Rows carry the implant of their cells' threshold voltage, and the filler
+# stops at a gap it has no cell of that flavour for (DPL-0050), so the fill
+# cells of every flavour in the design are offered.
+set fill_cells {}
+foreach cell $::tech(fill_cells) {
+  foreach flavour {L R SL} { lappend fill_cells [regsub {_L$} $cell _$flavour] }
+}
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 check_supply_pins
