@@ -5,6 +5,7 @@
 ROUTE_RUN    := THREADS=$(THREADS)
 CLOCK_CHECK  := $(PNR_OPENROAD) scripts/clock_tree_check.tcl
 CLOCK_DB     ?= $(PNR_DIR)/4_cts.odb
+CLOCK_SPEF   ?=
 GDS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 VIEWS_DIR    := $(PNR_DIR)/views
 VIEWS        := $(addprefix $(VIEWS_DIR)/cxlha,.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef .sdc)
@@ -84,11 +85,14 @@ $(VIEWS_DIR)/cxlha%: $(PNR_DIR)/6_final%
 	@mkdir -p $(VIEWS_DIR); cp $< $@
 
 # ---------------------------------------------------------------- clock check
+# On the final database, CLOCK_SPEF=$(PNR_DIR)/6_final_CORNER.spef gives each
+# corner its extracted parasitics in place of placement estimates.
 clock-check: $(CLOCK_DB) scripts/clock_tree_check.tcl     ## clk and hclk insertion and skew over every sink, SRAMs included
 	@mkdir -p $(PNR_REPORTS) $(PNR_DIR)/logs
 	@status=0; for corner in slow fast; do \
-	  CLOCK_DATABASE=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_REPORT=$(PNR_REPORTS)/clock_$$corner.rpt \
-	    $(CLOCK_CHECK) > $(PNR_DIR)/logs/clock_$$corner.log 2>&1 || status=1; \
+	  spef=$$(echo "$(CLOCK_SPEF)" | sed "s/CORNER/$$corner/"); \
+	  env CLOCK_DATABASE=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_REPORT=$(PNR_REPORTS)/clock_$$corner.rpt \
+	    $${spef:+CLOCK_SPEF=$$spef} $(CLOCK_CHECK) > $(PNR_DIR)/logs/clock_$$corner.log 2>&1 || status=1; \
 	  sed -n '/^clock tree at/,/^macro clock pin/p' $(PNR_DIR)/logs/clock_$$corner.log | grep -v '^macro\|^$$'; \
 	  grep -h "^FAIL\|^clock_tree_check" $(PNR_DIR)/logs/clock_$$corner.log; \
 	done; exit $$status
