@@ -152,6 +152,15 @@ so the DRC column is empty throughout.
      - not finished, see record
      - not run
      - 20,460 with macros (56%)
+   * - r14c
+     - 99c22ab
+     - clock tree, gate balancing and repair on the r12 placement, global route
+     - -27
+     - -0.74
+     - +10.1
+     - not finished, see record
+     - not run
+     - 20,426 with macros (55%)
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run.

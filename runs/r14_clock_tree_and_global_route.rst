@@ -5,26 +5,28 @@ r14: clock tree and global route of the design
 1. Runs
 -------
 
-The clock tree stage, the clock check and the global route stage of commits
-dd07c8e and 3f9e2bb ran in a build folder of their own on two placed
-databases, at 8 threads (6 for the second), with synthesis and placement taken
-as built.
+The clock tree stage, the clock check and the global route stage ran in a
+build folder of their own on three placed databases, at 8 threads (6 for
+r14b), with synthesis and placement taken as built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 60
+   :widths: 10 34 56
 
    * - Run
      - Placement
      - Stages
    * - r14a
      - r09, RTL 59f29bd, placed WNS -767 ps
-     - Tree of dd07c8e without the gate balancing, repair, clock check,
-       global route
+     - Tree of dd07c8e, without the gate balancing, clock check, global
+       route
    * - r14b
-     - r11, RTL a2cd3da, setup repaired at placement, placed WNS -62 ps
+     - r11, RTL a2cd3da, placed WNS -62 ps
      - Tree with the gate balancing and the second hold repair of 3f9e2bb,
        clock check, global route
+   * - r14c
+     - r12, RTL 99c22ab, placed WNS -0.9 ps
+     - As r14b, with the stages of 3b9be6c
 
 The tree stage takes the ten SRAM clock pins off ``clk``, builds both trees
 from the root ports (BUFx24 root, LVT buffers up to BUFx16f, a double-spacing
@@ -41,7 +43,7 @@ one subtree for each of the 107 clock gates, and balanced them only coarsely.
 At the slow corner the gated registers arrived between 206 and 325 ps, the
 ungated ones between 286 and 331 ps. That set a skew of 125 ps against the
 limit of 80 ps, and the scan shift paths between the two kinds of branch
-failed hold by up to 100 ps::
+failed hold by up to 100 ps before repair::
 
    102.12 ^ h2d_data_data[187]_reg/CLK     (behind u_read_data.u_output_gate)
    193.66 ^ u_snoop.slot_addr[116]_reg/CLK (ungated)
@@ -49,33 +51,45 @@ failed hold by up to 100 ps::
 
 The fix lifts each gate whose registers are early by one BUFx4 ahead of its
 clock pin per round, until their mean lies within 10 ps of the midrange of
-the ungated registers (67 buffers on 107 gates in r14b). Each SRAM clock pin
-arrives with the flops of the leaf net it hangs on.
+the ungated registers (67 buffers in r14b, 65 in r14c, on 107 gates). Each
+SRAM clock pin arrives with the flops of the leaf net it hangs on. In r14a
+the tracker's payload macro still hung on a leaf of the gates' own tree and
+arrived at 214.7 ps, and the leaf choice now takes only leaves that drive
+registers alone.
 
 The clock figures were measured by ``make clock-check`` over every sink, the
-ten SRAM pins included, with late rising arrivals at one corner a session.
+ten SRAM pins included, with late rising arrivals at one corner a session
+and placement parasitics.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 16 18
+   :widths: 28 12 12 12 12 12 12
 
-   * - Figure
+   * - Figure (ps)
      - r14a slow
      - r14a fast
      - r14b slow
      - r14b fast
-   * - Insertion, latest sink (ps)
+     - r14c slow
+     - r14c fast
+   * - Insertion, latest sink
      - 331.3
      - 198.9
      - 308.3
      - 184.6
-   * - Skew over all sinks (ps)
+     - 311.0
+     - 186.1
+   * - Skew over all sinks
      - 125.1
      - 80.0
      - 73.1
      - 49.0
-   * - Check (350 ps, 80 ps)
+     - 76.1
+     - 50.8
+   * - Check (350, 80)
      - FAIL
+     - PASS
+     - PASS
      - PASS
      - PASS
      - PASS
@@ -84,30 +98,43 @@ The stage results are given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - Figure
      - r14a
      - r14b
+     - r14c
    * - Clock tree buffers
      - 1,279
-     - 1,256 and 67 ahead of gates
+     - 1,256 and 67
+     - 1,279 and 65
    * - Hold buffers
      - 6,498
      - 8,896 (908 um2)
-   * - Setup WNS, TNS slow (ps, ns)
+     - 8,044
+   * - Setup WNS (ps), TNS (ns), slow
      - -111.5, -0.52
      - -108.7, -4.09
+     - -26.8, -0.74
    * - Setup WNS fast (ps)
      - +197.1
      - +108.0
+     - +153.6
    * - Hold WNS slow, fast (ps)
      - +19.7, +9.5
      - +17.7, +10.1
-   * - Run time: tree, repair, second hold (s)
+     - +15.3, +10.1
+   * - Cell area with macros (um2)
+     - 20,362 (55%)
+     - 20,460 (56%)
+     - 20,426 (55%)
+   * - Tree, repair, second hold (s)
      - 123, 1,039, none
      - 105, 1,127, 175
+     - 122, 825, 117
 
+In r14c the tree and its skew cost 125 ps of setup before repair (placed
+-0.9 ps, -125.7 ps with the tree), and the repair won back all but 27 ps.
 Of the 8,896 hold buffers of r14b, 6,859 end on a scan input. The chains are
 stitched by location and cross between gated and ungated branches, so each
 crossing needs a delay of about the local skew. Chains kept within the
