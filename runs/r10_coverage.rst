@@ -92,7 +92,21 @@ free, and the register read data taken in every cycle but the access, which
 returns a value from later in the access than the RTL does. Every read of that
 kind stays within the values that the interface document allows.
 
-5. Not checked
+5. Repeat on new RTL
+--------------------
+
+The RTL changed in commit 99c22ab (completion tag decode in the request
+tracker), and the checks were repeated in a clean copy of commit 4be431a with
+the bench unchanged::
+
+  signoff run signoff/cxlha.toml --only design,bench,coverage,mutants -j 4
+
+All twelve runs passed with the same figures, in 10.8 s. Coverage stayed at
+100% of 1,279 lines and 100% of 565 branch arms, with the same two points
+excluded. The mutant check caught 26 of 30 and 17 of 20, with the same seven
+survivors as above.
+
+6. Not checked
 --------------
 
 The counts depend on the RTL, so they move when it changes, and the run is
