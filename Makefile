@@ -35,7 +35,7 @@ help:
 # the flow through placement with the checks that need its results. Each step
 # leaves a status file; the report fails when one failed or left none.
 CI_DIR        := $(BUILD)/ci
-CI_FUNCTION   ?= lock,design,bench,mutants
+CI_FUNCTION   ?= lock,design,bench,mutants,coverage
 CI_STEPS_FLOW := tech synth sdc-check sdc-check-selftest shape-check shape-check-selftest \
                  place floorplan-check floorplan-check-selftest early
 CI_STEPS      := signoff-function $(CI_STEPS_FLOW)

@@ -687,7 +687,7 @@ sqrt(26,540 / 1.5) = 133.0 um and a width of 199.5 um, so the core is about
 200 x 133 um. The height holds two macro rows of 42 um and a 49 um centre band,
 and the width holds the 95 um filter zone with 105 um for the link, middle and
 fabric zones. The outline is fixed at RTL freeze from the measured area, not
-from this estimate.
+from this estimate (section 16.2).
 
 14.3 Margins
 ~~~~~~~~~~~~
@@ -846,7 +846,41 @@ trip give 375 lines per 1,000 cycles, and the goal asks 98% of that, 367.5
    * - Throughput goal at 48
      - 367.5 lines per 1,000 cycles
    * - Core area and outline
-     - 237.7 x 159.8 um from 52% of the netlist area (run r06), not yet frozen
+     - 235.0 x 156.7 um at RTL freeze (section 16.2)
+
+16.2 RTL freeze
+~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 99c22ab. From then on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit message. At
+freeze the placed design of run r12 holds the areas below, and the outline is
+fixed from their sum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - Standard cells, scan flops and repair buffers included
+     - 90,609
+     - 13,201.7
+   * - Taps
+     - 5,043
+     - 147.1
+   * - Macros
+     - 10
+     - 5,793.5
+   * - Sum
+     -
+     - 19,142.3
+
+At 52% utilization the sum needs a core of 19,142.3 / 0.52 = 36,812 um2. A
+1.5:1 rectangle of that area is 235.0 x 156.7 um. The flow rounds the height to
+whole steps of 2.16 um (eight rows), which gives the placed core of
+233.7 x 157.7 um (51.9%). Clock tree and hold buffers come on top of this area
+and are not part of the outline.
 
 17. Verification plan
 ---------------------
