@@ -51,7 +51,8 @@ cycle. The test bypass is excluded in ``signoff/cxlha.toml`` with its reason.
 Each new check was seen to fail on a copy of the RTL in which the covered
 branch was broken: the read at step 0 answered OKAY with wrong data and the
 data phase overran, the three reads without a credit never finished, and a
-host snoop hit a line that the filter no longer held.
+host snoop went to the device for a line that the filter should no longer
+have held.
 
 4. Result after
 ---------------
@@ -104,7 +105,9 @@ the bench unchanged::
 All twelve runs passed with the same figures, in 10.8 s. Coverage stayed at
 100% of 1,279 lines and 100% of 565 branch arms, with the same two points
 excluded. The mutant check caught 26 of 30 and 17 of 20, with the same seven
-survivors as above.
+survivors as above. ``make trace-compare`` on the same copy found all twelve
+runs identical at every port between the rebanked filter and the 256x128
+build, 69,628 cycles in all.
 
 6. Not checked
 --------------
