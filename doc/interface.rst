@@ -1301,8 +1301,10 @@ so reads and writes both take wait states. The responses are the following.
      - Zero-wait OKAY.
    * - Any access while the clk domain is in reset
      - ERROR.
-   * - Access in flight when the clk domain enters reset
+   * - Access in flight, not yet taken by the clk domain when it enters reset
      - ERROR.
+   * - Access in flight, already taken by the clk domain when it enters reset
+     - OKAY, with a read's data as the register held it.
 
 ERROR is the standard two-cycle response. In the first cycle ``ahb_hresp`` is
 high and ``ahb_hreadyout`` low, and in the second both are high.
