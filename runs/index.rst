@@ -131,7 +131,7 @@ so the DRC column is empty throughout.
      - -0.9
      - -0.002
      - not run
-     - see record r13
+     - 285 (r13, best trial)
      - not run
      - 19,142 with macros (52%)
    * - r14a
@@ -162,6 +162,16 @@ so the DRC column is empty throughout.
      - not run
      - 20,426 with macros (55%)
 
+   * - r13
+     - 99c22ab
+     - global route trials of r11 and r12
+     - not read
+     - not read
+     - not run
+     - 285 horizontal, 14 vertical (best trial)
+     - not run
+     - as r12
+
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run.
 
@@ -175,4 +185,5 @@ and the fix that followed each run.
 - `r07 to r09, the committed flow from a clean clone <r07_clean_clone.rst>`_
 - `r10, code coverage of the bench runs <r10_coverage.rst>`_
 - `r11 and r12, placed timing with repair at placement <r11_r12_placed_timing.rst>`_
+- `r13, global-route congestion and the routing reserve <r13_congestion.rst>`_
 - `r14, clock tree and global route of the design <r14_clock_tree_and_global_route.rst>`_

@@ -126,14 +126,16 @@ set clock_skew_limit        80.0
 
 # ---------------------------------------------------------------- global and detailed routing
 # Share of each layer's tracks that the global router leaves free for the
-# detailed router, one layer a line.
-set adjustment_M2           0.25
-set adjustment_M3           0.25
-set adjustment_M4           0.25
-set adjustment_M5           0.25
-set adjustment_M6           0.25
-set adjustment_M7           0.25
-set route_iterations        10
+# detailed router, one layer a line. The wide outline with pins in the west
+# and east loads the horizontal layers and leaves the vertical ones under half
+# used, so only M2, the pin layer, keeps a reserve on the horizontal side.
+set adjustment_M2           0.05
+set adjustment_M3           0.20
+set adjustment_M4           0.0
+set adjustment_M5           0.20
+set adjustment_M6           0.0
+set adjustment_M7           0.20
+set route_iterations        15
 set route_repair_timing     1
 set antenna_iterations      3
 set droute_end_iteration    64
