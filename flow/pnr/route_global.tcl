@@ -13,6 +13,42 @@ foreach layer {M2 M3 M4 M5 M6 M7} {
   set_global_routing_layer_adjustment $layer [set adjustment_$layer]
 }
 
+# ---------------------------------------------------------------- clock rules
+# The tree builder gives its double-spacing rule to over 200 clock nets, down to
+# the roots of the gated subtrees. Under congestion the router drops the rule a
+# dozen nets at a time and starts its extra iterations again each time, which
+# ran for over two hours, so only the trunk near the root ports keeps it.
+proc trunk_nets {levels} {
+  set block [ord::get_db_block]
+  set found {}
+  set front {}
+  foreach name {clk hclk} { lappend front [[$block findBTerm $name] getNet] }
+  for {set level 0} {$level <= $levels && [llength $front]} {incr level} {
+    set next {}
+    foreach net $front {
+      lappend found [$net getName]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp $::clock_tree_cell_pattern [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+set trunk [trunk_nets $ndr_trunk_levels]
+set kept 0
+set dropped 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  if {[$net getName] in $trunk} { incr kept } else { $net setNonDefaultRule NULL; incr dropped }
+}
+puts "route: clock rule kept on $kept trunk nets, dropped from $dropped"
+
 # ---------------------------------------------------------------- global route
 # Without -allow_congestion the router stops with an error when overflow
 # remains, and the stage fails there. The report keeps the overflowed edges.

@@ -136,6 +136,7 @@ set adjustment_M5           0.20
 set adjustment_M6           0.0
 set adjustment_M7           0.20
 set route_iterations        15
+set ndr_trunk_levels        6
 set route_repair_timing     1
 set antenna_iterations      3
 set droute_end_iteration    64
