@@ -135,7 +135,10 @@ unless the interface document is named.
      - The snoop tracker and both 64x28 macros move to x 60 to 85, M6 over the
        macro rows carries no strap, and the crossing has a track budget
        (section 9.2).
-     - First placed run, global route overflow and congestion map
+     - First placed run, global route overflow and congestion map. Run r13
+       found the overflow on the horizontal layers alone, in the west half
+       where the tracker CAM lies, not over the macro rows; a smaller
+       horizontal reserve left 285 edges (open until detailed routing)
    * - 12
      - The eight 256x64 macros draw 2.5 W/mm2 in their rows. Scaling the kit
        notes' 2.7% at 1.6 W/mm2 with one feed point a bump gives about 4.2%
