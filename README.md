@@ -13,28 +13,33 @@ Yosys and OpenROAD stages under make.
 
 The picture is the placed design of run r06 (RTL commit 1f697af): the filter's
 four facing macro pairs in the east, the two 64x28 payload macros in the
-middle, metal hidden. **The design is not signed off.** It has been placed but
-not routed, and placed timing misses the clock (see below).
+middle, metal hidden. **The design is not signed off.** It has been placed, its clock tree built and
+repaired, and it is being routed; no GDS and no full sign-off run exist yet.
 
 ## Targets and results
 
 The table holds the targets of the requirements against the latest measured
 figure, with the run that gave it. Runs are described in [runs/](runs/index.rst).
+The RTL is frozen at commit 99c22ab (see the plan, section 16.2).
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Clock clk | 900 MHz (1.111 ns), setup at SS with 5% OCV, 30 ps | WNS -767 ps, TNS -86 ns after placement | r09, 59f29bd |
-| Placed cells | about 50,000 | 90,736 standard cells and 4,991 taps | r09, 59f29bd |
+| Clock clk, placed | 900 MHz (1.111 ns), setup at SS with 5% OCV, 30 ps; placed bound -56 ps | WNS -0.9 ps, TNS -1.6 ps | r12, 99c22ab |
+| Clock clk, after the clock tree | setup and hold met at SS and FF | slow setup -26.8 ps (TNS -0.74 ns), hold +15.3 ps; fast setup +153.6 ps, hold +10.1 ps | r14, 43e644d |
+| Global route | no overflow before detailed routing | 285 horizontal edges left in the best trial (reserve 0.05 on M2, none on M4 and M6) | r13, 99c22ab |
+| Placed cells | about 50,000 | 90,609 standard cells and 5,043 taps (placed); 100,010 standard cells after the clock tree (1,279 clock buffers, 8,044 hold buffers), 55.4% of the core | r12, r14 |
 | Tracker depth | 48 to 64, nearest 50,000 cells | 48 | 1f697af |
-| Utilization | 52%, 1.5:1 rectangle | 52%, core 236.5 x 155.5 um (derived, not frozen) | r09, 59f29bd |
-| SLVT share | at most 28% of cells | 0% | r09, 59f29bd |
-| Throughput | 98% of depth over 128 cycles | 375 lines per 1,000 cycles, 100% | bench `test=workload`, 68e8dd8 |
-| Snoop miss | answered within 6 cycles | 5 cycles | bench `test=snoop_miss`, 68e8dd8 |
-| Trace comparison | rebanked RTL equals 256x128 build at the ports | all twelve runs identical, 41,444 cycles | `make trace-compare`, 68e8dd8 |
+| Utilization | 52%, 1.5:1 rectangle | 51.9%, core 233.7 x 157.7 um, outline fixed at freeze | r12, 99c22ab |
+| SLVT share | at most 28% of cells | 0.48% placed | r12, 99c22ab |
+| Insertion, skew | at most 350 ps, 80 ps over every sink | clk 311 ps, 76.1 ps at SS (186 ps, 50.8 ps at FF), SRAM clock pins included; hclk 64.5 ps, 1.4 ps | `make clock-check`, r14 |
+| Throughput | 98% of depth over 128 cycles | 375 lines per 1,000 cycles, 100% | bench `test=workload`, 99c22ab |
+| Snoop miss | answered within 6 cycles | 5 cycles | bench `test=snoop_miss`, 99c22ab |
+| Trace comparison | rebanked RTL equals 256x128 build at the ports | all twelve runs identical, 69,628 cycles | `make trace-compare`, 4be431a |
 | Shape check | only listed macro shapes | 8 x fakeram_256x64, 2 x fakeram7_64x28 | `make shape-check`, synthesized netlist |
-| Insertion, skew | at most 350 ps, 80 ps | not measured (no clock tree yet) | |
+| Coverage | 90% of lines and branches | 100% and 100%, one exclusion (scan-only reset bypass) | r10, 99c22ab |
 | Static IR drop | at most 3% per rail | estimate 2.90% VDD, 2.36% VSS (placed, default activity, SRAMs at 2.5 and 1.0 mW) | `make ir-estimate` on 59f29bd |
-| Hold, FF corner | no violation | not measured (no clock tree yet) | |
+| Scan chains | 16 chains, shift at 100 MHz | 16 chains, 15,156 stages, every chain shifts in Icarus | `make scan-shift` on r09's placement |
+| Control outputs after reset | never unknown | none unknown on RTL, synthesized and placed netlists | `make xstate` |
 
 ## What is closed and what is open
 
@@ -45,36 +50,51 @@ Closed:
   in the specification and the review table, and each counterexample is a
   bench test.
 - The whole RTL at full size, the reference model and the self-checking bench;
-  all twelve runs pass (bench 7a7a71e). The snoop-miss latency and the
-  throughput goal are met. The `random` run's earlier failure was the bench's
-  fabric model, which did not order a snoop sent before a read of its line
-  ahead of that read.
+  all twelve runs pass. The snoop-miss latency and the throughput goal are
+  met. Coverage is 100% of lines and branches with one written exclusion.
 - The filter rebanked onto eight 256x64 macros; the trace comparison and the
   shape check run, and each was seen to fail on a bad input.
 - Synthesis, constraints for func, shift and the flow, floorplan, macro and
-  pin placement, power grid, scan swap and stitching of 16 chains, placement.
+  pin placement, power grid, scan swap and stitching of 16 chains, placement
+  with setup repair. Placed timing meets the issue's bound (r12).
+- RTL freeze at 99c22ab, with the outline fixed from the measured area.
+- Clock tree with the SRAM clock pins on register leaves, timing and hold
+  repair at both corners, and the project's clock check over every sink.
+- The project's own checks: scan shift through every chain, four-state
+  outputs after each reset, SLVT share (`make checks`, `make
+  checks-selftest`; see `doc/signoff_checks.rst`).
+- A clean-clone `.ci/run` of 43e644d passed 11 of 11 steps, with lock,
+  design, bench, coverage and mutants all passing.
 
 Open:
 
-- Placed timing misses by about 770 ps against the bound of -56 ps (run r09;
-  r08 read -680 ps before the compare channels were opened to logic).
-  Repipelining (commits ffb1cce, fb62821, 1ab6f55) cut TNS from -707 ns to
-  -119 ns with the placement recipe of r06, but the tracker's search address
-  into both CAMs still fails by the most; the remedies are weighed in
-  `runs/r07_clean_clone.rst`.
-- The cell count is well above 50,000 (see `runs/r01_r02_synthesis.rst`).
-- Global placement does not reach its congestion target at 52%; global route
-  still overflows: 33,832 edges after ten extra iterations (M6 14,984, M4
-  10,345, M2 7,954), all on horizontal layers (`make groute` on 59f29bd).
-- Mutant check: it passes with no margin, 26 of 30 in the "all" draw (26
-  needed) and 17 of 20 in control (14 needed), bench 7a7a71e on RTL 2c8374c.
-  One more survivor would fail it. Four survivors in the "all" draw are held
-  unreachable from the ports (clock-gate test pins, a free round-robin order,
-  a re-served parked grant).
-- The IR estimate is placed-database only, with a thin margin (2.90%), and
-  M9 could not be made denser over the macro rows.
-- Clock tree, routing, GDS, the full sign-off run, coverage and RTL freeze
-  have not been done.
+- Routing. With the stock reserve of 0.25 on every layer, global route
+  overflowed by about 29,000 horizontal edges, in the west half where the
+  tracker CAM lies (run r13). A smaller reserve on the horizontal layers left
+  285 edges in the best trial. Global route of the clock-tree database (run
+  r14) was still running at this commit, so detailed routing, fill, GDS, the
+  hand-off views and the whole sign-off run have not been made. Review
+  finding 11 stays open until then.
+- After the clock tree, setup at the slow corner misses by 26.8 ps (TNS
+  -0.74 ns, run r14); the repair at global route has not yet been measured.
+- Size. The placed design holds 90,609 standard cells against about 50,000
+  planned, and the clock tree and hold repair add 9,400 more, 8,044 of them
+  hold buffers whose cause is not yet analysed (`runs/r01_r02_synthesis.rst`,
+  plan section 16).
+- The mutant check passes with no margin: 26 of 30 in the "all" draw (26
+  needed) and 17 of 20 in control. Seven survivors are argued in the
+  plan's verification section as not visible at the ports.
+- A clean-clone `.ci/run` of 43e644d took about 36 minutes on a shared
+  machine, against the aim of 20: mutants alone took 34 minutes, the bench
+  and coverage 17 each.
+- The IR estimate is from the placed database of 59f29bd, with a thin margin
+  (2.90%), and M9 could not be made denser over the macro rows.
+- The project's own checks ran on the placed design only; utilization and
+  outline are checked on the placed database only.
+- Two RTL arms are unreachable from the ports (the error arm of the tracker's
+  `filter_state()`, whose only call passes 0, and the bridge's wait-phase
+  error arm, since the register bank never reports an error). Both are
+  harmless and left as they are under the freeze.
 
 ## Building and testing
 
@@ -88,14 +108,20 @@ The test command is
     make ci
 
 which runs the sign-off function checks (`signoff run signoff/cxlha.toml
---only lock,design,bench,mutants`) beside the flow through placement with the
-project's own checks (constraints, shape check, floorplan and scan check,
-`signoff run --early` on the placed database), and ends with a line
+--only lock,design,bench,mutants,coverage`) beside the flow through placement
+with the project's own checks (constraints, shape check, floorplan and scan
+check, `signoff run --early` on the placed database), and ends with a line
 `N passed, N failed`.
 
+`make signoff` rebuilds every stage to GDS from a clean checkout, runs the
+whole `signoff run signoff/cxlha.toml` and the project's own checks. It takes
+hours and is not part of CI.
+
 Other targets: `make sim` (bench runs), `make model`, `make trace-compare`,
-`make synth`, `make floorplan`, `make place`, `make groute`, `make
-ir-estimate`, `make picture`, `make help` for the full list.
+`make synth`, `make place`, `make cts`, `make global-route`, `make
+detailed-route`, `make final`, `make gds`, `make views`, `make clock-check`,
+`make checks`, `make ir-estimate`, `make picture`, `make help` for the full
+list.
 
 ## Layout of the repository
 
