@@ -54,9 +54,13 @@ at -71.9 ps (slow) and -52.1 ps (fast). The stage log after repair::
 The worst setup paths are the ``fab_cmp_valid`` port into
 ``u_tracker.read_select`` (-26.8 ps) and a filter bank's write data into
 ``alloc_res_victim_addr`` (-24.9 ps). The 8,044 hold buffers take the design
-from 90,609 to 100,010 standard cells, 55.4% of the core; their cause (scan
-shift paths, SRAM input hold or the fast corner's clock spread) is not yet
-analysed. Stage times were 87 s for the tree, 904 s for the setup repair and
+from 90,609 to 100,010 standard cells, 55.4% of the core. A count of their
+loads on the database gave 6,524 scan inputs (SI), 1,756 other logic, 173
+further hold buffers, 45 flop data inputs and 30 SRAM pins. Most of them
+therefore hold the shift path from one scan flop's output to the next one's
+scan input, where the chain, stitched by placement before the tree, joins
+flops on different clock leaves. Reordering the chains by clock leaf after
+the tree would remove most of them; it is not done yet. Stage times were 87 s for the tree, 904 s for the setup repair and
 108 s for the hold repair.
 
 4. Global route

@@ -79,8 +79,9 @@ Open:
   -0.74 ns, run r14); the repair at global route has not yet been measured.
 - Size. The placed design holds 90,609 standard cells against about 50,000
   planned, and the clock tree and hold repair add 9,400 more, 8,044 of them
-  hold buffers whose cause is not yet analysed (`runs/r01_r02_synthesis.rst`,
-  plan section 16).
+  hold buffers. 6,524 of those hold the shift path into a scan input, since
+  the chains are stitched by placement before the tree; reordering them by
+  clock leaf after the tree is not done (run r14).
 - The mutant check passes with no margin: 26 of 30 in the "all" draw (26
   needed) and 17 of 20 in control. Seven survivors are argued in the
   plan's verification section as not visible at the ports.
