@@ -145,20 +145,20 @@ so the DRC column is empty throughout.
      - 20,362 with macros (55%)
    * - r14b
      - a2cd3da
-     - clock tree, gate balancing and repair on the r11 placement, global route
+     - clock tree, gate balancing and repair on the r11 placement, global route stopped
      - -109
      - -4.1
      - +10.1
-     - not finished, see record
+     - stopped after 21 extra iterations
      - not run
      - 20,460 with macros (56%)
    * - r14c
      - 99c22ab
-     - clock tree, gate balancing and repair on the r12 placement, global route
+     - clock tree, gate balancing and repair on the r12 placement, global route failed
      - -27
      - -0.74
      - +10.1
-     - not finished, see record
+     - 187 after 15 extra iterations
      - not run
      - 20,426 with macros (55%)
 

@@ -149,13 +149,80 @@ found.
 3. Global route
 ---------------
 
-The global route stage ran with a layer adjustment of 0.25 on M2 to M7 and ten
-extra iterations, and without ``-allow_congestion``, so that it fails while
-overflow remains. In r14a the ten iterations did not clear the overflow, the
-router then took the non-default rule off the clock nets (GRT-0273) and began
-ten more. That run was stopped after 13 iterations and about an hour, because
-its placement had been replaced. r14b was still running when this record was
-written.
+The global route stage runs without ``-allow_congestion``, so that it fails
+while overflow remains. r14a and r14b ran it with a layer adjustment of 0.25
+on M2 to M7 and ten extra iterations. Neither cleared the overflow in ten
+iterations. The router then took the tree's double-spacing rule off a dozen
+clock nets (GRT-0273) and started ten more iterations, and again after that.
+The tree had given the rule to 228 nets, down to the roots of the gated
+subtrees, so this would have gone on for hours. r14a was stopped after 13
+iterations (61 minutes), r14b after three series (80 minutes), and the stage
+now keeps the rule on the 11 trunk nets within six buffers of the root ports
+only (commit 3079d9e).
+
+A global route of the r14c tree with the layer adjustments of run r13 (0.05 on
+M2, none on M4 and M6, 0.20 on the vertical layers), no spacing rule and three
+extra iterations took 4 minutes 40 seconds and left 3,013 overflowed edges.
+The table is the router's final report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 20 24
+
+   * - Layer
+     - Resource
+     - Demand
+     - Usage
+     - Overflow (edges)
+   * - M2
+     - 1,037,396
+     - 628,714
+     - 60.6%
+     - 268
+   * - M3
+     - 1,117,832
+     - 657,829
+     - 58.9%
+     - 6
+   * - M4
+     - 1,150,356
+     - 668,294
+     - 58.1%
+     - 615
+   * - M5
+     - 853,717
+     - 317,979
+     - 37.2%
+     - 20
+   * - M6
+     - 885,026
+     - 351,147
+     - 39.7%
+     - 2,088
+   * - M7
+     - 809,383
+     - 86,103
+     - 10.6%
+     - 16
+
+M6 overflows although it has no reserve and is 40% used, while M7 is 11%
+used, so the overflow sits in a few horizontal channels rather than across
+the layer. The stage itself was then run on r14c with those settings, 15
+extra iterations and the trunk-only rule. It took 51 minutes, 8 of them for
+pin access, dropped no rule, and stopped with GRT-0116 at 187 overflowed
+edges::
+
+  Layer   Resource   Demand   Usage   Max H / Max V / Total Overflow
+  M2       1037396   645511   62.22%      1 /  0 /   8
+  M4       1150356   681942   59.28%      2 /  0 /  36
+  M5        853717   392695   46.00%      2 /  1 /   5
+  M6        885026   327115   36.96%      3 /  0 / 134
+  M7        809383   107644   13.30%      0 /  1 /   3
+  Total    5853710  2873631   49.09%      8 /  3 / 187
+
+Of the 161 congested gcells in the report, 94 lie in x = 100 to 140 um and
+y = 120 to 160 um, at the west end of the north macro row (bank 0), the rest
+are spread thinly. Detailed routing was therefore not started.
 
 4. Not run
 ----------
