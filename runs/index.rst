@@ -134,6 +134,15 @@ so the DRC column is empty throughout.
      - 285 (r13, best trial)
      - not run
      - 19,142 with macros (52%)
+   * - r13
+     - 99c22ab
+     - global route trials of r11 and r12
+     - not read
+     - not read
+     - not run
+     - 285 horizontal, 14 vertical (best trial)
+     - not run
+     - as r12
    * - r14a
      - 59f29bd
      - clock tree and repair on the r09 placement, global route stopped
@@ -162,26 +171,6 @@ so the DRC column is empty throughout.
      - not run
      - 20,426 with macros (55%)
 
-   * - r13
-     - 99c22ab
-     - global route trials of r11 and r12
-     - not read
-     - not read
-     - not run
-     - 285 horizontal, 14 vertical (best trial)
-     - not run
-     - as r12
-
-   * - r14
-     - 99c22ab
-     - clock tree, repair; global route running
-     - -26.8
-     - -0.74
-     - +15.3 slow, +10.1 fast
-     - running
-     - not run
-     - 20,426 with macros (55%)
-
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run.
 
@@ -196,5 +185,4 @@ and the fix that followed each run.
 - `r10, code coverage of the bench runs <r10_coverage.rst>`_
 - `r11 and r12, placed timing with repair at placement <r11_r12_placed_timing.rst>`_
 - `r13, global-route congestion and the routing reserve <r13_congestion.rst>`_
-- `r14, clock tree and route of r12's RTL <r14_clock_tree_route.rst>`_
 - `r14, clock tree and global route of the design <r14_clock_tree_and_global_route.rst>`_

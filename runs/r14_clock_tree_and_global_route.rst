@@ -135,7 +135,10 @@ The stage results are given below.
 
 In r14c the tree and its skew cost 125 ps of setup before repair (placed
 -0.9 ps, -125.7 ps with the tree), and the repair won back all but 27 ps.
-Of the 8,896 hold buffers of r14b, 6,859 end on a scan input. The chains are
+Of the 8,896 hold buffers of r14b, 6,859 end on a scan input. The same count
+on a rebuild of r14c in the main build folder (identical figures) gave 6,524
+of 8,044 on scan inputs, 1,756 on other logic, 173 on further hold buffers,
+45 on flop data inputs and 30 on SRAM pins. The chains are
 stitched by location and cross between gated and ungated branches, so each
 crossing needs a delay of about the local skew. Chains kept within the
 registers of one gate would need far fewer.

@@ -13,8 +13,9 @@ Yosys and OpenROAD stages under make.
 
 The picture is the placed design of run r06 (RTL commit 1f697af): the filter's
 four facing macro pairs in the east, the two 64x28 payload macros in the
-middle, metal hidden. **The design is not signed off.** It has been placed, its clock tree built and
-repaired, and it is being routed; no GDS and no full sign-off run exist yet.
+middle, metal hidden. **The design is not signed off.** It has been placed and its clock tree built and
+repaired, but global route still overflows, so no GDS and no full sign-off run
+exist yet.
 
 ## Targets and results
 
@@ -25,13 +26,13 @@ The RTL is frozen at commit 99c22ab (see the plan, section 16.2).
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | Clock clk, placed | 900 MHz (1.111 ns), setup at SS with 5% OCV, 30 ps; placed bound -56 ps | WNS -0.9 ps, TNS -1.6 ps | r12, 99c22ab |
-| Clock clk, after the clock tree | setup and hold met at SS and FF | slow setup -26.8 ps (TNS -0.74 ns), hold +15.3 ps; fast setup +153.6 ps, hold +10.1 ps | r14, 43e644d |
-| Global route | no overflow before detailed routing | 285 horizontal edges left in the best trial (reserve 0.05 on M2, none on M4 and M6) | r13, 99c22ab |
-| Placed cells | about 50,000 | 90,609 standard cells and 5,043 taps (placed); 100,010 standard cells after the clock tree (1,279 clock buffers, 8,044 hold buffers), 55.4% of the core | r12, r14 |
+| Clock clk, after the clock tree | setup and hold met at SS and FF | slow setup -26.8 ps (TNS -0.74 ns), hold +15.3 ps; fast setup +153.6 ps, hold +10.1 ps | r14c, 99c22ab |
+| Global route | no overflow before detailed routing | 187 edges left on the clock-tree database (M6 134, M4 36, M2 8), most at the west end of the north macro row | r14c, 99c22ab |
+| Placed cells | about 50,000 | 90,609 standard cells and 5,043 taps (placed); 100,010 standard cells after the clock tree (1,279 clock buffers, 8,044 hold buffers), 55.4% of the core | r12, r14c |
 | Tracker depth | 48 to 64, nearest 50,000 cells | 48 | 1f697af |
 | Utilization | 52%, 1.5:1 rectangle | 51.9%, core 233.7 x 157.7 um, outline fixed at freeze | r12, 99c22ab |
 | SLVT share | at most 28% of cells | 0.48% placed | r12, 99c22ab |
-| Insertion, skew | at most 350 ps, 80 ps over every sink | clk 311 ps, 76.1 ps at SS (186 ps, 50.8 ps at FF), SRAM clock pins included; hclk 64.5 ps, 1.4 ps | `make clock-check`, r14 |
+| Insertion, skew | at most 350 ps, 80 ps over every sink | clk 311 ps, 76.1 ps at SS (186 ps, 50.8 ps at FF), SRAM clock pins included; hclk 64.5 ps, 1.4 ps | `make clock-check`, r14c |
 | Throughput | 98% of depth over 128 cycles | 375 lines per 1,000 cycles, 100% | bench `test=workload`, 99c22ab |
 | Snoop miss | answered within 6 cycles | 5 cycles | bench `test=snoop_miss`, 99c22ab |
 | Trace comparison | rebanked RTL equals 256x128 build at the ports | all twelve runs identical, 69,628 cycles | `make trace-compare`, 4be431a |
@@ -71,17 +72,22 @@ Open:
 - Routing. With the stock reserve of 0.25 on every layer, global route
   overflowed by about 29,000 horizontal edges, in the west half where the
   tracker CAM lies (run r13). A smaller reserve on the horizontal layers left
-  285 edges in the best trial. Global route of the clock-tree database (run
-  r14) was still running at this commit, so detailed routing, fill, GDS, the
-  hand-off views and the whole sign-off run have not been made. Review
-  finding 11 stays open until then.
+  285 edges on the placed design and 187 on the clock-tree database (run
+  r14c), most of them where the tracker CAM's strip meets the west end of the
+  north macro row. The route stage stops on overflow, so detailed routing,
+  fill, GDS, the hand-off views and the whole sign-off run in both modes have
+  not been made, and `make signoff` has never run through. Review finding 11
+  stays open. The finishing, GDS and view stages ran only on a three-cell
+  design and on a copy of the clock-tree database standing in for a routed
+  one.
 - After the clock tree, setup at the slow corner misses by 26.8 ps (TNS
-  -0.74 ns, run r14); the repair at global route has not yet been measured.
+  -0.74 ns, run r14c); the repair at global route has not yet been measured.
 - Size. The placed design holds 90,609 standard cells against about 50,000
   planned, and the clock tree and hold repair add 9,400 more, 8,044 of them
   hold buffers. 6,524 of those hold the shift path into a scan input, since
   the chains are stitched by placement before the tree; reordering them by
-  clock leaf after the tree is not done (run r14).
+  clock leaf, or within one clock gate's registers, after the tree is not done
+  (run r14c).
 - The mutant check passes with no margin: 26 of 30 in the "all" draw (26
   needed) and 17 of 20 in control. Seven survivors are argued in the
   plan's verification section as not visible at the ports.
