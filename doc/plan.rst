@@ -619,6 +619,16 @@ of run r09 has 15,156 scan flops. The AHB bridge's 64 fill chain 15, and each
 clk chain holds 1,006 or 1,007 flops, which takes 10.1 us to load at 100 MHz.
 The unit table's estimate of about 150 bridge flops was high.
 
+Each clock's flops are cut into strips of equal count from west to east, one
+strip a chain, and each strip is walked up and down columns about 3 um wide.
+Within each run of 32 flops of that walk, the flops of one clock net (one
+clock gate's branch, or the ungated tree) are taken together. A shift path
+between two branches of the tree needs hold buffers of about the skew between
+them, so fewer such paths need fewer buffers. On the placement of RTL 99c22ab
+the runs cut the joins between clock nets from 7,261 to 2,531 for 16,300 um
+more scan wire (43,742 um), and the hold buffers after the clock tree from
+8,044 to 4,589 (run r15).
+
 14. Sizes and margins
 ---------------------
 

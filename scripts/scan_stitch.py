@@ -244,6 +244,26 @@ def serpentine(flops, columns):
     return order
 
 
+def clock_net_name(inst):
+    clock = next((iterm for iterm in inst.getITerms() if iterm.getSigType() == "CLOCK"
+                  and iterm.isInputSignal()), None)
+    return clock.getNet().getName() if clock is not None and clock.getNet() is not None else ""
+
+
+def grouped_serpentine(flops, columns, window):
+    """Walk the flops in columns, then within each short run of the walk take
+    the flops of one clock net after another, in the order the run meets them."""
+    walk = serpentine(flops, columns)
+    order = []
+    for start in range(0, len(walk), window):
+        run = walk[start:start + window]
+        first = {}
+        for position, item in enumerate(run):
+            first.setdefault(clock_net_name(item[0]), position)
+        order.extend(sorted(run, key=lambda item: first[clock_net_name(item[0])]))
+    return order
+
+
 def port_net(block, name):
     bterm = block.findBTerm(name)
     if bterm is None:
@@ -278,6 +298,9 @@ def stitch(block, settings, report):
 
     # Each clock's flops are cut into strips of equal count from west to east,
     # one strip a chain, and each strip is walked in columns about 3 um wide.
+    # Within each short run of the walk the flops behind one clock gate are
+    # taken together, so that fewer shift paths join two branches of the tree.
+    # Such a path needs hold buffers of about the skew between the branches.
     chains = []
     for domain, count in plan:
         flops = sorted(groups[domain], key=lambda item: item[1])
@@ -290,7 +313,7 @@ def stitch(block, settings, report):
                 sys.exit(f"scan_stitch: chain {len(chains)} on {domain} is empty")
             width = (part[-1][1] - part[0][1]) / dbu
             columns = max(2, 2 * round(width / 6.0))
-            chains.append((domain, serpentine(part, columns)))
+            chains.append((domain, grouped_serpentine(part, columns, settings["scan_group_window"])))
 
     total = 0
     lines = []

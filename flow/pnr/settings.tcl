@@ -81,6 +81,7 @@ set scan_out_port           scan_out
 set async_ports             {rst_n hrst_n}
 set scan_enable_buffer      BUFx4_ASAP7_75t_L
 set scan_enable_fanout      32
+set scan_group_window       32
 
 # ---------------------------------------------------------------- placement
 set place_density           0.50
