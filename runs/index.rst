@@ -170,6 +170,15 @@ so the DRC column is empty throughout.
      - 187 after 15 extra iterations
      - not run
      - 20,426 with macros (55%)
+   * - r15
+     - 99c22ab
+     - clock tree and repair, scan chains grouped by clock net
+     - -27
+     - -0.44
+     - +9.8
+     - not read
+     - not run
+     - 20,074 with macros (54%)
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run.
@@ -186,3 +195,4 @@ and the fix that followed each run.
 - `r11 and r12, placed timing with repair at placement <r11_r12_placed_timing.rst>`_
 - `r13, global-route congestion and the routing reserve <r13_congestion.rst>`_
 - `r14, clock tree and global route of the design <r14_clock_tree_and_global_route.rst>`_
+- `r15, scan chains grouped by clock net <r15_scan_groups.rst>`_

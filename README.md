@@ -26,13 +26,13 @@ The RTL is frozen at commit 99c22ab (see the plan, section 16.2).
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | Clock clk, placed | 900 MHz (1.111 ns), setup at SS with 5% OCV, 30 ps; placed bound -56 ps | WNS -0.9 ps, TNS -1.6 ps | r12, 99c22ab |
-| Clock clk, after the clock tree | setup and hold met at SS and FF | slow setup -26.8 ps (TNS -0.74 ns), hold +15.3 ps; fast setup +153.6 ps, hold +10.1 ps | r14c, 99c22ab |
+| Clock clk, after the clock tree | setup and hold met at SS and FF | slow setup -27.4 ps (TNS -0.44 ns), hold +20.9 ps; fast setup +142.0 ps, hold +9.8 ps | r15, 52467d6 |
 | Global route | no overflow before detailed routing | 187 edges left on the clock-tree database (M6 134, M4 36, M2 8), most at the west end of the north macro row | r14c, 99c22ab |
-| Placed cells | about 50,000 | 90,609 standard cells and 5,043 taps (placed); 100,010 standard cells after the clock tree (1,279 clock buffers, 8,044 hold buffers), 55.4% of the core | r12, r14c |
+| Placed cells | about 50,000 | 90,609 standard cells and 5,043 taps (placed); 96,580 standard cells after the clock tree (1,279 clock buffers, 4,589 hold buffers), 54.5% of the core | r12, r15 |
 | Tracker depth | 48 to 64, nearest 50,000 cells | 48 | 1f697af |
 | Utilization | 52%, 1.5:1 rectangle | 51.9%, core 233.7 x 157.7 um, outline fixed at freeze | r12, 99c22ab |
 | SLVT share | at most 28% of cells | 0.48% placed | r12, 99c22ab |
-| Insertion, skew | at most 350 ps, 80 ps over every sink | clk 311 ps, 76.1 ps at SS (186 ps, 50.8 ps at FF), SRAM clock pins included; hclk 64.5 ps, 1.4 ps | `make clock-check`, r14c |
+| Insertion, skew | at most 350 ps, 80 ps over every sink | clk 311 ps, 76.4 ps at SS (187 ps, 51.5 ps at FF), SRAM clock pins included; hclk 64.5 ps, 1.4 ps | `make clock-check`, r15 |
 | Throughput | 98% of depth over 128 cycles | 375 lines per 1,000 cycles, 100% | bench `test=workload`, 99c22ab |
 | Snoop miss | answered within 6 cycles | 5 cycles | bench `test=snoop_miss`, 99c22ab |
 | Trace comparison | rebanked RTL equals 256x128 build at the ports | all twelve runs identical, 69,628 cycles | `make trace-compare`, 4be431a |
@@ -80,14 +80,12 @@ Open:
   stays open. The finishing, GDS and view stages ran only on a three-cell
   design and on a copy of the clock-tree database standing in for a routed
   one.
-- After the clock tree, setup at the slow corner misses by 26.8 ps (TNS
-  -0.74 ns, run r14c); the repair at global route has not yet been measured.
+- After the clock tree, setup at the slow corner misses by 27.4 ps (TNS
+  -0.44 ns, run r15); the repair at global route has not yet been measured.
 - Size. The placed design holds 90,609 standard cells against about 50,000
-  planned, and the clock tree and hold repair add 9,400 more, 8,044 of them
-  hold buffers. 6,524 of those hold the shift path into a scan input, since
-  the chains are stitched by placement before the tree; reordering them by
-  clock leaf, or within one clock gate's registers, after the tree is not done
-  (run r14c).
+  planned, and the clock tree and hold repair add about 6,000 more (run r15).
+  Grouping the scan chains by clock net cut the hold buffers from 8,044 to
+  4,589; 2,739 of them still hold shift paths between branches of the tree.
 - The mutant check passes with no margin: 26 of 30 in the "all" draw (26
   needed) and 17 of 20 in control. Seven survivors are argued in the
   plan's verification section as not visible at the ports.
