@@ -57,7 +57,7 @@ Closed:
   shape check run, and each was seen to fail on a bad input.
 - Synthesis, constraints for func, shift and the flow, floorplan, macro and
   pin placement, power grid, scan swap and stitching of 16 chains, placement
-  with setup repair. Placed timing meets the issue's bound (r12).
+  with setup repair. Placed timing meets the placed bound of -56 ps (r12).
 - RTL freeze at 99c22ab, with the outline fixed from the measured area.
 - Clock tree with the SRAM clock pins on register leaves, timing and hold
   repair at both corners, and the project's clock check over every sink.
