@@ -39,7 +39,7 @@ The RTL is frozen at commit 99c22ab (see the plan, section 16.2).
 | Shape check | only listed macro shapes | 8 x fakeram_256x64, 2 x fakeram7_64x28 | `make shape-check`, synthesized netlist |
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion (scan-only reset bypass) | r10, 99c22ab |
 | Static IR drop | at most 3% per rail | estimate 2.90% VDD, 2.36% VSS (placed, default activity, SRAMs at 2.5 and 1.0 mW) | `make ir-estimate` on 59f29bd |
-| Scan chains | 16 chains, shift at 100 MHz | 16 chains, 15,156 stages, every chain shifts in Icarus | `make scan-shift` on r09's placement |
+| Scan chains | 16 chains, shift at 100 MHz | 16 chains, 15,196 stages, every chain shifts in Icarus with no wrong bit | `make scan-shift` on r15's placement, 52467d6 |
 | Control outputs after reset | never unknown | none unknown on RTL, synthesized and placed netlists | `make xstate` |
 
 ## What is closed and what is open
