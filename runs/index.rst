@@ -172,11 +172,11 @@ so the DRC column is empty throughout.
      - 20,426 with macros (55%)
    * - r15
      - 99c22ab
-     - clock tree and repair, scan chains grouped by clock net
+     - clock tree and repair, scan chains grouped by clock net, global route failed
      - -27
      - -0.44
      - +9.8
-     - not read
+     - 183 after 15 extra iterations
      - not run
      - 20,074 with macros (54%)
 

@@ -97,5 +97,16 @@ the second hold repair and 106 s for the report.
 5. Global route
 ---------------
 
-Global route of the r15 clock-tree database was started with the stage of
-commit 3079d9e and the reserve of r13; its result is not part of this record.
+The global route stage of commit 3079d9e, with the reserve of r13 and 15
+extra iterations, stopped on the r15 clock-tree database as designed when
+overflow remained (49 minutes)::
+
+  M2   6    M3   0    M4  29    M5   3    M6 137    M7   8    Total 183
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+This is 4 edges fewer than r14c. Of the 172 horizontal edges, 110 lie between
+x = 100 and 140 um and north of y = 100 um, where the tracker CAM's strip
+meets the west end of the north macro row, over which only M6 runs east and
+west. The hold buffers removed by the grouped chains did not change that
+spot. The next step is at placement: keep the tracker CAM and its control
+off the north edge west of the macro row.

@@ -27,7 +27,7 @@ The RTL is frozen at commit 99c22ab (see the plan, section 16.2).
 |---|---|---|---|
 | Clock clk, placed | 900 MHz (1.111 ns), setup at SS with 5% OCV, 30 ps; placed bound -56 ps | WNS -0.9 ps, TNS -1.6 ps | r12, 99c22ab |
 | Clock clk, after the clock tree | setup and hold met at SS and FF | slow setup -27.4 ps (TNS -0.44 ns), hold +20.9 ps; fast setup +142.0 ps, hold +9.8 ps | r15, 52467d6 |
-| Global route | no overflow before detailed routing | 187 edges left on the clock-tree database (M6 134, M4 36, M2 8), most at the west end of the north macro row | r14c, 99c22ab |
+| Global route | no overflow before detailed routing | 183 edges left on the clock-tree database (M6 137, M4 29, M2 6), most at the west end of the north macro row | r15, 52467d6 |
 | Placed cells | about 50,000 | 90,609 standard cells and 5,043 taps (placed); 96,580 standard cells after the clock tree (1,279 clock buffers, 4,589 hold buffers), 54.5% of the core | r12, r15 |
 | Tracker depth | 48 to 64, nearest 50,000 cells | 48 | 1f697af |
 | Utilization | 52%, 1.5:1 rectangle | 51.9%, core 233.7 x 157.7 um, outline fixed at freeze | r12, 99c22ab |
@@ -64,16 +64,17 @@ Closed:
 - The project's own checks: scan shift through every chain, four-state
   outputs after each reset, SLVT share (`make checks`, `make
   checks-selftest`; see `doc/signoff_checks.rst`).
-- A clean-clone `.ci/run` of 43e644d passed 11 of 11 steps, with lock,
-  design, bench, coverage and mutants all passing.
+- A clean-clone `.ci/run` of 52467d6, the last commit that changes an input
+  of CI, passed 11 of 11 steps, with lock, design, bench, coverage and
+  mutants all passing.
 
 Open:
 
 - Routing. With the stock reserve of 0.25 on every layer, global route
   overflowed by about 29,000 horizontal edges, in the west half where the
   tracker CAM lies (run r13). A smaller reserve on the horizontal layers left
-  285 edges on the placed design and 187 on the clock-tree database (run
-  r14c), most of them where the tracker CAM's strip meets the west end of the
+  285 edges on the placed design and 183 on the clock-tree database (run
+  r15), most of them where the tracker CAM's strip meets the west end of the
   north macro row. The route stage stops on overflow, so detailed routing,
   fill, GDS, the hand-off views and the whole sign-off run in both modes have
   not been made, and `make signoff` has never run through. Review finding 11
@@ -89,9 +90,9 @@ Open:
 - The mutant check passes with no margin: 26 of 30 in the "all" draw (26
   needed) and 17 of 20 in control. Seven survivors are argued in the
   plan's verification section as not visible at the ports.
-- A clean-clone `.ci/run` of 43e644d took about 36 minutes on a shared
-  machine, against the aim of 20: mutants alone took 34 minutes, the bench
-  and coverage 17 each.
+- A clean-clone `.ci/run` of 52467d6 took about 28 minutes on a shared
+  machine, against the aim of 20: mutants alone took 28 minutes, the bench
+  and coverage 15 each.
 - The IR estimate is from the placed database of 59f29bd, with a thin margin
   (2.90%), and M9 could not be made denser over the macro rows.
 - The project's own checks ran on the placed design only; utilization and
