@@ -486,8 +486,11 @@ edge, which leaves the centre band 133 - 2 x 42 = 49 um tall.
 The macros block M1 to M4 only. The 1,024 data bits that cross the east zone
 therefore run on M6 over the macro rows (84 um at a 0.064 um pitch, about 1,300
 tracks) and on M4 and M6 in the centre band (49 um at 0.048 and 0.064 um, about
-1,800 tracks). M6 over the macro rows carries no power strap, so all of its
-tracks are left for the crossing.
+1,800 tracks). M6 over the macro rows carries no power strap. Only the M6 landings of
+the via stacks from M5 to M8 remain there, and they block 210 of the 654 M6
+tracks over a macro (run r16). With M8 straps of 1.6 um over the macros the
+landings blocked 396, which left the crossing short of tracks at the west end
+of the north row (run r15).
 
 9.3 Pins
 ~~~~~~~~
@@ -559,6 +562,37 @@ over the macro rows. Over every macro M5 straps reach its M4 pins and rise to
 M8 through via stacks. There are no M6 straps over the macro rows, and signals
 stay on M1 to M7.
 
+The grid's straps are listed below as width, spacing and pitch in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Layer
+     - Strap
+     - Note
+   * - M5
+     - 0.12, 0.072, 2.7
+     - whole core, reaches the macros' M4 pins
+   * - M6
+     - 0.288, 0.096, 5.4
+     - outside the macro rows
+   * - M8, core
+     - 1.6, 0.4, 10.8
+     -
+   * - M8, over the 256x64 macros
+     - 0.8, 0.4, 5.4
+     - twice the core's straps at half the width
+   * - M9
+     - 1.6, 0.4, 5.4
+     - bump feeds
+
+Each M5 to M8 stack lands on M6 across the width of its M8 strap. Over the
+macros these landings are the only M6 obstruction, so the M8 straps there are
+kept narrow: twice as many straps as in the core give the macros' pins short
+paths to M9, and at 0.8 um they block about a third of the M6 tracks that the
+data crossing needs.
+
 The eight 256x64 macros draw 8 x 2.5 = 20 mW in the two rows of 95 x 42 um,
 about 8,000 um2, which is 2.5 W/mm2. The two 64x28 macros add 2 mW. IR drop is
 therefore the risk over the rows. Scaling the kit notes' figure of 2.7% at 1.6 W/mm2
@@ -566,7 +600,9 @@ with one source point a bump gives about 4.2% there, against the limit of 3%
 per rail. The grid is fed at points across the bump pads on M9, assuming a
 staggered 40 um bump pitch with 16 um pads (to be confirmed by the integrator),
 with the SRAM powers above. IR is estimated on the placed database before the
-outline is frozen. The estimate is not yet measured.
+outline is frozen. On the placed database of run r16 the estimate is 2.78% on
+VDD and 2.62% on VSS (``make ir-estimate``, default activity, SRAMs at their
+planned powers).
 
 12. Resets and modes
 --------------------

@@ -66,7 +66,7 @@ set m5_strap                {0.12 0.072 2.7}
 set m6_strap                {0.288 0.096 5.4}
 set m8_strap                {1.6 0.4 10.8}
 set m9_strap                {1.6 0.4 5.4}
-set macro_m8_strap          {1.6 0.4 5.4}
+set macro_m8_strap          {0.8 0.4 5.4}
 set m5_m8_cut_pitch         0.078
 set m8_m9_cut_pitch         0.114
 set bump_pitch              40.0
