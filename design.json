@@ -74,7 +74,8 @@
       "+test=reset_hclk",
       "+test=regs",
       "+test=mixed",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=windows"
     ]
   },
   "spec": "doc/interface.rst",

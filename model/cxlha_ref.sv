@@ -216,6 +216,8 @@ module cxlha_ref
     bit           done;
     longint       t_done;
     bit           saw_reserved;
+    bit           ambiguous;
+    int           ambiguous_read;
   } snp_t;
 
   // ---------------------------------------------------------------- state
@@ -1140,13 +1142,15 @@ module cxlha_ref
 
     if (host_sid >= 0 && read_id >= 0) begin
       model_note($sformatf("h2d_req SnpInv %h may be a host snoop or a back-snoop, taken as the earlier", h2d_req_addr));
-      if (snps[host_sid].t_arrive <= reqs[read_id].t_arrive)
-        read_id = -1;
-      else
+      if (snps[host_sid].t_arrive > reqs[read_id].t_arrive)
         host_sid = -1;
     end
 
-    if (host_sid >= 0)
+    if (host_sid >= 0 && read_id >= 0) begin
+      forward_host_snoop(host_sid);
+      snps[host_sid].ambiguous      = 1;
+      snps[host_sid].ambiguous_read = read_id;
+    end else if (host_sid >= 0)
       forward_host_snoop(host_sid);
     else if (read_id >= 0)
       issue_back_snoop(read_id);
@@ -1252,6 +1256,79 @@ module cxlha_ref
       report($sformatf("%0d snoop tracker entries held", snoop_entries_held()));
     if (snoop_entries_held() > entries_held_max)
       entries_held_max = snoop_entries_held();
+  endfunction
+
+  // ---------------------------------------------------------------- ambiguous SnpInv
+  // An h2d_req SnpInv taken as a host snoop's, when it could also have been
+  // the back-snoop of a read's victim, is moved to that read once the ports
+  // show a back-snoop: a write-back of the line with the device's data, or a
+  // fab_srsp that does not follow the device's response. The host snoop then
+  // waits again and is checked as a snoop that met a back-snoop.
+  function automatic bit recast_as_back_snoop(int sid);
+    snp_t entry;
+    int   rid;
+    int   back;
+    int   with_victim;
+    int   without_victim;
+    if (!snps[sid].ambiguous || snps[sid].done)
+      return 0;
+    rid = snps[sid].ambiguous_read;
+    if (reqs[rid].has_victim || !(reqs[rid].alloc inside {A_UNDECIDED, A_SEEN}))
+      return 0;
+    if (allocation(rid, 1, snps[sid].addr, 0, with_victim, without_victim) == 0)
+      return 0;
+    model_note($sformatf("h2d_req SnpInv %s at cycle %0d recast as the back-snoop of %s", line_text(snps[sid].addr),
+                         snps[sid].t_fwd, line_text(reqs[rid].addr)));
+    void'(allocation(rid, 1, snps[sid].addr, 1, with_victim, without_victim));
+    close_alloc(rid);
+    first_output(rid);
+
+    // back-snoop with the device's answer so far
+    entry              = snps[sid];
+    entry.host         = 0;
+    entry.opcode       = FAB_SNPINV;
+    entry.htag         = '0;
+    entry.t_arrive     = snps[sid].t_fwd;
+    entry.read_id      = rid;
+    entry.can_hit      = 0;
+    entry.can_miss     = 0;
+    entry.srsp_seen    = 0;
+    entry.out_seen     = 0;
+    entry.saw_reserved = 0;
+    entry.ambiguous    = 0;
+    snps.push_back(entry);
+    back = snps.size() - 1;
+    open_snps.push_back(back);
+    snp_by_uqid[entry.uqid]       = back;
+    last_back_of_line[entry.addr] = back;
+    reqs[rid].has_victim   = 1;
+    reqs[rid].victim_snoop = back;
+    count_event(C_BACKSNOOP, 1);
+
+    // host snoop waiting again, its hit and its count taken back
+    if (cnt_en_hi && cnt_hi[C_SNOOP_HIT] > 0)
+      cnt_hi[C_SNOOP_HIT]--;
+    if (cnt_en_lo && cnt_lo[C_SNOOP_HIT] > 0)
+      cnt_lo[C_SNOOP_HIT]--;
+    if (cnt_off_last < snps[sid].t_arrive && cnt_en_lo && cnt_lo[C_SNOOP] > 0)
+      cnt_lo[C_SNOOP]--;
+    if ((cnt_on_last >= snps[sid].t_arrive || cnt_en_hi) && cnt_hi[C_SNOOP] > 0)
+      cnt_hi[C_SNOOP]--;
+    snps[sid].decided       = 0;
+    snps[sid].fwd           = 0;
+    snps[sid].t_fwd         = 0;
+    snps[sid].uqid          = -1;
+    snps[sid].rsp_seen      = 0;
+    snps[sid].t_rsp         = 0;
+    snps[sid].rsp           = '0;
+    snps[sid].data_expected = 0;
+    snps[sid].data_seen     = 0;
+    snps[sid].t_dseen       = 0;
+    snps[sid].dbogus        = 0;
+    snps[sid].ambiguous     = 0;
+    undecided_set[set_of(snps[sid].addr)]++;
+    snoop_done_check(back);
+    return 1;
   endfunction
 
   // ---------------------------------------------------------------- h2d_rsp
@@ -1420,6 +1497,9 @@ module cxlha_ref
     snps[sid].srsp_seen = 1;
     snps[sid].t_srsp    = now;
 
+    if (snps[sid].fwd && snps[sid].ambiguous &&
+        (!snps[sid].rsp_seen || snps[sid].t_rsp >= now || fab_srsp_opcode != srsp_of(snps[sid].rsp)))
+      void'(recast_as_back_snoop(sid));
     if (snps[sid].fwd) begin
       if (!snps[sid].rsp_seen || snps[sid].t_rsp >= now)
         report($sformatf("fab_srsp for the snoop of %s before the device's response", line_text(snps[sid].addr)));
@@ -1530,6 +1610,24 @@ module cxlha_ref
           snps[sid].out_seen = 1;
           snps[sid].t_out    = now;
           snoop_done_check(sid);
+        end
+      end
+      if (!found) begin
+        int host;
+        host = -1;
+        foreach (open_snps[i])
+          if (snps[open_snps[i]].host && snps[open_snps[i]].ambiguous && snps[open_snps[i]].addr == fab_wdat_addr &&
+              snps[open_snps[i]].data_seen && !snps[open_snps[i]].dbogus && snps[open_snps[i]].t_dseen < now)
+            host = open_snps[i];
+        if (host >= 0 && recast_as_back_snoop(host)) begin
+          int back;
+          found = 1;
+          back  = last_back_of_line[fab_wdat_addr];
+          if (fab_wdat_data != snps[back].data || fab_wdat_poison != snps[back].dpoison)
+            report($sformatf("write-back of victim %s differs from the device's data", line_text(fab_wdat_addr)));
+          snps[back].out_seen = 1;
+          snps[back].t_out    = now;
+          snoop_done_check(back);
         end
       end
       if (!found)

@@ -2192,6 +2192,470 @@ module cxlha_tb;
     return 0;
   endfunction
 
+  // ================================================================ run: windows
+  // A host snoop swept across the timing window of a request to a line that
+  // the device holds modified. Case 1 snoops the victim V of a read of A in
+  // a full set, case 3 snoops X around its DirtyEvict, the latter also with
+  // h2d_req short of credit. The offset is the fab_snp edge less the d2h_req
+  // edge. Each trial has its own set and starts and ends at rest.
+  localparam int WINDOW_LEAD  = 10;
+  localparam int VICTIM_FIRST = -8;
+  localparam int VICTIM_LAST  = 20;
+  localparam int EVICT_FIRST  = -8;
+  localparam int EVICT_LAST   = 12;
+  localparam int CREDIT_HOLD  = 30;
+  localparam int POOL_LINES   = 16;
+  localparam int POOL_SET     = 200;
+
+  // ---------------------------------------------------------------- port log of a trial
+  typedef enum int {
+    W_D2H_REQ, W_D2H_RSP, W_D2H_DATA, W_H2D_REQ, W_H2D_RSP, W_H2D_DATA,
+    W_FAB_REQ, W_FAB_CMP, W_FAB_SNP, W_FAB_SRSP, W_WRITEBACK, W_SNOOP_DATA
+  } window_port_e;
+
+  typedef struct {
+    longint       sampled;
+    window_port_e port;
+    logic [39:0]  line;
+    int           opcode;
+  } window_event_t;
+
+  bit            window_on         = 0;
+  bit            window_pool_ready = 0;
+  window_event_t window_log [$];
+  string         window_label [logic [39:0]];
+  logic [39:0]   window_uqid [int];
+  logic [39:0]   window_cqid [int];
+  logic [39:0]   window_htag [int];
+  logic [39:0]   window_tag [int];
+
+  function automatic void window_begin();
+    window_log.delete();
+    window_label.delete();
+    window_uqid.delete();
+    window_cqid.delete();
+    window_htag.delete();
+    window_tag.delete();
+    window_on = 1;
+  endfunction
+
+  function automatic void window_add(window_port_e port, logic [39:0] line, int opcode);
+    window_event_t item;
+    item.sampled = now;
+    item.port    = port;
+    item.line    = line;
+    item.opcode  = opcode;
+    window_log.push_back(item);
+  endfunction
+
+  always @(posedge clk)
+    if (window_on) begin
+      if (d2h_req_valid && window_label.exists(d2h_req_addr)) begin
+        window_cqid[int'(d2h_req_cqid)] = d2h_req_addr;
+        window_add(W_D2H_REQ, d2h_req_addr, d2h_req_opcode);
+      end
+      if (h2d_req_valid && window_label.exists(h2d_req_addr)) begin
+        window_uqid[int'(h2d_req_uqid)] = h2d_req_addr;
+        window_add(W_H2D_REQ, h2d_req_addr, h2d_req_opcode);
+      end
+      if (h2d_rsp_valid && window_cqid.exists(int'(h2d_rsp_cqid))) begin
+        if (h2d_rsp_opcode == H2D_GO_WRITEPULL)
+          window_uqid[int'(h2d_rsp_data)] = window_cqid[h2d_rsp_cqid];
+        window_add(W_H2D_RSP, window_cqid[h2d_rsp_cqid], {h2d_rsp_opcode, h2d_rsp_data[3:0]});
+      end
+      if (h2d_data_valid && window_cqid.exists(int'(h2d_data_cqid)))
+        window_add(W_H2D_DATA, window_cqid[h2d_data_cqid], 0);
+      if (d2h_rsp_valid && window_uqid.exists(int'(d2h_rsp_uqid)))
+        window_add(W_D2H_RSP, window_uqid[d2h_rsp_uqid], d2h_rsp_opcode);
+      if (d2h_data_valid && window_uqid.exists(int'(d2h_data_uqid)))
+        window_add(W_D2H_DATA, window_uqid[d2h_data_uqid], d2h_data_bogus);
+      if (fab_req_valid && window_label.exists(fab_req_addr)) begin
+        window_tag[int'(fab_req_tag)] = fab_req_addr;
+        window_add(W_FAB_REQ, fab_req_addr, fab_req_opcode);
+      end
+      if (fab_cmp_valid && window_tag.exists(int'(fab_cmp_tag)))
+        window_add(W_FAB_CMP, window_tag[fab_cmp_tag], fab_cmp_state);
+      if (fab_snp_valid && window_label.exists(fab_snp_addr)) begin
+        window_htag[int'(fab_snp_htag)] = fab_snp_addr;
+        window_add(W_FAB_SNP, fab_snp_addr, fab_snp_opcode);
+      end
+      if (fab_srsp_valid && window_htag.exists(int'(fab_srsp_htag)))
+        window_add(W_FAB_SRSP, window_htag[fab_srsp_htag], fab_srsp_opcode);
+      if (fab_wdat_valid && fab_wdat_kind == FAB_WDAT_WRITEBACK && window_label.exists(fab_wdat_addr))
+        window_add(W_WRITEBACK, fab_wdat_addr, 0);
+      if (fab_wdat_valid && fab_wdat_kind == FAB_WDAT_SNOOPDATA && window_htag.exists(int'(fab_wdat_htag)))
+        window_add(W_SNOOP_DATA, window_htag[fab_wdat_htag], 0);
+    end
+
+  // Index of the first logged transfer of a port and line, or -1.
+  function automatic int window_find(window_port_e port, logic [39:0] line);
+    foreach (window_log[i])
+      if (window_log[i].port == port && window_log[i].line == line)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic longint window_edge(window_port_e port, logic [39:0] line);
+    int i;
+    i = window_find(port, line);
+    return i < 0 ? -1 : window_log[i].sampled;
+  endfunction
+
+  function automatic string signed_text(longint value);
+    return value > 0 ? $sformatf("+%0d", value) : $sformatf("%0d", value);
+  endfunction
+
+  // ---------------------------------------------------------------- message names
+  function automatic string fab_snoop_name(int opcode);
+    case (opcode)
+      FAB_SNPDATA: return "SnpData";
+      FAB_SNPINV:  return "SnpInv";
+      FAB_SNPCUR:  return "SnpCur";
+      default:     return $sformatf("snoop_%0d", opcode);
+    endcase
+  endfunction
+
+  function automatic string fab_srsp_name(int opcode);
+    case (opcode)
+      FAB_RSPI:     return "RspI";
+      FAB_RSPS:     return "RspS";
+      FAB_RSPV:     return "RspV";
+      FAB_RSPIFWDM: return "RspIFwdM";
+      FAB_RSPSFWDM: return "RspSFwdM";
+      default:      return $sformatf("response_%0d", opcode);
+    endcase
+  endfunction
+
+  function automatic string d2h_rsp_name(int opcode);
+    case (opcode)
+      D2H_RSPSHITSE: return "RspSHitSE";
+      D2H_RSPIHITI:  return "RspIHitI";
+      D2H_RSPIHITSE: return "RspIHitSE";
+      D2H_RSPVHITV:  return "RspVHitV";
+      D2H_RSPSFWDM:  return "RspSFwdM";
+      D2H_RSPIFWDM:  return "RspIFwdM";
+      D2H_RSPVFWDV:  return "RspVFwdV";
+      default:       return $sformatf("response_%02h", opcode);
+    endcase
+  endfunction
+
+  function automatic string h2d_rsp_name(int code);
+    logic [3:0] opcode;
+    logic [3:0] state;
+    opcode = code[7:4];
+    state  = code[3:0];
+    if (opcode == H2D_GO_WRITEPULL)
+      return "GO_WritePull";
+    if (opcode == H2D_GO_WRITEPULL_DROP)
+      return "GO_WritePull_Drop";
+    case (state)
+      GO_STATE_I: return "GO-I";
+      GO_STATE_S: return "GO-S";
+      GO_STATE_E: return "GO-E";
+      GO_STATE_M: return "GO-M";
+      default:    return "GO-Err";
+    endcase
+  endfunction
+
+  function automatic string window_event_text(window_event_t item);
+    string name;
+    name = window_label.exists(item.line) ? window_label[item.line] : $sformatf("%h", item.line);
+    case (item.port)
+      W_D2H_REQ:  return $sformatf("d2h_req %s %s", d2h_req_name(5'(item.opcode)), name);
+      W_D2H_RSP:  return $sformatf("d2h_rsp %s %s", d2h_rsp_name(item.opcode), name);
+      W_D2H_DATA: return item.opcode != 0 ? $sformatf("d2h_data %s bogus", name) : $sformatf("d2h_data %s", name);
+      W_H2D_REQ:  return $sformatf("h2d_req %s %s", fab_snoop_name(item.opcode), name);
+      W_H2D_RSP:  return $sformatf("h2d_rsp %s %s", h2d_rsp_name(item.opcode), name);
+      W_H2D_DATA: return $sformatf("h2d_data %s", name);
+      W_FAB_REQ:  return $sformatf("fab_req %s", name);
+      W_FAB_CMP:  return $sformatf("fab_cmp %s", name);
+      W_FAB_SNP:  return $sformatf("fab_snp %s %s", fab_snoop_name(item.opcode), name);
+      W_FAB_SRSP: return $sformatf("fab_srsp %s %s", fab_srsp_name(item.opcode), name);
+      W_WRITEBACK: return $sformatf("fab_wdat write-back %s", name);
+      default:    return $sformatf("fab_wdat snoop data %s", name);
+    endcase
+  endfunction
+
+  // The trial's transfers, with edges counted from the request's d2h_req.
+  function automatic string window_story(longint base);
+    string text;
+    text = $sformatf("ports from edge %0d:", base);
+    foreach (window_log[i])
+      text = {text, i == 0 ? " " : ", ", signed_text(window_log[i].sampled - base), " ",
+              window_event_text(window_log[i])};
+    return text;
+  endfunction
+
+  // ---------------------------------------------------------------- run
+  task automatic run_windows();
+    logic [1:0] opcodes [2];
+    string      failed;
+    string      outcomes;
+    power_up();
+    fabric.read_latency    = 10;
+    device.snoop_delay_min = 4;
+    device.snoop_delay_max = 4;
+    device.pull_delay      = 12;
+    opcodes = '{FAB_SNPINV, FAB_SNPDATA};
+    window_calibrate();
+
+    // case 1: host snoop around the read that victimizes V
+    foreach (opcodes[k]) begin
+      failed   = "";
+      outcomes = "";
+      for (int offset = VICTIM_FIRST; offset <= VICTIM_LAST; offset++)
+        victim_trial(32 * k + offset - VICTIM_FIRST, offset, opcodes[k], failed, outcomes);
+      $display("NOTE windows case 1 %s offsets %0d to %s:%s", fab_snoop_name(opcodes[k]), VICTIM_FIRST,
+               signed_text(VICTIM_LAST), outcomes);
+      $display("NOTE windows case 1 %s failed offsets:%s", fab_snoop_name(opcodes[k]), failed == "" ? " none" : failed);
+    end
+
+    // case 3: host snoop around a DirtyEvict, then with h2d_req short of credit
+    for (int short = 0; short < 2; short++)
+      foreach (opcodes[k]) begin
+        string sweep;
+        sweep    = short ? {fab_snoop_name(opcodes[k]), " h2d_req short"} : fab_snoop_name(opcodes[k]);
+        failed   = "";
+        outcomes = "";
+        for (int offset = EVICT_FIRST; offset <= EVICT_LAST; offset++)
+          evict_trial(100 + 20 * (2 * short + k) + offset - EVICT_FIRST, offset, opcodes[k], short, failed, outcomes);
+        $display("NOTE windows case 3 %s offsets %0d to %s:%s", sweep, EVICT_FIRST, signed_text(EVICT_LAST), outcomes);
+        $display("NOTE windows case 3 %s failed offsets:%s", sweep, failed == "" ? " none" : failed);
+      end
+  endtask
+
+  // ---------------------------------------------------------------- uncontended reference edges
+  // The sweeps must reach past the victim's back-snoop and the GO_WritePull.
+  task automatic window_calibrate();
+    logic [39:0] victim;
+    logic [39:0] line;
+    longint      base;
+    longint      back;
+    victim = line_at(90, 1);
+    line   = line_at(90, 9);
+    request_line(D2H_RDOWN, victim);
+    device.make_dirty(victim);
+    reserve_ways(90, 2, 3);
+    wait_cycles(20);
+    window_begin();
+    window_label[victim] = "V";
+    window_label[line]   = "A";
+    device.push_request(D2H_RDSHARED, line, WINDOW_LEAD);
+    `TB_WAIT(refm.find_request(line) >= 0 && refm.reqs[refm.find_request(line)].done, 1000, "the read of A")
+    fabric.release_all();
+    wait_idle(3000);
+    window_on = 0;
+    base = window_edge(W_D2H_REQ, line);
+    back = window_edge(W_H2D_REQ, victim);
+    $display("NOTE windows case 1 alone: %s", window_story(base));
+    if (back < 0 || back - base + 4 > VICTIM_LAST)
+      fail("windows", $sformatf("case 1 sweep to %s does not reach 4 cycles past the back-snoop of V; %s",
+                                signed_text(VICTIM_LAST), window_story(base)));
+
+    line = line_at(91, 1);
+    request_line(D2H_RDOWN, line);
+    device.make_dirty(line);
+    wait_cycles(20);
+    window_begin();
+    window_label[line] = "X";
+    device.push_request(D2H_DIRTYEVICT, line, WINDOW_LEAD);
+    `TB_WAIT(device.idle(), 1000, "the DirtyEvict of X")
+    wait_idle(2000);
+    window_on = 0;
+    base = window_edge(W_D2H_REQ, line);
+    back = window_edge(W_H2D_RSP, line);
+    $display("NOTE windows case 3 alone: %s", window_story(base));
+    if (back < 0 || back - base + 4 > EVICT_LAST)
+      fail("windows", $sformatf("case 3 sweep to %s does not reach 4 cycles past the GO_WritePull of X; %s",
+                                signed_text(EVICT_LAST), window_story(base)));
+  endtask
+
+  // ---------------------------------------------------------------- case 1 trial
+  // V is the only way of the set in S or E, the others are reserved by held
+  // reads, so the read of A must take V as its victim unless the snoop has
+  // already removed it.
+  task automatic victim_trial(int set, int offset, logic [1:0] opcode, inout string failed, inout string outcomes);
+    logic [39:0] victim;
+    logic [39:0] line;
+    longint      base;
+    longint      srsp_edge;
+    longint      writeback;
+    longint      snoop_data;
+    int          srsp;
+    int          sid;
+    int          rid;
+    int unsigned first_fail;
+    string       what;
+    string       problem;
+    string       outcome;
+    victim = line_at(set, 1);
+    line   = line_at(set, 9);
+    what   = $sformatf("case 1 %s offset %s", fab_snoop_name(opcode), signed_text(offset));
+    request_line(D2H_RDOWN, victim);
+    device.make_dirty(victim);
+    reserve_ways(set, 2, 3);
+    wait_cycles(20);
+
+    window_begin();
+    window_label[victim] = "V";
+    window_label[line]   = "A";
+    first_fail = fail_count;
+    device.push_request(D2H_RDSHARED, line, WINDOW_LEAD);
+    fabric.send_snoop(opcode, victim, WINDOW_LEAD + offset);
+    `TB_WAIT(window_find(W_FAB_SNP, victim) >= 0 && !fabric.snoop_open(victim) && refm.find_request(line) >= 0 &&
+             refm.reqs[refm.find_request(line)].done, 1000, {what, ": the snoop of V and the read of A"})
+    fabric.release_all();
+    wait_idle(3000);
+    window_on = 0;
+
+    base       = window_edge(W_D2H_REQ, line);
+    srsp       = window_find(W_FAB_SRSP, victim);
+    srsp_edge  = srsp < 0 ? -1 : window_log[srsp].sampled;
+    writeback  = window_edge(W_WRITEBACK, victim);
+    snoop_data = window_edge(W_SNOOP_DATA, victim);
+    sid        = refm.find_host_snoop(victim);
+    rid        = refm.find_request(line);
+    problem    = "";
+    outcome    = "?";
+    if (base < 0 || window_edge(W_FAB_SNP, victim) - base != offset)
+      problem = "the snoop and the read were not sampled at the intended offset";
+    else if (srsp < 0)
+      problem = "the snoop of V got no fab_srsp";
+    else if (window_log[srsp].opcode inside {FAB_RSPI, FAB_RSPS} && (writeback < 0 || writeback >= srsp_edge))
+      problem = $sformatf("%s without data at %s while the device held V modified and no write-back of V had left",
+                          fab_srsp_name(window_log[srsp].opcode), signed_text(srsp_edge - base));
+    else if (window_log[srsp].opcode inside {FAB_RSPIFWDM, FAB_RSPSFWDM} && snoop_data < 0)
+      problem = $sformatf("%s without snoop data", fab_srsp_name(window_log[srsp].opcode));
+    else if (rid >= 0 && refm.reqs[rid].has_victim && refm.snps[refm.reqs[rid].victim_snoop].addr != victim)
+      problem = $sformatf("the read of A took %h as its victim instead of V",
+                          refm.snps[refm.reqs[rid].victim_snoop].addr);
+    else if (sid >= 0 && refm.snps[sid].fwd && rid >= 0 && refm.reqs[rid].has_victim &&
+             (refm.snps[refm.reqs[rid].victim_snoop].t_fwd <= srsp_edge ||
+              refm.snps[refm.reqs[rid].victim_snoop].t_fwd <= snoop_data))
+      problem = "the back-snoop of V left before the forwarded host snoop's fab_srsp and data";
+    if (problem == "" && fail_count != first_fail)
+      problem = $sformatf("%0d checks of the models failed during the trial", fail_count - first_fail);
+
+    if (problem != "")
+      outcome = "x";
+    else if (sid >= 0 && refm.snps[sid].fwd)
+      outcome = rid >= 0 && refm.reqs[rid].has_victim ? "H" : "N";
+    else
+      outcome = "M";
+    outcomes = {outcomes, " ", signed_text(offset), outcome};
+    $display("NOTE windows %s: %s", what, window_story(base));
+    if (problem != "") begin
+      failed = {failed, " ", signed_text(offset)};
+      fail("windows", $sformatf("%s: %s; %s", what, problem, window_story(base)));
+    end
+  endtask
+
+  // ---------------------------------------------------------------- case 3 trial
+  task automatic evict_trial(int set, int offset, logic [1:0] opcode, bit short, inout string failed,
+                             inout string outcomes);
+    logic [39:0] line;
+    longint      base;
+    longint      pull;
+    longint      srsp_edge;
+    longint      writeback;
+    longint      snoop_data;
+    longint      forward;
+    longint      response;
+    int          srsp;
+    bit          snoop_first;
+    bit          evict_first;
+    int unsigned first_fail;
+    string       what;
+    string       problem;
+    line = line_at(set, 1);
+    what = $sformatf("case 3 %s offset %s", fab_snoop_name(opcode), signed_text(offset));
+    if (short)
+      what = $sformatf("case 3 %s h2d_req short offset %s", fab_snoop_name(opcode), signed_text(offset));
+    request_line(D2H_RDOWN, line);
+    device.make_dirty(line);
+    wait_cycles(20);
+    if (short)
+      spend_snoop_credits(what);
+
+    window_begin();
+    window_label[line] = "X";
+    first_fail = fail_count;
+    device.push_request(D2H_DIRTYEVICT, line, WINDOW_LEAD);
+    fabric.send_snoop(opcode, line, WINDOW_LEAD + offset);
+    if (short) begin
+      `TB_WAIT(window_find(W_D2H_REQ, line) >= 0 && window_find(W_FAB_SNP, line) >= 0, 100,
+               {what, ": the DirtyEvict and the snoop"})
+      wait_cycles(CREDIT_HOLD);
+      device.credit_hold[0] = 0;
+    end
+    `TB_WAIT(device.idle() && !fabric.snoop_open(line) && fabric.snoop_queue.size() == 0, 1000,
+             {what, ": the DirtyEvict and the snoop of X"})
+    wait_idle(2000);
+    window_on = 0;
+
+    base       = window_edge(W_D2H_REQ, line);
+    pull       = window_edge(W_H2D_RSP, line);
+    srsp       = window_find(W_FAB_SRSP, line);
+    srsp_edge  = srsp < 0 ? -1 : window_log[srsp].sampled;
+    writeback  = window_edge(W_WRITEBACK, line);
+    snoop_data = window_edge(W_SNOOP_DATA, line);
+    forward    = window_edge(W_H2D_REQ, line);
+    response   = window_edge(W_D2H_RSP, line);
+
+    // the two orders that section 10 allows
+    snoop_first = srsp >= 0 && forward >= 0 && pull > srsp_edge && pull > snoop_data && pull > response;
+    evict_first = srsp >= 0 && forward < 0 && window_log[srsp].opcode == FAB_RSPI && pull >= 0 &&
+                  writeback > pull && srsp_edge > writeback;
+
+    problem = "";
+    if (base < 0 || window_edge(W_FAB_SNP, line) - base != offset)
+      problem = "the snoop and the DirtyEvict were not sampled at the intended offset";
+    else if (srsp < 0)
+      problem = "the snoop of X got no fab_srsp";
+    else if (window_log[srsp].opcode inside {FAB_RSPI, FAB_RSPS} && (writeback < 0 || writeback >= srsp_edge))
+      problem = $sformatf("%s without data at %s before the write-back of X had left",
+                          fab_srsp_name(window_log[srsp].opcode), signed_text(srsp_edge - base));
+    else if (offset <= 0 && !snoop_first)
+      problem = "the snoop, sampled at or before the DirtyEvict, was not ordered first (GO_WritePull must follow its fab_srsp, data and d2h_rsp)";
+    else if (!snoop_first && !evict_first)
+      problem = "neither the snoop nor the DirtyEvict was ordered first";
+    if (problem == "" && fail_count != first_fail)
+      problem = $sformatf("%0d checks of the models failed during the trial", fail_count - first_fail);
+
+    outcomes = {outcomes, " ", signed_text(offset), problem != "" ? "x" : snoop_first ? "S" : "E"};
+    $display("NOTE windows %s: %s", what, window_story(base));
+    if (problem != "") begin
+      failed = {failed, " ", signed_text(offset)};
+      fail("windows", $sformatf("%s: %s; %s", what, problem, window_story(base)));
+    end
+    if (short)
+      wait_cycles(40);
+  endtask
+
+  // Holds h2d_req credit returns and spends the block's credits on SnpCur
+  // hits of lines that the device keeps.
+  task automatic spend_snoop_credits(string what);
+    if (!window_pool_ready) begin
+      for (int k = 0; k < POOL_LINES; k++)
+        device.push_request(D2H_RDOWN, line_at(POOL_SET + k, 1));
+      `TB_WAIT(device.idle(), 2000, "the lines for spending h2d_req credits")
+      wait_cycles(20);
+      window_pool_ready = 1;
+    end
+    device.credit_hold[0] = 1;
+    for (int round = 0; round < 4 && refm.outbound_credit(0) > 0; round++) begin
+      int count;
+      count = refm.outbound_credit(0);
+      for (int k = 0; k < count && k < POOL_LINES; k++)
+        fabric.send_snoop(FAB_SNPCUR, line_at(POOL_SET + k, 1));
+      `TB_WAIT(fabric.snoop_queue.size() == 0 && fabric.line_snooped.num() == 0, 600,
+               {what, ": SnpCur hits spending h2d_req credits"})
+      wait_cycles(4);
+    end
+    if (refm.outbound_credit(0) != 0)
+      fail("windows", $sformatf("%s: %0d h2d_req credits left after spending them", what, refm.outbound_credit(0)));
+  endtask
+
   // ================================================================ test selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2216,6 +2680,7 @@ module cxlha_tb;
       "regs":        run_regs();
       "mixed":       run_mixed();
       "random":      run_random();
+      "windows":     run_windows();
       default:       fail("bench", $sformatf("no run named %s", test_name));
     endcase
     finish_run();
