@@ -74,8 +74,7 @@
       "+test=reset_hclk",
       "+test=regs",
       "+test=mixed",
-      "+test=random +seed=1",
-      "+test=windows"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

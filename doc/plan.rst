@@ -954,11 +954,11 @@ engineer other than the RTL's author. The verification items are the following.
      - ``test=workload`` (throughput and activity for power),
        ``test=snoop_miss``, ``test=conflict``, ``test=victim_full``,
        ``test=reset_clk``, ``test=reset_hclk``, ``test=ordering``,
-       ``test=mixed`` and ``test=windows``. The last sweeps a host snoop of a
-       line that the device holds modified across each cycle from 8 before to
-       20 after the read that takes the line as a victim, and from 8 before to
-       12 after a DirtyEvict of the line, the latter also with ``h2d_req``
-       short of credit. Each counterexample of the model check becomes a test.
+       and ``test=mixed``. The conflict run ends with window sweeps of a host
+       snoop of a line that the device holds modified across each cycle from 8
+       before to 20 after the read that takes the line as a victim, and from 8
+       before to 12 after a DirtyEvict of the line, the latter also with
+       ``h2d_req`` short of credit. Each counterexample of the model check becomes a test.
    * - Mutants and coverage
      - Mutants from the first landing whose testbench passes, with survivors
        answered by better tests. Coverage from RTL freeze on.

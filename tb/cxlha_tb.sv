@@ -840,6 +840,7 @@ module cxlha_tb;
       fail("conflict", $sformatf("only %0d snoops met a read whose completion had come", refm.snoop_holds));
 
     run_bank_bursts();
+    run_windows();
   endtask
 
   // ---------------------------------------------------------------- grants in bank bursts
@@ -2680,7 +2681,6 @@ module cxlha_tb;
       "regs":        run_regs();
       "mixed":       run_mixed();
       "random":      run_random();
-      "windows":     run_windows();
       default:       fail("bench", $sformatf("no run named %s", test_name));
     endcase
     finish_run();
