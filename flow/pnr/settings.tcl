@@ -57,9 +57,11 @@ set row_min_width           2.16
 
 # ---------------------------------------------------------------- power
 # Stripes are width, spacing and pitch. M9 is the thin top layer, so its pitch
-# sets most of the drop between the bumps; the filter macros get M8 at twice
-# the core's density. Vias from M5 up to M8 and from M8 to M9 are spread to the
-# cut pitches that the ASAP7 deck accepts.
+# sets most of the drop between the bumps. The filter macros get twice the
+# core's M8 straps at half the width, because each M5 to M8 stack lands on M6
+# across its strap's width and M6 is the only horizontal layer over the rows.
+# Vias from M5 up to M8 and from M8 to M9 are spread to the cut pitches that
+# the ASAP7 deck accepts.
 set power_pin_layer         M9
 set rail_width              0.018
 set m5_strap                {0.12 0.072 2.7}
@@ -128,10 +130,11 @@ set clock_skew_limit        80.0
 # ---------------------------------------------------------------- global and detailed routing
 # Share of each layer's tracks that the global router leaves free for the
 # detailed router, one layer a line. The wide outline with pins in the west
-# and east loads the horizontal layers and leaves the vertical ones under half
-# used, so only M2, the pin layer, keeps a reserve on the horizontal side.
-set adjustment_M2           0.05
-set adjustment_M3           0.20
+# and east loads the horizontal layers, and the last overflow sat one track
+# over capacity in the tracker CAM, so the horizontal layers keep no reserve
+# and M3 a smaller one than the upper vertical layers.
+set adjustment_M2           0.0
+set adjustment_M3           0.15
 set adjustment_M4           0.0
 set adjustment_M5           0.20
 set adjustment_M6           0.0
