@@ -13,7 +13,7 @@ PNR_REPORTS  := $(PNR_DIR)/reports
 
 export PNR_DIR PNR_NETLIST PNR_SDC
 
-.PHONY: floorplan place groute ir-estimate floorplan-check floorplan-check-selftest picture pnr-clean
+.PHONY: floorplan place groute ir-estimate floorplan-check floorplan-check-selftest picture pnr-clean power-sources
 
 floorplan: $(PNR_DIR)/2_floorplan.odb                        ## outline, macros, pins, scan flops and power grid
 place: $(PNR_DIR)/3_place.odb                                ## global placement, scan chains, repair and legal placement
@@ -31,6 +31,11 @@ floorplan-check-selftest: $(PNR_DIR)/3_place.odb             ## the floorplan ch
 	@grep "FAIL" $(PNR_DIR)/logs/check_bad.log
 	@grep -q "highest signal layer M9 is not M7" $(PNR_DIR)/logs/check_bad.log
 	@echo "floorplan-check-selftest: the bad settings failed as they should"
+
+# The sign-off drop analysis is fed at the bumps, whose M9 straps are taken
+# from the power grid. The output is committed.
+power-sources: $(PNR_DIR)/2_floorplan.odb                  ## bump feed points for the sign-off drop analysis
+	$(PNR_PYTHON) scripts/power_sources.py $< signoff/cxlha_bumps.toml
 
 pnr-clean:
 	rm -rf $(PNR_DIR)

@@ -2,7 +2,7 @@
 # cxlha.toml : sign-off configuration of the cxlha level
 # -----------------------------------------------------------------------------
 
-include  = "signoff/cxlha.limits.toml"
+include  = ["signoff/cxlha.limits.toml", "signoff/cxlha_bumps.toml"]
 design   = "design.json"
 patience = 4
 
