@@ -66,7 +66,6 @@
       "+test=workload",
       "+test=snoop_miss",
       "+test=snoop_hit",
-      "+test=evict",
       "+test=conflict",
       "+test=victim_full",
       "+test=ordering",
@@ -74,7 +73,8 @@
       "+test=reset_hclk",
       "+test=regs",
       "+test=mixed",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=contracts"
     ]
   },
   "spec": "doc/interface.rst",

@@ -58,6 +58,8 @@ No port of the block is on a divided clock. Every crossing between ``clk`` and
 
 After ``rst_n`` the block initializes its filter for 256 ``clk`` cycles and
 then returns its credits. Software can see the end of that in STATUS.INIT_DONE.
+The link layer and the fabric port start returning their own credits only after
+they have seen this first return (section 6).
 While the clk domain is in reset the AHB slave answers every access with
 ERROR.
 
@@ -105,9 +107,11 @@ completes a read no later than any snoop that it orders after that read, sends
 the data with or after the completion, keeps at most one snoop to a line
 outstanding, answers a snoop that crosses this block's write-back with RspI and
 takes the data from the write-back, orders a write-back ahead of a later read
-and a later snoop response of its line, never holds a read's completion or data
-for the response to a snoop ordered after that read, and echoes the tag and
-CQID of every read.
+and a later snoop response of its line, and echoes the tag and CQID of every
+read. When a snoop of a line reaches ``fab_snp`` before the completion of a
+read of that line, the fabric sends the read's completion and data only after
+it has received the snoop's response and data. It never holds a read for the
+response to a snoop that it ordered after the read.
 
 The link layer must deliver the H2D transfers of one line to the device in the
 order in which the block sends them, across ``h2d_req``, ``h2d_rsp`` and
@@ -156,6 +160,14 @@ credits by returning them after reset. The block counts at most 31 a channel,
 so a neighbour must not advertise more than 31. For the full rate of one line
 every two cycles, each neighbour should advertise at least half its credit loop
 in cycles, rounded up. For a 5-cycle loop that is 3.
+
+The link layer must not return its first credit before it has seen the block's
+first return on a ``d2h_`` channel, nor the fabric port before the block's
+first return on a ``fab_`` channel. The block's counters leave reset at an edge
+that the neighbours cannot see, and a credit returned before it is lost until
+the next ``rst_n`` (interface document, sections 3.3 and 13.2). The
+``d2h_rsp``, ``d2h_data``, ``fab_cmp``, ``fab_snp`` and ``fab_rdat`` returns
+come whatever the setting of CTRL.REQ_EN.
 
 The only settings are CTRL.REQ_EN, which stops the device's requests by
 withholding ``d2h_req`` credits, and CTRL.CNT_EN, which enables the event

@@ -579,8 +579,10 @@ fab_rdat only with a credit from the block. The block returns a credit by
 pulsing the channel's ``*_crd_rtn`` for one cycle, at most once a cycle per
 channel. After ``rst_n`` it first initializes the snoop filter for 256 cycles,
 and then returns its advertised credits one a cycle on every channel, all
-channels starting in the same cycle. From then on it returns one credit each
-time it frees a buffer slot of the channel.
+channels starting in the same cycle. The d2h_req returns start only while
+CTRL.REQ_EN is 1, and the returns of the other five channels do not depend on
+any register. From then on the block returns one credit each time it frees a
+buffer slot of the channel.
 
 The advertised credits are the following.
 
@@ -621,9 +623,18 @@ one credit counter per channel. The counter is 0 after ``rst_n``, rises by one
 for each ``*_crd_rtn`` pulse, falls by one for each transfer, and saturates at
 31. A pulse and a transfer in the same cycle leave it unchanged. The block sends
 only while the count is above zero, and a transfer that has no credit waits.
-The counters can be read in the CREDITS register. The neighbour initializes
-these credits by returning them after reset, at any rate up to one a cycle, from
-the first edge at which the clk domain is out of reset (section 13.2).
+The counters can be read in the CREDITS register.
+
+The neighbour initializes these credits by returning them after reset, at any
+rate up to one a cycle. It returns its first credit on any of its channels only
+after it has sampled the block's first credit return of section 3.2. The link
+layer waits for the first return on d2h_req, d2h_rsp or d2h_data, and the
+fabric for the first return on fab_cmp, fab_snp or fab_rdat. The returns on
+d2h_rsp, d2h_data, fab_cmp, fab_snp and fab_rdat do not depend on CTRL, so both
+neighbours always see one. A credit returned earlier may be lost, because the
+neighbour cannot tell from ``rst_n`` at which edge the block's counters leave
+reset (section 13.2). The first credit may be returned in the cycle after the
+block's first return.
 
 4. Addresses and encodings
 --------------------------
@@ -1052,8 +1063,13 @@ model check assumes them, and a testbench's fabric model must keep them.
    for the same line that leaves on ``fab_srsp`` later. A core that acts on
    such a response, such as the RspI that follows a back-snoop's write-back,
    sees the written data.
-6. The fabric never makes the completion or the data of a read wait for the
-   response to a snoop that it ordered after that read.
+6. The fabric serializes a read with the host snoops of its line. A host snoop
+   that reaches ``fab_snp`` before the read's completion reaches ``fab_cmp``
+   is ordered ahead of the read, and the fabric sends the read's completion
+   and data only after it has received that snoop's ``fab_srsp`` and any snoop
+   data on ``fab_wdat``. This holds also for a snoop sent before the read's
+   ``fab_req`` arrived. The fabric never makes the completion or the data of a
+   read wait for the response to a snoop that it ordered after that read.
 7. The fabric echoes ``fab_req_tag`` and ``fab_req_cqid`` unchanged on the
    read's ``fab_cmp`` and ``fab_rdat``, sends exactly one completion for each
    read, and one ``fab_rdat`` for each read except RdOwnNoData.
@@ -1112,8 +1128,10 @@ says the order is free, a testbench must accept either order.
        applies depends on queueing and is free.
    * - Host snoop on a caching read's entry whose completion has not arrived
      - The snoop goes on at once, through the filter, as if no entry existed.
-       Its ``h2d_req`` and the read's later GO may reach the link in either
-       order.
+       The fabric has ordered it ahead of the read and completes the read only
+       after the snoop's ``fab_srsp`` and data (section 9.1, obligation 6). A
+       snoop sent to the device thus has its ``h2d_req`` and its ``d2h_rsp``
+       before the read's GO.
    * - Host snoop on a caching read's entry whose completion has arrived, GO
        and data not both sent
      - The snoop waits in the entry. It is issued after GO and data have both
@@ -1130,8 +1148,10 @@ says the order is free, a testbench must accept either order.
      - The completion counts as arrived, so the snoop waits behind GO and data
        as in the row above.
    * - Completion sampled after a host snoop to the same line
-     - If the snoop has already searched the tracker it goes on at once, and
-       the order of its ``h2d_req`` and the GO is free.
+     - The snoop is ordered ahead of the read, so the completion follows the
+       snoop's ``fab_srsp`` and data (section 9.1, obligation 6). The snoop
+       has then been answered as in the row on a read whose completion has not
+       arrived.
    * - Host snoop on a RdCurr entry or an unsupported-opcode entry, any phase
      - The entry never holds a snoop. The snoop goes on through the filter.
    * - Host snoop on an eviction entry, any phase
@@ -1331,10 +1351,14 @@ still carry transfers. A low level that no edge samples has no effect, and one
 sampled low level resets the whole domain.
 
 If ``rst_n`` is first sampled high at edge 0, the clk domain is out of reset
-from edge 2. Inputs sampled at edge 2 and later are taken, which includes the
-outbound credit returns of section 3.3. While the domain is in reset, and
-during the initialization that follows, every ``*_valid`` and ``*_crd_rtn``
-output is 0.
+from edge 2, and inputs sampled at edge 2 and later are taken. A credit return
+sampled before edge 2 is lost. Because ``rst_n`` is asynchronous at the pin,
+the synchronizer can first sample it high one edge later than a neighbour
+does, so a neighbour cannot tell which of its own edges is edge 2. The
+neighbours therefore start their outbound credit returns from the block's
+first credit return (section 3.3). While the domain is in reset, and during
+the initialization that follows, every ``*_valid`` and ``*_crd_rtn`` output is
+0.
 
 ``rst_n`` is the port's reset. It is asserted together with the link layer's
 reset (link down, device cache invalidated) and with the fabric port's reset of
@@ -1343,7 +1367,12 @@ the credits, tags and snoops that it holds for this agent. ``hclk`` and
 the counters, the credits and every register. After it the filter is
 initialized for 256 cycles, during which no credit is returned and so no
 transfer can arrive. The first credit returns follow, no earlier than edge 258
-after the release at edge 0, on all inbound channels in the same cycle.
+after the release at edge 0, on all inbound channels in the same cycle (on
+d2h_req only if CTRL.REQ_EN is then 1). From edge 2 after ``rst_n`` is first
+sampled low until these first returns, the block drives no ``*_crd_rtn``. After
+a reset of one or two edges a neighbour can still sample a return that the
+block drove before the reset, so a neighbour ignores the returns that it
+samples at the first three edges at which it sees ``rst_n`` high.
 
 The AHB bridge sees the clk domain's reset through a synchronized status flag.
 While it sees the reset, every access ends with ERROR, and an access caught in

@@ -61,9 +61,10 @@ agent does not use are undefined, so that idle states collapse.
 The fabric keeps the contract of the interface specification, section 9,
 in this way:
 
-* It serializes each line. A read of the agent that arrives while a host snoop
-  of the line is outstanding waits for that snoop's answer, which is the case
-  of a snoop ordered ahead of the read.
+* It serializes each line (obligation 6). While a host snoop of the line is
+  outstanding, whether it was sent before the agent's read arrived or while
+  the read waited for its completion, the read is not completed until the
+  snoop's response and any snoop data have been received.
 * A read it completes before a snoop of the same line has its completion
   written into the agent's ``fab_cmp`` input register before the snoop enters
   the ``fab_snp`` queue, so a completion and a snoop can be taken at one edge
@@ -331,6 +332,10 @@ The message model also assumes these obligations of the neighbours:
   order the block sends them, across the request, response and data channels.
 * The fabric orders a write-back ahead of a later snoop response of the same
   line, as well as ahead of a later read.
+* The fabric completes a read only after it has received the response and any
+  data of every host snoop of the line that it sent before the completion, so
+  a snoop that passes a read waiting for its completion is answered before the
+  read's GO.
 
 Review finding 2 states that host snoops must leave entries for back-snoops to
 avoid a deadlock. The message model finds no deadlock with host snoops allowed

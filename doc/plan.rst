@@ -318,10 +318,14 @@ tracker CAM is searched by the D2H request, the host snoop and the victim.
    the entry retires and then looks the filter up again.
 2. The fabric keeps the contract stated in the interface document, section
    9.1. Its obligation 5 orders a write-back ahead of a later read and a later
-   snoop response of the same line. The link layer delivers the H2D transfers
-   of one line to the device in the order sent, across its three channels
-   (section 9.2), which is what makes the port order of GO, data and snoops the
-   order that the device sees. The protocol model check assumes both.
+   snoop response of the same line. Its obligation 6 holds the completion of
+   a read that a snoop of its line reached first until that snoop's response
+   and data have arrived at the fabric, so the snoop that rule 1 lets go on
+   is answered before the read's GO and cannot undo the grant. The link layer
+   delivers the H2D transfers of one line to the device in the order sent,
+   across its three channels (section 9.2), which is what makes the port order
+   of GO, data and snoops the order that the device sees. The protocol model
+   check assumes these obligations.
 3. A D2H request to a line that has an outstanding request tracker entry, or an
    outstanding snoop or back-snoop in the snoop tracker, waits at the head of
    the request queue until that entry retires (for a snoop, until its response
@@ -582,6 +586,9 @@ asynchronous reset. In ``test_mode`` the synchronizer is bypassed by the pin.
 credits, tags and snoops it holds for this agent, while ``hclk`` and ``hrst_n``
 carry on. After ``rst_n`` the filter control writes every row of all eight
 macros to zero for 256 cycles, and no credit is returned before that ends.
+The link layer and the fabric port return their own first credits only after
+the block's first return, since neither can see the edge at which the
+synchronized reset releases the block's credit counters.
 While the clk domain is in reset the AHB bridge answers every access with
 ERROR, and the clk side ignores a request level that was already high when its
 reset ended. The bridge's address and data registers have no reset, because
@@ -917,8 +924,12 @@ engineer other than the RTL's author. The verification items are the following.
    * - Testbench runs
      - ``test=workload`` (throughput and activity for power),
        ``test=snoop_miss``, ``test=conflict``, ``test=victim_full``,
-       ``test=reset_clk``, ``test=reset_hclk``, ``test=ordering`` and
-       ``test=mixed``. Each counterexample of the model check becomes a test.
+       ``test=reset_clk``, ``test=reset_hclk``, ``test=ordering``,
+       ``test=mixed`` and ``test=contracts`` (the neighbours' credit start
+       after ``rst_n`` and reads completed just after the answer to a snoop
+       ordered ahead of them). Each counterexample of the model check becomes
+       a test. The device and fabric models check their own side of the
+       contracts of the interface document, section 9.
    * - Mutants and coverage
      - Mutants from the first landing whose testbench passes, with survivors
        answered by better tests. Coverage from RTL freeze on.
@@ -1000,6 +1011,40 @@ The reset pin bypass of ``cxlha_reset_sync`` (``test_mode`` high) is excluded
 in ``signoff/cxlha.toml`` with its reason, because functional runs hold
 ``test_mode`` at 0. The command also leaves out two points that constants
 switch off. The twelve runs took 12.4 s of their 40 s budget in run r10.
+
+17.2 Neighbour contracts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test=contracts`` keeps the neighbours right at the limits of obligation 6
+of the fabric and of the credit start after ``rst_n`` (interface document,
+sections 9.1, 3.3 and 13.2). The fabric model fails a run in which it sends a
+read's completion or data before the answer to a snoop that it ordered ahead of
+the read, and both neighbour models fail a run in which they return a credit
+before the block's first return. These checks, and those of the run, were seen
+to fail on a copy of the bench whose neighbours did what the earlier contract
+allowed. The results on the RTL of b698aae are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Neighbour behaviour outside the contract
+     - Result at the ports
+   * - RdOwn of a line in R held at the fabric, SnpInv of the line sent to the
+       device, completion and data 2 to 8 cycles after the ``h2d_req``, the
+       device's RspIHitI sent after it took GO-E and the data
+     - All seven trials fail. The RspIHitI arrives after the granted state E
+       was written and sets the way to I. The device then writes the line, and
+       the next SnpInv is answered RspI from the filter while memory is old.
+   * - Both neighbours return their credits from their first edge out of
+       reset, which is edge 1 of the block
+     - One credit of every outbound channel is lost. A channel given one
+       credit (``h2d_req``) never sends, so a snoop hit is never sent to the
+       device.
+   * - As above, with the neighbours released one edge before the block's
+       synchronizer, so that their returns start at edge 0
+     - Two credits of every channel are lost, and ``fab_srsp`` with two
+       credits never answers a snoop.
 
 18. Model check results
 -----------------------

@@ -205,6 +205,44 @@ module cxlha_tb;
                 ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hready,
                 ahb_hreadyout, ahb_hrdata, ahb_hresp});
 
+  // ---------------------------------------------------------------- first credit returns
+  // Edge of the first credit return after the release, by the block and by
+  // its neighbours, link side [0] and fabric side [1]
+  longint first_block_return [2];
+  longint first_neighbour_return [2];
+  longint out_transfers [6];
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      first_block_return     = '{-1, -1};
+      first_neighbour_return = '{-1, -1};
+    end else begin
+      if (first_block_return[0] < 0 && (d2h_req_crd_rtn || d2h_rsp_crd_rtn || d2h_data_crd_rtn))
+        first_block_return[0] = now;
+      if (first_block_return[1] < 0 && (fab_cmp_crd_rtn || fab_snp_crd_rtn || fab_rdat_crd_rtn))
+        first_block_return[1] = now;
+      if (first_neighbour_return[0] < 0 && (h2d_req_crd_rtn || h2d_rsp_crd_rtn || h2d_data_crd_rtn))
+        first_neighbour_return[0] = now;
+      if (first_neighbour_return[1] < 0 && (fab_req_crd_rtn || fab_srsp_crd_rtn || fab_wdat_crd_rtn))
+        first_neighbour_return[1] = now;
+    end
+
+  // outbound transfers by channel
+  always @(posedge clk) begin
+    if (h2d_req_valid)
+      out_transfers[0]++;
+    if (h2d_rsp_valid)
+      out_transfers[1]++;
+    if (h2d_data_valid)
+      out_transfers[2]++;
+    if (fab_req_valid)
+      out_transfers[3]++;
+    if (fab_srsp_valid)
+      out_transfers[4]++;
+    if (fab_wdat_valid)
+      out_transfers[5]++;
+  end
+
   // ================================================================ common steps
   localparam logic [11:0] REG_ID            = 12'h000;
   localparam logic [11:0] REG_CTRL          = 12'h004;
@@ -431,6 +469,12 @@ module cxlha_tb;
     wait_cycles(80);
 
     run_host_rounds();
+
+    // evictions, with the counters that they check cleared first
+    wait_idle(3000);
+    reg_write(REG_CNT_WRITEBACK, 0);
+    reg_write(REG_CNT_GOERR, 0);
+    run_evictions();
   endtask
 
   // ---------------------------------------------------------------- host snoop rounds
@@ -560,10 +604,9 @@ module cxlha_tb;
     end
   endtask
 
-  // ================================================================ run: evict
-  task automatic run_evict();
+  // ---------------------------------------------------------------- evictions
+  task automatic run_evictions();
     int unsigned writebacks;
-    power_up();
     fabric.read_latency = 12;
 
     // CleanEvict, DirtyEvict and CleanEvictNoData of held lines
@@ -728,8 +771,8 @@ module cxlha_tb;
       device.push_request(D2H_RDOWN, line);
       `TB_WAIT(fabric.read_received(line), 400, "the held read")
       fabric.send_snoop(FAB_SNPINV, line);
-      `TB_WAIT(refm.find_host_snoop(line) >= 0 && refm.snps[refm.find_host_snoop(line)].rsp_seen, 200,
-               "the device's answer to the snoop ahead of the completion")
+      `TB_WAIT(fabric.snoop_open(line), 200, "the snoop ahead of the completion")
+      `TB_WAIT(!fabric.snoop_open(line), 200, "the fab_srsp of the snoop ahead of the completion")
       wait_cycles(gap);
       fabric.release_line(line);
       `TB_WAIT(device.idle() && fabric.idle(), 400, "the read after the snoop")
@@ -2192,6 +2235,170 @@ module cxlha_tb;
     return 0;
   endfunction
 
+  // ================================================================ run: contracts
+  // Neighbours that keep their contracts right at the edges the contracts
+  // allow: initial credits from the cycle after the block's first return,
+  // and reads completed 0 to 8 cycles after the answer to a snoop of their
+  // line that the fabric ordered ahead of them.
+  localparam int CONTRACT_CREDITS [6] = '{2, 3, 4, 5, 2, 3};
+
+  function automatic logic [31:0] contract_credits_word();
+    logic [31:0] word;
+    word = '0;
+    for (int c = 0; c < 6; c++)
+      word[5 * c +: 5] = CONTRACT_CREDITS[c];
+    return word;
+  endfunction
+
+  task automatic run_contracts();
+    device.h2d_credits = '{CONTRACT_CREDITS[0], CONTRACT_CREDITS[1], CONTRACT_CREDITS[2]};
+    fabric.fab_credits = '{CONTRACT_CREDITS[3], CONTRACT_CREDITS[4], CONTRACT_CREDITS[5]};
+    power_up();
+    fabric.read_latency = 8;
+    check_initial_credits("after power-up");
+    for (int c = 0; c < 6; c++)
+      spend_credits(c);
+
+    // rst_n in mid-traffic
+    device.dirty_percent = 50;
+    start_traffic(400, 48);
+    wait_cycles(300);
+    @(posedge clk);
+    #(period_ns / 3.0) rst_n = 1'b0;
+    stop_traffic();
+    wait_cycles(20);
+    @(posedge clk);
+    #(period_ns / 3.0) rst_n = 1'b1;
+    wait_for_credits(400);
+    check_initial_credits("after rst_n in mid-traffic");
+    start_traffic(200, 32);
+    `TB_WAIT(traffic_left == 0, 8000, "traffic after the reset")
+    wait_idle(4000);
+    device.dirty_percent = 0;
+    for (int c = 0; c < 6; c++)
+      spend_credits(c);
+
+    read_behind_snoop_sweep();
+  endtask
+
+  // The neighbours start one edge after the block and return every initial
+  // credit, which the block must count in full.
+  task automatic check_initial_credits(string what);
+    `TB_WAIT(device.credit_due[0].size() == 0 && device.credit_due[1].size() == 0 &&
+             device.credit_due[2].size() == 0 && fabric.credit_due[0].size() == 0 &&
+             fabric.credit_due[1].size() == 0 && fabric.credit_due[2].size() == 0, 100,
+             "the neighbours' initial credits")
+    for (int side = 0; side < 2; side++)
+      if (first_block_return[side] < 0 || first_neighbour_return[side] != first_block_return[side] + 1)
+        fail("contracts", $sformatf("%s: first credit returns of side %0d at edge %0d from the block and %0d to it",
+                                    what, side, first_block_return[side], first_neighbour_return[side]));
+    expect_reg(REG_CREDITS, contract_credits_word(), {"CREDITS ", what});
+  endtask
+
+  // With the neighbour's returns of one channel held, work for two transfers
+  // more than its credits must send exactly its credits and leave 0.
+  task automatic spend_credits(int channel);
+    logic [39:0] lines [$];
+    logic [31:0] data;
+    longint      sent_before;
+    int          count;
+    count = CONTRACT_CREDITS[channel] + 2;
+    for (int k = 0; k < count; k++)
+      lines.push_back(line_at(640 + channel * 8 + k, 20 + traffic_tag));
+    traffic_tag++;
+
+    // lines the device must hold first
+    if (channel == 0 || channel == 5) begin
+      foreach (lines[k])
+        device.push_request(D2H_RDOWN, lines[k]);
+      `TB_WAIT(device.idle(), 2000, "the lines to snoop or evict")
+      wait_cycles(40);
+    end
+
+    if (channel < 3)
+      device.credit_hold[channel] = 1;
+    else
+      fabric.credit_hold[channel - 3] = 1;
+    wait_cycles(4);
+    sent_before = out_transfers[channel];
+    foreach (lines[k])
+      case (channel)
+        0:       fabric.send_snoop(FAB_SNPDATA, lines[k]);
+        4:       fabric.send_snoop(FAB_SNPCUR, lines[k]);
+        5: begin
+          device.make_dirty(lines[k]);
+          device.push_request(D2H_DIRTYEVICT, lines[k]);
+        end
+        default: device.push_request(D2H_RDSHARED, lines[k]);
+      endcase
+    wait_cycles(150);
+    if (out_transfers[channel] - sent_before != CONTRACT_CREDITS[channel])
+      fail("contracts", $sformatf("outbound channel %0d sent %0d transfers on %0d credits", channel,
+                                  out_transfers[channel] - sent_before, CONTRACT_CREDITS[channel]));
+    reg_read(REG_CREDITS, data);
+    if (data[5 * channel +: 5] != 0)
+      fail("contracts", $sformatf("outbound channel %0d kept %0d credits with work waiting", channel,
+                                  data[5 * channel +: 5]));
+
+    if (channel < 3)
+      device.credit_hold[channel] = 0;
+    else
+      fabric.credit_hold[channel - 3] = 0;
+    wait_idle(3000);
+    expect_reg(REG_CREDITS, contract_credits_word(), $sformatf("CREDITS after spending channel %0d", channel));
+  endtask
+
+  // A read of a line in R meets SnpInv of its line before its completion.
+  // The snoop goes to the device, which answers early or late, and the
+  // fabric completes the read gap cycles after it received fab_srsp. The
+  // grant must stay in the filter, so a later snoop of the dirty line is
+  // forwarded. The second half upgrades a line the device holds shared.
+  task automatic read_behind_snoop_sweep();
+    int trial;
+    trial = 0;
+    for (int upgrade = 0; upgrade < 2; upgrade++)
+      for (int late = 0; late < 2; late++)
+        for (int gap = 0; gap <= 8; gap++) begin
+          logic [39:0] line;
+          int          sid;
+          line = line_at(700 + trial, 1);
+          trial++;
+          if (upgrade) begin
+            request_line(D2H_RDSHARED, line);
+            wait_cycles(40);
+          end
+          device.snoop_delay_min = late ? 30 : 1;
+          device.snoop_delay_max = late ? 30 : 1;
+          fabric.answer_gap      = gap;
+          fabric.hold_line[line] = 1;
+          device.push_request(D2H_RDOWN, line);
+          `TB_WAIT(fabric.read_received(line), 400, "the held read")
+          fabric.send_snoop(FAB_SNPINV, line);
+          `TB_WAIT(fabric.snoop_open(line), 100, "the snoop ahead of the read")
+          fabric.release_line(line);
+          `TB_WAIT(device.idle() && fabric.idle(), 600, "the read behind the snoop")
+
+          sid = refm.find_host_snoop(line);
+          if (sid < 0 || !refm.snps[sid].fwd)
+            fail("contracts", $sformatf("snoop of %h ahead of its read did not reach the device", line));
+          if (fabric.last_cmp_edge[line] != fabric.last_close_edge[line] + 1 + gap)
+            fail("contracts", $sformatf("completion of %h at edge %0d, %0d after the snoop's answer, expected %0d",
+                                        line, fabric.last_cmp_edge[line],
+                                        fabric.last_cmp_edge[line] - fabric.last_close_edge[line], gap + 1));
+
+          device.make_dirty(line);
+          wait_cycles(20);
+          snoop_line(FAB_SNPINV, line);
+          sid = refm.find_host_snoop(line);
+          if (sid < 0 || !refm.snps[sid].fwd)
+            fail("contracts", $sformatf("line %h completed %0d cycles after the snoop's answer (late %0d, upgrade %0d) was lost from the filter",
+                                        line, gap, late, upgrade));
+        end
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 40;
+    fabric.answer_gap      = 0;
+  endtask
+
   // ================================================================ test selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2207,7 +2414,6 @@ module cxlha_tb;
       "workload":    run_workload();
       "snoop_miss":  run_snoop_miss();
       "snoop_hit":   run_snoop_hit();
-      "evict":       run_evict();
       "conflict":    run_conflict();
       "victim_full": run_victim_full();
       "ordering":    run_ordering();
@@ -2216,6 +2422,7 @@ module cxlha_tb;
       "regs":        run_regs();
       "mixed":       run_mixed();
       "random":      run_random();
+      "contracts":   run_contracts();
       default:       fail("bench", $sformatf("no run named %s", test_name));
     endcase
     finish_run();

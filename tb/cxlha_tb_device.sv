@@ -136,6 +136,7 @@ module cxlha_tb_device
   int          rsp_credits;
   int          data_credits;
   int          high_samples;
+  longint      block_return_edge;
   logic [11:0] next_cqid;
 
   int unsigned reads_completed;
@@ -249,11 +250,12 @@ module cxlha_tb_device
     credit_due[0].delete();
     credit_due[1].delete();
     credit_due[2].delete();
-    req_credits     = 0;
-    rsp_credits     = 0;
-    data_credits    = 0;
-    next_cqid       = 12'h001;
-    next_pull_bogus = 0;
+    req_credits       = 0;
+    rsp_credits       = 0;
+    data_credits      = 0;
+    block_return_edge = -1;
+    next_cqid         = 12'h001;
+    next_pull_bogus   = 0;
   endfunction
 
   function automatic logic [11:0] take_cqid();
@@ -511,21 +513,34 @@ module cxlha_tb_device
       high_samples <= 0;
       reset_state();
     end else begin
-      if (high_samples < 2)
+      if (high_samples < 3)
         high_samples <= high_samples + 1;
 
+      // own credit returns as the block samples them
+      if ((h2d_req_crd_rtn || h2d_rsp_crd_rtn || h2d_data_crd_rtn) && block_return_edge < 0)
+        fail("device", "H2D credit returned before the block's first credit return after reset");
+
+      // Returns sampled in the first three edges out of reset can be left
+      // over from before a short reset, so they are not taken.
+      if (high_samples >= 3 && (d2h_req_crd_rtn || d2h_rsp_crd_rtn || d2h_data_crd_rtn) && block_return_edge < 0) begin
+        block_return_edge = now;
+        give_credits(0, h2d_credits[0]);
+        give_credits(1, h2d_credits[1]);
+        give_credits(2, h2d_credits[2]);
+      end
+
       // credits from the block
-      if (d2h_req_crd_rtn) begin
+      if (high_samples >= 3 && d2h_req_crd_rtn) begin
         req_credits++;
         if (req_credits > D2H_REQ_CREDITS)
           fail("device", $sformatf("d2h_req credits held %0d, above the advertised %0d", req_credits, D2H_REQ_CREDITS));
       end
-      if (d2h_rsp_crd_rtn) begin
+      if (high_samples >= 3 && d2h_rsp_crd_rtn) begin
         rsp_credits++;
         if (rsp_credits > D2H_RSP_CREDITS)
           fail("device", $sformatf("d2h_rsp credits held %0d, above the advertised %0d", rsp_credits, D2H_RSP_CREDITS));
       end
-      if (d2h_data_crd_rtn) begin
+      if (high_samples >= 3 && d2h_data_crd_rtn) begin
         data_credits++;
         if (data_credits > D2H_DATA_CREDITS)
           fail("device", $sformatf("d2h_data credits held %0d, above the advertised %0d", data_credits, D2H_DATA_CREDITS));
@@ -543,13 +558,6 @@ module cxlha_tb_device
       if (h2d_req_valid) begin
         take_snoop(h2d_req_opcode, h2d_req_addr, h2d_req_uqid);
         credit_due[CH_REQ].push_back(now + credit_delay);
-      end
-
-      // first edge that the block samples after its reset: hand out credits
-      if (high_samples == 1) begin
-        give_credits(0, h2d_credits[0]);
-        give_credits(1, h2d_credits[1]);
-        give_credits(2, h2d_credits[2]);
       end
 
       if (high_samples >= 1) begin

@@ -86,8 +86,7 @@ module cxlha_tb_fabric
     bit          data_expected;
     bit          data_seen;
     longint      t_rsp;
-    bit           ahead_of_read;
-    logic [511:0] golden_at_send;
+    longint      t_closed;
   } snoop_t;
 
   localparam int CH_REQ  = 0;
@@ -106,6 +105,7 @@ module cxlha_tb_fabric
   int unsigned fab_credits [3]       = '{16, 16, 16};
   int unsigned credit_delay          = 1;
   bit          credit_hold [3]       = '{0, 0, 0};
+  int unsigned answer_gap            = 0;
 
   // ---------------------------------------------------------------- state
   logic [511:0]   memory [logic [39:0]];
@@ -119,6 +119,7 @@ module cxlha_tb_fabric
   int          snp_credits;
   int          rdat_credits;
   int          high_samples;
+  longint      block_return_edge;
   logic [9:0]  next_htag;
 
   bit          pair_pending;
@@ -130,6 +131,11 @@ module cxlha_tb_fabric
   longint      last_cmp_edge [logic [39:0]];
   longint      last_snoop_edge [logic [39:0]];
   longint      last_srsp_edge [logic [39:0]];
+  longint      last_close_edge [logic [39:0]];
+
+  logic [39:0] cmp_line;
+  longint      rdat_cmp_edge;
+  logic [39:0] rdat_line;
 
   // ---------------------------------------------------------------- test interface
   function automatic void send_snoop(logic [1:0] opcode, logic [39:0] addr, int unsigned delay = 0);
@@ -225,11 +231,12 @@ module cxlha_tb_fabric
     credit_due[0].delete();
     credit_due[1].delete();
     credit_due[2].delete();
-    cmp_credits  = 0;
-    snp_credits  = 0;
-    rdat_credits = 0;
-    next_htag    = 10'h001;
-    pair_pending = 0;
+    cmp_credits       = 0;
+    snp_credits       = 0;
+    rdat_credits      = 0;
+    block_return_edge = -1;
+    next_htag         = 10'h001;
+    pair_pending      = 0;
 
     // The device lost its cache with the port reset, so memory holds the newest copies.
     foreach (golden[line])
@@ -274,11 +281,6 @@ module cxlha_tb_fabric
       entry.grant = FAB_GRANT_I;
     entry.data = entry.error ? line_pattern(addr, 32'hEEEE) : memory_line(addr);
     reads[tag] = entry;
-
-    // A snoop sent before this read arrived is ordered ahead of it.
-    foreach (snoops[h])
-      if (snoops[h].open && !snoops[h].rsp_seen && snoops[h].addr == addr)
-        snoops[h].ahead_of_read = 1;
   endfunction
 
   function automatic void take_snoop_response(logic [2:0] opcode, logic [9:0] htag);
@@ -299,10 +301,7 @@ module cxlha_tb_fabric
 
     case (opcode)
       FAB_RSPI, FAB_RSPS: begin
-        // A snoop sent while a read of the line waited for its completion is
-        // ordered ahead of that read, so the line may have moved on since.
-        if (memory_line(entry.addr) != golden_line(entry.addr) &&
-            !(entry.ahead_of_read && memory_line(entry.addr) == entry.golden_at_send))
+        if (memory_line(entry.addr) != golden_line(entry.addr))
           fail("fabric", $sformatf("snoop of %h answered %s without data while memory is stale",
                                    entry.addr, opcode == FAB_RSPI ? "RspI" : "RspS"));
         if (snoops[htag].data_seen)
@@ -325,7 +324,9 @@ module cxlha_tb_fabric
   endfunction
 
   function automatic void close_snoop(logic [9:0] htag);
-    snoops[htag].open = 0;
+    snoops[htag].open     = 0;
+    snoops[htag].t_closed = now;
+    last_close_edge[snoops[htag].addr] = now;
     if (line_snooped.exists(snoops[htag].addr))
       line_snooped.delete(snoops[htag].addr);
   endfunction
@@ -376,11 +377,18 @@ module cxlha_tb_fabric
     entry.data_expected = 0;
     entry.data_seen     = 0;
     entry.t_rsp         = 0;
-    entry.ahead_of_read = read_received(addr);
-    entry.golden_at_send = golden_line(addr);
+    entry.t_closed      = 0;
     snoops[htag]        = entry;
     line_snooped[addr]  = 1;
     last_snoop_edge[addr] = now + 1;
+  endfunction
+
+  // A read waits for every snoop of its line already sent, which is ordered
+  // ahead of it, and then answer_gap cycles more.
+  function automatic bit behind_snoop(logic [39:0] addr);
+    if (line_snooped.exists(addr))
+      return 1;
+    return last_close_edge.exists(addr) && now + 1 <= last_close_edge[addr] + answer_gap;
   endfunction
 
   function automatic int pick_completion();
@@ -389,7 +397,8 @@ module cxlha_tb_fabric
     best     = -1;
     best_due = 0;
     for (int t = 0; t < 64; t++)
-      if (reads[t].busy && !reads[t].cmp_sent && !reads[t].held && reads[t].due <= now + 1)
+      if (reads[t].busy && !reads[t].cmp_sent && !reads[t].held && reads[t].due <= now + 1 &&
+          !behind_snoop(reads[t].addr))
         if (best < 0 || reads[t].due < best_due) begin
           best     = t;
           best_due = reads[t].due;
@@ -412,6 +421,16 @@ module cxlha_tb_fabric
     return best;
   endfunction
 
+  // A completion, or the data of a read completed at edge completed, that the
+  // block samples at edge sampled must follow the answer to every snoop of the
+  // line sent before the completion.
+  function automatic void check_read_order(string what, logic [39:0] addr, longint completed, longint sampled);
+    foreach (snoops[h])
+      if (snoops[h].addr == addr && snoops[h].t_sent < completed && (snoops[h].open || snoops[h].t_closed >= sampled))
+        fail("fabric", $sformatf("%s of %h at edge %0d ahead of the answer to the snoop sent at edge %0d",
+                                 what, addr, sampled, snoops[h].t_sent));
+  endfunction
+
   function automatic void retire_read(int t);
     if (reads[t].cmp_sent && (reads[t].data_sent || reads[t].opcode == FAB_RDOWNNODATA)) begin
       reads[t].busy = 0;
@@ -431,21 +450,40 @@ module cxlha_tb_fabric
       high_samples <= 0;
       reset_state();
     end else begin
-      if (high_samples < 2)
+      if (high_samples < 3)
         high_samples <= high_samples + 1;
 
+      // own completions and data as the block samples them
+      if (fab_cmp_valid)
+        check_read_order("completion", cmp_line, now, now);
+      if (fab_rdat_valid)
+        check_read_order("read data", rdat_line, rdat_cmp_edge, now);
+
+      // own credit returns as the block samples them
+      if ((fab_req_crd_rtn || fab_srsp_crd_rtn || fab_wdat_crd_rtn) && block_return_edge < 0)
+        fail("fabric", "fabric credit returned before the block's first credit return after reset");
+
+      // Returns sampled in the first three edges out of reset can be left
+      // over from before a short reset, so they are not taken.
+      if (high_samples >= 3 && (fab_cmp_crd_rtn || fab_snp_crd_rtn || fab_rdat_crd_rtn) && block_return_edge < 0) begin
+        block_return_edge = now;
+        give_credits(0, fab_credits[0]);
+        give_credits(1, fab_credits[1]);
+        give_credits(2, fab_credits[2]);
+      end
+
       // credits from the block
-      if (fab_cmp_crd_rtn) begin
+      if (high_samples >= 3 && fab_cmp_crd_rtn) begin
         cmp_credits++;
         if (cmp_credits > FAB_CMP_CREDITS)
           fail("fabric", $sformatf("fab_cmp credits held %0d, above the advertised %0d", cmp_credits, FAB_CMP_CREDITS));
       end
-      if (fab_snp_crd_rtn) begin
+      if (high_samples >= 3 && fab_snp_crd_rtn) begin
         snp_credits++;
         if (snp_credits > FAB_SNP_CREDITS)
           fail("fabric", $sformatf("fab_snp credits held %0d, above the advertised %0d", snp_credits, FAB_SNP_CREDITS));
       end
-      if (fab_rdat_crd_rtn) begin
+      if (high_samples >= 3 && fab_rdat_crd_rtn) begin
         rdat_credits++;
         if (rdat_credits > FAB_RDAT_CREDITS)
           fail("fabric", $sformatf("fab_rdat credits held %0d, above the advertised %0d", rdat_credits, FAB_RDAT_CREDITS));
@@ -463,12 +501,6 @@ module cxlha_tb_fabric
       if (fab_wdat_valid) begin
         take_write(fab_wdat_kind, fab_wdat_htag, fab_wdat_addr, fab_wdat_data, fab_wdat_poison);
         credit_due[CH_WDAT].push_back(now + credit_delay);
-      end
-
-      if (high_samples == 1) begin
-        give_credits(0, fab_credits[0]);
-        give_credits(1, fab_credits[1]);
-        give_credits(2, fab_credits[2]);
       end
 
       if (high_samples >= 1) begin
@@ -491,7 +523,6 @@ module cxlha_tb_fabric
             fab_snp_addr   <= pair_addr;
             fab_snp_htag   <= htag;
             open_snoop(htag, pair_opcode, pair_addr);
-            snoops[htag].ahead_of_read = 0;
             snp_credits--;
             snoop_sent   = 1;
             pair_pending = 0;
@@ -509,6 +540,7 @@ module cxlha_tb_fabric
           fab_cmp_cqid   <= reads[cmp_pick].cqid;
           fab_cmp_state  <= reads[cmp_pick].grant;
           fab_cmp_error  <= reads[cmp_pick].error;
+          cmp_line       <= reads[cmp_pick].addr;
           cmp_credits--;
           reads[cmp_pick].cmp_sent = 1;
           reads[cmp_pick].t_cmp    = now + 1;
@@ -525,6 +557,8 @@ module cxlha_tb_fabric
             fab_rdat_cqid   <= reads[data_pick].cqid;
             fab_rdat_data   <= reads[data_pick].data;
             fab_rdat_poison <= reads[data_pick].poison;
+            rdat_line       <= reads[data_pick].addr;
+            rdat_cmp_edge   <= reads[data_pick].t_cmp;
             rdat_credits--;
             reads[data_pick].data_sent = 1;
           end
