@@ -12,8 +12,9 @@ frozen. Findings 13 to 17 come from a later reading of the fixed plan while the
 specification was written. Findings 18 to 22 are holes that the protocol model
 check found in the rules, each shown by a counterexample of one of its models.
 The counterexample is named in the last column with the bench run that repeats
-it as a directed test. Any later change to the architecture is reviewed the
-same way.
+it as a directed test. Findings 23 to 26 come from a second reading of the
+plan after RTL freeze. Each was run as a directed test on the frozen design.
+Any later change to the architecture is reviewed the same way.
 
 2. Findings
 -----------
@@ -261,3 +262,62 @@ unless the interface document is named.
        rule 3).
      - ``cex_read_of_victimized_line`` of the pipeline model, and
        ``test=ordering``
+   * - 23
+     - The set is full and the device holds V modified. A read of A takes V
+       as its victim in S1, and V's back-snoop entry appears a cycle later. A
+       host SnpInv V that searched the snoop tracker a cycle or two before
+       finds no entry, and its S1 takes A's row through the bypass and
+       misses, so RspI would leave while the device owns V.
+     - high
+     - Already closed by the fix of finding 19: the victim chosen while a
+       snoop of its line is in the filter pipeline joins that snoop's
+       conflicts, so the snoop waits for the back-snoop and its write-back
+       and then misses (section 5, rule 5). No change.
+     - ``test=conflict``, window sweep of SnpInv and SnpData from 8 cycles
+       before to 20 after the read (58 trials, all pass; seen failing on a
+       copy whose snoop tracker searches always miss)
+   * - 24
+     - A RdOwn X waits for its completion with its way in R. SnpInv X
+       arrives first and goes to the device at once. If the fabric completes
+       the read before the snoop's answer, GO-E leaves, E is written and the
+       entry retires, and the device's RspIHitI then turns E into I while
+       the device owns X. The next snoop misses and the fabric reads stale
+       memory. Gaps of 0 to 6 cycles after the ``h2d_req`` all failed on the
+       design under the former fabric contract.
+     - high
+     - The fabric serializes a read with the snoops of its line. A snoop that
+       reaches ``fab_snp`` before the read's completion is ordered ahead,
+       and the completion and data follow its ``fab_srsp`` and data
+       (interface document, section 9.1, obligation 6). The message model's
+       fabric already waited, so it could not find the case. No RTL change.
+     - ``test=contracts``, completions 0 to 8 cycles after the answer (36
+       trials), and the fabric model's check of the obligation
+   * - 25
+     - The device holds X modified. A DirtyEvict X searches the snoop tracker
+       in the cycle of a host SnpInv X's search or while the snoop is in the
+       filter pipeline, finds nothing and sends GO_WritePull ahead of the
+       snoop's ``h2d_req``. The device then answers the snoop as invalid, and
+       RspI reaches the fabric before the write-back.
+     - high
+     - Already closed by the fix of finding 18: a host snoop takes its snoop
+       tracker entry when it leaves the ``fab_snp`` queue, and a request
+       searching in that cycle compares the snoop's line directly (interface
+       document, section 10). No change.
+     - ``test=conflict``, window sweep of SnpInv and SnpData from 8 cycles
+       before to 12 after the DirtyEvict, with and without ``h2d_req``
+       credit (84 trials, all pass; seen failing on the same broken copy)
+   * - 26
+     - The neighbours return their first outbound credits as soon as they
+       leave reset. The block's synchronizer holds its counters in reset for
+       two more edges, so those returns are lost for good, and a channel of
+       two credits can stay dead. Under the former contract one or two
+       credits a channel were lost, and a snoop hit never reached the device.
+     - high
+     - A neighbour returns its first credit only after it has sampled the
+       block's first credit return. That return comes at least 256 cycles
+       after the release, on d2h_rsp, d2h_data and the fabric's inbound
+       channels whatever CTRL holds, so no new port is needed (interface document, sections 3.3 and 13.2). No RTL
+       change.
+     - ``test=contracts``, first returns one edge after the block's, after
+       power-up and after ``rst_n`` in mid-traffic, and the device and fabric
+       models' checks of the start
