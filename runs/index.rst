@@ -8,8 +8,8 @@ cxlha run records
 Each run that decided something is listed below, failed ones too. Slack is
 setup at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of
 uncertainty, from placement parasitics unless the stage says otherwise. Hold
-is not judged before the clock tree, and no run has reached detailed routing,
-so the DRC column is empty throughout.
+is not judged before the clock tree. Only r17 reached detailed routing, and
+the DRC column gives the router's own count of violations.
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +179,26 @@ so the DRC column is empty throughout.
      - 183 after 15 extra iterations
      - not run
      - 20,074 with macros (54%)
+   * - r16
+     - 99c22ab
+     - floorplan to global route, M8 straps of 0.8 um over the filter macros,
+       global route failed
+     - -44
+     - -2.51
+     - +10.1
+     - 21 after 15 extra iterations
+     - not run
+     - 20,057 with macros (54%)
+   * - r17
+     - 99c22ab
+     - global route and repair on r16's tree, no horizontal reserve;
+       detailed route stopped in its second pass
+     - -86 (global route)
+     - -1.89
+     - +0.5
+     - 0
+     - 283,490 after the first pass, stopped
+     - 20,145 with macros (55%)
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run.
@@ -196,3 +216,4 @@ and the fix that followed each run.
 - `r13, global-route congestion and the routing reserve <r13_congestion.rst>`_
 - `r14, clock tree and global route of the design <r14_clock_tree_and_global_route.rst>`_
 - `r15, scan chains grouped by clock net <r15_scan_groups.rst>`_
+- `r16 and r17, macro grid and routing reserve <r16_r17_routing.rst>`_

@@ -13,9 +13,11 @@ Yosys and OpenROAD stages under make.
 
 The picture is the placed design of run r06 (RTL commit 1f697af): the filter's
 four facing macro pairs in the east, the two 64x28 payload macros in the
-middle, metal hidden. **The design is not signed off.** It has been placed and its clock tree built and
-repaired, but global route still overflows, so no GDS and no full sign-off run
-exist yet.
+middle, metal hidden. **The design is not signed off.** Its clock tree is
+built and repaired, and global route ends with no overflow once the routing
+reserve is taken off the horizontal layers (run r17). The detailed router
+then found 283,490 violations in its first pass and was stopped in its
+second, so no routed database, GDS or full sign-off run exists yet.
 
 ## Targets and results
 
@@ -25,20 +27,23 @@ The RTL is frozen at commit 99c22ab (see the plan, section 16.2).
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Clock clk, placed | 900 MHz (1.111 ns), setup at SS with 5% OCV, 30 ps; placed bound -56 ps | WNS -0.9 ps, TNS -1.6 ps | r12, 99c22ab |
-| Clock clk, after the clock tree | setup and hold met at SS and FF | slow setup -27.4 ps (TNS -0.44 ns), hold +20.9 ps; fast setup +142.0 ps, hold +9.8 ps | r15, 52467d6 |
-| Global route | no overflow before detailed routing | 183 edges left on the clock-tree database (M6 137, M4 29, M2 6), most at the west end of the north macro row | r15, 52467d6 |
-| Placed cells | about 50,000 | 90,609 standard cells and 5,043 taps (placed); 96,580 standard cells after the clock tree (1,279 clock buffers, 4,589 hold buffers), 54.5% of the core | r12, r15 |
+| Clock clk, placed | 900 MHz (1.111 ns), setup at SS with 5% OCV, 30 ps; placed bound -56 ps | WNS -20.6 ps, TNS -44.4 ps | r16, 7658a36 |
+| Clock clk, after the clock tree | setup and hold met at SS and FF | slow setup -44.2 ps (TNS -2.51 ns), hold +16.5 ps; fast setup +139.5 ps, hold +10.1 ps | r16, 7658a36 |
+| Clock clk, at global route | setup and hold met at SS and FF | after repair: slow setup -86.3 ps (TNS -1.89 ns), hold +16.9 ps; fast hold +0.5 ps | r17, cb008c6 |
+| Global route | no overflow before detailed routing | 0 overflowed edges | r17, cb008c6 |
+| Detailed route | no router violation | 283,490 after the first pass (M2, M3 and M4 shorts and end-of-line), stopped in the second | r17, cb008c6 |
+| Placed cells | about 50,000 | 96,453 standard cells after the clock tree (1,272 clock buffers, 4,450 hold buffers) and 5,043 taps, 54% of the core | r16, 7658a36 |
 | Tracker depth | 48 to 64, nearest 50,000 cells | 48 | 1f697af |
-| Utilization | 52%, 1.5:1 rectangle | 51.9%, core 233.7 x 157.7 um, outline fixed at freeze | r12, 99c22ab |
-| SLVT share | at most 28% of cells | 0.48% placed | r12, 99c22ab |
-| Insertion, skew | at most 350 ps, 80 ps over every sink | clk 311 ps, 76.4 ps at SS (187 ps, 51.5 ps at FF), SRAM clock pins included; hclk 64.5 ps, 1.4 ps | `make clock-check`, r15 |
-| Throughput | 98% of depth over 128 cycles | 375 lines per 1,000 cycles, 100% | bench `test=workload`, 99c22ab |
-| Snoop miss | answered within 6 cycles | 5 cycles | bench `test=snoop_miss`, 99c22ab |
-| Trace comparison | rebanked RTL equals 256x128 build at the ports | all twelve runs identical, 69,628 cycles | `make trace-compare`, 4be431a |
+| Utilization | 52%, 1.5:1 rectangle | 51.9% placed, core 233.7 x 157.7 um, outline fixed at freeze | r12, 99c22ab |
+| SLVT share | at most 28% of cells | 0.88% after the clock tree | r16, 7658a36 |
+| Insertion, skew | at most 350 ps, 80 ps over every sink | clk 308.0 ps, 73.9 ps at SS (184.5 ps, 49.6 ps at FF), SRAM clock pins included; hclk 64.5 ps, 1.4 ps; placement parasitics | `make clock-check`, r16 |
+| Throughput | 98% of depth over 128 cycles | 375 lines per 1,000 cycles, 100% | bench `test=workload`, f9b2875 |
+| Snoop miss | answered within 6 cycles | 5 cycles | bench `test=snoop_miss`, f9b2875 |
+| Trace comparison | rebanked RTL equals 256x128 build at the ports | all twelve runs identical, 97,579 cycles | `make trace-compare`, f9b2875 |
 | Shape check | only listed macro shapes | 8 x fakeram_256x64, 2 x fakeram7_64x28 | `make shape-check`, synthesized netlist |
-| Coverage | 90% of lines and branches | 100% and 100%, one exclusion (scan-only reset bypass) | r10, 99c22ab |
-| Static IR drop | at most 3% per rail | estimate 2.90% VDD, 2.36% VSS (placed, default activity, SRAMs at 2.5 and 1.0 mW) | `make ir-estimate` on 59f29bd |
+| Coverage | 90% of lines and branches | 100% (1,279 lines) and 100% (565 branches), one exclusion (scan-only reset bypass) | `signoff run --only coverage`, f9b2875 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff run --only mutants`, f9b2875 |
+| Static IR drop | at most 3% per rail | estimate 2.78% VDD, 2.62% VSS (placed, default activity, SRAMs at 2.5 and 1.0 mW, fed at the bumps) | `make ir-estimate`, r16 |
 | Scan chains | 16 chains, shift at 100 MHz | 16 chains, 15,196 stages, every chain shifts in Icarus with no wrong bit | `make scan-shift` on r15's placement, 52467d6 |
 | Control outputs after reset | never unknown | none unknown on RTL, synthesized and placed netlists | `make xstate` |
 
@@ -47,56 +52,68 @@ The RTL is frozen at commit 99c22ab (see the plan, section 16.2).
 Closed:
 
 - Specification, interface, design review and integration notes in `doc/`.
+  A second reading of the plan gave four more cases (review findings 23 to
+  26). Two were already closed in the RTL, and two are settled in the
+  neighbours' contracts (a read ordered behind a snoop completes after the
+  snoop's answer, and credit returns start after the block's first one);
+  each has a directed test. No RTL changed.
 - Two Murphi models (`make model`), which found five protocol holes; each is
   in the specification and the review table, and each counterexample is a
   bench test.
 - The whole RTL at full size, the reference model and the self-checking bench;
-  all twelve runs pass. The snoop-miss latency and the throughput goal are
-  met. Coverage is 100% of lines and branches with one written exclusion.
+  all twelve runs pass, with window sweeps of snoops against victims and
+  evictions and the neighbours' contracts at their limits. The snoop-miss
+  latency and the throughput goal are met. Coverage is 100% of lines and
+  branches with one written exclusion.
 - The filter rebanked onto eight 256x64 macros; the trace comparison and the
   shape check run, and each was seen to fail on a bad input.
 - Synthesis, constraints for func, shift and the flow, floorplan, macro and
   pin placement, power grid, scan swap and stitching of 16 chains, placement
-  with setup repair. Placed timing meets the placed bound of -56 ps (r12).
+  with setup repair. Placed timing meets the placed bound of -56 ps (r16).
 - RTL freeze at 99c22ab, with the outline fixed from the measured area.
 - Clock tree with the SRAM clock pins on register leaves, timing and hold
   repair at both corners, and the project's clock check over every sink.
+- The M8 straps over the filter macros are 0.8 um wide, so that the M6
+  landings of their via stacks leave 444 of the 654 M6 tracks over a macro
+  to the data crossing (396 were blocked before). Global-route overflow fell
+  from 183 edges to 21 with the routing reserve of r15 (run r16).
 - The project's own checks: scan shift through every chain, four-state
   outputs after each reset, SLVT share (`make checks`, `make
   checks-selftest`; see `doc/signoff_checks.rst`).
-- A clean-clone `.ci/run` of 52467d6, the last commit that changes an input
-  of CI, passed 11 of 11 steps, with lock, design, bench, coverage and
-  mutants all passing.
+- The sign-off drop analysis is fed at the assumed bumps
+  (`signoff/cxlha_bumps.toml`, written by `make power-sources`).
 
 Open:
 
-- Routing. With the stock reserve of 0.25 on every layer, global route
-  overflowed by about 29,000 horizontal edges, in the west half where the
-  tracker CAM lies (run r13). A smaller reserve on the horizontal layers left
-  285 edges on the placed design and 183 on the clock-tree database (run
-  r15), most of them where the tracker CAM's strip meets the west end of the
-  north macro row. The route stage stops on overflow, so detailed routing,
-  fill, GDS, the hand-off views and the whole sign-off run in both modes have
-  not been made, and `make signoff` has never run through. Review finding 11
+- Routing. Global route ends with no overflow only with no reserve on the
+  horizontal layers (r17, 21 edges with r16's reserve), and the detailed
+  router cannot realize those guides: 283,490 violations after its first
+  pass of 70 minutes, mostly on M2 and M4, and no progress early in the
+  second pass, which was stopped. The wire demand (1.65 m for 96,453 cells,
+  about twice the planned cell count) has to come down or spread out before
+  routing is tried again with the reserve restored. Detailed routing, fill,
+  GDS, the hand-off views and the whole sign-off run in both modes have not
+  been made, and `make signoff` has never run through. Review finding 11
   stays open. The finishing, GDS and view stages ran only on a three-cell
-  design and on a copy of the clock-tree database standing in for a routed
-  one.
-- After the clock tree, setup at the slow corner misses by 27.4 ps (TNS
-  -0.44 ns, run r15); the repair at global route has not yet been measured.
-- Size. The placed design holds 90,609 standard cells against about 50,000
-  planned, and the clock tree and hold repair add about 6,000 more (run r15).
-  Grouping the scan chains by clock net cut the hold buffers from 8,044 to
-  4,589; 2,739 of them still hold shift paths between branches of the tree.
-- The mutant check passes with no margin: 26 of 30 in the "all" draw (26
-  needed) and 17 of 20 in control. Seven survivors are argued in the
-  plan's verification section as not visible at the ports.
+  design and on a stand-in database.
+- Setup at the slow corner misses. After the clock tree it reads -44.2 ps
+  (r16), and with global-route parasitics -231 ps before repair and -86.3 ps
+  after it (TNS -1.89 ns, r17). The worst paths at global route run from the
+  snoop lookup address register into the tracker's CAM match and hold
+  decision, where an INVx1 drives the address fanout for 395 ps, and the
+  launching register's clock arrives 48 ps after the capturing register's. No ECO stage on the routed database exists yet.
+- Size. The design holds 96,453 standard cells after the clock tree against
+  about 50,000 planned (r16). Grouping the scan chains by clock net cut the
+  hold buffers from 8,044 to about 4,500.
+- The mutant check passes with no margin in the "all" draw: 26 of 30 (26
+  needed), and 17 of 20 in control. The survivors are argued in the plan's
+  verification section as not visible at the ports.
 - A clean-clone `.ci/run` of 52467d6 took about 28 minutes on a shared
-  machine, against the aim of 20: mutants alone took 28 minutes, the bench
-  and coverage 15 each.
-- The IR estimate is from the placed database of 59f29bd, with a thin margin
-  (2.90%), and M9 could not be made denser over the macro rows.
-- The project's own checks ran on the placed design only; utilization and
-  outline are checked on the placed database only.
+  machine, against the aim of 20; mutants alone took 28 minutes.
+- The IR figure is the estimate on the placed design (r16, 2.78% against
+  3%), with assumed bumps; the sign-off analysis on the routed design has not
+  run.
+- The project's own checks ran on the placed design only.
 - Two RTL arms are unreachable from the ports (the error arm of the tracker's
   `filter_state()`, whose only call passes 0, and the bridge's wait-phase
   error arm, since the register bank never reports an error). Both are
