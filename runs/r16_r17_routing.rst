@@ -121,6 +121,50 @@ elsewhere. The demand is the wire itself, 1.65 m after the first pass for
 next pass has to lower that demand, or spread it, with the reserve of r16
 restored, rather than take reserve away.
 
+The nets driven by buffers and inverters carry 0.90 m of the 1.39 m of
+half-perimeter wire on the global-route database. Traced back through the
+buffers to the register or port that feeds them, they split as below
+(largest shares only).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Source
+     - Wire (mm)
+     - Share of buffered wire
+   * - Logic cells outside the units
+     - 121
+     - 13%
+   * - ``h2d_data_data`` output register to the west pins
+     - 111
+     - 12%
+   * - ``lookup_addr`` (snoop lookup address into both CAMs)
+     - 108
+     - 12%
+   * - ``d2h_data_data`` input pins
+     - 101
+     - 11%
+   * - ``request_search_addr`` (request search address)
+     - 95
+     - 11%
+   * - Snoop engine
+     - 76
+     - 8%
+   * - Request tracker
+     - 53
+     - 6%
+   * - ``alloc_res_victim_addr``
+     - 51
+     - 6%
+
+The 1,024 data bits must cross the block, about 0.24 m at 230 um each. The
+three address broadcasts into the CAMs take another 0.25 m: their registers
+sit near x = 150 um while the tracker CAM lies at x = 7 to 108 um in the
+north-west strip, not in the centre band that the plan gave it. Placing the
+search-address registers at the CAMs, and the tracker CAM where the plan puts
+it, are the first candidates for the next pass.
+
 6. Notes
 --------
 
