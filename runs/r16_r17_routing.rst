@@ -159,9 +159,12 @@ buffers to the register or port that feeds them, they split as below
      - 6%
 
 The 1,024 data bits must cross the block, about 0.24 m at 230 um each. The
-three address broadcasts into the CAMs take another 0.25 m: their registers
-sit near x = 150 um while the tracker CAM lies at x = 7 to 108 um in the
-north-west strip, not in the centre band that the plan gave it. Placing the
+three address broadcasts into the CAMs take another 0.25 m. The registers of
+``lookup_addr`` lie at x = 139 to 162 um and those of
+``alloc_res_victim_addr`` at x = 158 to 176 um, while the tracker CAM's
+median is at x = 61 um (most of it in the north-west strip, not in the centre
+band that the plan gave it) and the snoop CAM's at x = 41 um. The registers
+of ``request_search_addr`` lie at the west edge, x = 5 to 28 um. Placing the
 search-address registers at the CAMs, and the tracker CAM where the plan puts
 it, are the first candidates for the next pass.
 
