@@ -32,7 +32,7 @@ The RTL is frozen at commit 99c22ab (see the plan, section 16.2).
 | Clock clk, at global route | setup and hold met at SS and FF | after repair: slow setup -86.3 ps (TNS -1.89 ns), hold +16.9 ps; fast hold +0.5 ps | r17, cb008c6 |
 | Global route | no overflow before detailed routing | 0 overflowed edges | r17, cb008c6 |
 | Detailed route | no router violation | 283,490 after the first pass (M2, M3 and M4 shorts and end-of-line), stopped in the second | r17, cb008c6 |
-| Placed cells | about 50,000 | 96,453 standard cells after the clock tree (1,272 clock buffers, 4,450 hold buffers) and 5,043 taps, 54% of the core | r16, 7658a36 |
+| Placed cells | about 50,000, at most 100,000 | 96,453 standard cells after the clock tree (1,272 clock buffers, 4,450 hold buffers) and 5,043 taps, 54% of the core | r16, 7658a36 |
 | Tracker depth | 48 to 64, nearest 50,000 cells | 48 | 1f697af |
 | Utilization | 52%, 1.5:1 rectangle | 51.9% placed, core 233.7 x 157.7 um, outline fixed at freeze | r12, 99c22ab |
 | SLVT share | at most 28% of cells | 0.88% after the clock tree | r16, 7658a36 |
@@ -103,7 +103,8 @@ Open:
   decision, where an INVx1 drives the address fanout for 395 ps, and the
   launching register's clock arrives 48 ps after the capturing register's. No ECO stage on the routed database exists yet.
 - Size. The design holds 96,453 standard cells after the clock tree against
-  about 50,000 planned (r16). Grouping the scan chains by clock net cut the
+  about 50,000 planned and the specification's ceiling of 100,000 (r16), so
+  little room is left for repair buffers. Grouping the scan chains by clock net cut the
   hold buffers from 8,044 to about 4,500.
 - The mutant check passes with no margin in the "all" draw: 26 of 30 (26
   needed), and 17 of 20 in control. The survivors are argued in the plan's
