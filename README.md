@@ -82,6 +82,10 @@ Closed:
   checks-selftest`; see `doc/signoff_checks.rst`).
 - The sign-off drop analysis is fed at the assumed bumps
   (`signoff/cxlha_bumps.toml`, written by `make power-sources`).
+- A clean-clone `.ci/run` of f9b2875, the last commit that changes an input
+  of CI, with an empty HOME, passed 11 of 11 steps: lock, design, bench,
+  coverage and mutants, and the flow through placement with its checks and
+  `signoff run --early`. Its placement repeated r16's slack exactly (-20.6 ps).
 
 Open:
 
@@ -109,8 +113,9 @@ Open:
 - The mutant check passes with no margin in the "all" draw: 26 of 30 (26
   needed), and 17 of 20 in control. The survivors are argued in the plan's
   verification section as not visible at the ports.
-- A clean-clone `.ci/run` of 52467d6 took about 28 minutes on a shared
-  machine, against the aim of 20; mutants alone took 28 minutes.
+- A clean-clone `.ci/run` of f9b2875 took about 41 minutes on the machine
+  while it was otherwise idle, against the aim of 20; mutants alone took 37
+  minutes and the bench and coverage about 20 each.
 - The IR figure is the estimate on the placed design (r16, 2.78% against
   3%), with assumed bumps; the sign-off analysis on the routed design has not
   run.
