@@ -30,7 +30,7 @@ The RTL is frozen at commit 99c22ab (see the plan, section 16.2).
 | Clock clk, placed | 900 MHz (1.111 ns), setup at SS with 5% OCV, 30 ps; placed bound -56 ps | WNS -20.6 ps, TNS -44.4 ps | r16, 7658a36 |
 | Clock clk, after the clock tree | setup and hold met at SS and FF | slow setup -44.2 ps (TNS -2.51 ns), hold +16.5 ps; fast setup +139.5 ps, hold +10.1 ps | r16, 7658a36 |
 | Clock clk, at global route | setup and hold met at SS and FF | after repair: slow setup -86.3 ps (TNS -1.89 ns), hold +16.9 ps; fast hold +0.5 ps | r17, cb008c6 |
-| Global route | no overflow before detailed routing | 0 overflowed edges | r17, cb008c6 |
+| Global route | no overflow before detailed routing | 0 overflowed edges with no reserve on M2, M4 and M6; 21 with 0.05 on M2 and 0.20 on M3 (r16) | r17, cb008c6 |
 | Detailed route | no router violation | 283,490 after the first pass (M2, M3 and M4 shorts and end-of-line), stopped in the second | r17, cb008c6 |
 | Placed cells | about 50,000, at most 100,000 | 96,453 standard cells after the clock tree (1,272 clock buffers, 4,450 hold buffers) and 5,043 taps, 54% of the core | r16, 7658a36 |
 | Tracker depth | 48 to 64, nearest 50,000 cells | 48 | 1f697af |
