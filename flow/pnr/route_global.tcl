@@ -53,8 +53,19 @@ puts "route: clock rule kept on $kept trunk nets, dropped from $dropped"
 # Without -allow_congestion the router stops with an error when overflow
 # remains, and the stage fails there. The report keeps the overflowed edges.
 pin_access
-global_route -verbose -congestion_iterations $route_iterations \
-  -congestion_report_file [file join $reports route_congestion.rpt]
+set congestion_report [file join $reports route_congestion.rpt]
+set options {}
+if {$route_allow_overflow} { lappend options -allow_congestion }
+global_route -verbose -congestion_iterations $route_iterations -congestion_report_file $congestion_report {*}$options
+
+proc overflow_edges {report} {
+  if {![file exists $report]} { return 0 }
+  set handle [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+puts "route: [overflow_edges $congestion_report] overflowed edges at global route"
 
 # ---------------------------------------------------------------- timing at global route
 estimate_parasitics -global_routing
@@ -77,7 +88,8 @@ if {$route_repair_timing} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
-  global_route -end_incremental -congestion_report_file [file join $reports route_congestion_repair.rpt]
+  global_route -end_incremental -congestion_report_file [file join $reports route_congestion_repair.rpt] {*}$options
+  puts "route: [overflow_edges [file join $reports route_congestion_repair.rpt]] overflowed edges after repair"
   estimate_parasitics -global_routing
   slack_line "route: after repair"
 }

@@ -129,17 +129,20 @@ set clock_skew_limit        80.0
 
 # ---------------------------------------------------------------- global and detailed routing
 # Share of each layer's tracks that the global router leaves free for the
-# detailed router, one layer a line. The wide outline with pins in the west
-# and east loads the horizontal layers, and the last overflow sat one track
-# over capacity in the tracker CAM, so the horizontal layers keep no reserve
-# and M3 a smaller one than the upper vertical layers.
-set adjustment_M2           0.0
-set adjustment_M3           0.15
-set adjustment_M4           0.0
-set adjustment_M5           0.20
+# detailed router, one layer a line. With no reserve on M2 and M4 the guides
+# filled M2 to 61% and M4 to 55% on average, while M6 and M7 stayed at 36% and
+# 12%, and the detailed router could not realize them. M2 keeps the most
+# reserve because the cell pins are reached on it, and the upper layers keep
+# little so that the long wires move up. Overflow left in the tracker CAM is
+# passed on to the detailed router, which reports what it cannot repair.
+set adjustment_M2           0.30
+set adjustment_M3           0.25
+set adjustment_M4           0.10
+set adjustment_M5           0.10
 set adjustment_M6           0.0
-set adjustment_M7           0.20
-set route_iterations        15
+set adjustment_M7           0.0
+set route_allow_overflow    1
+set route_iterations        10
 set ndr_trunk_levels        6
 set route_repair_timing     1
 set antenna_iterations      3
