@@ -129,21 +129,25 @@ set clock_skew_limit        80.0
 
 # ---------------------------------------------------------------- global and detailed routing
 # Share of each layer's tracks that the global router leaves free for the
-# detailed router, one layer a line. With no reserve on M2 and M4 the guides
-# filled M2 to 61% and M4 to 55% on average, while M6 and M7 stayed at 36% and
-# 12%, and the detailed router could not realize them. M2 keeps the most
-# reserve because the cell pins are reached on it, and the upper layers keep
-# little so that the long wires move up. Overflow left in the tracker CAM is
-# passed on to the detailed router, which reports what it cannot repair.
-set adjustment_M2           0.30
-set adjustment_M3           0.25
-set adjustment_M4           0.10
-set adjustment_M5           0.10
+# detailed router, one layer a line. Horizontal tracks run short only in a band
+# west of the payload macros (plan x 34 to 86), which 6,400 nets cross against
+# about 4,000 at x 120. The band routes with no reserve on the horizontal
+# layers, as in r17. The rest of the core, where r17's detailed router also
+# failed with M2 61% full, takes the outer adjustments on top, M2 most
+# because the cell pins are reached on it.
+set adjustment_M2           0.0
+set adjustment_M3           0.15
+set adjustment_M4           0.0
+set adjustment_M5           0.20
 set adjustment_M6           0.0
-set adjustment_M7           0.0
+set adjustment_M7           0.20
+set route_band_x            {34.0 86.0}
+set outer_adjustment_M2     0.30
+set outer_adjustment_M3     0.10
+set outer_adjustment_M4     0.10
 set route_allow_overflow    1
 set route_iterations        10
-set ndr_trunk_levels        6
+set ndr_trunk_levels        -1
 set route_repair_timing     1
 set antenna_iterations      3
 set droute_end_iteration    64
