@@ -15,7 +15,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # ---------------------------------------------------------------- detailed route
 set drc_report [file join $reports route_drc.rpt]
-detailed_route -output_drc $drc_report -droute_end_iter $droute_end_iteration -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter $droute_end_iteration -drc_report_iter_step 1 -verbose 1
 
 set antennas [check_antennas -report_file [file join $reports route_antennas_detail.rpt]]
 

@@ -150,4 +150,8 @@ set route_iterations        10
 set ndr_trunk_levels        -1
 set route_repair_timing     1
 set antenna_iterations      3
-set droute_end_iteration    64
+# The router's first three passes rip up and reroute everything, and only
+# then does it work on the violations alone. At about an hour a pass on this
+# design, four passes are what one working session can finish, and the
+# violations left are reported as misses.
+set droute_end_iteration    4
