@@ -146,9 +146,12 @@ set outer_adjustment_M2     0.30
 set outer_adjustment_M3     0.10
 set outer_adjustment_M4     0.10
 set route_allow_overflow    1
-set route_iterations        10
+set route_iterations        5
 set ndr_trunk_levels        -1
-set route_repair_timing     1
+# With overflow left in the guides, each incremental update of the timing
+# repair reroutes every net through the overflowed edges, and the repair made
+# no move in 30 minutes. Timing is repaired on the routed database instead.
+set route_repair_timing     0
 set antenna_iterations      3
 # The router's first three passes rip up and reroute everything, and only
 # then does it work on the violations alone. At about an hour a pass on this
