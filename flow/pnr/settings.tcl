@@ -155,6 +155,6 @@ set route_repair_timing     0
 set antenna_iterations      3
 # The router's first three passes rip up and reroute everything, and only
 # then does it work on the violations alone. At about an hour a pass on this
-# design, four passes are what one working session can finish, and the
+# design, three passes are what one working session can finish, and the
 # violations left are reported as misses.
-set droute_end_iteration    4
+set droute_end_iteration    3
