@@ -551,11 +551,58 @@ OR ``scan_en``. There is one for each tracker entry's CAM and payload flops,
 one for each snoop tracker entry, one for each data buffer slot, and one for
 the counters.
 
+10.1 Crossings
+~~~~~~~~~~~~~~
+
 The clock-domain crossings are the AHB handshake (request level, acknowledge
 level, and the address and data held stable under them) and the clk domain's
-reset status. Each passes a two-flop synchronizer behind the wrapper. The SDC
-bounds each with ``set_max_delay`` of one ``clk`` period and a hold false path,
-because the data under a level is stable for several cycles before it is used.
+reset status. Each level passes a two-flop synchronizer behind the wrapper, and
+the data under it is captured only while the synchronized level enables it.
+The SDC bounds each crossing with ``set_max_delay`` of one ``clk`` period and a
+hold false path, because the data under a level is stable for several cycles
+before it is used. The bridge launches address and data at the same ``hclk``
+edge as the request, so this bound is what lets them settle before the
+synchronized request enables their capture.
+
+The crossings and the scheme that the sign-off configuration gives each are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - Signal
+     - Launch
+     - Capture
+     - Scheme
+   * - Request level
+     - ``bridge_req`` (``hclk``)
+     - ``u_regs.u_req_sync`` (``clk``)
+     - synchronizer
+   * - Address, direction, write data
+     - ``bridge_addr``, ``bridge_write``, ``bridge_wdata`` (``hclk``)
+     - CTRL, ``regs_rdata``, counters and their clock gate (``clk``)
+     - qualified by the synchronized request
+   * - Acknowledge level
+     - ``regs_ack`` (``clk``)
+     - ``u_bridge.u_ack_sync`` (``hclk``)
+     - synchronizer
+   * - Read data
+     - ``regs_rdata`` (``clk``)
+     - ``ahb_hrdata`` (``hclk``)
+     - qualified by the synchronized acknowledge
+   * - Reset status
+     - ``clk_in_reset`` (``clk``)
+     - ``u_bridge.u_clk_reset_sync`` (``hclk``)
+     - synchronizer
+   * - ``rst_n``
+     - pin, asynchronous
+     - ``u_rst_sync`` (``clk``)
+     - reset, functional mode
+   * - ``hrst_n``
+     - pin, asynchronous
+     - ``u_hrst_sync`` (``hclk``)
+     - reset, functional mode
 
 11. Power grid
 --------------
