@@ -8,8 +8,8 @@ cxlha run records
 Each run that decided something is listed below, failed ones too. Slack is
 setup at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of
 uncertainty, from placement parasitics unless the stage says otherwise. Hold
-is not judged before the clock tree. Only r17 reached detailed routing, and
-the DRC column gives the router's own count of violations.
+is not judged before the clock tree. Only r17 and r18 reached detailed
+routing, and the DRC column gives the router's own count of violations.
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +199,26 @@ the DRC column gives the router's own count of violations.
      - 0
      - 283,490 after the first pass, stopped
      - 20,145 with macros (55%)
+   * - r18
+     - 99c22ab
+     - global route on r16's tree, no horizontal reserve only in the
+       crossing band, no repair; detailed route of three passes
+     - -239 (global route)
+     - -66.2
+     - -56.9
+     - 1,650 edges (total 3,028)
+     - R18_DRC
+     - R18_AREA
+   * - r19
+     - 99c22ab
+     - placement with a relief blockage over the tracker CAM, global route
+       of the placed design; not merged
+     - -24.8
+     - -1.60
+     - not run
+     - total 11,205
+     - not run
+     - not read
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run.
@@ -217,3 +237,4 @@ and the fix that followed each run.
 - `r14, clock tree and global route of the design <r14_clock_tree_and_global_route.rst>`_
 - `r15, scan chains grouped by clock net <r15_scan_groups.rst>`_
 - `r16 and r17, macro grid and routing reserve <r16_r17_routing.rst>`_
+- `r18 and r19, routing reserve by band and a relief trial <r18_r19_band_reserve.rst>`_

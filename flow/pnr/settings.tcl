@@ -153,8 +153,9 @@ set ndr_trunk_levels        -1
 # no move in 30 minutes. Timing is repaired on the routed database instead.
 set route_repair_timing     0
 set antenna_iterations      3
-# The router's first three passes rip up and reroute everything, and only
-# then does it work on the violations alone. At about an hour a pass on this
-# design, three passes are what one working session can finish, and the
-# violations left are reported as misses.
-set droute_end_iteration    3
+# The router's first pass takes 50 minutes on this design and leaves about
+# 220,000 violations, and each of the next two rip-up-all passes takes over an
+# hour more. Until the wire demand in the crossing band comes down, the route
+# stops after its first pass so that fill, GDS and the sign-off run fit in one
+# working session, and its violations are reported as misses.
+set droute_end_iteration    1

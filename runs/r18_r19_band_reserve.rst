@@ -1,0 +1,125 @@
+==================================================
+r18 and r19: routing reserve by band, relief trial
+==================================================
+
+1. Runs
+-------
+
+Both runs use RTL 99c22ab. r18 ran global route on r16's clock-tree database
+with the flow of commit b256331 (14 threads) and went on to a detailed route
+bounded at three passes (commit 17cfeb1). r19 rebuilt floorplan and placement
+on a branch with a partial placement blockage over the tracker CAM corner and
+global-routed the placed design; it was not merged. Before r18, single global
+routes without timing repair were made on the same database with other
+reserves; they are listed in section 2 as trials.
+
+2. Diagnosis
+------------
+
+r17's guides held M2 at 61% and M4 at 55% of their tracks on average, against
+36% on M6 and 12% on M7, and its detailed router left 283,490 violations after
+the first pass. Restoring a reserve everywhere does not fit. The table gives
+the global-route trials on r16's clock-tree database (5 or 15 extra
+iterations, clock rule dropped from every net, no timing repair) and on r16's
+placed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - Trial
+     - Adjustment M2, M3, M4, M5, M6, M7
+     - Total overflow
+     - Router time
+   * - r16 reserve, tree
+     - 0.05, 0.20, 0, 0.20, 0, 0.20
+     - 19
+     - 33 min
+   * - moderate, tree
+     - 0.15, 0.15, 0.10, 0.15, 0.10, 0.15
+     - 1,977
+     - 56 min
+   * - stock-like, tree
+     - 0.25, 0.25, 0.15, 0.20, 0.10, 0.20
+     - 12,096
+     - 59 min
+   * - upper layers free, placed
+     - 0.30, 0.25, 0.10, 0.10, 0, 0
+     - 3,643
+     - 31 min
+
+Almost all overflow is horizontal and lies between x = 20 and 120 um. A count
+of the nets whose pins span a vertical cut line shows why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 10 10 10 10
+
+   * - Cut at x (um)
+     - 20
+     - 60
+     - 80
+     - 100
+     - 120
+     - 200
+   * - Nets crossing
+     - 3,986
+     - 6,431
+     - 6,397
+     - 5,639
+     - 3,629
+     - 1,781
+
+About 2,100 of the crossings are the data path, which every cut meets once.
+The rest is control logic whose cells spread from the west edge to x = 140
+um: the snoop CAM entries have medians from x = 11 to 137 um. Horizontal
+tracks at a cut total about 10,000 over the core's height before any reserve,
+so the band is close to full whatever the reserve, and the wire cannot be
+spread along x, since every net must cross.
+
+3. r18: reserve outside a band
+------------------------------
+
+r18 keeps r17's zero reserve on the horizontal layers in a band from x = 43
+to 104 um and adds 0.30 on M2 and 0.10 on M3 and M4 elsewhere. Two changes
+came from failed attempts on the way. With the clock rule kept on ten trunk
+nets, the router dropped one rule under overflow and started its extra
+iterations again, so the rule is now dropped from every net. The timing
+repair inside the stage made no move in 30 minutes, because with overflow
+each incremental update reroutes every net through the overflowed edges, so
+it was stopped and the stage now routes without repair.
+
+.. code-block:: text
+
+   route: band x 43.4 to 104.2 um without the outer adjustments
+   route: 1650 overflowed edges at global route
+   route: global route: slow setup -238.8 ps (TNS -66151.2), hold -46.5 ps (TNS -720.9); fast setup 190.8 ps (TNS 0.0), hold -56.9 ps (TNS -4251.0)
+
+The overflow moved to the edges of the band: 565 edges at x = 20 to 40 um
+and 371 at x = 100 to 120 um, where 4,000 to 5,600 nets still cross. The
+router's resource table shows M3 with 8.66 million tracks against 1.19
+million without the region setting, so the region adjustment on a vertical
+layer is not applied as a reduction. M3's demand (659,259) stayed near r17's,
+and the M3 adjustment outside the band is taken as not applied.
+
+4. r19: relief blockage
+-----------------------
+
+A partial blockage of 40% over the tracker CAM corner (x = 35 to 95 um, y =
+108 to 152 um) during global placement moved cells out of the corner but
+raised the crossings. Placed slack went from -20.6 ps to -24.8 ps and TNS
+from -44 ps to -1.60 ns, and the global route of the placed design with the
+same reserve overflowed 11,205 against 3,643. The blockage was dropped.
+
+5. Detailed route
+-----------------
+
+DETAILED_ROUTE_RESULTS
+
+6. Notes
+--------
+
+The first global route of r18 with the clock rule on the trunk was stopped
+after one restart of its iterations, and the second, with 945 overflowed
+edges after ten iterations, was stopped in its timing repair. Only the third
+run's database went on.
