@@ -154,8 +154,9 @@ set ndr_trunk_levels        -1
 set route_repair_timing     0
 set antenna_iterations      3
 # The router's first pass takes 50 minutes on this design and leaves about
-# 220,000 violations, and each of the next two rip-up-all passes takes over an
-# hour more. Until the wire demand in the crossing band comes down, the route
-# stops after its first pass so that fill, GDS and the sign-off run fit in one
-# working session, and its violations are reported as misses.
+# 220,000 violations, and the second, which rips up everything again, had done
+# a tenth in 13 minutes (r17). Until the wire demand in the crossing band
+# comes down, the route stops after its first pass so that fill, GDS and the
+# sign-off run fit in one working session, and its violations are reported as
+# misses.
 set droute_end_iteration    1
