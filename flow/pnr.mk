@@ -13,13 +13,14 @@ PNR_REPORTS  := $(PNR_DIR)/reports
 
 export PNR_DIR PNR_NETLIST PNR_SDC
 
-.PHONY: floorplan place groute ir-estimate floorplan-check floorplan-check-selftest picture pnr-clean power-sources
+.PHONY: floorplan place groute ir-estimate floorplan-check floorplan-check-selftest picture final-picture pnr-clean power-sources
 
 floorplan: $(PNR_DIR)/2_floorplan.odb                        ## outline, macros, pins, scan flops and power grid
 place: $(PNR_DIR)/3_place.odb                                ## global placement, scan chains, repair and legal placement
 groute: $(PNR_REPORTS)/groute.rpt                            ## global route of the placed design for congestion
 ir-estimate: $(PNR_REPORTS)/ir.rpt                           ## static IR drop estimate on the placed design
 picture: $(PNR_DIR)/place.png                                ## layout picture of the placed design
+final-picture: $(PNR_DIR)/6_final.png                        ## layout picture of the routed design
 floorplan-check: $(PNR_DIR)/3_place.odb                      ## floorplan and scan targets on the placed design
 	$(PNR_PYTHON) scripts/check_floorplan.py --database $< --chains $(PNR_DIR)/3_2_scan_chains.txt
 
@@ -92,3 +93,6 @@ $(PNR_REPORTS)/ir.rpt: flow/pnr/ir_estimate.tcl $(PNR_DIR)/3_place.odb $(PNR_COM
 
 $(PNR_DIR)/place.png: flow/pnr/picture.tcl $(PNR_DIR)/3_place.odb
 	$(call pnr_step,3_6_picture,QT_QPA_PLATFORM=offscreen $(PNR_OPENROAD) $<)
+
+$(PNR_DIR)/6_final.png: flow/pnr/picture.tcl $(PNR_DIR)/6_final.odb
+	$(call pnr_step,6_picture,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_final $(PNR_OPENROAD) $<)
