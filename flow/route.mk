@@ -67,6 +67,8 @@ $(FINAL_FILES): $(PNR_DIR)/6_final.odb
 $(PNR_DIR)/6_final.gds: scripts/stream_gds.py $(PNR_DIR)/6_final.def
 	$(call route_step,6_gds,$(GDS_PYTHON) $< --def $(PNR_DIR)/6_final.def --top cxlha \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x28.lef) \
 	  --gds $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds) \
 	  --allow-empty 'fakeram.*' --out $@)
 

@@ -15,7 +15,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--tech", required=True, help="KLayout technology file")
-    parser.add_argument("--lef", required=True, help="technology LEF")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF, then cell and macro LEFs")
     parser.add_argument("--gds", nargs="+", required=True, help="cell layouts")
     parser.add_argument("--allow-empty", default="", help="cells that may have no layout")
     parser.add_argument("--out", required=True)
@@ -23,11 +23,13 @@ def main():
 
     # The technology file names its LEF relative to the DEF's folder, and a
     # DEF streamed from elsewhere then loses its vias with only a warning.
-    # The LEF is given by its full path instead.
+    # The LEFs are given by their full paths instead. The cell LEFs are needed
+    # for their sizes, because a flipped row's instances are placed by the
+    # height of their macro, and a missing macro is taken as one of zero size.
     tech = kdb.Technology()
     tech.load(arguments.tech)
     options = tech.load_layout_options
-    options.lefdef_config.lef_files = [str(Path(arguments.lef).resolve())]
+    options.lefdef_config.lef_files = [str(Path(path).resolve()) for path in arguments.lef]
 
     layout = kdb.Layout()
     layout.read(arguments.def_file, options)
