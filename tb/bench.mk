@@ -13,8 +13,15 @@ SIM_RUNS    := workload snoop_miss snoop_hit conflict victim_full ordering reset
 SIM_PERIOD  := 1.111
 SIM_BIN     := $(SIM_DIR)/Vcxlha_tb
 SIM_FLAGS   := --binary --timing -j 4 --top-module cxlha_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-               -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-SPECIFYIGN
+               -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --x-initial unique
 TEST        ?= $(SIM_RUNS)
+
+# Power-up state
+# Flops, memory rows and bench variables start at 0. START=ones starts them
+# all at 1, as the sign-off gate simulation does.
+START       ?= zeros
+$(if $(filter-out zeros ones,$(START)),$(error START is zeros or ones, not $(START)))
+SIM_START   := $(if $(filter ones,$(START)),+verilator+rand+reset+1,+verilator+rand+reset+0)
 
 .PHONY: sim sim-build
 
@@ -31,7 +38,7 @@ sim: $(SIM_BIN) ## run every bench run, or TEST=name
 	  args="+test=$$run"; \
 	  if [ $$run = random ]; then args="$$args +seed=1"; fi; \
 	  start=$$(date +%s.%N); \
-	  timeout 120 $(SIM_BIN) $$args +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/$$run.log 2>&1; \
+	  timeout 120 $(SIM_BIN) $$args +period_ns=$(SIM_PERIOD) $(SIM_START) > $(SIM_DIR)/$$run.log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $(SIM_DIR)/$$run.log | tail -1); \

@@ -184,6 +184,16 @@ module cxlha_tb;
       $finish;
     end
 
+  // ---------------------------------------------------------------- design assertions
+  // Held off until rst_n is first released. From a start of all ones the reset
+  // synchronizer reads released for its first two edges, and the assertions
+  // would judge state that reset has not yet set.
+  initial begin
+    $assertoff;
+    @(posedge rst_n);
+    $asserton;
+  end
+
   // ---------------------------------------------------------------- port trace
   always @(posedge clk)
     if (trace)
