@@ -493,9 +493,14 @@ module cxlha_tb_device
     end
 
     // An invalid line stays listed while its eviction is pending, so that the
-    // write pull sends bogus data.
-    if (cache.exists(job.addr) && cache[job.addr].state == LINE_I && !cache[job.addr].evicting)
-      cache.delete(job.addr);
+    // write pull sends bogus data. The entry is read only inside the exists
+    // test. Verilator evaluated the last term of a single condition without
+    // short-circuit, and its read of a missing key inserts the array's default
+    // entry, which from an all-ones start is a modified line of all-ones data.
+    if (cache.exists(job.addr)) begin
+      if (cache[job.addr].state == LINE_I && !cache[job.addr].evicting)
+        cache.delete(job.addr);
+    end
 
     response_jobs.push_back(response);
   endfunction
