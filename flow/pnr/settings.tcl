@@ -158,5 +158,5 @@ set antenna_iterations      3
 # a tenth in 13 minutes (r17). Until the wire demand in the crossing band
 # comes down, the route stops after its first pass so that fill, GDS and the
 # sign-off run fit in one working session, and its violations are reported as
-# misses.
-set droute_end_iteration    1
+# misses. The router counts its passes from 0, and the last one named is run.
+set droute_end_iteration    0
