@@ -202,13 +202,13 @@ routing, and the DRC column gives the router's own count of violations.
    * - r18
      - 99c22ab
      - global route on r16's tree, no horizontal reserve only in the
-       crossing band, no repair; detailed route of three passes
+       crossing band, no repair; detailed route of one pass, fill, GDS
      - -239 (global route)
      - -66.2
      - -56.9
      - 1,650 edges (total 3,028)
-     - R18_DRC
-     - R18_AREA
+     - 223,228 after the first pass
+     - as r16 (no repair at global route)
    * - r19
      - 99c22ab
      - placement with a relief blockage over the tracker CAM, global route

@@ -114,7 +114,29 @@ same reserve overflowed 11,205 against 3,643. The blockage was dropped.
 5. Detailed route
 -----------------
 
-DETAILED_ROUTE_RESULTS
+The detailed router's first pass took 50 minutes at 14 threads (42 GB at its
+peak) and left 223,228 violations, against 283,490 in r17 after 70 minutes
+at 12 threads. Shorts and end-of-line keep-outs on M2 and M4 still lead.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 223228.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   5221      0   3457      0    771      0    832      0
+   EOL                  0   8658      0   4668      0   4075      0    946      0    399      0     47
+   Metal Spacing      207   5559      0  11727      0   7545      0   1525      0   3501      0    273
+   Short                0  30145   1892   9346    333  18544    329   2443    163   4316    295    594
+   eolKeepOut           0  34806      0  15072      0  24689      0   5490      0   1986      0    819
+
+The second pass, which again rips up every net, would have taken about two
+hours at r17's pace. The stage now stops after the first pass
+(``droute_end_iteration`` 0, since the router counts passes from 0 and runs
+the last one named; an end of 1 had started the second pass, which was
+stopped), so that fill, GDS and the sign-off run fit in a working session.
+The routed database is therefore far from clean, and every check that reads
+its wires (routing, drc, lvs, parasitics and the timing built on them) is
+expected to fail. The pass was run twice from the same guides, the second
+time as the committed stage.
 
 6. Notes
 --------

@@ -14,10 +14,13 @@ Yosys and OpenROAD stages under make.
 The picture is the placed design of run r06 (RTL commit 1f697af): the filter's
 four facing macro pairs in the east, the two 64x28 payload macros in the
 middle, metal hidden. **The design is not signed off.** Its clock tree is
-built and repaired, and global route ends with no overflow once the routing
-reserve is taken off the horizontal layers (run r17). The detailed router
-then found 283,490 violations in its first pass and was stopped in its
-second, so no routed database, GDS or full sign-off run exists yet.
+built and repaired. Global route leaves 1,650 overflowed edges, and the
+detailed route is stopped after its first pass with 223,228 violations (run
+r18), because about 6,400 nets cross the band west of the payload macros
+where the horizontal tracks run out. The fill, GDS and the whole sign-off run
+are made on that routed database, so every check that reads its wires is
+expected to fail; the run's results are in `signoff/pending` and the run
+records once it has finished.
 
 ## Targets and results
 
@@ -29,9 +32,9 @@ The RTL is frozen at commit 99c22ab (see the plan, section 16.2).
 |---|---|---|---|
 | Clock clk, placed | 900 MHz (1.111 ns), setup at SS with 5% OCV, 30 ps; placed bound -56 ps | WNS -20.6 ps, TNS -44.4 ps | r16, 7658a36 |
 | Clock clk, after the clock tree | setup and hold met at SS and FF | slow setup -44.2 ps (TNS -2.51 ns), hold +16.5 ps; fast setup +139.5 ps, hold +10.1 ps | r16, 7658a36 |
-| Clock clk, at global route | setup and hold met at SS and FF | after repair: slow setup -86.3 ps (TNS -1.89 ns), hold +16.9 ps; fast hold +0.5 ps | r17, cb008c6 |
-| Global route | no overflow before detailed routing | 0 overflowed edges with no reserve on M2, M4 and M6; 21 with 0.05 on M2 and 0.20 on M3 (r16) | r17, cb008c6 |
-| Detailed route | no router violation | 283,490 after the first pass (M2, M3 and M4 shorts and end-of-line), stopped in the second | r17, cb008c6 |
+| Clock clk, at global route | setup and hold met at SS and FF | after repair: slow setup -86.3 ps (TNS -1.89 ns), hold +16.9 ps; fast hold +0.5 ps (r17). Without repair: slow setup -238.8 ps, hold -46.5 ps; fast hold -56.9 ps (r18) | r17, cb008c6; r18, b256331 |
+| Global route | no overflow before detailed routing | 0 overflowed edges with no reserve on M2, M4 and M6 (r17); 1,650 with a reserve outside the crossing band (r18) | r17, cb008c6; r18, b256331 |
+| Detailed route | no router violation | 223,228 after the first pass (M2 and M4 shorts and end-of-line keep-outs); 283,490 in r17 | r18, 9d2ec56 |
 | Placed cells | about 50,000, at most 100,000 | 96,453 standard cells after the clock tree (1,272 clock buffers, 4,450 hold buffers) and 5,043 taps, 54% of the core | r16, 7658a36 |
 | Tracker depth | 48 to 64, nearest 50,000 cells | 48 | 1f697af |
 | Utilization | 52%, 1.5:1 rectangle | 51.9% placed, core 233.7 x 157.7 um, outline fixed at freeze | r12, 99c22ab |
@@ -82,6 +85,21 @@ Closed:
   checks-selftest`; see `doc/signoff_checks.rst`).
 - The sign-off drop analysis is fed at the assumed bumps
   (`signoff/cxlha_bumps.toml`, written by `make power-sources`).
+- The bench's device model no longer reads a cache entry that it does not
+  hold: Verilator evaluated the last term of a combined condition without
+  short-circuit and inserted a default entry, which from an all-ones start was
+  a modified line of all-ones data. The random run then failed in the sign-off
+  gate simulation from all ones on both netlists. `make sim START=ones` starts
+  the RTL runs from all ones; all twelve pass from zeros and from ones. The
+  RTL was not at fault and did not change.
+- The sign-off configuration lists the 15 constant outputs, the 33 unread AHB
+  inputs and the clk-hclk crossings (request and acknowledge synchronisers,
+  data held under them, the two reset pins) with their reasons; structure and
+  crossings passed on a stand-in of the final netlist (see the plan, section
+  10.1).
+- The GDS is streamed with the cell and macro LEFs read: with the technology
+  LEF alone, every instance in a flipped row landed one row height off, which
+  a trial LVS on a stand-in layout showed (247,506 cells off their places).
 - A clean-clone `.ci/run` of f9b2875, the last commit that changes an input
   of CI, with an empty HOME, passed 11 of 11 steps: lock, design, bench,
   coverage and mutants, and the flow through placement with its checks and
@@ -89,23 +107,25 @@ Closed:
 
 Open:
 
-- Routing. Global route ends with no overflow only with no reserve on the
-  horizontal layers (r17, 21 edges with r16's reserve), and the detailed
-  router cannot realize those guides: 283,490 violations after its first
-  pass of 70 minutes, mostly on M2 and M4, and no progress early in the
-  second pass, which was stopped. The wire demand (1.65 m for 96,453 cells,
-  about twice the planned cell count) has to come down or spread out before
-  routing is tried again with the reserve restored. Detailed routing, fill,
-  GDS, the hand-off views and the whole sign-off run in both modes have not
-  been made, and `make signoff` has never run through. Review finding 11
-  stays open. The finishing, GDS and view stages ran only on a three-cell
-  design and on a stand-in database.
+- Routing. About 6,400 nets cross the band between x = 40 and 100 um against
+  about 10,000 horizontal tracks before any reserve, and the detailed router
+  cannot realize guides that use them: r17's zero-reserve guides left
+  283,490 violations after the first pass, and r18's reserve outside the band
+  left 1,650 overflowed edges and 223,228 violations (mostly M2 and M4 shorts
+  and end-of-line keep-outs). Each further rip-up-all pass takes about two
+  hours, so the stage stops after the first one. The crossings in that band
+  have to come down (the control logic spreads from the west edge to x = 140
+  um) before routing can close; a relief blockage over the tracker CAM made
+  it worse (r19). Review finding 11 stays open.
 - Setup at the slow corner misses. After the clock tree it reads -44.2 ps
   (r16), and with global-route parasitics -231 ps before repair and -86.3 ps
   after it (TNS -1.89 ns, r17). The worst paths at global route run from the
   snoop lookup address register into the tracker's CAM match and hold
   decision, where an INVx1 drives the address fanout for 395 ps, and the
-  launching register's clock arrives 48 ps after the capturing register's. No ECO stage on the routed database exists yet.
+  launching register's clock arrives 48 ps after the capturing register's.
+  r18 routes without the global-route repair, because with overflow each of
+  its incremental updates reroutes the overflowed edges (no move in 30
+  minutes), and no ECO stage on the routed database exists yet.
 - Size. The design holds 96,453 standard cells after the clock tree against
   about 50,000 planned and the specification's ceiling of 100,000 (r16), so
   little room is left for repair buffers. Grouping the scan chains by clock net cut the
@@ -119,7 +139,8 @@ Open:
 - The IR figure is the estimate on the placed design (r16, 2.78% against
   3%), with assumed bumps; the sign-off analysis on the routed design has not
   run.
-- The project's own checks ran on the placed design only.
+- The project's own checks ran on the placed design only; on the routed
+  database they run beside the sign-off run.
 - Two RTL arms are unreachable from the ports (the error arm of the tracker's
   `filter_state()`, whose only call passes 0, and the bridge's wait-phase
   error arm, since the register bank never reports an error). Both are
