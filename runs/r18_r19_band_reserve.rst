@@ -128,6 +128,41 @@ at 12 threads. Shorts and end-of-line keep-outs on M2 and M4 still lead.
    Short                0  30145   1892   9346    333  18544    329   2443    163   4316    295    594
    eolKeepOut           0  34806      0  15072      0  24689      0   5490      0   1986      0    819
 
+The router's report lists 63,022 violation markers (the log's count of
+223,228 counts each layer and rule apart). Two thirds of them lie in the
+crossing band, which the markers' x positions show (counts per 20 um column).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 6 6 6 6 6 6 6 6 6 6 6
+
+   * - x from (um)
+     - 0
+     - 20
+     - 40
+     - 60
+     - 80
+     - 100
+     - 120
+     - 140
+     - 160
+     - 180
+     - 200
+     - 220
+   * - Markers
+     - 2,413
+     - 7,816
+     - 16,534
+     - 12,422
+     - 12,936
+     - 4,232
+     - 2,084
+     - 1,115
+     - 775
+     - 688
+     - 834
+     - 1,173
+
 The second pass, which again rips up every net, would have taken about two
 hours at r17's pace. The stage now stops after the first pass
 (``droute_end_iteration`` 0, since the router counts passes from 0 and runs
@@ -138,7 +173,27 @@ its wires (routing, drc, lvs, parasitics and the timing built on them) is
 expected to fail. The pass was run twice from the same guides, the second
 time as the committed stage.
 
-6. Notes
+6. Final database
+-----------------
+
+Fill and extraction of the routed database gave the following, from the
+extracted parasitics of the one rule set that the kit has. Setup is far off
+because the stage made no timing repair at global route, and the router's
+shorts and detours are in the parasitics.
+
+.. code-block:: text
+
+   finish: slow setup -430.9 ps (TNS -383325.8), hold -69.4 ps (TNS -1318.2); fast setup 86.6 ps (TNS 0.0), hold -87.8 ps (TNS -5793.5)
+   Design area 20057 um^2 54% utilization.
+
+The picture below (``make final-picture``, r18) shows the signal wires
+without the supply nets. The upper layers are dense from the west edge to
+about x = 110 um, and thin over and east of the filter macros.
+
+.. image:: ../doc/images/cxlha_routed_r18.png
+   :width: 100%
+
+7. Notes
 --------
 
 The first global route of r18 with the clock rule on the trunk was stopped
