@@ -193,10 +193,73 @@ about x = 110 um, and thin over and east of the filter macros.
 .. image:: ../doc/images/cxlha_routed_r18.png
    :width: 100%
 
-7. Notes
+7. Sign-off run and own checks
+------------------------------
+
+The whole ``signoff run signoff/cxlha.toml`` (both modes, every corner, 6
+cores) started on the final database and GDS of r18 at 00:42. The table
+gives each check's verdict as the run printed it; the pending list
+(``signoff/pending``) holds a row for each failure with its figure and cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Check
+     - Verdict
+     - Figure
+   * - lock, design, size, structure, crossings, placement, grid, macros
+     - pass
+     - 15 constant outputs and 33 unread inputs listed; 2,856 crossings under seven entries
+   * - equiv, gatesim
+     - pass
+     - final netlist proved equal to the synthesized one; every bench run passes on both netlists from three random starts and from all ones
+   * - bench, coverage
+     - pass
+     - every run passes; coverage meets its bar of 90% of lines and branches
+   * - power, parasitics, corners
+     - pass
+     - extracted parasitics on every loaded net
+   * - lvs
+     - fail
+     - 1,888 shorts, VDD to VSS among them; no open
+   * - electrical
+     - fail
+     - 10,413 pins over the slew limit at SS (worst 1.06 ns against 0.32 ns), 11 over capacitance
+   * - slack
+     - fail
+     - setup -430.9 ps at SS over 3,441 endpoints; hold -69.4 ps (SS), -78.8 ps (TT), -89.3 ps (FF)
+   * - ir
+     - fail
+     - 3.01% on VDD and 3.11% on VSS against 3%, at the filter macros
+   * - antenna, rebuilt, frozen
+     - not applicable
+     - the kit has no antenna rules; no rebuilt view and nothing frozen is listed
+   * - SIGNOFF_REST
+     - SIGNOFF_REST_VERDICT
+     - SIGNOFF_REST_FIGURE
+
+The project's own checks ran on the final database beside it. Every scan
+chain shifts in the final netlist (16 chains, 15,196 stages, no wrong bit),
+no control output is unknown after either reset, and SLVT cells are 0.88%.
+The clock check with the extracted parasitics fails: clk reads 580.7 ps of
+insertion and 176.5 ps of skew at the slow corner (428.3 ps and 175.1 ps at
+the fast one) against 350 ps and 80 ps, where the placement estimate after
+the tree read 308.0 ps and 73.9 ps. The clock nets lost their double-spacing
+rule for this global route and share the first-pass route's detours.
+
+8. Notes
 --------
 
 The first global route of r18 with the clock rule on the trunk was stopped
 after one restart of its iterations, and the second, with 945 overflowed
 edges after ten iterations, was stopped in its timing repair. Only the third
 run's database went on.
+
+While the sign-off run was reading the final database, ``make clock-check``
+and ``make checks`` were started through make. Every stage depends on the
+whole settings file, which had changed, and the checks' own sub-make does not
+pass on the ``-o`` options, so make began to rebuild the floorplan stages. It
+was stopped in global placement. The floorplan databases were rewritten from
+unchanged floorplan settings; nothing after them was touched, and the own
+checks were then run by their commands directly.

@@ -17,10 +17,15 @@ middle, metal hidden. **The design is not signed off.** Its clock tree is
 built and repaired. Global route leaves 1,650 overflowed edges, and the
 detailed route is stopped after its first pass with 223,228 violations (run
 r18), because about 6,400 nets cross the band west of the payload macros
-where the horizontal tracks run out. The fill, GDS and the whole sign-off run
-are made on that routed database, so every check that reads its wires is
-expected to fail; the run's results are in `signoff/pending` and the run
-records once it has finished.
+where the horizontal tracks run out. Fill, GDS, the hand-off views and the
+whole sign-off run were made on that routed database: the logic, function,
+power and parasitic checks pass, and LVS (1,888 shorts), slew, slack and the
+IR drop (3.01% and 3.11% against 3%) fail, as listed in `signoff/pending`.
+
+![Routed layout, run r18](doc/images/cxlha_routed_r18.png)
+
+The picture is the routed design of run r18 (commit 9d2ec56), signal wires
+only: the upper layers are dense from the west edge to about x = 110 um.
 
 ## Targets and results
 
@@ -39,16 +44,17 @@ The RTL is frozen at commit 99c22ab (see the plan, section 16.2).
 | Tracker depth | 48 to 64, nearest 50,000 cells | 48 | 1f697af |
 | Utilization | 52%, 1.5:1 rectangle | 51.9% placed, core 233.7 x 157.7 um, outline fixed at freeze | r12, 99c22ab |
 | SLVT share | at most 28% of cells | 0.88% after the clock tree | r16, 7658a36 |
-| Insertion, skew | at most 350 ps, 80 ps over every sink | clk 308.0 ps, 73.9 ps at SS (184.5 ps, 49.6 ps at FF), SRAM clock pins included; hclk 64.5 ps, 1.4 ps; placement parasitics | `make clock-check`, r16 |
+| Insertion, skew | at most 350 ps, 80 ps over every sink | after the tree, placement parasitics: clk 308.0 ps, 73.9 ps at SS (184.5 ps, 49.6 ps at FF), SRAM clock pins included; hclk 64.5 ps, 1.4 ps. Routed, extracted: clk 580.7 ps, 176.5 ps at SS (428.3 ps, 175.1 ps at FF); hclk 79.0 ps, 3.0 ps | clock check, r16; r18 |
+| Sign-off timing | setup and hold met in both modes at every corner | setup -430.9 ps at SS (3,441 endpoints); hold -69.4 ps (SS), -89.3 ps (FF); 10,413 pins over the slew limit | `signoff run`, r18 |
 | Throughput | 98% of depth over 128 cycles | 375 lines per 1,000 cycles, 100% | bench `test=workload`, f9b2875 |
 | Snoop miss | answered within 6 cycles | 5 cycles | bench `test=snoop_miss`, f9b2875 |
 | Trace comparison | rebanked RTL equals 256x128 build at the ports | all twelve runs identical, 97,579 cycles | `make trace-compare`, f9b2875 |
 | Shape check | only listed macro shapes | 8 x fakeram_256x64, 2 x fakeram7_64x28 | `make shape-check`, synthesized netlist |
 | Coverage | 90% of lines and branches | 100% (1,279 lines) and 100% (565 branches), one exclusion (scan-only reset bypass) | `signoff run --only coverage`, f9b2875 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff run --only mutants`, f9b2875 |
-| Static IR drop | at most 3% per rail | estimate 2.78% VDD, 2.62% VSS (placed, default activity, SRAMs at 2.5 and 1.0 mW, fed at the bumps) | `make ir-estimate`, r16 |
-| Scan chains | 16 chains, shift at 100 MHz | 16 chains, 15,196 stages, every chain shifts in Icarus with no wrong bit | `make scan-shift` on r15's placement, 52467d6 |
-| Control outputs after reset | never unknown | none unknown on RTL, synthesized and placed netlists | `make xstate` |
+| Static IR drop | at most 3% per rail | 3.01% VDD, 3.11% VSS at the filter macros on the routed design (workload power, fed at the bumps); placed estimate 2.78%, 2.62% (r16) | `signoff run`, r18 |
+| Scan chains | 16 chains, shift at 100 MHz | 16 chains, 15,196 stages, every chain shifts with no wrong bit in the final netlist | scan shift check, r18 |
+| Control outputs after reset | never unknown | none unknown on RTL, synthesized and final netlists | four-state check, r18 |
 
 ## What is closed and what is open
 
@@ -82,7 +88,11 @@ Closed:
   from 183 edges to 21 with the routing reserve of r15 (run r16).
 - The project's own checks: scan shift through every chain, four-state
   outputs after each reset, SLVT share (`make checks`, `make
-  checks-selftest`; see `doc/signoff_checks.rst`).
+  checks-selftest`; see `doc/signoff_checks.rst`). All three pass on the
+  final database of r18.
+- Detailed route (first pass), fill, GDS and the hand-off views (LEF,
+  Liberty of each corner written in a session of its own, netlist, SPEF,
+  SDC) were made from the committed flow for the first time (r18).
 - The sign-off drop analysis is fed at the assumed bumps
   (`signoff/cxlha_bumps.toml`, written by `make power-sources`).
 - The bench's device model no longer reads a cache entry that it does not
@@ -116,7 +126,9 @@ Open:
   hours, so the stage stops after the first one. The crossings in that band
   have to come down (the control logic spreads from the west edge to x = 140
   um) before routing can close; a relief blockage over the tracker CAM made
-  it worse (r19). Review finding 11 stays open.
+  it worse (r19). Review finding 11 stays open. `make signoff` has not run
+  from a clean checkout: r18's stages were run one at a time from the
+  committed flow on r16's clock-tree database.
 - Setup at the slow corner misses. After the clock tree it reads -44.2 ps
   (r16), and with global-route parasitics -231 ps before repair and -86.3 ps
   after it (TNS -1.89 ns, r17). The worst paths at global route run from the
@@ -136,11 +148,15 @@ Open:
 - A clean-clone `.ci/run` of f9b2875 took about 41 minutes on the machine
   while it was otherwise idle, against the aim of 20; mutants alone took 37
   minutes and the bench and coverage about 20 each.
-- The IR figure is the estimate on the placed design (r16, 2.78% against
-  3%), with assumed bumps; the sign-off analysis on the routed design has not
-  run.
-- The project's own checks ran on the placed design only; on the routed
-  database they run beside the sign-off run.
+- The sign-off drop on the routed design is 3.01% on VDD and 3.11% on VSS,
+  just over the 3% limit, at the filter macros (r18, assumed bumps).
+- The routed clock tree misses its own limits with extracted parasitics
+  (clk 580.7 ps of insertion and 176.5 ps of skew at SS): the clock nets lost
+  their double-spacing rule for r18's global route and share the first-pass
+  route's detours.
+- Sign-off timing on r18: setup -430.9 ps at SS, hold -69 to -89 ps at every
+  corner, and 10,413 pins over the slew limit. No ECO stage on the routed
+  database exists yet.
 - Two RTL arms are unreachable from the ports (the error arm of the tracker's
   `filter_state()`, whose only call passes 0, and the bridge's wait-phase
   error arm, since the register bank never reports an error). Both are
