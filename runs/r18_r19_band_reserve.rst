@@ -197,7 +197,8 @@ about x = 110 um, and thin over and east of the filter macros.
 ------------------------------
 
 The whole ``signoff run signoff/cxlha.toml`` (both modes, every corner, 6
-cores) started on the final database and GDS of r18 at 00:42. The table
+cores) started on the final database and GDS of r18 at 00:42. It had not
+ended when the working session had to stop. The table
 gives each check's verdict as the run printed it; the pending list
 (``signoff/pending``) holds a row for each failure with its figure and cause.
 
@@ -235,9 +236,12 @@ gives each check's verdict as the run printed it; the pending list
    * - antenna, rebuilt, frozen
      - not applicable
      - the kit has no antenna rules; no rebuilt view and nothing frozen is listed
-   * - SIGNOFF_REST
-     - SIGNOFF_REST_VERDICT
-     - SIGNOFF_REST_FIGURE
+   * - rtl
+     - fail
+     - output h2d_req_uqid[6] and 2,789 register next states differ from the RTL; the same check passed on r17's global-route netlist of the same tree, and equiv proves this netlist equal to the synthesized one, so the cause is not yet known
+   * - mutants, routing, drc, clocks, sdc, constrained, exceptions, levels, goals, faults, record
+     - not reported
+     - still running at 02:10, 88 minutes into the run, when this record was written (the timing audits of both modes at SS and the tiled routing check were the longest); the run is therefore not whole
 
 The project's own checks ran on the final database beside it. Every scan
 chain shifts in the final netlist (16 chains, 15,196 stages, no wrong bit),
