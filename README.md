@@ -199,11 +199,11 @@ list.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `models/` | behavioural models of the SRAM macros |
 | `model/` | reference model used by the bench |
-| `tb/` | top-level testbench and its pending list |
+| `tb/` | top-level testbench |
 | `formal/` | Murphi protocol models |
 | `flow/` | technology set-up, synthesis, constraints, place-and-route stages |
 | `scripts/` | Python on OpenDB and the project's own checks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `tests/` | unit benches, trace-comparison rows, bad inputs for the checks |
 | `doc/` | specification, interface, review, model check, integration |
 | `runs/` | run table and records |
