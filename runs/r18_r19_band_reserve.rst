@@ -239,9 +239,12 @@ gives each check's verdict as the run printed it; the pending list
    * - rtl
      - fail
      - output h2d_req_uqid[6] and 2,789 register next states differ from the RTL; the same check passed on r17's global-route netlist of the same tree, and equiv proves this netlist equal to the synthesized one, so the cause is not yet known
-   * - mutants, routing, drc, clocks, sdc, constrained, exceptions, levels, goals, faults, record
+   * - drc
+     - fail
+     - 26 of 29 rule items fail: M4 may not bend (4,489), M4 spacing (3,376 and 2,481), M5 and M6 spacing and bends, M3 width (22), reported after 96 minutes
+   * - mutants, routing, clocks, sdc, constrained, exceptions, levels, goals, faults, record
      - not reported
-     - still running at 02:10, 88 minutes into the run, when this record was written (the timing audits of both modes at SS and the tiled routing check were the longest); the run is therefore not whole
+     - still running at 02:23, 101 minutes into the run, when this record was written (the timing audits of both modes at SS and the tiled routing check were the longest); the run is therefore not whole
 
 The project's own checks ran on the final database beside it. Every scan
 chain shifts in the final netlist (16 chains, 15,196 stages, no wrong bit),

@@ -20,10 +20,10 @@ r18), because about 6,400 nets cross the band west of the payload macros
 where the horizontal tracks run out. Fill, GDS, the hand-off views and the
 whole sign-off run were started on that routed database. Of the checks that
 reported before the session ended, the logic, function, power and parasitic
-checks pass, and LVS (1,888 shorts), slew, slack, the IR drop (3.01% and
-3.11% against 3%) and the RTL comparison fail, as listed in
-`signoff/pending`. Mutants, routing, DRC and the timing audits had not
-reported, so the run is not yet whole.
+checks pass, and LVS (1,888 shorts), DRC, slew, slack, the IR drop (3.01%
+and 3.11% against 3%) and the RTL comparison fail, as listed in
+`signoff/pending`. Mutants, routing and the timing audits had not reported,
+so the run is not yet whole.
 
 ![Routed layout, run r18](doc/images/cxlha_routed_r18.png)
 
