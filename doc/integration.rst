@@ -6,216 +6,492 @@ paxton-cxlha integration notes
 ---------
 
 paxton-cxlha is the CXL.cache host agent of one x16 root port. It sits between
-the port's CXL.cache link layer on the west and the host fabric port's agent
-slice on the east, keeps an inclusive snoop filter of the device cache, and
-answers or forwards the host's snoops. It is delivered as one hard block,
-``cxlha``, on ASAP7, closed at 900 MHz. The ports and the behaviour seen at them
-are specified in the interface document (paxton-cxlha ports, protocols and
-registers), and the structure and physical plan in the design specification.
+the port's CXL.cache link layer on the west and the host fabric port on the
+east, keeps an inclusive snoop filter of the device cache on eight 256x64 SRAM
+macros, and answers or forwards the host's snoops. It is delivered as one hard
+block, ``cxlha``, on ASAP7 at 900 MHz. The behaviour at its ports is specified
+in the interface document (paxton-cxlha ports, protocols and registers), and
+its structure in the design specification.
 
-2. Instances
-------------
+The block is not signed off. Every physical figure below comes from run r18,
+whose detailed route stopped after the router's first pass, and the views were
+made from that run's final database. They are rebuilt from the final run with
+``make views`` and ``make views-update``, and the figures here then follow
+that run's logs.
 
-A processor has eight CXL x16 root ports and one ``cxlha`` instance in each,
-eight in all. The instances share nothing. Each one has its own link layer,
-its own fabric port slice, its own clocks and resets and its own AHB select.
-The block is a rectangle of about 200 x 133 um (1.5:1) with ten SRAM macros
-inside. The outline is fixed at RTL freeze from the measured area and is not
-yet measured.
+2. Hand-off views
+-----------------
 
-3. Clocks and resets
---------------------
-
-The clock and reset pins are connected as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - Pin
-     - Connection
-   * - ``clk``
-     - 900 MHz from the root port's clock spine, entering at the block's
-       southwest corner. The block's own tree starts there. The driver is
-       assumed to be a BUFx8 with 4 fF of load outside the block.
-   * - ``hclk``
-     - The 400 MHz fabric clock of the AHB segment, asynchronous to ``clk``.
-       Only the AHB bridge uses it.
-   * - ``rst_n``
-     - The root port's reset. It must be asserted together with the link
-       layer's reset (link down, device cache invalidated) and the fabric
-       port's reset of the credits, tags and snoops that it holds for this
-       agent. It is synchronized inside the block.
-   * - ``hrst_n``
-     - The AHB segment's reset, synchronized inside the block. It resets only
-       the bridge, so it may be asserted alone.
-   * - ``test_mode``, ``scan_en``
-     - 0 in functional operation, both 1 in scan shift, where both clocks run
-       at 100 MHz.
-
-No port of the block is on a divided clock. Every crossing between ``clk`` and
-``hclk`` is inside the block, behind two-flop synchronizers.
-
-After ``rst_n`` the block initializes its filter for 256 ``clk`` cycles and
-then returns its credits. Software can see the end of that in STATUS.INIT_DONE.
-The link layer and the fabric port start returning their own credits only after
-they have seen this first return (section 6).
-While the clk domain is in reset the AHB slave answers every access with
-ERROR.
-
-4. Pin edges
-------------
-
-The pins are placed on the edges of the data flow. The counts below are taken
-from the top-level port list, and the pin coordinates are not yet measured.
+``make views`` writes the views below into ``build/pnr/views/``. The abstract
+and the three timing models are also committed under ``views/``, each opening
+with a line that names its generator, and the sign-off run compares them with
+the ones just built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 46 14 26
+   :widths: 14 30 56
+
+   * - View
+     - File
+     - Made by
+   * - GDS
+     - ``cxlha.gds``
+     - ``scripts/stream_gds.py``, the final DEF read with the technology,
+       cell and SRAM LEFs and merged with the cell layouts. The kit has no
+       layout for the fakeram macros, so their ten cells are empty.
+   * - Abstract
+     - ``cxlha.lef``
+     - ``flow/pnr/views.tcl`` from the final database (section 3)
+   * - Timing models
+     - ``cxlha_ss.lib``, ``cxlha_tt.lib``, ``cxlha_ff.lib``
+     - ``flow/pnr/views.tcl``, one OpenROAD session a corner with only that
+       corner's Liberty and the extracted parasitics loaded
+   * - Netlist
+     - ``cxlha.v``
+     - The final netlist, without the physical-only cells (fill and taps)
+   * - Parasitics
+     - ``cxlha_slow.spef``, ``cxlha_fast.spef``
+     - The final extraction. The kit has one set of extraction rules, so both
+       files hold the same extraction.
+   * - Constraints
+     - ``cxlha_func.sdc``, ``cxlha_shift.sdc``
+     - ``flow/pnr/views.tcl``, each mode's constraints read on the final
+       database with both corners' parasitics and written out flat
+
+The timing models are written under the constraints of
+``flow/sdc/cxlha_views.sdc``, which hold the functional clocks, ``test_mode``
+and ``scan_en`` at 0, and the reset and crossing exceptions. They give no port
+a driving cell, because the parent's own driver would then be counted twice
+and hide hold at the top. The models have scalar setup and hold checks,
+clock-to-output tables over the output load, and ``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk`` and ``hclk``. They carry no derate, so the
+parent applies its own OCV. Each model session checks that no port path passes
+an SRAM macro, whose Liberty is typical-only, and in r18 none does, so no arc
+of the models rests on that Liberty.
+
+The trace comparison (``make trace-compare``) and the shape check (``make
+shape-check``) of the rebanked filter are handed over with the views. Their
+results are in the README.
+
+3. Outline and pins
+-------------------
+
+The block is a rectangle of 241.056 x 160.704 um (r18, from the abstract), of
+class BLOCK with its origin at the southwest corner. Signals use M1 to M7, and
+M8 and M9 carry power. The abstract obstructs M1 to M7 over the whole block and
+leaves each signal pin's track open, one spacing wide on each side and past the
+pin's inner end, so that the parent reaches every pin from outside. M8 and M9
+are not obstructed and hold only the supply pins (section 7).
+
+Every signal pin is a rectangle 0.24 um deep at the edge. The pins by edge are
+listed below, with the closest centre-to-centre spacing on each layer (r18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 10 12 10 14 18
 
    * - Edge
+     - Ports
+     - Layer
+     - Pin width (um)
      - Pins
-     - Count
-     - Neighbour
+     - Closest pitch (um)
+     - Centres (um)
    * - West
      - ``d2h_*``, ``h2d_*``
-     - 1,222
-     - CXL.cache link layer, abutted
+     - M4
+     - 0.024
+     - 611
+     - 0.096
+     - y 2.268 to 159.612
+   * - West
+     - ``d2h_*``, ``h2d_*``
+     - M6
+     - 0.032
+     - 611
+     - 0.128
+     - y 2.448 to 159.824
    * - East
      - ``fab_*``
-     - 1,254
-     - Host fabric port, across a channel
+     - M4
+     - 0.024
+     - 627
+     - 0.096
+     - y 2.268 to 159.612
+   * - East
+     - ``fab_*``
+     - M6
+     - 0.032
+     - 627
+     - 0.128
+     - y 2.448 to 159.824
    * - South
-     - ``ahb_*``, ``scan_*``, ``test_mode``, ``hclk``, ``hrst_n``,
-       ``rst_n``, and ``clk`` at the southwest corner, all in x 0 to 85 um
+     - ``ahb_*``, ``scan_*``, ``test_mode``, clocks and resets
+     - M5
+     - 0.024
      - 124
-     - AHB segment, test controller, clock spine
+     - 0.432
+     - x 4.188 to 232.524
 
-Signals use M1 to M7, and M8 and M9 carry power, so the block's pins are on M7
-and below. The port budgets assume the link layer abutted (390 ps of the
-1.111 ns cycle at either end), the fabric across a channel (555 ps), and the AHB
-segment at 1.1 ns of its 2.5 ns cycle. The link pins are timed with a BUFx4
-driver and 3 fF of load, the fabric pins with a BUFx4 and 15 fF, and the AHB,
-test and reset pins with a BUFx2 and 4 fF.
+The data bits spread over the whole height of the west and east edges, and bit
+n of a pair of buses enters and leaves at the same y. ``d2h_data_data`` (west)
+pairs with ``fab_wdat_data`` (east) on M4, and ``h2d_data_data`` (west) with
+``fab_rdat_data`` (east) on M6. The other link and fabric pins lie in y 52.1 to
+109.9 um on their edge, alternating between M4 and M6.
 
-5. Obligations of the neighbours
---------------------------------
-
-The fabric port's agent slice must keep the contract of the interface document,
-section 9.1, which the block's protocol model check assumes. In short the fabric
-completes a read no later than any snoop that it orders after that read, sends
-the data with or after the completion, keeps at most one snoop to a line
-outstanding, answers a snoop that crosses this block's write-back with RspI and
-takes the data from the write-back, orders a write-back ahead of a later read
-and a later snoop response of its line, and echoes the tag and CQID of every
-read. When a snoop of a line reaches ``fab_snp`` before the completion of a
-read of that line, the fabric sends the read's completion and data only after
-it has received the snoop's response and data. It never holds a read for the
-response to a snoop that it ordered after the read.
-
-The link layer must deliver the H2D transfers of one line to the device in the
-order in which the block sends them, across ``h2d_req``, ``h2d_rsp`` and
-``h2d_data`` (interface document, section 9.2).
-
-The fabric port must also reset its state for this agent with ``rst_n``, and it
-must not send a snoop before the block has returned a ``fab_snp`` credit.
-
-6. Credits
-----------
-
-The block's advertised credits are fixed in the design. They are returned on
-the ``*_crd_rtn`` pins after reset, so nothing in the block is programmed for
-them. The neighbours' credit counters for these channels start at 0 after
-``rst_n`` and count the returns.
+The south pins are placed in the groups below (pin centres, r18).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 54
+   :widths: 40 60
 
-   * - Channel into the block
-     - Credits
-     - Note
-   * - ``d2h_req``
-     - 8
-     - Returned only while CTRL.REQ_EN is 1 (reset value 1)
-   * - ``d2h_rsp``
-     - 8
-     -
-   * - ``d2h_data``
-     - 4
-     -
-   * - ``fab_cmp``
-     - 8
-     -
-   * - ``fab_snp``
-     - 8
-     -
-   * - ``fab_rdat``
-     - 4
-     -
+   * - Pins
+     - x (um)
+   * - ``clk``, ``hclk``, ``rst_n``, ``hrst_n``
+     - 4.188, 5.196, 6.204, 7.212
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - 30.924, 31.932
+   * - 86 AHB pins
+     - 33.132 to 73.548
+   * - ``scan_en``, ``test_mode``
+     - 74.316, 74.796
+   * - ``scan_in[0]`` to ``[14]`` and ``scan_out[0]`` to ``[14]``
+     - 80.700 to 232.524, the in and out pins of a chain side by side
 
-For the six channels out of the block (``h2d_req``, ``h2d_rsp``,
-``h2d_data``, ``fab_req``, ``fab_srsp``, ``fab_wdat``) the neighbours set the
-credits by returning them after reset. The block counts at most 31 a channel,
-so a neighbour must not advertise more than 31. For the full rate of one line
-every two cycles, each neighbour should advertise at least half its credit loop
-in cycles, rounded up. For a 5-cycle loop that is 3.
+4. Clocks
+---------
 
-The link layer must not return its first credit before it has seen the block's
-first return on a ``d2h_`` channel, nor the fabric port before the block's
-first return on a ``fab_`` channel. The block's counters leave reset at an edge
-that the neighbours cannot see, and a credit returned before it is lost until
-the next ``rst_n`` (interface document, sections 3.3 and 13.2). The
-``d2h_rsp``, ``d2h_data``, ``fab_cmp``, ``fab_snp`` and ``fab_rdat`` returns
-come whatever the setting of CTRL.REQ_EN.
+The clock root is at the southwest corner, where ``clk`` enters on M5 at
+x = 4.188 um by the root port's clock spine. The block's own tree starts at
+the pin, which presents 12.3 fF at SS. ``hclk`` enters next to it and drives
+only the AHB bridge. Both run at 100 MHz in scan shift.
 
-The only settings are CTRL.REQ_EN, which stops the device's requests by
-withholding ``d2h_req`` credits, and CTRL.CNT_EN, which enables the event
-counters. Both are 1 after reset.
+Inside the block the clock reaches its registers and macros as listed below.
+The figures are the late rising arrival at every register and SRAM clock pin,
+measured from the block's pin with an ideal edge there and without derate, in
+the timing model sessions of r18. The ten SRAM clock pins are among the
+``clk`` sinks, and their load is the typical-only value at every corner, so the
+SS and FF figures of ``clk`` are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 16 16 16 18
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - ``clk``
+     - SS, estimate
+     - 15,146
+     - 367.1
+     - 418.2
+     - 535.2
+     - 168.1
+   * - ``clk``
+     - TT
+     - 15,146
+     - 282.2
+     - 329.5
+     - 449.3
+     - 167.1
+   * - ``clk``
+     - FF, estimate
+     - 15,146
+     - 234.5
+     - 279.6
+     - 401.2
+     - 166.8
+   * - ``hclk``
+     - SS
+     - 70
+     - 56.2
+     - 57.4
+     - 59.0
+     - 2.8
+   * - ``hclk``
+     - TT
+     - 70
+     - 43.8
+     - 45.1
+     - 46.8
+     - 3.0
+   * - ``hclk``
+     - FF
+     - 70
+     - 36.8
+     - 38.3
+     - 40.0
+     - 3.2
+
+The parent's tree must balance the block's ``clk`` pin against the
+neighbours' registers by the mean insertion, so that the neighbours are clocked
+with the block's registers. The port budgets of section 5 are referred to the
+register nearest that mean. The offset moves by 139 ps between SS and FF, so it
+is balanced with cells rather than wire. The targets are 350 ps of insertion
+and 80 ps of skew at SS, which r18's routed tree misses (section 10). The
+project's clock check reads 580.7 ps and 176.5 ps on the same database, with
+the 5% late derate and the assumed BUFx8 driver at the pin included.
+
+5. Port budgets and neighbours
+------------------------------
+
+The port budgets give the neighbour a share of the clock period, counted from
+the clock edge at the block's register nearest the mean arrival. An input
+budget is the longest time that the neighbour may take from that edge to the
+block's pin, and an output budget is the longest time that the neighbour may
+need from the pin to its own capture, setup included. The minimum delays are 0
+on every port, so the block meets hold with any neighbour whose clock edge comes
+no earlier than the block's mean arrival. The budgets and the drivers and loads
+that the block was timed with are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 12 18 30
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget, in and out
+     - Driver and load assumed
+   * - Link layer, abutted
+     - ``d2h_*``, ``h2d_*``
+     - ``clk``
+     - 390 ps of 1,111 ps
+     - BUFx4, 3 fF
+   * - Host fabric, across a channel
+     - ``fab_*``
+     - ``clk``
+     - 555 ps of 1,111 ps
+     - BUFx4, 15 fF
+   * - AHB-Lite
+     - ``ahb_*``
+     - ``hclk``
+     - 1.1 ns of 2.5 ns
+     - BUFx2, 4 fF
+   * - Scan and test
+     - ``scan_*``, ``test_mode``, ``scan_en``
+     - both
+     - 30% of the period
+     - BUFx2, 4 fF
+   * - Resets
+     - ``rst_n``, ``hrst_n``
+     - none
+     - asynchronous, synchronized inside
+     - BUFx2, 4 fF
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks. The
+crossings between ``clk`` and ``hclk`` are all inside the block, behind
+two-flop synchronizers, and no port is on a divided clock.
+
+The neighbours must also keep the contracts of the interface document,
+sections 9 and 3.3, which the protocol model check assumes. Two of them are
+easily missed.
+
+1. Credit start. After ``rst_n`` each neighbour's outbound credit counters
+   start at 0, and it returns its first credit only after it has sampled the
+   block's first credit return. The link layer waits for a return on
+   ``d2h_req``, ``d2h_rsp`` or ``d2h_data``, and the fabric for one on
+   ``fab_cmp``, ``fab_snp`` or ``fab_rdat``. A credit returned earlier can be
+   lost, because the neighbour cannot see the edge at which the block's
+   synchronized reset ends. The first credit may follow in the next cycle.
+2. A read behind a snoop of its line. When a host snoop of a line reaches
+   ``fab_snp`` before the completion of a read of that line, the fabric orders
+   the snoop first and sends the read's completion and data only after it has
+   received the snoop's ``fab_srsp`` and any snoop data on ``fab_wdat``. This
+   holds also for a snoop sent before the read's ``fab_req`` arrived. The
+   fabric never makes a read wait for the answer to a snoop that it ordered
+   after the read.
+
+The fabric also completes a read no later than any snoop that it orders after
+it, keeps at most one snoop to a line outstanding, answers a snoop that
+crosses this block's write-back with RspI and takes the data from the
+write-back, orders a write-back ahead of a later read of its line, and echoes
+the tag and CQID of every read. The link layer delivers the H2D transfers of
+one line to the device in the order in which the block sends them, across
+``h2d_req``, ``h2d_rsp`` and ``h2d_data``. A neighbour may advertise at most 31
+credits for a channel out of the block, because the block's counters saturate
+at 31.
+
+6. Resets
+---------
+
+Each reset is asynchronous at the pin and passes a two-flop synchronizer in its
+own domain, so assertion and release both take effect two edges after the pin
+is first sampled. In ``test_mode`` the pins drive their domains directly. What
+the block does during and after each reset is listed below (interface
+document, section 13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - During
+     - After
+   * - ``rst_n``
+     - The filter, both trackers, the counters, the credits and every register
+       are cleared. Every ``*_valid`` and ``*_crd_rtn`` output is 0. The AHB
+       slave answers every access with ERROR and ends an access caught in
+       flight with ERROR.
+     - The filter is written to zero for 256 cycles with every valid and
+       credit output still 0. The first credit returns follow, no earlier
+       than edge 258 after the release, on all inbound channels in the same
+       cycle (on ``d2h_req`` only while CTRL.REQ_EN is 1). STATUS.INIT_DONE
+       is then 1. An AHB access that starts 8 or more ``hclk`` cycles after
+       the release completes normally.
+   * - ``hrst_n``
+     - Only the AHB bridge is reset. Settings, counters and the ``clk``
+       domain's traffic are untouched. ``ahb_hreadyout`` is 1, ``ahb_hresp``
+       is 0 and no access is taken.
+     - No new access goes into the ``clk`` domain until the acknowledge of
+       the old one reads low. An access in the first ``hclk`` cycle out of
+       reset is held with wait states and then completes. An access caught by
+       the reset may still complete in the ``clk`` domain.
+
+``rst_n`` is the port's reset. It must be asserted together with the link
+layer's reset (link down, device cache invalidated) and the fabric port's reset
+of the credits, tags and snoops that it holds for this agent, while ``hclk`` and
+``hrst_n`` carry on. After a reset of one or two edges a neighbour can still
+sample a credit return that the block drove before it, so each neighbour
+ignores the returns that it samples at the first three edges at which it sees
+``rst_n`` high. ``hrst_n`` may be asserted alone.
 
 7. Power
 --------
 
-The block's limit for static IR drop is 3% per rail, measured with the grid fed
-at points across the bump pads on M9. The estimate assumes a staggered 40 um
-bump pitch with 16 um pads, which the integrator must confirm. Any drop in the
-levels above the block adds to the block's own, so the chip's budget must leave
-the block its 3%. The macros are counted at 2.5 mW for each of the eight
-256x64 and 1.0 mW for each of the two 64x28, 22 mW in all. The cell power and
-the IR figures are not yet measured.
-
-8. Hand-off views
------------------
-
-The hand-off views are built by make from the block's own checkout and the
-installed tools. Each view and its source are listed below. None has been built
-yet, and every figure in them is not yet measured. Timing that rests on the
-typical-only SRAM models is an estimate.
+The supply pins are the block's own M8 and M9 straps, listed below from the
+abstract and the grid settings (r18).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 12 12 14 22 40
 
-   * - View
-     - Made from
-   * - GDS
-     - The routed and filled database, merged with the ASAP7 cell and SRAM
-       layouts.
-   * - LEF
-     - An abstract of the routed database with the outline, pins on M7 and
-       below, and obstructions up to M7, with M8 and M9 left for the power
-       connection.
-   * - Liberty
-     - A timing model extracted from the routed design with its parasitics at
-       the SS corner, for the ``func`` mode.
-   * - Netlist
-     - The final Verilog netlist of the routed database, with scan chains and
-       clock tree, holding only fakeram_256x64 and fakeram7_64x28 macros.
-   * - SPEF
-     - Parasitics extracted from the routed database.
-   * - SDC
-     - The block's constraints by mode (``func`` and ``shift``), arranged by
-       clock and interface, with the port budgets of section 4.
+   * - Pin
+     - Layer
+     - Direction
+     - Width, pitch (um)
+     - Extent
+   * - ``VDD``, ``VSS``
+     - M9
+     - vertical
+     - 1.6, 5.4 for each net
+     - 43 straps each, x 4.872 to 235.272, y 2.151 to 159.849
+   * - ``VDD``, ``VSS``
+     - M8
+     - horizontal
+     - 1.6, 10.8 for each net in the core, 0.8, 5.4 over the filter macros
+     - 103 strap segments each across the core
 
-The trace comparison and the shape check of the rebanked filter are handed over
-with the views. Neither has been run yet.
+The grid is designed to be fed at the bump pads on M9, assuming a staggered
+40 um bump pitch with 16 um pads. The integrator must confirm the bumps. The
+feed points used by sign-off are in ``signoff/cxlha_bumps.toml``, written by
+``make power-sources`` from the grid.
+
+The block's share of the static IR-drop budget is 3% of the supply on each
+rail, counted from the bump feed points to the cell rails. Drop above the bumps
+(package, bumps and any chip grid between them and the block) adds to it and
+must come out of the chip's own share. On r18 the sign-off run read 21.1 mV on
+VDD (3.01%) and 21.8 mV on VSS (3.11%) at TT (0.7 V), at the filter macros,
+with 71.5 mW for the block on the workload's activity. The SRAM macros are
+counted at their stated powers of 2.5 mW for each 256x64 and 1.0 mW for each
+64x28, 22 mW in all.
+
+8. Scan
+-------
+
+Full scan is stitched after placement into 16 chains. Chains 0 to 14 are on
+``clk`` and chain 15 on ``hclk``, so no chain crosses a domain. The scan flop is
+SDFHx1, which has only a QN output, so every chain inverts at each stage. The
+chain lengths of r18 are listed below (15,196 flops in all).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 11
+     - ``clk``
+     - 1,009
+   * - 12 to 14
+     - ``clk``
+     - 1,008
+   * - 15
+     - ``hclk``
+     - 64
+
+Shifting needs ``test_mode`` = 1 and ``scan_en`` = 1 with both clocks at
+100 MHz (10 ns). ``test_mode`` bypasses the reset synchronizers, so the reset
+pins then drive the flops directly, and it holds every clock gate open, as
+``scan_en`` does. Every port is timed at 30% of the 10 ns period from the
+tester. The longest chain loads in 1,009 x 10 ns = 10.09 us. In functional
+operation both test inputs must be 0.
+
+9. Eight instances
+------------------
+
+The processor has eight CXL x16 root ports and one ``cxlha`` in each, eight
+instances of the same views. They share nothing, and each one needs its own
+items below.
+
+* A ``clk`` branch of its own root port that reaches the instance's southwest
+  corner and is balanced as in section 4, and its own ``hclk``.
+* Its own ``rst_n`` tied to its port's link-layer and fabric resets, and its
+  own ``hrst_n`` and AHB select.
+* Its own bump feeds over the instance and its own 3% IR share. The eight draw
+  about 8 x 71.5 = 572 mW on the workload's activity at TT.
+* 16 scan chains, 128 in all, unless the test controller joins them. The
+  ``hclk`` chain of 64 flops is much shorter than the ``clk`` chains.
+
+The views describe the block in R0, with the clock root at the southwest
+corner. Each root port's floorplan must therefore bring its link layer to the
+block's west edge, its fabric slice to the east edge and its clock spine to
+the southwest corner. A mirrored instance would move the clock root to a corner
+that the tree was not built for.
+
+10. Open items
+--------------
+
+The misses of the last sign-off run (r18) that concern the integrator are
+listed below, with their figures. Each one stands in ``signoff/pending`` until
+it is closed, and every figure above that comes from r18 will change with the
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Item
+     - Figure on r18
+     - Effect on the views
+   * - Routing, DRC, LVS
+     - 223,228 router violations after the first pass, 55,506 shorts, 26 of
+       29 DRC rule items failing, 1,888 LVS shorts
+     - The GDS is not manufacturable, and its parasitics hold the router's
+       detours
+   * - Slack
+     - setup -430.9 ps at SS, hold -69 to -89 ps at every corner
+     - The models show port paths only, so the misses inside the block do not
+       appear in them
+   * - Electrical
+     - 10,413 pins over the slew limit at SS
+     - The block needs slew repair before its timing figures hold
+   * - Clocks
+     - insertion 580.7 ps and skew 176.5 ps at SS (project check), clock
+       slew up to 303 ps, port-register skew 99.8 ps against 55.6 ps
+     - The insertion to balance against (section 4) is over its 350 ps cap
+   * - IR drop
+     - 3.01% on VDD, 3.11% on VSS against 3%
+     - The block takes more than its share until it is fixed
+   * - RTL comparison
+     - the final netlist differs from the RTL at ``h2d_req_uqid[6]`` and 2,789
+       register next states
+     - The netlist of r18 comes from the synthesis before commit e6c8733
+   * - Record
+     - no sign-off row yet
+     - none

@@ -7,18 +7,15 @@ CLOCK_CHECK  := $(PNR_OPENROAD) scripts/clock_tree_check.tcl
 CLOCK_DB     ?= $(PNR_DIR)/4_cts.odb
 CLOCK_SPEF   ?=
 GDS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
-VIEWS_DIR    := $(PNR_DIR)/views
 ROUTE_SETTINGS := flow/pnr/route_settings.tcl
-VIEWS        := $(addprefix $(VIEWS_DIR)/cxlha,.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef .sdc)
 
-.PHONY: cts global-route detailed-route final gds views clock-check clock-check-selftest
+.PHONY: cts global-route detailed-route final gds views views-update clock-check clock-check-selftest
 
 cts: $(PNR_REPORTS)/cts.rpt                                  ## clock trees, SRAM clock pins on leaves, timing repair at both corners
 global-route: $(PNR_DIR)/5_1_groute.odb                      ## global route without overflow, antenna check, timing repair
 detailed-route: $(PNR_DIR)/5_2_route.odb                     ## detailed route
 final: $(PNR_DIR)/6_final.odb                                ## fill, final database, netlist, SDC and SPEF of each corner
 gds: $(PNR_DIR)/6_final.gds                                  ## final layout merged with the cell layouts
-views: $(VIEWS)                                              ## hand-off views: GDS, LEF abstract, Liberty of each corner, netlist, SPEF, SDC
 
 # A step's own summary lines follow the wrapper's error lines.
 define route_step
@@ -74,17 +71,33 @@ $(PNR_DIR)/6_final.gds: scripts/stream_gds.py $(PNR_DIR)/6_final.def
 	  --allow-empty 'fakeram.*' --out $@)
 
 # ---------------------------------------------------------------- hand-off views
+VIEWS_DIR       := $(PNR_DIR)/views
+VIEW_CORNERS    := ss tt ff
+VIEW_MODES      := func shift
+VIEW_MODELS     := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/cxlha_$(corner).lib)
+VIEW_COPIES     := $(addprefix $(VIEWS_DIR)/cxlha,.gds .v _slow.spef _fast.spef)
+VIEWS           := $(VIEWS_DIR)/cxlha.lef $(VIEW_MODELS) $(VIEW_COPIES) \
+                   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/cxlha_$(mode).sdc)
+VIEW_PARASITICS := $(PNR_DIR)/6_final_slow.spef $(PNR_DIR)/6_final_fast.spef
+
+views: $(VIEWS)                                              ## hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode
+views-update: $(VIEWS_DIR)/cxlha.lef $(VIEW_MODELS)          ## the abstract and timing models copied into views/ for committing
+	@mkdir -p views
+	cp $^ views/
+
+$(VIEWS_DIR)/cxlha.lef: flow/pnr/views.tcl $(PNR_DIR)/6_final.odb $(PNR_COMMON)
+	$(call route_step,7_views_lef,VIEW=lef $(PNR_OPENROAD) $<)
+
 # Each corner's model is written in a session of its own.
-$(VIEWS_DIR)/cxlha_%.lib: flow/pnr/views.tcl $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final_%.spef $(PNR_SDC)
-	$(call route_step,7_views_$*,VIEW_CORNER=$* $(PNR_OPENROAD) $<)
+$(VIEWS_DIR)/cxlha_%.lib: flow/pnr/views.tcl flow/sdc/cxlha_views.sdc flow/sdc/crossings.tcl \
+                          $(PNR_DIR)/6_final.odb $(VIEW_PARASITICS) $(PNR_COMMON)
+	$(call route_step,7_views_$*,$(ROUTE_RUN) VIEW=$* $(PNR_OPENROAD) $<)
 
-$(VIEWS_DIR)/cxlha.lef: $(VIEWS_DIR)/cxlha_slow.lib
-	@test -f $@ || { echo "views: $@ is missing"; exit 1; }
+$(VIEWS_DIR)/cxlha_%.sdc: flow/pnr/views.tcl flow/sdc/cxlha_%.sdc flow/sdc/cxlha.tcl flow/sdc/crossings.tcl \
+                          $(PNR_DIR)/6_final.odb $(VIEW_PARASITICS) $(PNR_COMMON)
+	$(call route_step,7_views_$*,$(ROUTE_RUN) VIEW=$* $(PNR_OPENROAD) $<)
 
-$(VIEWS_DIR)/cxlha.gds: $(PNR_DIR)/6_final.gds
-	@mkdir -p $(VIEWS_DIR); cp $< $@
-
-$(VIEWS_DIR)/cxlha%: $(PNR_DIR)/6_final%
+$(VIEW_COPIES): $(VIEWS_DIR)/cxlha%: $(PNR_DIR)/6_final%
 	@mkdir -p $(VIEWS_DIR); cp $< $@
 
 # ---------------------------------------------------------------- clock check

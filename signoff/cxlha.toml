@@ -137,3 +137,14 @@ from   = ["hrst_n"]
 to     = ["u_hrst_sync.meta_reg"]
 modes  = ["func"]
 reason = "hrst_n is asynchronous at the pin and reaches only the first stage of the hclk domain's reset synchronizer."
+
+# ---------------------------------------------------------------- hand-off views
+# make views writes them and make views-update copies them into views/.
+
+[[rebuilt]]
+committed = "views/cxlha.lef"
+built     = "build/pnr/views/cxlha.lef"
+
+[[rebuilt]]
+committed = "views/cxlha_*.lib"
+built     = "build/pnr/views/cxlha_*.lib"
