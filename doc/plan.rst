@@ -725,8 +725,8 @@ more scan wire (43,742 um), and the hold buffers after the clock tree from
 14.1 Cell estimate
 ~~~~~~~~~~~~~~~~~~
 
-The cell area is estimated from the flop count of section 2 and a mean for the
-rest, with the footprints of the ASAP7 library.
+The first estimate took the flop count of section 2 and a mean for the rest,
+with the footprints of the ASAP7 library.
 
 .. list-table::
    :header-rows: 1
@@ -777,6 +777,236 @@ that is about 14,500 flops and 8,900 um2 of cells, so the core would grow to
 about 206 x 137 um at 52%, or reach about 55% at 200 x 133 um. The outline is
 fixed from the measured area, so the estimate decides only the zone widths of
 section 9 until then.
+
+The estimate was too low. At ``TRACKER_DEPTH`` = 48 the flat synthesis gives
+82,299 standard cells and 11,136 um2. The breakdown by unit below was produced
+by ``make synth-units`` on the sources of commit 2413524, whose RTL (99c22ab)
+and synthesis settings (e6c8733) are those of run r21. The command keeps the
+settings of the flat synthesis, but each instance of ``cxlha`` stays a module
+of its own, and inside each unit the comparisons between two signals, the
+adders and the counters are mapped as a submodule, so that their cells can be
+counted. Comparisons with a constant are decoders and count as logic, as do
+tie cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 9 10 11 11 12 15
+
+   * - Unit
+     - Flops
+     - Clock gates
+     - Logic
+     - Buffers, inverters
+     - Adders, compare
+     - Standard cells
+     - Area (um2)
+   * - Snoop engine (``u_snoop``)
+     - 3,851
+     - 40
+     - 14,305
+     - 5,522
+     - 8,944
+     - 32,662
+     - 4,090.7
+   * - Request tracker (``u_tracker``)
+     - 4,414
+     - 56
+     - 10,587
+     - 4,933
+     - 5,961
+     - 25,951
+     - 3,496.4
+   * - Snoop filter (``u_sf``)
+     - 1,234
+     - 0
+     - 6,909
+     - 2,905
+     - 969
+     - 12,017
+     - 1,385.0
+   * - Write data (``u_write_data``)
+     - 2,742
+     - 5
+     - 3,093
+     - 1,605
+     - 16
+     - 7,461
+     - 1,197.1
+   * - Read data (``u_read_data``)
+     - 2,659
+     - 5
+     - 2,856
+     - 1,467
+     - 12
+     - 6,999
+     - 1,142.6
+   * - Register bank (``u_regs``)
+     - 269
+     - 1
+     - 646
+     - 377
+     - 546
+     - 1,839
+     - 242.0
+   * - Credit units (12)
+     - 58
+     - 0
+     - 272
+     - 118
+     - 214
+     - 662
+     - 77.3
+   * - AHB bridge (``u_bridge``)
+     - 96
+     - 0
+     - 211
+     - 150
+     - 0
+     - 457
+     - 58.3
+   * - Reset synchronizers (2)
+     - 4
+     - 0
+     - 4
+     - 2
+     - 0
+     - 10
+     - 1.6
+   * - Top level's own cells
+     - 0
+     - 0
+     - 3
+     - 16
+     - 0
+     - 19
+     - 1.4
+   * - Sum of the units
+     - 15,327
+     - 107
+     - 38,886
+     - 17,095
+     - 16,662
+     - 88,077
+     - 11,692.5
+   * - Flat synthesis (``make synth``)
+     - 15,201
+     - 107
+     - 51,606
+     - 15,385
+     - in the logic
+     - 82,299
+     - 11,135.8
+
+The ten macros add 5,654.3 um2 by the synthesis library. The sum of the units
+is 5,778 cells (7.0%) above the flat netlist. 3,718 of them come from the unit
+boundaries, across which the synthesis no longer removes constant and unused
+logic (126 flops among it), and 2,060 from mapping the comparators apart from
+the logic that uses their results (86,017 cells without that split). A unit's
+share is therefore good to about 7%.
+
+The size drivers of section 2 are set against the measured units below, at 48
+entries. Compared bits are the bits of the comparisons between two signals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 10 18 12 16
+
+   * - Unit
+     - Planned flops
+     - Flops
+     - Planned compared bits
+     - Compared bits
+     - Standard cells
+   * - Request tracker
+     - 1,920 in the CAM and the entry state
+     - 4,414
+     - 3,840 (2 x 48 x 40)
+     - 3,946
+     - 25,951
+   * - Snoop engine
+     - 1,280 in the CAM and the entry state
+     - 3,851
+     - 3,840 (3 x 32 x 40)
+     - 6,144
+     - 32,662
+   * - Snoop filter
+     - about 1,000, outside the 11,000
+     - 1,234
+     - 512 (4 x 128)
+     - 550
+     - 12,017
+   * - Data path, both directions
+     - about 4,200
+     - 5,401
+     - 0
+     - 8
+     - 14,460
+   * - Register bank
+     - about 600
+     - 269
+     - 0
+     - 0
+     - 1,839
+   * - AHB bridge
+     - about 150
+     - 96
+     - 0
+     - 0
+     - 457
+   * - Link and fabric registers, inbound queues
+     - about 3,650, of which 1,200 in the 11,000
+     - inside the units
+     -
+     -
+     -
+
+The flops come to 15,327 against the 11,000 of the estimate, or 14,500 with the
+registers that it left out. The CAMs hold exactly the planned 48 x 40 and
+32 x 40 flops. Beside its CAM the request tracker holds 2,494 flops, mainly 21
+bits of state in each entry (1,008), the request queue (8 x 58), the table of
+allocations in flight (8 x 62) and seven 40-bit pipeline address registers.
+Beside its CAM the snoop engine holds 2,571, mainly 41 bits of state in each
+entry (1,312), the ``fab_snp`` queue (8 x 52), the four lookup slots and five
+40-bit address registers. Each data direction has a 512-bit output register
+behind its four slots, 1,024 flops that the data path estimate did not count.
+The register bank (seven 32-bit counters) and the bridge are smaller than
+planned.
+
+The other cells come to 67,098 in the flat netlist against 39,000 planned, 4.4
+a flop against 3.5. Most of the difference is in the two trackers and the
+filter, with 4.9, 7.5 and 8.7 other cells a flop, for the following reasons.
+
+1. A compared bit costs about 1.5 cells. The snoop engine searches its CAM
+   from four ports, not three, because the line of a new read is also
+   searched for back-snoops. It has 15 more 40-bit comparisons (lookup slots,
+   queue and port bypasses) and 76 entry-index comparisons of 5 and 6 bits.
+   Its 6,144 compared bits and 17 small adders make 8,944 cells, against
+   about 5,800 for the three planned ports.
+2. Every entry decodes the indexes of the events that can reach it. The
+   request tracker has 928 comparisons with a constant (4,959 bits), the
+   snoop engine 525 (2,295 bits), and both read entry fields back by index.
+3. The filter serves three ports with four banks. Each bank selects its
+   operation from the ports, takes the S2 row in place of the macro data,
+   rebuilds the 128-bit row for the write and picks the victim, and each port
+   merges the results of the four banks. These are about 2,800 multiplexed
+   bits, so the 1,234 flops of the filter carry 6,909 cells of logic.
+4. The ABC script maps for least delay, with a second restructuring round. A
+   512-bit read from four slots in the data path takes five cells and an
+   inverter a bit, against three for two AO22 and an OR2.
+5. The estimate has no budget for buffers and inverters, which are 15,385
+   cells of the flat netlist. The ABC script splits every net of more than
+   ten loads into a buffer tree (7,321 buffers, most of them with ten loads),
+   and 6,627 inverters follow flops, because the flops of the library have
+   only a QN output.
+
+The planned size is corrected to the measured one. At ``TRACKER_DEPTH`` = 48,
+the lowest accepted depth, the block synthesizes to 82,299 standard cells
+(15,201 flops, 11,136 um2). Placement adds 8,075 cells, mainly 2,548 port
+buffers, 500 scan enable buffers and 4,999 buffers of the design repair, for
+90,374 placed standard cells. The clock tree stage adds 6,445 more, of which
+1,330 are clock tree buffers and 5,016 hold buffers, for 96,819 (run r21). The
+plan therefore stands at about 82,000 synthesized and 97,000 placed standard
+cells, against the ceiling of 100,000 in the sign-off limits.
 
 14.2 Core
 ~~~~~~~~~
@@ -925,7 +1155,8 @@ The macro area is the figure of the synthesis library, against the footprint
 of 5,794 um2 in section 14.1. The 86,685 cells are well above the plan's
 50,000, so the depth is set to 48, the lowest accepted value, which comes
 nearest 50,000. The outline of section 14.2 was sized for 8,000 um2 of cells,
-and it is fixed from the area measured at 48.
+and it is fixed from the area measured at 48. Section 14.1 gives the count at 48
+by unit and the planned size that follows from it.
 
 The throughput goal scales with the depth. 48 entries over a 128-cycle round
 trip give 375 lines per 1,000 cycles, and the goal asks 98% of that, 367.5
@@ -940,9 +1171,11 @@ trip give 375 lines per 1,000 cycles, and the goal asks 98% of that, 367.5
    * - Chosen ``TRACKER_DEPTH``
      - 48
    * - Synthesized cells at 48
-     - 85,613 standard cells, 11,400 um2 (run r06, commit 1f697af)
+     - 82,299 standard cells, 11,136 um2 (run r21, synthesis of commit
+       e6c8733), by unit in section 14.1
    * - Placed cells at 48
-     - 93,467 standard cells and 5,095 taps (run r06)
+     - 90,374 standard cells before the clock tree and 96,819 after it, and
+       5,043 taps (run r21)
    * - Throughput goal at 48
      - 367.5 lines per 1,000 cycles
    * - Core area and outline

@@ -10,8 +10,9 @@ SYNTH_THREADS  := $(shell t=$(THREADS); echo $$(( t < 4 ? t : 4 )))
 SYNTH_RTL      := rtl/cxlha_pkg.sv $(filter-out rtl/cxlha_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_MODES      := func shift flow
 SHAPE_NETLIST  ?= $(SYNTH_NETLIST)
+UNITS_DIR      ?= $(BUILD)/synth_units
 
-.PHONY: tech synth synth-timing shape-check shape-check-selftest sdc-check sdc-check-selftest
+.PHONY: tech synth synth-units synth-timing shape-check shape-check-selftest sdc-check sdc-check-selftest
 
 # ---------------------------------------------------------------- technology set-up
 tech: $(TECH_DIR)/tech.tcl  ## technology file lists, macro list and cell lists
@@ -30,6 +31,20 @@ $(SYNTH_NETLIST): $(SYNTH_RTL) flow/synth/synth.tcl flow/synth/abc.script $(TECH
 	  || { tail -20 $(SYNTH_DIR)/yosys.log; exit 1; }
 	python3 flow/synth/summary.py $(SYNTH_DIR)/stat.json --tech $(TECH_DIR)/tech.json \
 	  | tee $(SYNTH_DIR)/summary.txt
+
+# ---------------------------------------------------------------- synthesis by unit
+synth-units: $(UNITS_DIR)/units.txt  ## cells and area by top-level unit and kind
+
+$(UNITS_DIR)/units.txt: $(SYNTH_RTL) flow/synth/units.tcl flow/synth/abc.script scripts/unit_cells.py $(TECH_DIR)/tech.tcl
+	mkdir -p $(UNITS_DIR)
+	TECH_TCL=$(TECH_DIR)/tech.tcl SYNTH_TOP=$(SYNTH_TOP) SYNTH_OUT=$(UNITS_DIR) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_FILES="$(SYNTH_RTL)" \
+	  yosys -c flow/synth/units.tcl > $(UNITS_DIR)/yosys.log 2>&1 \
+	  || { tail -20 $(UNITS_DIR)/yosys.log; exit 1; }
+	python3 scripts/unit_cells.py $(UNITS_DIR)/stat.json --tech $(TECH_DIR)/tech.json --top $(SYNTH_TOP) \
+	  > $(UNITS_DIR)/units.tmp
+	mv $(UNITS_DIR)/units.tmp $@
+	cat $@
 
 synth-timing: $(SYNTH_NETLIST)  ## slow-corner paths of the synthesized netlist
 	TECH_TCL=$(TECH_DIR)/tech.tcl SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_TOP=$(SYNTH_TOP) SDC_FILE=flow/sdc/cxlha_func.sdc \
