@@ -31,8 +31,10 @@ slack_line "cts: before repair"
 # ---------------------------------------------------------------- gated branches
 # The builder balances the clock gates' subtrees against the ungated register
 # tree only coarsely (gated registers came 30 to 110 ps early), so each gate
-# whose registers are early gets buffers ahead of its clock pin, one a round,
-# until their mean is within the threshold of the ungated registers' midrange.
+# whose registers are early gets buffers ahead of its clock pin until their
+# mean is within the threshold of the ungated registers' midrange. Each round
+# adds as many buffers as the gap holds whole steps, because one a round left
+# the tracker's CAM gates 75 ps early after six rounds (r21).
 proc gate_of {net} {
   upvar #0 ::gate_cache cache
   set key [$net getId]
@@ -79,15 +81,19 @@ for {set round 0} {$round < $gate_balance_rounds} {incr round} {
   dict for {gate pins} $gates {
     set arrivals {}
     foreach pin $pins { lappend arrivals [get_property $pin arrival_max_rise] }
-    if {$target - [mean $arrivals] > $gate_balance_threshold} { lappend early $gate }
+    set gap [expr {$target - [mean $arrivals]}]
+    if {$gap > $gate_balance_threshold} { lappend early $gate $gap }
   }
   if {![llength $early]} break
-  foreach gate $early {
+  foreach {gate gap} $early {
     set location [[$block findInst $gate] getLocation]
-    insert_buffer -buffer_cell $gate_delay_buffer -load_pins [get_pins "$gate/CLK"] \
-      -buffer_name gate_delay_$added -net_name gate_delay_$added \
-      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
-    incr added
+    set count [expr {max(1, int(floor($gap / $gate_delay_step)))}]
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell $gate_delay_buffer -load_pins [get_pins "$gate/CLK"] \
+        -buffer_name gate_delay_$added -net_name gate_delay_$added \
+        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+      incr added
+    }
   }
   estimate_parasitics -placement
 }

@@ -122,6 +122,7 @@ set sram_leaf_distance      40.0
 set clock_gate_pattern      {^ICG}
 set gate_delay_buffer       BUFx4_ASAP7_75t_L
 set gate_balance_threshold  10.0
+set gate_delay_step         20.0
 set gate_balance_rounds     6
 set setup_margin            0.0
 set hold_margin             10.0
