@@ -70,7 +70,15 @@ ci: ## continuous integration: sign-off function checks, flow through placement,
 
 # ---------------------------------------------------------------- sign-off
 # The final database, layout and views are prerequisites, so that a clean
-# checkout builds every stage before the full run.
-.PHONY: signoff
-signoff: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds views checks  ## every stage to GDS and views, own checks, full sign-off run
-	signoff run signoff/cxlha.toml --out $(BUILD)/signoff/full
+# checkout builds every stage before the full run. The two required results of
+# the memory change run on the same checkout: the port traces of the rebanked
+# RTL against the 256x128 build, and the shape check on the synthesized and
+# the final netlist. The run records its figures in runs/signoff.csv.
+.PHONY: signoff required-results shape-check-final
+signoff: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds views checks required-results  ## every stage to GDS and views, own checks, required results, recorded sign-off run
+	signoff run signoff/cxlha.toml --record --out $(BUILD)/signoff/full
+
+required-results: trace-compare trace-compare-selftest shape-check shape-check-final shape-check-selftest  ## trace comparison and shape checks
+
+shape-check-final: $(CHECK_NETLIST)  ## the final netlist holds only the listed macro shapes
+	python3 scripts/shape_check.py --tech $(TECH_DIR)/tech.json $(CHECK_NETLIST)
