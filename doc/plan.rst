@@ -1210,10 +1210,15 @@ fixed from their sum.
      - 19,142.3
 
 At 52% utilization the sum needs a core of 19,142.3 / 0.52 = 36,812 um2. A
-1.5:1 rectangle of that area is 235.0 x 156.7 um. The flow rounds the height to
-whole steps of 2.16 um (eight rows), which gives the placed core of
-233.7 x 157.7 um (51.9%). Clock tree and hold buffers come on top of this area
-and are not part of the outline.
+1.5:1 rectangle of that area is 235.0 x 156.7 um. Rounded to whole steps of
+2.16 um (eight rows) in height and to the site in width, the core is
+233.55 x 157.68 um at (3.672, 2.16) um, and the die is 240.894 x 160.596 um
+(38,686 um2, aspect 1.5000). These numbers stand in the floorplan settings
+since run r22, so that a netlist change no longer moves the outline, and the
+floorplan check holds the placed die and core to them. The sign-off limits
+hold the die area between 38,300 and 39,100 um2 and the aspect between 1.49
+and 1.51. Clock tree and hold buffers come on top of this area and are not
+part of the outline.
 
 17. Verification plan
 ---------------------

@@ -24,14 +24,22 @@ final-picture: $(PNR_DIR)/6_final.png                        ## layout picture o
 floorplan-check: $(PNR_DIR)/3_place.odb                      ## floorplan and scan targets on the placed design
 	$(PNR_PYTHON) scripts/check_floorplan.py --database $< --chains $(PNR_DIR)/3_2_scan_chains.txt
 
-floorplan-check-selftest: $(PNR_DIR)/3_place.odb             ## the floorplan check fails on settings with signals up to M9
+# Each bad case is the flow's own settings with one value changed, so that the
+# cases follow every other change of the settings.
+define floorplan_bad
+	@sed '$(2)' flow/pnr/settings.tcl > $(PNR_DIR)/settings_$(1).tcl
 	@if $(PNR_PYTHON) scripts/check_floorplan.py --database $< --chains $(PNR_DIR)/3_2_scan_chains.txt \
-	    --settings tests/cases/pnr_settings_signals_m9.tcl > $(PNR_DIR)/logs/check_bad.log 2>&1; then \
-	  cat $(PNR_DIR)/logs/check_bad.log; echo "floorplan-check-selftest: the bad settings passed"; exit 1; \
+	    --settings $(PNR_DIR)/settings_$(1).tcl > $(PNR_DIR)/logs/check_bad_$(1).log 2>&1; then \
+	  cat $(PNR_DIR)/logs/check_bad_$(1).log; echo "floorplan-check-selftest: the $(1) settings passed"; exit 1; \
 	fi
-	@grep "FAIL" $(PNR_DIR)/logs/check_bad.log
-	@grep -q "highest signal layer M9 is not M7" $(PNR_DIR)/logs/check_bad.log
-	@echo "floorplan-check-selftest: the bad settings failed as they should"
+	@grep "$(3)" $(PNR_DIR)/logs/check_bad_$(1).log || { \
+	  cat $(PNR_DIR)/logs/check_bad_$(1).log; echo "floorplan-check-selftest: $(1) failed for another reason"; exit 1; }
+	@echo "floorplan-check-selftest: the $(1) settings failed as they should"
+endef
+
+floorplan-check-selftest: $(PNR_DIR)/3_place.odb             ## the floorplan check fails on signals up to M9 and on a moved outline
+	$(call floorplan_bad,signals_m9,s/^set max_routing_layer .*/set max_routing_layer M9/,highest signal layer M9 is not M7)
+	$(call floorplan_bad,outline_moved,s/^set die_size .*/set die_size {250.020 160.596}/,is not the fixed)
 
 # The sign-off drop analysis is fed at the bumps, whose M9 straps are taken
 # from the power grid. The output is committed.
@@ -50,7 +58,7 @@ define pnr_step
 	@start=$$(date +%s); \
 	$(2) > $(PNR_DIR)/logs/$(1).log 2>&1; status=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start ))" > $(PNR_DIR)/logs/$(1).time; \
-	grep -E "^(place|power|floorplan|scan_stitch|place_pins|place_macros|groute|ir):|ERROR|Error" $(PNR_DIR)/logs/$(1).log | head -40; \
+	grep -E "^(place|power|floorplan|scan_stitch|place_pins|place_macros|place_regions|groute|ir):|ERROR|Error" $(PNR_DIR)/logs/$(1).log | head -40; \
 	if grep -qE "STA-0[34][0-9][0-9]\].*(not found|no valid objects)" $(PNR_DIR)/logs/$(1).log; then \
 	  grep -E "STA-0[34][0-9][0-9]\].*(not found|no valid objects)" $(PNR_DIR)/logs/$(1).log | head -20; \
 	  echo "pnr: $(1): a constraint matches nothing"; exit 1; \
@@ -75,7 +83,10 @@ $(PNR_DIR)/2_floorplan.odb: flow/pnr/power.tcl $(PNR_DIR)/2_4_scan.odb $(PNR_COM
 	$(call pnr_step,2_5_power,$(PNR_OPENROAD) $<)
 
 # ---------------------------------------------------------------- placement
-$(PNR_DIR)/3_1_global.odb: flow/pnr/global_place.tcl $(PNR_DIR)/2_floorplan.odb $(PNR_SDC) $(PNR_COMMON)
+$(PNR_DIR)/3_0_regions.odb: scripts/place_regions.py scripts/units.py $(PNR_DIR)/2_floorplan.odb $(PNR_COMMON)
+	$(call pnr_step,3_0_regions,$(PNR_PYTHON) $< $(PNR_DIR)/2_floorplan.odb $@)
+
+$(PNR_DIR)/3_1_global.odb: flow/pnr/global_place.tcl $(PNR_DIR)/3_0_regions.odb $(PNR_SDC) $(PNR_COMMON)
 	$(call pnr_step,3_1_global,$(PNR_OPENROAD) $<)
 
 $(PNR_DIR)/3_2_scan.odb: scripts/scan_stitch.py $(PNR_DIR)/3_1_global.odb $(PNR_COMMON)

@@ -15,6 +15,8 @@ from pnr_settings import SETTINGS, open_block, plain_name, read_settings
 # ---------------------------------------------------------------- targets
 UTILIZATION = (0.52, 0.01)
 ASPECT_RATIO = (1.5, 0.02)
+DIE_AREA_UM2 = (38300.0, 39100.0)
+DIE_ASPECT = (1.49, 1.51)
 SIGNAL_LAYERS = ("M1", "M7")
 SUPPLY_LAYER = "M9"
 CHAINS = {"clk": 15, "hclk": 1}
@@ -48,6 +50,16 @@ def check_settings(check, settings):
                  f"settings: utilization {settings.get('utilization')} is not {UTILIZATION[0]}")
     check.expect(abs(settings.get("aspect_ratio", 0) - ASPECT_RATIO[0]) < 1e-9,
                  f"settings: aspect ratio {settings.get('aspect_ratio')} is not {ASPECT_RATIO[0]}")
+    die = settings.get("die_size", [])
+    core = settings.get("core_box", [])
+    if check.expect(len(die) == 2 and len(core) == 4, "settings: the die and core are not fixed numbers"):
+        area = die[0] * die[1]
+        check.expect(DIE_AREA_UM2[0] <= area <= DIE_AREA_UM2[1],
+                     f"settings: die area {area:.1f} um2 outside {DIE_AREA_UM2[0]:.0f} to {DIE_AREA_UM2[1]:.0f}")
+        check.expect(DIE_ASPECT[0] <= die[0] / die[1] <= DIE_ASPECT[1],
+                     f"settings: die aspect {die[0] / die[1]:.4f} outside {DIE_ASPECT[0]} to {DIE_ASPECT[1]}")
+        check.expect(0 < core[0] < core[2] <= die[0] and 0 < core[1] < core[3] <= die[1],
+                     f"settings: core {core} not inside the die {die}")
     lowest = layer_number(str(settings.get("min_routing_layer")))
     highest = layer_number(str(settings.get("max_routing_layer")))
     check.expect(lowest is not None and lowest >= layer_number(SIGNAL_LAYERS[0]),
@@ -85,6 +97,14 @@ def check_outline(check, block, settings):
     core = block.getCoreArea()
     aspect = die.dx() / die.dy()
     check.expect(abs(aspect - ASPECT_RATIO[0]) <= ASPECT_RATIO[1], f"outline: aspect ratio {aspect:.3f}")
+    fixed_die = [round(value * dbu) for value in settings.get("die_size", [])]
+    fixed_core = [round(value * dbu) for value in settings.get("core_box", [])]
+    check.expect([die.xMin(), die.yMin(), die.xMax(), die.yMax()] == [0, 0] + fixed_die,
+                 f"outline: die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um is not the fixed "
+                 f"{settings.get('die_size')}")
+    check.expect([core.xMin(), core.yMin(), core.xMax(), core.yMax()] == fixed_core,
+                 f"outline: core ({core.xMin() / dbu:.3f} {core.yMin() / dbu:.3f} {core.xMax() / dbu:.3f} "
+                 f"{core.yMax() / dbu:.3f}) is not the fixed {settings.get('core_box')}")
     used = 0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -159,12 +179,17 @@ def check_macros(check, block, settings):
         if (west, "23") in filters and (east, "01") in filters:
             check.expect(filters[(west, "23")].getBBox().xMax() == filters[(east, "01")].getBBox().xMin(),
                          f"banks {west} and {east}: backs do not abut")
-    scale = core.dx() / (settings["plan_core_width"] * dbu)
-    low, high = (core.xMin() + round(value * scale * dbu) for value in settings["payload_x"])
+    scale_x = core.dx() / (settings["plan_core_width"] * dbu)
+    scale_y = core.dy() / (settings["plan_core_height"] * dbu)
     for inst in payloads:
+        name = plain_name(inst.getName())
+        unit = "snoop" if re.search(settings["snoop_payload_pattern"], name) else "tracker"
+        x1, y1, x2, y2 = settings[f"region_{unit}"][:4]
         box = inst.getBBox()
-        check.expect(low <= box.xMin() and box.xMax() <= high, f"payload {plain_name(inst.getName())} outside its zone")
-        check.expect(inst.getOrient() == "MY", f"payload {plain_name(inst.getName())} does not face east")
+        inside = (core.xMin() + x1 * scale_x * dbu <= box.xMin() and box.xMax() <= core.xMin() + x2 * scale_x * dbu
+                  and core.yMin() + y1 * scale_y * dbu <= box.yMin() and box.yMax() <= core.yMin() + y2 * scale_y * dbu)
+        check.expect(inside, f"payload {name} outside the {unit} region")
+        check.expect(inst.getOrient() == "MY", f"payload {name} does not face east")
 
     # rows stay out of every macro and its halo
     for row in block.getRows():

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# floorplan.tcl : outline, rows and tracks sized from the netlist
+# floorplan.tcl : fixed outline, rows and tracks
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
@@ -35,48 +35,23 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- outline
-# Taps are estimated as one tap cell per tap distance of row plus two end caps
-# a row, and the core is solved for the target utilization of the placed area.
+# The die and core are fixed in the settings. The utilization that the netlist
+# gives in them is reported here and held by the floorplan check.
 set tap_master [$db findMaster $tap_cell]
 set tap_width  [expr {double([$tap_master getWidth]) / $dbu}]
 set row_height [expr {double([$tap_master getHeight]) / $dbu}]
-set placed_area [expr {$cell_area * (1.0 + $placement_growth)}]
-set core_area [expr {($placed_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 4} {incr pass} {
-  set height [expr {sqrt($core_area / $aspect_ratio)}]
-  set width  [expr {$core_area / $height}]
-  set rows   [expr {$height / $row_height}]
-  set taps   [expr {$rows * (2.0 + $width / $tap_distance)}]
-  set tap_area [expr {$taps * $tap_width * $row_height}]
-  set core_area [expr {($placed_area + $macro_area + $tap_area) / $utilization}]
-}
-
-# The core height is a whole number of 2.16 um steps, so that rows and the
-# macros' M4 pins at both edges land on their tracks, and the width keeps the
-# area. The die takes the aspect ratio exactly: the side margins grow when the
-# core came out narrow, else the top margin grows.
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $core_height_step) * $core_height_step}]
-foreach lib [$db getLibs] {
-  set site_master [$lib findSite $site]
-  if {$site_master ne "NULL"} { break }
-}
-set site_width [expr {double([$site_master getWidth]) / $dbu}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set side_margin $core_margin
-set top_margin  [expr {($core_width + 2.0 * $side_margin) / $aspect_ratio - $core_height - $core_margin}]
-if {$top_margin < $min_top_margin} {
-  set side_step   [expr {2.0 * $site_width}]
-  set side_margin [expr {ceil(($aspect_ratio * ($core_height + $core_margin + $min_top_margin) - $core_width) / 2.0 / $side_step) * $side_step}]
-}
-set die_width  [expr {$core_width + 2.0 * $side_margin}]
-set die_height [expr {round($die_width / $aspect_ratio * $dbu) / double($dbu)}]
-set top_margin [expr {$die_height - $core_height - $core_margin}]
-set core_box   [list $side_margin $core_margin [expr {$side_margin + $core_width}] [expr {$core_margin + $core_height}]]
+lassign $die_size die_width die_height
+lassign $core_box core_x1 core_y1 core_x2 core_y2
+set core_width  [expr {$core_x2 - $core_x1}]
+set core_height [expr {$core_y2 - $core_y1}]
+set rows     [expr {floor($core_height / $row_height)}]
+set tap_area [expr {$rows * (2.0 + $core_width / $tap_distance) * $tap_width * $row_height}]
+set utilization_now [expr {($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]
 
 puts [format "floorplan: cells %.1f um2 (%d flops as scan twins), macros %.1f um2, taps %.1f um2" \
   $cell_area $flop_count $macro_area $tap_area]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" \
-  $core_width $core_height $die_width $die_height]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%% before placement" \
+  $core_width $core_height $die_width $die_height [expr {100.0 * $utilization_now}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
