@@ -13,7 +13,7 @@ PNR_REPORTS  := $(PNR_DIR)/reports
 
 export PNR_DIR PNR_NETLIST PNR_SDC
 
-.PHONY: floorplan place groute ir-estimate floorplan-check floorplan-check-selftest picture final-picture pnr-clean power-sources
+.PHONY: floorplan place groute crossing-table ir-estimate floorplan-check floorplan-check-selftest picture final-picture pnr-clean power-sources
 
 floorplan: $(PNR_DIR)/2_floorplan.odb                        ## outline, macros, pins, scan flops and power grid
 place: $(PNR_DIR)/3_place.odb                                ## global placement, scan chains, repair and legal placement
@@ -21,6 +21,9 @@ groute: $(PNR_REPORTS)/groute.rpt                            ## global route of 
 ir-estimate: $(PNR_REPORTS)/ir.rpt                           ## static IR drop estimate on the placed design
 picture: $(PNR_DIR)/place.png                                ## layout picture of the placed design
 final-picture: $(PNR_DIR)/6_final.png                        ## layout picture of the routed design
+crossing-table: $(PNR_DIR)/3_place.odb                       ## nets across each vertical cut of the placed design, by unit pair
+	$(PNR_PYTHON) scripts/crossing_table.py --database $< --output $(PNR_REPORTS)/crossing.txt
+
 floorplan-check: $(PNR_DIR)/3_place.odb                      ## floorplan and scan targets on the placed design
 	$(PNR_PYTHON) scripts/check_floorplan.py --database $< --chains $(PNR_DIR)/3_2_scan_chains.txt
 
@@ -58,7 +61,7 @@ define pnr_step
 	@start=$$(date +%s); \
 	$(2) > $(PNR_DIR)/logs/$(1).log 2>&1; status=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start ))" > $(PNR_DIR)/logs/$(1).time; \
-	grep -E "^(place|power|floorplan|scan_stitch|place_pins|place_macros|place_regions|groute|ir):|ERROR|Error" $(PNR_DIR)/logs/$(1).log | head -40; \
+	grep -E "^(place|power|floorplan|scan_stitch|place_pins|place_macros|groute|ir):|ERROR|Error" $(PNR_DIR)/logs/$(1).log | head -40; \
 	if grep -qE "STA-0[34][0-9][0-9]\].*(not found|no valid objects)" $(PNR_DIR)/logs/$(1).log; then \
 	  grep -E "STA-0[34][0-9][0-9]\].*(not found|no valid objects)" $(PNR_DIR)/logs/$(1).log | head -20; \
 	  echo "pnr: $(1): a constraint matches nothing"; exit 1; \
@@ -83,10 +86,7 @@ $(PNR_DIR)/2_floorplan.odb: flow/pnr/power.tcl $(PNR_DIR)/2_4_scan.odb $(PNR_COM
 	$(call pnr_step,2_5_power,$(PNR_OPENROAD) $<)
 
 # ---------------------------------------------------------------- placement
-$(PNR_DIR)/3_0_regions.odb: scripts/place_regions.py scripts/units.py $(PNR_DIR)/2_floorplan.odb $(PNR_COMMON)
-	$(call pnr_step,3_0_regions,$(PNR_PYTHON) $< $(PNR_DIR)/2_floorplan.odb $@)
-
-$(PNR_DIR)/3_1_global.odb: flow/pnr/global_place.tcl $(PNR_DIR)/3_0_regions.odb $(PNR_SDC) $(PNR_COMMON)
+$(PNR_DIR)/3_1_global.odb: flow/pnr/global_place.tcl $(PNR_DIR)/2_floorplan.odb $(PNR_SDC) $(PNR_COMMON)
 	$(call pnr_step,3_1_global,$(PNR_OPENROAD) $<)
 
 $(PNR_DIR)/3_2_scan.odb: scripts/scan_stitch.py $(PNR_DIR)/3_1_global.odb $(PNR_COMMON)

@@ -179,17 +179,12 @@ def check_macros(check, block, settings):
         if (west, "23") in filters and (east, "01") in filters:
             check.expect(filters[(west, "23")].getBBox().xMax() == filters[(east, "01")].getBBox().xMin(),
                          f"banks {west} and {east}: backs do not abut")
-    scale_x = core.dx() / (settings["plan_core_width"] * dbu)
-    scale_y = core.dy() / (settings["plan_core_height"] * dbu)
+    scale = core.dx() / (settings["plan_core_width"] * dbu)
+    low, high = (core.xMin() + round(value * scale * dbu) for value in settings["payload_x"])
     for inst in payloads:
-        name = plain_name(inst.getName())
-        unit = "snoop" if re.search(settings["snoop_payload_pattern"], name) else "tracker"
-        x1, y1, x2, y2 = settings[f"region_{unit}"][:4]
         box = inst.getBBox()
-        inside = (core.xMin() + x1 * scale_x * dbu <= box.xMin() and box.xMax() <= core.xMin() + x2 * scale_x * dbu
-                  and core.yMin() + y1 * scale_y * dbu <= box.yMin() and box.yMax() <= core.yMin() + y2 * scale_y * dbu)
-        check.expect(inside, f"payload {name} outside the {unit} region")
-        check.expect(inst.getOrient() == "MY", f"payload {name} does not face east")
+        check.expect(low <= box.xMin() and box.xMax() <= high, f"payload {plain_name(inst.getName())} outside its zone")
+        check.expect(inst.getOrient() == "MY", f"payload {plain_name(inst.getName())} does not face east")
 
     # rows stay out of every macro and its halo
     for row in block.getRows():

@@ -113,17 +113,18 @@ def main():
         blockage.setMaxDensity(settings["channel_density"] * 100.0)
 
     # tracker payloads
-    # Each sits in its own tracker's region and faces east, with its pins on
-    # the M4 tracks.
+    # Both face east, towards the request tracker in the centre band, with
+    # their pins on the M4 tracks.
     payload_macros = find_payload_macros(block, settings)
-    for role, plan_east, plan_y in zip(("snoop", "request"), settings["payload_east"], settings["payload_y"]):
+    x_west, x_east = settings["payload_x"]
+    for role, plan_y in zip(("snoop", "request"), settings["payload_y"]):
         inst = payload_macros[role]
         master = inst.getMaster()
-        east = core.xMin() + round(plan_east * scale_x * dbu) - halo
+        east = core.xMin() + round(x_east * scale_x * dbu) - halo
         x = core.xMin() + snap_down(east - master.getWidth() - core.xMin(), site_width)
         y = core.yMin() + snap_down(round(plan_y * scale_y * dbu), 8 * row_height)
-        if (y - core.yMin()) % pin_grid or x < core.xMin():
-            sys.exit(f"place_macros: {role} payload macro off its pin grid or the core")
+        if (y - core.yMin()) % pin_grid or x < core.xMin() + round(x_west * scale_x * dbu):
+            sys.exit(f"place_macros: {role} payload macro off its pin grid or zone")
         place(inst, x, y, "MY", halo)
         print(f"place_macros: {role} payload {plain_name(inst.getName())} at ({x / dbu:.3f}, {y / dbu:.3f}) MY")
 

@@ -63,15 +63,10 @@ def is_register(inst):
 
 
 # ---------------------------------------------------------------- labels
-def label_cells(block, slices=None):
+def label_cells(block):
     """Register and macro names give the seeds. Logic joins the unit whose
     registers it feeds; logic that feeds none joins the unit that drives it.
-    Then logic moves to the unit that most of its input registers belong to.
-
-    With slices (unit to a pattern whose last group is a bit index, the bits
-    of an address and the bits of a slice), the address bits of those units are split by bit
-    into labels such as tracker/3, and logic joins the slice whose registers
-    feed it most, so that a bit-sliced array can be placed."""
+    Then logic moves to the unit that most of its input registers belong to."""
     labels = {}
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -164,25 +159,4 @@ def label_cells(block, slices=None):
                 best = max(counts.values())
                 chosen[key] = min(unit for unit, count in counts.items() if count == best)
         labels.update(chosen)
-        if group is registers and slices:
-            for key, inst in instances.items():
-                unit = labels.get(key)
-                if unit in slices and is_register(inst):
-                    pattern, bits, width = slices[unit]
-                    match = pattern.search(plain_name(inst.getName()))
-                    if match:
-                        labels[key] = f"{unit}/{int(match.groups()[-1]) % bits // width}"
-
-    if slices:
-        for key in logic:
-            counts = fan_in_units(instances[key])
-            unit = labels[key].split("/")[0]
-            if unit not in slices:
-                continue
-            options = {label: count for label, count in counts.items() if label.split("/")[0] == unit}
-            if options:
-                best = max(options.values())
-                labels[key] = min(label for label, count in options.items() if count == best)
-            else:
-                labels[key] = unit
     return labels

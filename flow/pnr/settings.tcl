@@ -7,9 +7,8 @@
 set threads                 4
 
 # ---------------------------------------------------------------- floorplan
-# The outline was fixed at RTL freeze from 52% of a 1.5:1 core over the placed
-# cells, taps and macros (run r21). The die and core are kept as numbers, so
-# that a netlist change no longer moves them.
+# The outline is fixed at RTL freeze and derived in the plan. The die and core
+# are numbers, so that a netlist change no longer moves them.
 set utilization             0.52
 set aspect_ratio            1.5
 set die_size                {240.894 160.596}
@@ -26,8 +25,8 @@ set filter_macro            fakeram_256x64
 set payload_macro           fakeram7_64x28
 set filter_row_east         180.0
 set compare_channel         14.0
-set payload_east            {92.0 45.0}
-set payload_y               {60.0 60.0}
+set payload_x               {60.0 85.0}
+set payload_y               {52.0 72.0}
 set macro_halo              1.08
 set channel_density         0.70
 set bank_pattern            {bank\W*([0-3])}
@@ -84,20 +83,6 @@ set scan_enable_fanout      32
 set scan_group_window       32
 
 # ---------------------------------------------------------------- placement
-# Global placement keeps each unit in a region of its own, in plan
-# coordinates, derived in the plan's floorplan section. The snoop tracker
-# reaches into the centre band beside the filter. The regions are taken off
-# after global placement, so that repair, tree and hold buffers are placed
-# beside their nets.
-set region_units            {link tracker snoop filter write read}
-set region_link             {0.0 0.0 7.0 133.0}
-set region_tracker          {7.0 0.0 58.5 133.0}
-set region_snoop            {58.5 0.0 97.8 133.0 97.8 36.4 125.3 96.6}
-set region_filter           {125.3 36.4 142.4 96.6}
-set region_channels         filter
-set region_joins            {regs link bridge link reset link}
-set region_write            {142.4 36.4 180.0 96.6}
-set region_read             {181.0 0.0 197.0 133.0}
 set place_density           0.50
 set routability_driven      1
 set timing_driven           0
