@@ -476,6 +476,17 @@ The floorplan follows the data flow from west to east in four zones.
      - 180 to 200
      - Fabric input and output registers, credit logic
 
+The zones place the macros and pins. The standard cells are placed without
+fences. Run r22 fenced each unit in a region sized from its cells at 40 to
+48% (the trackers in full-height columns west of the filter, the write buffer
+in the centre band, the read buffer at the fabric edge, and in one variant
+the address bits of both CAMs in shared slices). The trackers' own wires got
+shorter, but the total placement wire grew by 8 to 35%, the trackers, which
+hold two thirds of the design's wire, filled the west half at the density
+limit, and global-route overflow rose from 33,617 to between 50,046 and
+172,871. Unfenced, the placer spreads the trackers into the centre band and
+uses its tracks.
+
 9.2 Macro rows
 ~~~~~~~~~~~~~~
 
@@ -999,14 +1010,25 @@ filter, with 4.9, 7.5 and 8.7 other cells a flop, for the following reasons.
    and 6,627 inverters follow flops, because the flops of the library have
    only a QN output.
 
+Two changes of the synthesis followed from this breakdown (run r22). ABC now
+maps for an output load of 1 fF in place of 4 fF, which had put a lone buffer
+between a gate and a flop's D pin 438 times (81,854 cells). And it maps once:
+the second restructuring round of item 4 duplicated 8,181 cells of logic,
+and their wires raised the global-route overflow of the same placement trial
+from 21,006 to 58,418. Mapped once, the block synthesizes to 73,673 standard
+cells (15,201 flops, 10,699 um2), with 42 to 54 ps less slack on the request
+tracker's read select before placement.
+
 The planned size is corrected to the measured one. At ``TRACKER_DEPTH`` = 48,
-the lowest accepted depth, the block synthesizes to 82,299 standard cells
+the lowest accepted depth, the two-round synthesis gave 82,299 standard cells
 (15,201 flops, 11,136 um2). Placement adds 8,075 cells, mainly 2,548 port
 buffers, 500 scan enable buffers and 4,999 buffers of the design repair, for
 90,374 placed standard cells. The clock tree stage adds 6,445 more, of which
 1,330 are clock tree buffers and 5,016 hold buffers, for 96,819 (run r21). The
-plan therefore stands at about 82,000 synthesized and 97,000 placed standard
-cells, against the ceiling of 100,000 in the sign-off limits.
+plan therefore stands at about 74,000 synthesized and, by the same growth,
+about 89,000 placed standard cells, against the ceiling of 100,000 in the
+sign-off limits. The placed count of the one-round netlist is measured in
+run r23.
 
 14.2 Core
 ~~~~~~~~~

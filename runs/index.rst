@@ -238,6 +238,17 @@ routing, and the DRC column gives the router's own count of violations.
      - 1,760 edges, total 2,942
      - not run
      - 19,215 placed (52%)
+   * - r22
+     - 99c22ab
+     - global placement and global-route trials (flat 0.25 reserve, no
+       repair or tree): unit regions (a, b, d, e) and the one-round
+       synthesis (f)
+     - -75.9 (f, placed)
+     - -0.09
+     - not run
+     - total 21,006 (f); 50,046 to 172,871 with regions
+     - not run
+     - 10,699 synthesized (f)
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run.
@@ -259,3 +270,4 @@ and the fix that followed each run.
 - `r18 and r19, routing reserve by band and a relief trial <r18_r19_band_reserve.rst>`_
 - `r20, global-route trials on r18's clock tree <r20_route_trials.rst>`_
 - `r21, register-keeping synthesis to global route <r21_register_keeping_synthesis.rst>`_
+- `r22, crossing table, unit regions and a leaner netlist <r22_unit_regions.rst>`_

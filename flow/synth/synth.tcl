@@ -66,7 +66,9 @@ close $handle
 
 # The script maps for least delay rather than to the period, which leaves slack
 # for wires and the clock tree. The stock delay-target script missed the clock
-# on this design before placement.
+# on this design before placement. It maps once: a second restructuring round
+# duplicated 8,181 cells of logic, and their wires raised the global-route
+# overflow of one placement trial from 21,006 to 58,418 (r22).
 set libs {}
 foreach path $::tech(synth_libs) { lappend libs -liberty $path }
 setundef -zero
