@@ -10,8 +10,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # Unchanged inputs of a fresh checkout get their recorded dates back, so that a
-# stage is redone only when the content of one of its inputs changed.
-ifeq ($(filter help clean,$(MAKECMDGOALS)),)
+# stage is redone only when the content of one of its inputs changed. Only the
+# top make does this, since CI runs sub-makes side by side on one record.
+ifeq ($(MAKELEVEL)$(filter help clean,$(MAKECMDGOALS)),0)
 $(shell mkdir -p $(BUILD) && python3 scripts/restamp.py $(BUILD)/.restamp.json >&2)
 endif
 
@@ -31,41 +32,53 @@ help:
 -include flow/checks.mk
 
 # ---------------------------------------------------------------- continuous integration
-# Two lanes run side by side: the sign-off function checks on the sources, and
-# the flow through placement with the checks that need its results. Each step
-# leaves a status file; the report fails when one failed or left none.
+# The sign-off function checks run beside the flow through placement. Each step
+# leaves a status file, and the report fails when one failed or left none.
 CI_DIR        := $(BUILD)/ci
 CI_FUNCTION   ?= lock,design,bench,mutants,coverage
 CI_STEPS_FLOW := tech synth sdc-check sdc-check-selftest shape-check shape-check-selftest \
                  place floorplan-check floorplan-check-selftest early
 CI_STEPS      := signoff-function $(CI_STEPS_FLOW)
 
+# The bench, coverage and mutant checks each build the bench, and the command
+# books four cores for a build that one file holds to a single core for ten
+# minutes. Ten cores let all three builds run together, where four ran them
+# one after another.
+CI_FUNCTION_CORES ?= 10
+
 .PHONY: ci ci-function ci-flow early
 
 define ci_step
-	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/$(1).status; \
+	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/$(1).status; start=$$(date +%s); \
 	if $(2) > $(CI_DIR)/$(1).log 2>&1; then echo pass > $(CI_DIR)/$(1).status; \
 	else echo fail > $(CI_DIR)/$(1).status; fi; \
-	echo "ci: $(1) $$(cat $(CI_DIR)/$(1).status)"
+	echo "ci: $(1) $$(cat $(CI_DIR)/$(1).status), $$(( $$(date +%s) - start )) s"
 endef
 
 early: place  ## sign-off constraints and taps on the placed database
 	signoff run signoff/cxlha.toml --early $(BUILD)/pnr/3_place.odb --out $(BUILD)/signoff/early
 
 ci-function:
-	$(call ci_step,signoff-function,signoff run signoff/cxlha.toml --only $(CI_FUNCTION) -j 4 --out $(BUILD)/signoff/function)
+	$(call ci_step,signoff-function,signoff run signoff/cxlha.toml --only $(CI_FUNCTION) -j $(CI_FUNCTION_CORES) \
+	  --out $(BUILD)/signoff/function)
 
-ci-flow:
-	@for step in $(CI_STEPS_FLOW); do \
-	  $(MAKE) --no-print-directory ci-step-$$step || true; \
-	done
+# Step order
+# A step waits only for the steps whose results it reads, so the netlist checks
+# run beside placement and the floorplan checks beside the early run. A failed
+# step does not stop the next, which then fails on its own.
+ci-step-synth: ci-step-tech
+ci-step-sdc-check ci-step-sdc-check-selftest ci-step-shape-check ci-step-shape-check-selftest: ci-step-synth
+ci-step-place: ci-step-synth
+ci-step-floorplan-check ci-step-floorplan-check-selftest ci-step-early: ci-step-place
+
+ci-flow: $(addprefix ci-step-,$(CI_STEPS_FLOW))
 
 ci-step-%:
 	$(call ci_step,$*,$(MAKE) --no-print-directory $* THREADS=$(THREADS))
 
 ci: ## continuous integration: sign-off function checks, flow through placement, own checks
 	@rm -rf $(CI_DIR)
-	@$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	@$(MAKE) --no-print-directory -j4 ci-function ci-flow
 	@python3 scripts/ci_report.py $(CI_DIR) $(CI_STEPS)
 
 # ---------------------------------------------------------------- sign-off
