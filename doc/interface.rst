@@ -989,6 +989,29 @@ read allocated. The ``fab_req`` waits for neither back-snoop.
 An eviction of a line that is not in the filter gets the same response and
 changes no way.
 
+6.1 Service order
+~~~~~~~~~~~~~~~~~
+
+The request tracker serves the pending steps of its entries (allocation,
+``fab_req``, GO and the filter grant) one entry a cycle, in a rotating order of
+the entry numbers that ``fab_req_tag`` shows. A priority position moves up by
+one entry each cycle, whichever entry is served, and wraps from
+``TRACKER_DEPTH`` - 1 to 0. A cycle in which a completion is sampled on
+``fab_cmp``, or in which a write-back reads its line address from the tracker,
+serves that completion or write-back instead, and the position stands still in
+it. The position may also stand still in a cycle in which a request is
+allocated. In every other cycle the lowest-numbered entry at or above the
+position whose step can proceed is served, or, if there is none, the
+lowest-numbered such entry below it. A served step reaches its port a fixed
+number of cycles later.
+
+When every entry holds a read that waits only for a ``fab_req`` credit, and no
+completion, request or write-back arrives, the order is therefore fixed. The
+first credit is spent by the entry at the position, since every entry is
+waiting. A read sent n cycles after the previous one is the lowest-numbered
+waiting entry at or above the position moved on by n, wrapping at
+``TRACKER_DEPTH``.
+
 7. Host snoops
 --------------
 
@@ -1114,7 +1137,9 @@ says the order is free, a testbench must accept either order.
    * - Request with every tracker entry in use
      - The request waits at the head of the queue for a free entry.
    * - Requests to different lines
-     - The order of their ``fab_req`` transfers and of their responses is free.
+     - The order of their ``fab_req`` transfers and of their responses is free,
+       apart from the case of section 6.1, in which every entry holds a read
+       that waits for a ``fab_req`` credit.
    * - Host snoop and request to one line sampled at the same edge
      - The snoop is first. The request's search in the cycle in which the
        snoop takes its snoop tracker entry compares the snoop's line directly,
@@ -1335,6 +1360,14 @@ so reads and writes both take wait states. The responses are the following.
 ERROR is the standard two-cycle response. In the first cycle ``ahb_hresp`` is
 high and ``ahb_hreadyout`` low, and in the second both are high.
 
+A read takes the register's value at one ``clk`` edge, and returns the value
+that the register held just before that edge. The edge follows the address
+phase and lies more than three ``hclk`` periods before the edge that ends the
+data phase, because the acknowledge returns through a two-flop synchronizer
+and the read data is then registered on ``hclk``. A CREDITS field or counter
+that changes during the access is thus read at that edge, and later changes
+are not returned.
+
 13. Clocks, resets and test
 ---------------------------
 
@@ -1409,6 +1442,20 @@ clock gates are held open while ``scan_en`` or ``test_mode`` is high. Scan is
 inserted after synthesis in 16 chains, chains 0 to 14 on ``clk`` and chain 15 on
 ``hclk``. In the RTL ``scan_in`` is ignored and ``scan_out`` is 0.
 
+With ``test_mode`` high and ``scan_en`` low the clocks and the functional logic
+keep running, but every clock gate is open, so each register behind a gate
+loads its input at every ``clk`` edge. These registers are the line address
+rows of both trackers, the slots of the ``d2h_req`` and ``fab_snp`` queues, the
+data buffer slots, the data output registers and the counters. The counters
+still count correctly, because a counter that has no event loads its own value.
+The other gated registers no longer keep what was written into them. Every
+request tracker entry then holds one and the same line, taken from
+``d2h_req_addr`` a few cycles earlier whether ``d2h_req_valid`` is high or not.
+A host snoop of any other line finds no entry and goes on through the filter at
+once, even while an eviction of its line waits in the tracker for its GO.
+Transfers in this state follow no other rule of this document. ``rst_n`` is
+asserted after ``test_mode`` falls and before functional operation resumes.
+
 14. Latency and throughput
 --------------------------
 
@@ -1437,6 +1484,11 @@ no allocation retries.
    * - ``fab_cmp`` to the read's ``h2d_rsp`` GO
      - at most 3
      - No back-snoop outstanding for the read's line or its victim.
+   * - Later of a read's GO and data to the ``h2d_req`` of a host snoop
+       held in the read's entry
+     - at most 15
+     - Each host snoop of a line in the same filter bank that is sampled on
+       ``fab_snp`` in between may add one cycle.
    * - AHB data phase
      - at most 12 hclk
      - clk domain running.

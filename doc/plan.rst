@@ -1355,8 +1355,10 @@ was broken. They are the following.
        of each line afterwards finds it in the filter
 
 The reset pin bypass of ``cxlha_reset_sync`` (``test_mode`` high) is excluded
-in ``signoff/cxlha.toml`` with its reason, because functional runs hold
-``test_mode`` at 0. The command also leaves out two points that constants
+in ``signoff/cxlha.toml`` with its reason, because it serves scan test. The
+bench raises ``test_mode`` only in the scan-capture part of
+``test=reset_clk``, which checks the clock gates and not the reset path. The
+command also leaves out two points that constants
 switch off. The twelve runs took 12.4 s of their 40 s budget in run r10.
 
 17.2 Neighbour contracts
@@ -1392,6 +1394,90 @@ allowed. The results on the RTL of b698aae are listed below.
        synchronizer, so that their returns start at edge 0
      - Two credits of every channel are lost, and ``fab_srsp`` with two
        credits never answers a snoop.
+
+17.3 Mutants
+~~~~~~~~~~~~
+
+The mutant check ``signoff run signoff/cxlha.toml --only mutants`` draws 30
+mutants over all modules and 20 more in control logic. On the bench of 2849788
+it left seven survivors. Checks added to four runs now catch five of them, and
+the other two change nothing at the ports. The survivors are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Mutant
+     - Change
+     - Result
+   * - 9
+     - SE of the clock gate of request tracker CAM row 46 held at 0
+     - Caught by ``test=reset_clk``. With ``test_mode`` high, row 46 keeps
+       the line of its eviction, and a snoop of that line waits for the
+       eviction's GO (interface document, section 13.4).
+   * - 18
+     - ``test_mode`` held at 0 in ``test_mode | scan_en``, the test enable of
+       every clock gate
+     - Caught by ``test=reset_clk`` as above. Every row keeps its line, and
+       the first snoop already waits.
+   * - 12
+     - Bit 7 of the service pick's ``above_mask`` held at 1
+     - Caught by ``test=ordering``. Entry 7 is served ahead of the priority
+       position, out of the order of section 6.1 of the interface document.
+   * - 21
+     - The hold of ``grant_held`` removed, so a parked filter grant is
+       offered once more and then dropped
+     - Caught by ``test=snoop_hit``. The dropped grant is served again from
+       the tracker, and the snoop held in the read's entry leaves 19 cycles
+       after the read's data, with two snoops of its bank in between, where
+       section 14.1 of the interface document allows 17.
+   * - 103
+     - ``access`` inverted as the load condition of ``regs_rdata``
+     - Caught by ``test=regs``. A CREDITS read returns the count of a
+       ``clk`` edge 2.6 ns before the data phase ends, where section 12 of the
+       interface document requires more than three ``hclk`` periods.
+   * - 99, 107
+     - ``host_write_onehot[j]`` held at 0 where a host snoop taking snoop
+       tracker entry j clears ``update_pend[j]`` (99, j = 17) or
+       ``response_pend[j]`` (107, j = 6)
+     - Equivalent at the ports, as argued below.
+
+The counts of the check are given below, before and after the added checks.
+Mutants 6, 100 and 101 now run into the command's processor time limit before
+the bench's watchdog ends their runs, and the command counts them as caught as
+before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - Bench of 2849788
+     - With the added checks
+   * - All modules
+     - 26 of 30 caught
+     - 30 of 30 caught
+   * - Control logic
+     - 17 of 20 caught
+     - 18 of 20 caught
+
+Mutants 99 and 107 remove a clear that never changes a value. Both bits are 0
+in every entry whose ``busy`` is 0, in every state that the block can reach,
+and a host snoop only takes an entry whose ``busy`` is 0. Reset clears
+``busy``, ``response_pend`` and ``update_pend`` together. An entry's ``busy``
+falls only through the free pick, one cycle after the pick chose it, and the
+pick chooses only an entry in the answered state whose two bits are 0. Only two
+assignments set either bit. The settle of a lookup result applies only to the
+entry whose lookup it is, which is then in its check state, and a device
+response (``response_take``) requires ``busy`` and the sent state. Neither
+applies to an entry in the answered state or to a free one, and no assignment
+moves an answered entry to another state before it is freed. The bits therefore
+stay 0 from the free pick until the next allocation, and the cleared and the
+kept value are the same. The argument holds in every mode. ``test_mode`` and
+``scan_en`` act only on the clock gates and the reset synchronizers, neither
+bit is behind a clock gate, and the RTL has no scan path through which another
+state could be loaded. The proof of the sign-off command leaves both undecided
+within its time limit, so both remain counted as survivors.
 
 18. Model check results
 -----------------------

@@ -44,7 +44,7 @@ reason = "scan flops are swapped and chains stitched by placement after synthesi
 [[coverage.exclude]]
 module = "cxlha_reset_sync"
 text   = ["test_mode ? rst_n_pin : stable"]
-reason = "the pin bypass is taken only in scan test; functional runs hold test_mode at 0, as [[inserted]] does"
+reason = "the pin bypass serves scan test; the bench raises test_mode only to reach the clock gates' test pins in test=reset_clk, and [[inserted]] holds it at 0"
 
 # ---------------------------------------------------------------- structure
 

@@ -145,7 +145,41 @@ module cxlha_tb;
     .hresp     (ahb_hresp)
   );
 
-  cxlha_ref refm (.*);
+  // Ports are hidden from the reference model while a test runs traffic with
+  // test_mode high, since none of its rules hold then. The rst_n that ends
+  // such a test starts the model afresh.
+  logic model_blind = 1'b0;
+
+  cxlha_ref refm (
+    .*,
+    .d2h_req_valid    (d2h_req_valid    && !model_blind),
+    .d2h_req_crd_rtn  (d2h_req_crd_rtn  && !model_blind),
+    .d2h_rsp_valid    (d2h_rsp_valid    && !model_blind),
+    .d2h_rsp_crd_rtn  (d2h_rsp_crd_rtn  && !model_blind),
+    .d2h_data_valid   (d2h_data_valid   && !model_blind),
+    .d2h_data_crd_rtn (d2h_data_crd_rtn && !model_blind),
+    .h2d_req_valid    (h2d_req_valid    && !model_blind),
+    .h2d_req_crd_rtn  (h2d_req_crd_rtn  && !model_blind),
+    .h2d_rsp_valid    (h2d_rsp_valid    && !model_blind),
+    .h2d_rsp_crd_rtn  (h2d_rsp_crd_rtn  && !model_blind),
+    .h2d_data_valid   (h2d_data_valid   && !model_blind),
+    .h2d_data_crd_rtn (h2d_data_crd_rtn && !model_blind),
+    .fab_req_valid    (fab_req_valid    && !model_blind),
+    .fab_req_crd_rtn  (fab_req_crd_rtn  && !model_blind),
+    .fab_cmp_valid    (fab_cmp_valid    && !model_blind),
+    .fab_cmp_crd_rtn  (fab_cmp_crd_rtn  && !model_blind),
+    .fab_snp_valid    (fab_snp_valid    && !model_blind),
+    .fab_snp_crd_rtn  (fab_snp_crd_rtn  && !model_blind),
+    .fab_srsp_valid   (fab_srsp_valid   && !model_blind),
+    .fab_srsp_crd_rtn (fab_srsp_crd_rtn && !model_blind),
+    .fab_rdat_valid   (fab_rdat_valid   && !model_blind),
+    .fab_rdat_crd_rtn (fab_rdat_crd_rtn && !model_blind),
+    .fab_wdat_valid   (fab_wdat_valid   && !model_blind),
+    .fab_wdat_crd_rtn (fab_wdat_crd_rtn && !model_blind),
+    .ahb_hsel         (ahb_hsel         && !model_blind),
+    .ahb_hreadyout    (ahb_hreadyout    || model_blind),
+    .ahb_hresp        (ahb_hresp        && !model_blind)
+  );
 
   // ---------------------------------------------------------------- clocks
   initial begin
@@ -485,6 +519,82 @@ module cxlha_tb;
     reg_write(REG_CNT_WRITEBACK, 0);
     reg_write(REG_CNT_GOERR, 0);
     run_evictions();
+
+    held_snoop_release();
+  endtask
+
+  // ---------------------------------------------------------------- release of a held snoop
+  // A read's data waits for an h2d_data credit while a host snoop of its line
+  // waits in the read's entry. The credit comes back while two snoop misses of
+  // other lines in the same bank arrive, at lags swept across the read's grant.
+  localparam int RELEASE_SETS   = 440;
+  localparam int RELEASE_BASE   = 15;
+  localparam int RELEASE_MISSES = 2;
+
+  task automatic held_snoop_release();
+    logic [39:0] line;
+    logic [39:0] misses [RELEASE_MISSES];
+    int          rid;
+    int          sid;
+    int          trial;
+    int          counted;
+    longint      last;
+    longint      delay;
+    longint      longest;
+
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 1;
+    exhaust_h2d_data_credits();
+
+    trial   = 0;
+    longest = 0;
+    for (int lag = -2; lag <= 10; lag++) begin
+      line = line_at(RELEASE_SETS + 4 * trial, 11);
+      device.push_request(D2H_RDSHARED, line);
+      `TB_WAIT(refm.find_request(line) >= 0 && refm.reqs[refm.find_request(line)].go_seen, 400,
+               "the GO of a read whose data waits")
+      fabric.send_snoop(FAB_SNPINV, line);
+      wait_cycles(20);
+      for (int m = 0; m < RELEASE_MISSES; m++) begin
+        misses[m] = line_at(RELEASE_SETS + 160 + 4 * (RELEASE_MISSES * trial + m), 11);
+        fabric.send_snoop(FAB_SNPDATA, misses[m], 3 + lag + m);
+      end
+
+      // one data credit
+      @(negedge clk);
+      device.credit_hold[2] = 0;
+      @(negedge clk);
+      device.credit_hold[2] = 1;
+      wait_cycles(40);
+
+      rid = refm.find_request(line);
+      sid = refm.find_host_snoop(line);
+      if (rid < 0 || sid < 0 || !refm.reqs[rid].data_seen || !refm.snps[sid].fwd) begin
+        fail("snoop_hit", $sformatf("held snoop of %h not sent after the read's data", line));
+        break;
+      end
+      last    = refm.reqs[rid].t_go > refm.reqs[rid].t_data ? refm.reqs[rid].t_go : refm.reqs[rid].t_data;
+      delay   = refm.snps[sid].t_fwd - last;
+      counted = 0;
+      foreach (misses[m]) begin
+        int miss;
+        miss = refm.find_host_snoop(misses[m]);
+        if (miss >= 0 && refm.snps[miss].t_arrive > last && refm.snps[miss].t_arrive < refm.snps[sid].t_fwd)
+          counted++;
+      end
+      if (delay > RELEASE_BASE + counted)
+        fail("snoop_hit", $sformatf("held snoop of %h sent %0d cycles after the read's GO and data, with %0d misses of its bank between",
+                                    line, delay, counted));
+      if (delay > longest)
+        longest = delay;
+      trial++;
+    end
+    $display("NOTE snoop_hit: held snoops sent at most %0d cycles after their read's GO and data", longest);
+
+    device.credit_hold[2] = 0;
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 40;
+    wait_idle(3000);
   endtask
 
   // ---------------------------------------------------------------- host snoop rounds
@@ -1293,6 +1403,84 @@ module cxlha_tb;
     run_counterexamples();
     run_held_victims();
     run_failed_upgrades();
+    credit_order(24, 60);
+    credit_order(11, 61);
+  endtask
+
+  // ---------------------------------------------------------------- reads released by fab_req credits
+  // Every tracker entry holds a read that waits for a fab_req credit, with
+  // completions held. The first credit's read names the priority position,
+  // since every entry is waiting then. After a pause the other credits return
+  // one a cycle, and each read must be the first waiting entry at or above
+  // the position, moved on by the edges since the previous read.
+  localparam int ORDER_SETS = 100;
+
+  longint order_edges [$];
+  int     order_tags  [$];
+  bit     order_watch = 0;
+
+  always @(posedge clk)
+    if (order_watch && fab_req_valid) begin
+      order_edges.push_back(now);
+      order_tags.push_back(fab_req_tag);
+    end
+
+  task automatic credit_order(int pause, int tag);
+    bit waiting [TRACKER_DEPTH];
+    int spent;
+    int position;
+    int expected;
+
+    wait_idle(3000);
+
+    // fab_req credits spent, and as many held back as there are entries
+    fabric.credit_hold[0] = 1;
+    spent = refm.outbound_credit(3);
+    for (int k = 0; k < spent; k++)
+      device.push_request(D2H_RDSHARED, line_at(ORDER_SETS + TRACKER_DEPTH + k, tag));
+    wait_idle(3000);
+    fabric.give_credits(0, TRACKER_DEPTH - spent);
+
+    // a read in every entry
+    fabric.hold_all = 1;
+    for (int k = 0; k < TRACKER_DEPTH; k++)
+      device.push_request(D2H_RDSHARED, line_at(ORDER_SETS + k, tag));
+    `TB_WAIT(device.queued() == 0, 400, "the reads of every entry")
+    wait_cycles(40);
+
+    // one credit, a pause, then one a cycle
+    order_edges.delete();
+    order_tags.delete();
+    order_watch = 1;
+    @(negedge clk);
+    fabric.credit_hold[0] = 0;
+    @(negedge clk);
+    fabric.credit_hold[0] = 1;
+    wait_cycles(pause);
+    @(negedge clk);
+    fabric.credit_hold[0] = 0;
+    `TB_WAIT(order_tags.size() == TRACKER_DEPTH, 400, "a fab_req from every entry")
+    order_watch = 0;
+
+    foreach (waiting[t])
+      waiting[t] = 1;
+    position = order_tags.size() > 0 ? order_tags[0] : 0;
+    if (order_tags.size() > 0)
+      waiting[position] = 0;
+    for (int i = 1; i < order_tags.size(); i++) begin
+      position = int'((position + order_edges[i] - order_edges[i - 1]) % TRACKER_DEPTH);
+      expected = position;
+      for (int k = 0; k < TRACKER_DEPTH && !waiting[expected]; k++)
+        expected = (expected + 1) % TRACKER_DEPTH;
+      if (order_tags[i] != expected) begin
+        fail("ordering", $sformatf("fab_req tag %0d sent %0d edges after tag %0d, expected tag %0d",
+                                   order_tags[i], order_edges[i] - order_edges[i - 1], order_tags[i - 1], expected));
+        break;
+      end
+      waiting[order_tags[i]] = 0;
+    end
+    fabric.release_all();
+    wait_idle(3000);
   endtask
 
   // ---------------------------------------------------------------- eight back-snoops at once
@@ -1670,6 +1858,70 @@ module cxlha_tb;
     wait_idle(4000);
 
     reset_under_access();
+    scan_capture();
+  endtask
+
+  // ---------------------------------------------------------------- scan capture
+  // Evictions fill the tracker and wait for GO credits while test_mode is
+  // high, and one more waits for an entry. A snoop of any line in the tracker
+  // must then be answered without waiting for its eviction. A port reset ends
+  // the test.
+  localparam int CAPTURE_TAG   = 300;
+  localparam int CAPTURE_LIMIT = 40;
+
+  task automatic scan_capture();
+    logic [31:0] data;
+    logic [39:0] line;
+    int          waited;
+    int          longest;
+
+    wait_idle(4000);
+    exhaust_h2d_rsp_credits();
+    @(negedge clk);
+    model_blind = 1'b1;
+    test_mode   = 1'b1;
+
+    // Evictions are sent four cycles apart so that none waits in the request
+    // queue, whose slots load the port at every edge in test mode.
+    for (int k = 0; k <= TRACKER_DEPTH; k++)
+      device.push_request(D2H_CLEANEVICT, line_at(k, CAPTURE_TAG), 4 * k);
+    `TB_WAIT(device.queued() == 0, 8 * TRACKER_DEPTH, "the evictions in test mode")
+    wait_cycles(20);
+    reg_read(REG_STATUS, data);
+    if (data[14:8] != TRACKER_DEPTH)
+      fail("reset_clk", $sformatf("%0d tracker entries in use after %0d evictions in test mode",
+                                  data[14:8], TRACKER_DEPTH + 1));
+
+    longest = 0;
+    for (int k = 0; k < TRACKER_DEPTH; k++) begin
+      line = line_at(k, CAPTURE_TAG);
+      fabric.send_snoop(FAB_SNPINV, line);
+      wait_cycles(2);
+      waited = 0;
+      while (fabric.snoop_open(line) && waited < CAPTURE_LIMIT) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (fabric.snoop_open(line)) begin
+        fail("reset_clk", $sformatf("test mode: snoop of %h waited on its eviction for %0d cycles",
+                                    line, CAPTURE_LIMIT));
+        break;
+      end
+      if (waited > longest)
+        longest = waited;
+    end
+    $display("NOTE reset_clk: %0d snoops in test mode answered within %0d cycles", TRACKER_DEPTH, longest + 2);
+
+    // port reset back to functional operation
+    @(negedge clk);
+    test_mode = 1'b0;
+    device.credit_hold[1] = 0;
+    rst_n = 1'b0;
+    wait_cycles(8);
+    model_blind = 1'b0;
+    wait_cycles(4);
+    #(period_ns / 3.0) rst_n = 1'b1;
+    wait_for_credits(400);
   endtask
 
   // ---------------------------------------------------------------- reset under an access
@@ -1724,19 +1976,26 @@ module cxlha_tb;
   // Reads of new lines in 128 sets, with a snoop to every fifth line read ten
   // requests earlier, so some snoops meet their read in flight.
   int unsigned traffic_left;
+  int unsigned traffic_depth;
   bit          traffic_on;
   int unsigned traffic_tag = 1;
 
+  // The forked process reads module variables only. A task argument read
+  // inside fork/join_none makes Verilator keep the bench out of its root
+  // class, and the long initial process is then compiled with optimization,
+  // which made the bench build nearly four times as long. Only one traffic
+  // process may run at a time.
   task automatic start_traffic(int unsigned count, int unsigned depth);
-    traffic_left = count;
-    traffic_on   = 1;
+    traffic_left  = count;
+    traffic_depth = depth;
+    traffic_on    = 1;
     fork
       begin
         logic [39:0] recent [$];
         int unsigned sent;
         sent = 0;
         while (traffic_on && traffic_left > 0) begin
-          if (device.queued() < 4 && device.outstanding() < depth) begin
+          if (device.queued() < 4 && device.outstanding() < traffic_depth) begin
             logic [39:0] line;
             line = line_at(800 + sent % 128, traffic_tag);
             if (sent % 128 == 127)
@@ -1967,6 +2226,79 @@ module cxlha_tb;
     last_credit_go();
     last_credit_writeback();
     last_credit_read();
+    read_timing(2, 0);
+    read_timing(5, 1);
+    read_timing(1, 2);
+  endtask
+
+  // ---------------------------------------------------------------- read sampling edge
+  // A CREDITS read meets a ramp of one credit return a cycle on one channel,
+  // so the count that it returns names the clk edge at which the register
+  // was read.
+  realtime ramp_times [$];
+  longint  ramp_edges [$];
+  int      ramp_channel = -1;
+  realtime address_time;
+
+  always @(posedge clk)
+    if (ramp_channel >= 0 &&
+        (ramp_channel == 0 && h2d_req_crd_rtn  || ramp_channel == 1 && h2d_rsp_crd_rtn  ||
+         ramp_channel == 2 && h2d_data_crd_rtn || ramp_channel == 3 && fab_req_crd_rtn  ||
+         ramp_channel == 4 && fab_srsp_crd_rtn || ramp_channel == 5 && fab_wdat_crd_rtn)) begin
+      ramp_times.push_back($realtime);
+      ramp_edges.push_back(now);
+    end
+
+  always @(posedge hclk)
+    if (ahb_hsel && ahb_htrans[1] && ahb_hready)
+      address_time = $realtime;
+
+  task automatic read_timing(int channel, int lead);
+    logic [31:0] data;
+    int          start;
+    int          steps;
+    int          taken;
+    realtime     end_time;
+    realtime     latest;
+    realtime     edge_time;
+
+    // a ramp that ends at the counter's ceiling
+    start = refm.outbound_credit(channel);
+    steps = OUT_CREDIT_MAX - start;
+    ramp_times.delete();
+    ramp_edges.delete();
+    ramp_channel = channel;
+    if (channel < 3)
+      device.give_credits(channel, steps);
+    else
+      fabric.give_credits(channel - 3, steps);
+    wait_cycles(lead);
+    reg_read(REG_CREDITS, data);
+    @(posedge hclk);
+    end_time = $realtime;
+    wait_cycles(steps + 4);
+    ramp_channel = -1;
+
+    // The register gives the count from before its sampling edge. With one
+    // return each edge, a count of start + n names the edge of return n + 1.
+    taken  = int'(data[5 * channel +: 5]) - start;
+    latest = end_time - 3.0 * hperiod_ns;
+    if (ramp_edges.size() != steps || ramp_edges[$] - ramp_edges[0] != steps - 1) begin
+      fail("regs", $sformatf("ramp on channel %0d took %0d returns over %0d edges, expected one an edge",
+                             channel, ramp_edges.size(), ramp_edges.size() > 0 ? ramp_edges[$] - ramp_edges[0] + 1 : 0));
+      return;
+    end
+    if (taken < 1 || taken >= steps) begin
+      fail("regs", $sformatf("CREDITS read on channel %0d returned %0d, outside the ramp from %0d",
+                             channel, data[5 * channel +: 5], start));
+      return;
+    end
+    edge_time = ramp_times[taken];
+    $display("NOTE regs: CREDITS read %0.3f ns after the address phase and %0.3f ns before the data phase ended",
+             edge_time - address_time, end_time - edge_time);
+    if (edge_time <= address_time || edge_time >= latest)
+      fail("regs", $sformatf("CREDITS read at %0.3f ns, address phase at %0.3f ns, data phase ending at %0.3f ns",
+                             edge_time, address_time, end_time));
   endtask
 
   // ---------------------------------------------------------------- the last outbound credit
