@@ -346,8 +346,13 @@ module cxlha_req_tracker
     end
   end
 
+  // Each CAM compares against a copy of its own, so that the placer can put
+  // each register and its buffer tree by that CAM's entries.
+  logic [LINE_BITS-1:0]   search_addr;
+
   always_ff @(posedge clk) begin
     request_search_addr <= search_decide_next ? decide_addr_next : head_addr_next;
+    search_addr         <= search_decide_next ? decide_addr_next : head_addr_next;
   end
 
   // ---------------------------------------------------------------- CAM search
@@ -369,7 +374,7 @@ module cxlha_req_tracker
   logic [N-1:0]           retire_onehot;
 
   for (genvar i = 0; i < N; i++) begin : g_search
-    assign request_match[i] = busy[i] && (cam[i] == request_search_addr);
+    assign request_match[i] = busy[i] && (cam[i] == search_addr);
     assign snoop_match[i]   = (cam[i] == snoop_search_addr);
 
     // A completion still in the input register counts as arrived.

@@ -295,7 +295,6 @@ module cxlha_snoop_engine
   assign lookup_addr       = issue_addr;
   assign lookup_id         = {5'd0, slot_free_index};
   assign issue             = lookup_valid && lookup_ready;
-  assign snoop_search_addr  = issue_addr;
 
   // Replays go first, then the queue, then the port.
   assign issue_load     = !issue_valid || issue;
@@ -335,15 +334,18 @@ module cxlha_snoop_engine
   always_ff @(posedge clk) begin
     if (issue_load) begin
       if (replay_take) begin
-        issue_entry <= replay_entry;
-        issue_op    <= replay_op;
-        issue_addr  <= replay_addr;
+        issue_entry       <= replay_entry;
+        issue_op          <= replay_op;
+        issue_addr        <= replay_addr;
+        snoop_search_addr <= replay_addr;
       end else if (queue_valid) begin
         {issue_op, issue_addr, issue_htag} <= queue_head;
+        snoop_search_addr                  <= queue_head[HTAG_BITS +: LINE_BITS];
       end else begin
-        issue_op   <= fab_snp_opcode;
-        issue_addr <= fab_snp_addr;
-        issue_htag <= fab_snp_htag;
+        issue_op          <= fab_snp_opcode;
+        issue_addr        <= fab_snp_addr;
+        snoop_search_addr <= fab_snp_addr;
+        issue_htag        <= fab_snp_htag;
       end
     end
   end

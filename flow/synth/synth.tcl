@@ -26,6 +26,7 @@ hierarchy -check -top $top
 # encoding and ROM outputs stay unregistered, so that every flop has its RTL
 # partner.
 setundef -zero -init {t:$*dff*} {%x:+[Q]}
+setattr -set keep 1 {t:$*dff*}
 synth -top $top -flatten -nofsm -nordff -run :fine
 
 # With init values on the register wires, the clean-up would name flops after
