@@ -347,6 +347,14 @@ tracker CAM is searched by the D2H request, the host snoop and the victim.
    and it is why the request tracker CAM sits in the centre band beside the
    filter arbiter.
 
+Each CAM compares against a search address register of its own. The request
+tracker registers the request's line twice, once for its own CAM and once
+(``request_search_addr``) for the snoop tracker's, and the snoop engine keeps
+``snoop_search_addr`` beside ``issue_addr`` for the request tracker's CAM. Each
+copy loads the same value at the same edge, so the port behaviour is unchanged,
+and each address broadcast starts from a register that the placer puts by its
+own CAM (run r24).
+
 Host snoops may hold at most 24 of the 32 snoop tracker entries, counted from
 their acceptance, and a snoop that would exceed the cap waits in the
 ``fab_snp`` queue. The cap keeps back-snoops, and with them the reads that
@@ -484,8 +492,9 @@ the address bits of both CAMs in shared slices). The trackers' own wires got
 shorter, but the total placement wire grew by 8 to 35%, the trackers, which
 hold two thirds of the design's wire, filled the west half at the density
 limit, and global-route overflow rose from 33,617 to between 50,046 and
-172,871. Unfenced, the placer spreads the trackers into the centre band and
-uses its tracks.
+172,871. Holding only the 3,632 CAM row registers west of the macro rows (run
+r23a) raised it from 24,722 to 143,870. Unfenced, the placer spreads the
+trackers into the centre band and uses its tracks.
 
 9.2 Macro rows
 ~~~~~~~~~~~~~~
@@ -1024,11 +1033,12 @@ the lowest accepted depth, the two-round synthesis gave 82,299 standard cells
 (15,201 flops, 11,136 um2). Placement adds 8,075 cells, mainly 2,548 port
 buffers, 500 scan enable buffers and 4,999 buffers of the design repair, for
 90,374 placed standard cells. The clock tree stage adds 6,445 more, of which
-1,330 are clock tree buffers and 5,016 hold buffers, for 96,819 (run r21). The
-plan therefore stands at about 74,000 synthesized and, by the same growth,
-about 89,000 placed standard cells, against the ceiling of 100,000 in the
-sign-off limits. The placed count of the one-round netlist is measured in
-run r23.
+1,330 are clock tree buffers and 5,016 hold buffers, for 96,819 (run r21). With
+the one-round netlist the block holds 88,832 standard cells after the clock
+tree stage (run r23), and 87,572 with the search address copies of run r24
+(73,937 synthesized, 15,281 flops). The planned size therefore stands at about
+74,000 synthesized and 88,000 standard cells after the clock tree, against the
+ceiling of 100,000 in the sign-off limits.
 
 14.2 Core
 ~~~~~~~~~

@@ -8,7 +8,7 @@ cxlha run records
 Each run that decided something is listed below, failed ones too. Slack is
 setup at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of
 uncertainty, from placement parasitics unless the stage says otherwise. Hold
-is not judged before the clock tree. Only r17 and r18 reached detailed
+is not judged before the clock tree. Only r17, r18, r23 and r24 reached detailed
 routing, and the DRC column gives the router's own count of violations.
 
 .. list-table::
@@ -249,6 +249,37 @@ routing, and the DRC column gives the router's own count of violations.
      - total 21,006 (f); 50,046 to 172,871 with regions
      - not run
      - 10,699 synthesized (f)
+   * - r23
+     - 99c22ab
+     - one-round synthesis, fixed outline, gate balancing by steps, from an
+       empty build folder; detailed route of one pass, fill, GDS, views; the
+       sign-off run was stopped
+     - -197.1 (global route)
+     - -82.8
+     - -24.8 (SS), -81.2 (FF)
+     - 2,629 edges, total 4,950
+     - 126,624 after the first pass
+     - 10,699 synthesized
+   * - r23a
+     - 99c22ab
+     - CAM row registers held west of the macros in global placement,
+       global route of the placed design; not kept
+     - -147.9
+     - -37.3
+     - not run
+     - total 143,870 (r23 24,722)
+     - not run
+     - not read
+   * - r24
+     - 0e36b78
+     - a search address register for each CAM; from an empty build folder,
+       ``make signoff`` with a detailed route of one pass
+     - -163.9 (global route)
+     - -48.4
+     - -27.8 (SS), -43.4 (FF)
+     - 1,850 edges, total 2,714
+     - 123,562 after the first pass
+     - 10,734 synthesized
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run.
@@ -271,3 +302,6 @@ and the fix that followed each run.
 - `r20, global-route trials on r18's clock tree <r20_route_trials.rst>`_
 - `r21, register-keeping synthesis to global route <r21_register_keeping_synthesis.rst>`_
 - `r22, crossing table, unit regions and a leaner netlist <r22_unit_regions.rst>`_
+- `r23 and r23a, one-round netlist, balanced gates, first route <r23_one_round_netlist.rst>`_
+- `r24, a search address register for each CAM <r24_search_address_copies.rst>`_
+- `Project state up to run r21 <history.rst>`_

@@ -21,12 +21,9 @@ detailed_route -output_drc $drc_report -droute_end_iter $droute_end_iteration -d
 set antennas [check_antennas -report_file [file join $reports route_antennas_detail.rpt]]
 
 # ---------------------------------------------------------------- results
-set violations 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
+# The report keeps at most 10,000 markers of each type, so the count is the
+# router's own.
+set violations [detailed_route_num_drvs]
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
