@@ -99,4 +99,64 @@ to 80 units at its worst.
 4. Detailed route and sign-off
 ------------------------------
 
-@@DR@@
+The detailed route (first pass, 8 threads) took 47 minutes and peaked at
+38.5 GB. The router counted 123,562 violations (r23 126,624), with no unrouted
+net. After fill the final database read slow setup -371.3 ps and hold -26.2
+ps, fast hold -55.3 ps. ``make signoff`` then wrote the GDS and views, passed
+the project's scan shift, four-state and SLVT checks (1.40% SLVT), the trace
+comparison (twelve runs identical at every port, and its self-test) and the
+shape checks, and ran the recorded sign-off run. From the start of the
+detailed route to the verdict it took 2 h 25 min, with a peak of 39.5 GB.
+
+The verdict is SIGNOFF FAIL with 20 checks passed. The table lists the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Result on r24
+   * - rtl, ir, record
+     - Fail only because their pending rows no longer match a failure. The
+       final netlist matches the RTL, the static drop is 2.985% (20.9 mV at
+       the workload's 70.9 mW) against 3%, and the run wrote 19 figures to
+       ``runs/signoff.csv``. The rows are removed.
+   * - rebuilt
+     - The committed views were r18's. They are replaced by r24's in commit
+       85f834a.
+   * - routing
+     - 98,432 rule violations
+   * - drc
+     - 26 of 29 rule items, 7,456 markers beyond a stock block's
+   * - lvs
+     - 2,073 shorts, VDD to VSS among them
+   * - slack
+     - setup -371.3 ps at SS and -39.4 ps at TT in func; hold -26.2, -38.2
+       and -55.3 ps at SS, TT and FF
+   * - clocks
+     - clock slew 241.4 ps at TT on 629 pins, clk port-register skew 80.7 ps
+       at SS against 55.6 ps
+   * - electrical
+     - 6,903 pins over the slew limit at SS (968 at FF), 10 to 14 over
+       capacitance
+
+Against r18, the last whole sign-off run, the router's count fell from
+223,228 to 123,562, LVS shorts rose from 1,888 to 2,073, slow setup improved
+from -430.9 to -371.3 ps, slew misses at SS fell from 10,413 to 6,903, and the
+drop fell from 3.11% to 2.99%. The project's clock check on the routed and
+extracted design reads clk 586.4 ps of insertion and 147.6 ps of skew at SS
+(r18: 580.7 ps and 176.5 ps).
+
+5. Trial r24b: the clock rule kept at global route
+--------------------------------------------------
+
+The committed route drops the double-spacing rule from all 235 clock nets
+that the tree builder gave it. Trial r24b kept it on all of them, from a
+scratch copy of the route stage on r24's clock-tree database (4 threads). Each
+time its extra iterations ended with overflow, the router disabled the rule on
+one more net and began them again (GRT-0273), first on ``clknet_0_clk``, the
+root, then on the roots of three snoop CAM gates and on ``clknet_0_clk_regs``.
+After five such rounds in 28 minutes the trial was stopped. The rule can be
+kept only once the signal overflow is gone, so it stays dropped in the
+committed settings and the requirement stays open.
+

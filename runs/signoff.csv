@@ -1,0 +1,20 @@
+name,figure,value
+cxlha,bench_lines_per_kcycle,375
+cxlha,bench_mixed_lines_per_kcycle,181
+cxlha,bench_snoop_miss_cycles,5
+cxlha,bench_tracker_depth,48
+cxlha,cell_area_um2,13708.1
+cxlha,core_area_um2,36826.2
+cxlha,die_area_um2,38686.6
+cxlha,die_aspect_ratio,1.5
+cxlha,excepted_endpoints,1188
+cxlha,exceptions,10
+cxlha,hold_slack_ns,-0.055306
+cxlha,line_rate_of_depth_pct,100
+cxlha,max_delays_ns,1.111
+cxlha,period_ns,1.111
+cxlha,power_mw,70.9415
+cxlha,setup_slack_ns,-0.371304
+cxlha,synth_cells,73937
+cxlha,timed_endpoints,65194
+cxlha,wire_length_um,1.55574e+06
