@@ -13,11 +13,12 @@ block, ``cxlha``, on ASAP7 at 900 MHz. The behaviour at its ports is specified
 in the interface document (paxton-cxlha ports, protocols and registers), and
 its structure in the design specification.
 
-The block is not signed off. Every physical figure below comes from run r18,
-whose detailed route stopped after the router's first pass, and the views were
-made from that run's final database. They are rebuilt from the final run with
-``make views`` and ``make views-update``, and the figures here then follow
-that run's logs.
+The block is not signed off. Every physical figure below comes from run r24,
+built at commit 0e36b78 from an empty build folder, and the views are those
+made from that run's final database. The detailed route of r24 stopped after
+the router's first pass, so its wiring, parasitics and clock arrivals are not
+final. The views are rebuilt from the final run with ``make views`` and
+``make views-update``, and the figures here then follow that run's logs.
 
 2. Hand-off views
 -----------------
@@ -38,7 +39,9 @@ the ones just built.
      - ``cxlha.gds``
      - ``scripts/stream_gds.py``, the final DEF read with the technology,
        cell and SRAM LEFs and merged with the cell layouts. The kit has no
-       layout for the fakeram macros, so their ten cells are empty.
+       layout for the two macro masters (``fakeram_256x64`` and
+       ``fakeram7_64x28``), so both are empty cells in the GDS, and all ten
+       macro instances show no layout.
    * - Abstract
      - ``cxlha.lef``
      - ``flow/pnr/views.tcl`` from the final database (section 3)
@@ -66,8 +69,8 @@ and hide hold at the top. The models have scalar setup and hold checks,
 clock-to-output tables over the output load, and ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk`` and ``hclk``. They carry no derate, so the
 parent applies its own OCV. Each model session checks that no port path passes
-an SRAM macro, whose Liberty is typical-only, and in r18 none does, so no arc
-of the models rests on that Liberty.
+an SRAM macro, whose Liberty is typical-only. In r24 none does at any corner,
+so no arc of the models rests on that Liberty.
 
 The trace comparison (``make trace-compare``) and the shape check (``make
 shape-check``) of the rebanked filter are handed over with the views. Their
@@ -76,7 +79,7 @@ results are in the README.
 3. Outline and pins
 -------------------
 
-The block is a rectangle of 241.056 x 160.704 um (r18, from the abstract), of
+The block is a rectangle of 240.894 x 160.596 um (r24, from the abstract), of
 class BLOCK with its origin at the southwest corner. Signals use M1 to M7, and
 M8 and M9 carry power. The abstract obstructs M1 to M7 over the whole block and
 leaves each signal pin's track open, one spacing wide on each side and past the
@@ -84,7 +87,7 @@ pin's inner end, so that the parent reaches every pin from outside. M8 and M9
 are not obstructed and hold only the supply pins (section 7).
 
 Every signal pin is a rectangle 0.24 um deep at the edge. The pins by edge are
-listed below, with the closest centre-to-centre spacing on each layer (r18).
+listed below, with the closest centre-to-centre spacing on each layer (r24).
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +134,7 @@ listed below, with the closest centre-to-centre spacing on each layer (r18).
      - 0.024
      - 124
      - 0.432
-     - x 4.188 to 232.524
+     - x 4.188 to 232.380
 
 The data bits spread over the whole height of the west and east edges, and bit
 n of a pair of buses enters and leaves at the same y. ``d2h_data_data`` (west)
@@ -139,7 +142,7 @@ pairs with ``fab_wdat_data`` (east) on M4, and ``h2d_data_data`` (west) with
 ``fab_rdat_data`` (east) on M6. The other link and fabric pins lie in y 52.1 to
 109.9 um on their edge, alternating between M4 and M6.
 
-The south pins are placed in the groups below (pin centres, r18).
+The south pins are placed in the groups below (pin centres, r24).
 
 .. list-table::
    :header-rows: 1
@@ -150,28 +153,28 @@ The south pins are placed in the groups below (pin centres, r18).
    * - ``clk``, ``hclk``, ``rst_n``, ``hrst_n``
      - 4.188, 5.196, 6.204, 7.212
    * - ``scan_in[15]``, ``scan_out[15]``
-     - 30.924, 31.932
+     - 30.876, 31.884
    * - 86 AHB pins
-     - 33.132 to 73.548
+     - 33.132 to 73.500
    * - ``scan_en``, ``test_mode``
-     - 74.316, 74.796
+     - 74.268, 74.748
    * - ``scan_in[0]`` to ``[14]`` and ``scan_out[0]`` to ``[14]``
-     - 80.700 to 232.524, the in and out pins of a chain side by side
+     - 80.652 to 232.380, the in and out pins of a chain side by side
 
 4. Clocks
 ---------
 
 The clock root is at the southwest corner, where ``clk`` enters on M5 at
 x = 4.188 um by the root port's clock spine. The block's own tree starts at
-the pin, which presents 12.3 fF at SS. ``hclk`` enters next to it and drives
-only the AHB bridge. Both run at 100 MHz in scan shift.
+the pin, which presents 17.2 fF at SS in the r24 model. ``hclk`` enters next to
+it and drives only the AHB bridge. Both run at 100 MHz in scan shift.
 
 Inside the block the clock reaches its registers and macros as listed below.
 The figures are the late rising arrival at every register and SRAM clock pin,
 measured from the block's pin with an ideal edge there and without derate, in
-the timing model sessions of r18. The ten SRAM clock pins are among the
-``clk`` sinks, and their load is the typical-only value at every corner, so the
-SS and FF figures of ``clk`` are estimates.
+the timing model sessions of r24 on its first-pass route. The ten SRAM clock
+pins are among the ``clk`` sinks, and their load is the typical-only value at
+every corner, so the SS and FF figures of ``clk`` are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -186,55 +189,86 @@ SS and FF figures of ``clk`` are estimates.
      - Skew (ps)
    * - ``clk``
      - SS, estimate
-     - 15,146
-     - 367.1
-     - 418.2
-     - 535.2
-     - 168.1
+     - 15,223
+     - 397.7
+     - 453.2
+     - 538.6
+     - 140.9
    * - ``clk``
      - TT
-     - 15,146
-     - 282.2
-     - 329.5
-     - 449.3
-     - 167.1
+     - 15,223
+     - 312.7
+     - 358.6
+     - 439.8
+     - 127.1
    * - ``clk``
      - FF, estimate
-     - 15,146
-     - 234.5
-     - 279.6
-     - 401.2
-     - 166.8
+     - 15,223
+     - 265.3
+     - 305.2
+     - 384.0
+     - 118.7
    * - ``hclk``
      - SS
-     - 70
-     - 56.2
-     - 57.4
-     - 59.0
-     - 2.8
+     - 68
+     - 56.7
+     - 59.7
+     - 62.3
+     - 5.6
    * - ``hclk``
      - TT
-     - 70
-     - 43.8
-     - 45.1
-     - 46.8
-     - 3.0
+     - 68
+     - 44.5
+     - 47.3
+     - 49.9
+     - 5.4
    * - ``hclk``
      - FF
-     - 70
-     - 36.8
-     - 38.3
-     - 40.0
-     - 3.2
+     - 68
+     - 37.5
+     - 40.3
+     - 43.0
+     - 5.5
 
 The parent's tree must balance the block's ``clk`` pin against the
 neighbours' registers by the mean insertion, so that the neighbours are clocked
 with the block's registers. The port budgets of section 5 are referred to the
-register nearest that mean. The offset moves by 139 ps between SS and FF, so it
-is balanced with cells rather than wire. The targets are 350 ps of insertion
-and 80 ps of skew at SS, which r18's routed tree misses (section 10). The
-project's clock check reads 580.7 ps and 176.5 ps on the same database, with
-the 5% late derate and the assumed BUFx8 driver at the pin included.
+register nearest that mean. The offset moves by 148 ps between SS and FF, so it
+is balanced with cells rather than wire.
+
+The block's own limits are 350 ps of insertion and 80 ps of skew over every
+sink at SS. The routed tree of r24 misses both (538.6 ps and 140.9 ps above),
+because its route is the router's first pass and the clock nets lost their
+non-default rule at global route. The tree itself meets them before routing.
+On placement parasitics, with the 5% late derate and the assumed BUFx8 driver
+at the pin, the project's clock check read the figures below at the tree stage
+of r24. On the routed database with its extracted parasitics the same check
+reads 586.4 ps and 147.6 ps at SS, and 411.1 ps and 124.5 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock
+     - Corner
+     - Insertion (ps)
+     - Skew (ps)
+   * - ``clk``
+     - SS, estimate
+     - 308.4
+     - 45.9
+   * - ``clk``
+     - FF, estimate
+     - 182.6
+     - 23.9
+   * - ``hclk``
+     - SS
+     - 64.1
+     - 1.2
+   * - ``hclk``
+     - FF
+     - 37.2
+     - 0.7
 
 5. Port budgets and neighbours
 ------------------------------
@@ -364,7 +398,7 @@ ignores the returns that it samples at the first three edges at which it sees
 --------
 
 The supply pins are the block's own M8 and M9 straps, listed below from the
-abstract and the grid settings (r18).
+abstract and the grid settings (r24).
 
 .. list-table::
    :header-rows: 1
@@ -394,11 +428,13 @@ feed points used by sign-off are in ``signoff/cxlha_bumps.toml``, written by
 The block's share of the static IR-drop budget is 3% of the supply on each
 rail, counted from the bump feed points to the cell rails. Drop above the bumps
 (package, bumps and any chip grid between them and the block) adds to it and
-must come out of the chip's own share. On r18 the sign-off run read 21.1 mV on
-VDD (3.01%) and 21.8 mV on VSS (3.11%) at TT (0.7 V), at the filter macros,
-with 71.5 mW for the block on the workload's activity. The SRAM macros are
-counted at their stated powers of 2.5 mW for each 256x64 and 1.0 mW for each
-64x28, 22 mW in all.
+must come out of the chip's own share. The SRAM macros are counted at their
+stated powers of 2.5 mW for each 256x64 and 1.0 mW for each 64x28, 22 mW in
+all. On r24 the sign-off run read 20.8 mV on VDD (2.97%) and 20.9 mV on VSS
+(2.99%) at TT (0.7 V), with 70.9 mW for the block on the workload's activity.
+These figures are estimates, because the macros' power is only what their
+typical Liberty and the stated powers give. They fit the 3% share with little
+margin.
 
 8. Scan
 -------
@@ -406,7 +442,7 @@ counted at their stated powers of 2.5 mW for each 256x64 and 1.0 mW for each
 Full scan is stitched after placement into 16 chains. Chains 0 to 14 are on
 ``clk`` and chain 15 on ``hclk``, so no chain crosses a domain. The scan flop is
 SDFHx1, which has only a QN output, so every chain inverts at each stage. The
-chain lengths of r18 are listed below (15,196 flops in all).
+chain lengths of r24 are listed below (15,271 flops in all).
 
 .. list-table::
    :header-rows: 1
@@ -415,22 +451,26 @@ chain lengths of r18 are listed below (15,196 flops in all).
    * - Chains
      - Clock
      - Flops each
-   * - 0 to 11
+   * - 0 to 13
      - ``clk``
-     - 1,009
-   * - 12 to 14
+     - 1,014
+   * - 14
      - ``clk``
-     - 1,008
+     - 1,013
    * - 15
      - ``hclk``
-     - 64
+     - 62
 
 Shifting needs ``test_mode`` = 1 and ``scan_en`` = 1 with both clocks at
 100 MHz (10 ns). ``test_mode`` bypasses the reset synchronizers, so the reset
 pins then drive the flops directly, and it holds every clock gate open, as
 ``scan_en`` does. Every port is timed at 30% of the 10 ns period from the
-tester. The longest chain loads in 1,009 x 10 ns = 10.09 us. In functional
+tester. The longest chain loads in 1,014 x 10 ns = 10.14 us. In functional
 operation both test inputs must be 0.
+
+The project's scan shift check passes on the final netlist of r24. It traces
+all 16 chains (15,271 stages) and shifts a pattern through them at 10 ns, and
+every bit is read back without error.
 
 9. Eight instances
 ------------------
@@ -443,10 +483,11 @@ items below.
   corner and is balanced as in section 4, and its own ``hclk``.
 * Its own ``rst_n`` tied to its port's link-layer and fabric resets, and its
   own ``hrst_n`` and AHB select.
-* Its own bump feeds over the instance and its own 3% IR share. The eight draw
-  about 8 x 71.5 = 572 mW on the workload's activity at TT.
+* Its own bump feeds over the instance and its own 3% IR share. The eight
+  draw about 8 x 70.9 = 567 mW on the workload's activity at TT (estimate,
+  section 7).
 * 16 scan chains, 128 in all, unless the test controller joins them. The
-  ``hclk`` chain of 64 flops is much shorter than the ``clk`` chains.
+  ``hclk`` chain of 62 flops is much shorter than the ``clk`` chains.
 
 The views describe the block in R0, with the clock root at the southwest
 corner. Each root port's floorplan must therefore bring its link layer to the
@@ -457,41 +498,45 @@ that the tree was not built for.
 10. Open items
 --------------
 
-The misses of the last sign-off run (r18) that concern the integrator are
-listed below, with their figures. Each one stands in ``signoff/pending`` until
-it is closed, and every figure above that comes from r18 will change with the
-fixes.
+The sign-off run on r24 (``make signoff``) ended with SIGNOFF FAIL and 20
+checks passed, among them the RTL comparison, the IR drop and power. The
+misses below stand in ``signoff/pending`` until they are closed, and every
+figure above that comes from r24 will change with the fixes.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 42 40
 
    * - Item
-     - Figure on r18
+     - Figure on r24
      - Effect on the views
-   * - Routing, DRC, LVS
-     - 223,228 router violations after the first pass, 55,506 shorts, 26 of
-       29 DRC rule items failing, 1,888 LVS shorts
+   * - Routing, DRC
+     - 123,562 router violations after the first pass (the router's own
+       count), of which the sign-off routing check reads 98,432 as rule
+       violations. The kit's DRC deck fails 26 of 29 rule items, 7,456
+       markers beyond a stock block's (M4 may-not-bend 2,390, M4 spacing
+       1,842 and 870, M6 bends 375).
      - The GDS is not manufacturable, and its parasitics hold the router's
        detours
+   * - LVS
+     - 2,073 shorts traced in the GDS, among them ``VDD`` to ``VSS``. The
+       cause is the first-pass route.
+     - The GDS is not manufacturable
    * - Slack
-     - setup -430.9 ps at SS, hold -69 to -89 ps at every corner
+     - setup -371.3 ps at SS and -39.4 ps at TT in the functional mode, on
+       the path from ``request_search_addr`` to ``request_snoop_conflict``.
+       Hold -26.2 ps at SS, -38.2 ps at TT and -55.3 ps at FF in both modes.
+       No ECO on the routed database exists yet.
      - The models show port paths only, so the misses inside the block do not
        appear in them
    * - Electrical
-     - 10,413 pins over the slew limit at SS
+     - 6,903 pins over the slew limit at SS (worst 1.036 ns against 0.32 ns),
+       1,766 at TT and 968 at FF, and 10 to 14 pins over the capacitance
+       limit. The nets carry the first-pass route's detours.
      - The block needs slew repair before its timing figures hold
    * - Clocks
-     - insertion 580.7 ps and skew 176.5 ps at SS (project check), clock
-       slew up to 303 ps, port-register skew 99.8 ps against 55.6 ps
+     - Clock slew up to 241.4 ps at TT on 629 register clock pins against
+       60 ps, and ``clk`` port-register skew 80.7 ps at SS against 55.6 ps.
+       The project's clock check reads 586.4 ps of insertion and 147.6 ps
+       of skew at SS on the extracted route, against 350 ps and 80 ps.
      - The insertion to balance against (section 4) is over its 350 ps cap
-   * - IR drop
-     - 3.01% on VDD, 3.11% on VSS against 3%
-     - The block takes more than its share until it is fixed
-   * - RTL comparison
-     - the final netlist differs from the RTL at ``h2d_req_uqid[6]`` and 2,789
-       register next states
-     - The netlist of r18 comes from the synthesis before commit e6c8733
-   * - Record
-     - no sign-off row yet
-     - none
