@@ -1252,6 +1252,13 @@ hold the die area between 38,300 and 39,100 um2 and the aspect between 1.49
 and 1.51. Clock tree and hold buffers come on top of this area and are not
 part of the outline.
 
+The one-round synthesis of run r22 took about 8,600 cells out after the
+outline was fixed, so the placed design of r24 uses 50.8% of the core, and the
+floorplan check, which holds it to 52 +- 1%, fails. The core is left as frozen
+for now, because narrowing it by about 5 um to restore 52% would take tracks
+from a design whose route is short of them. The miss is listed in
+``signoff/pending``.
+
 17. Verification plan
 ---------------------
 
