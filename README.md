@@ -72,7 +72,7 @@ Open, each with its figure in `signoff/pending`:
   3,800 the macro column at x = 130 um, against the horizontal tracks of M2,
   M4 and M6. Global route overflows there and the detailed route is stopped
   after its first pass. Unit regions (r22) and CAM registers held west (r23a)
-  made it worse; the search address copies (r24) halved the overflow. Every
+  made it worse; the search address copies (r24) cut the overflow by 45%. Every
   check that reads wires (routing, DRC, LVS, slack, electrical, clocks) fails
   from there.
 - The clock nets lose their non-default rule at global route; kept, the
