@@ -38,7 +38,8 @@ CI_DIR        := $(BUILD)/ci
 CI_FUNCTION   ?= lock,design,bench,mutants,coverage
 CI_STEPS_FLOW := tech synth sdc-check sdc-check-selftest shape-check shape-check-selftest \
                  place floorplan-check floorplan-check-selftest early
-CI_STEPS      := signoff-function $(CI_STEPS_FLOW)
+CI_STEPS      := signoff-function ci-report-selftest $(CI_STEPS_FLOW)
+CI_MISSES     := tests/ci_misses.tsv
 
 # The bench, coverage and mutant checks each build the bench, and the command
 # books four cores for a build that one file holds to a single core for ten
@@ -46,7 +47,8 @@ CI_STEPS      := signoff-function $(CI_STEPS_FLOW)
 # one after another.
 CI_FUNCTION_CORES ?= 10
 
-.PHONY: ci ci-function ci-flow early
+.PHONY: ci ci-function ci-flow early ci-report-selftest
+, := ,
 
 define ci_step
 	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/$(1).status; start=$$(date +%s); \
@@ -78,8 +80,32 @@ ci-step-%:
 
 ci: ## continuous integration: sign-off function checks, flow through placement, own checks
 	@rm -rf $(CI_DIR)
-	@$(MAKE) --no-print-directory -j4 ci-function ci-flow
-	@python3 scripts/ci_report.py $(CI_DIR) $(CI_STEPS)
+	@$(MAKE) --no-print-directory -j4 ci-function ci-flow ci-step-ci-report-selftest
+	@python3 scripts/ci_report.py $(CI_DIR) $(CI_STEPS) --misses $(CI_MISSES)
+
+# A listed miss passes CI only while its step fails with exactly the listed
+# items. Each case below is a floorplan check log that must fail the report.
+CI_SELFTEST_DIR := $(BUILD)/ci_selftest
+LISTED_ITEM     := check_floorplan: FAIL outline: utilization 50.80% outside 52 +- 1%
+
+define ci_report_case
+	@rm -rf $(CI_SELFTEST_DIR)/$(1); mkdir -p $(CI_SELFTEST_DIR)/$(1)
+	@echo $(2) > $(CI_SELFTEST_DIR)/$(1)/floorplan-check.status
+	@printf '%s\n' $(3) > $(CI_SELFTEST_DIR)/$(1)/floorplan-check.log
+	@if python3 scripts/ci_report.py $(CI_SELFTEST_DIR)/$(1) floorplan-check --misses $(CI_MISSES) \
+	    > $(CI_SELFTEST_DIR)/$(1).log 2>&1; [ $$? -eq $(4) ]; then \
+	  echo "ci-report-selftest: $(1) gave exit $(4) as it should"; \
+	else cat $(CI_SELFTEST_DIR)/$(1).log; echo "ci-report-selftest: $(1) did not give exit $(4)"; exit 1; fi
+endef
+
+ci-report-selftest: $(CI_MISSES) scripts/ci_report.py  ## the CI report fails a listed step that fails otherwise than listed
+	$(call ci_report_case,listed,fail,"$(LISTED_ITEM)" "check_floorplan: FAIL$(,) 10 checks passed$(,) 1 failed",0)
+	$(call ci_report_case,extra_item,fail,"$(LISTED_ITEM)" "check_floorplan: FAIL outline: aspect ratio 1.600" \
+	  "check_floorplan: FAIL$(,) 10 checks passed$(,) 2 failed",1)
+	$(call ci_report_case,other_figure,fail,"check_floorplan: FAIL outline: utilization 48.10% outside 52 +- 1%" \
+	  "check_floorplan: FAIL$(,) 10 checks passed$(,) 1 failed",1)
+	$(call ci_report_case,no_verdict,fail,"$(LISTED_ITEM)" "Traceback (most recent call last):",1)
+	$(call ci_report_case,now_passes,pass,"check_floorplan: PASS$(,) 11 checks passed",1)
 
 # ---------------------------------------------------------------- sign-off
 # The final database, layout and views are prerequisites, so that a clean

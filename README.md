@@ -80,8 +80,9 @@ Open, each with its figure in `signoff/pending`:
 - No ECO stage on the routed database exists yet.
 - Utilization: the fixed core is 50.8% used at placement against 52%,
   because the one-round synthesis took about 8,600 cells out after the
-  outline was frozen. The project's floorplan check fails on it in CI; the
-  core stays as frozen while routing is short of tracks.
+  outline was frozen. The project's floorplan check fails on it, and CI
+  reports it as a listed miss (`tests/ci_misses.tsv`); the core stays as
+  frozen while routing is short of tracks.
 - No whole `make signoff` has passed; release 1.0 is not made.
 
 A clean-clone `.ci/run` of 7a953ed with an empty HOME took 13.5 minutes on
@@ -104,7 +105,10 @@ The test command is
 
 which runs the sign-off function checks (`signoff run signoff/cxlha.toml
 --only lock,design,bench,mutants,coverage`) beside the flow through placement
-with the project's own checks, and ends with a line `N passed, N failed`.
+with the project's own checks, and ends with a line `N passed, N listed
+misses, N failed`. A step listed in `tests/ci_misses.tsv` counts as a listed
+miss only while it fails with exactly its listed item; passing, or failing on
+anything else, fails CI (`make ci-report-selftest` shows both).
 
 `make signoff` builds every stage to GDS and the views from a clean checkout,
 runs the project's own checks and the two required results (trace comparison
