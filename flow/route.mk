@@ -9,18 +9,19 @@ CLOCK_SPEF   ?=
 GDS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 ROUTE_SETTINGS := flow/pnr/route_settings.tcl
 
-.PHONY: cts global-route detailed-route final gds views views-update clock-check clock-check-selftest
+.PHONY: cts global-route detailed-route eco final gds views views-update clock-check clock-check-selftest
 
 cts: $(PNR_REPORTS)/cts.rpt                                  ## clock trees, SRAM clock pins on leaves, timing repair at both corners
 global-route: $(PNR_DIR)/5_1_groute.odb                      ## global route without overflow, antenna check, timing repair
 detailed-route: $(PNR_DIR)/5_2_route.odb                     ## detailed route
+eco: $(PNR_DIR)/5_3_eco.odb                                  ## setup, hold, slew and capacitance repair on the routed database, routed again
 final: $(PNR_DIR)/6_final.odb                                ## fill, final database, netlist, SDC and SPEF of each corner
 gds: $(PNR_DIR)/6_final.gds                                  ## final layout merged with the cell layouts
 
 # A step's own summary lines follow the wrapper's error lines.
 define route_step
 $(call pnr_step,$(1),$(2))
-	@grep -hE "^(cts|sram_clocks|route|finish|gds|views):" $(PNR_DIR)/logs/$(1).log || true
+	@grep -hE "^(cts|sram_clocks|route|eco|finish|gds|views):" $(PNR_DIR)/logs/$(1).log || true
 endef
 
 # ---------------------------------------------------------------- clock tree
@@ -52,10 +53,13 @@ $(PNR_DIR)/5_1_groute.odb: flow/pnr/route_global.tcl $(PNR_DIR)/4_cts.odb $(PNR_
 $(PNR_DIR)/5_2_route.odb: flow/pnr/route_detail.tcl $(PNR_DIR)/5_1_groute.odb $(PNR_COMMON) $(ROUTE_SETTINGS)
 	$(call route_step,5_2_route,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
 
-# ---------------------------------------------------------------- final layout
 FINAL_FILES := $(addprefix $(PNR_DIR)/6_final,.def .v .sdc _slow.spef _fast.spef)
 
-$(PNR_DIR)/6_final.odb: flow/pnr/finish.tcl $(PNR_DIR)/5_2_route.odb $(PNR_SDC) $(PNR_COMMON)
+$(PNR_DIR)/5_3_eco.odb: flow/pnr/eco.tcl $(PNR_DIR)/5_2_route.odb $(PNR_SDC) $(PNR_COMMON) $(ROUTE_SETTINGS)
+	$(call route_step,5_3_eco,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
+
+# ---------------------------------------------------------------- final layout
+$(PNR_DIR)/6_final.odb: flow/pnr/finish.tcl $(PNR_DIR)/5_3_eco.odb $(PNR_SDC) $(PNR_COMMON)
 	$(call route_step,6_final,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
 
 $(FINAL_FILES): $(PNR_DIR)/6_final.odb
