@@ -47,8 +47,8 @@ proc eco_line {stage} {
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
       [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
   }
-  append line [format " slew %d, capacitance %d, fanout %d" [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  append line [format " pins over slew %d, over capacitance %d" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
   puts $line
 }
 eco_line "routed"
