@@ -11,21 +11,6 @@ file mkdir $reports
 set block [ord::get_db_block]
 
 route_layers
-set core [$block getCoreArea]
-set dbu [$block getDbUnitsPerMicron]
-set scale [expr {[$core dx] / ($plan_core_width * $dbu)}]
-set core_x1 [expr {[$core xMin] / double($dbu)}]
-set core_y1 [expr {[$core yMin] / double($dbu)}]
-set core_x2 [expr {[$core xMax] / double($dbu)}]
-set core_y2 [expr {[$core yMax] / double($dbu)}]
-lassign $route_band_x band_x1 band_x2
-set band_x1 [expr {$core_x1 + $band_x1 * $scale}]
-set band_x2 [expr {$core_x1 + $band_x2 * $scale}]
-foreach region [list [list $core_x1 $core_y1 $band_x1 $core_y2] [list $band_x2 $core_y1 $core_x2 $core_y2]] {
-  foreach layer {M2 M3 M4} {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment [set outer_adjustment_$layer]
-  }
-}
 
 # ---------------------------------------------------------------- extracted timing
 # Repair reads the routed wires' parasitics. Nets that it changes fall back to

@@ -11,23 +11,6 @@ file mkdir $reports
 
 route_layers
 
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set dbu [$block getDbUnitsPerMicron]
-set scale [expr {[$core dx] / ($plan_core_width * $dbu)}]
-set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
-  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
-lassign $core_box core_x1 core_y1 core_x2 core_y2
-lassign $route_band_x band_x1 band_x2
-set band_x1 [expr {$core_x1 + $band_x1 * $scale}]
-set band_x2 [expr {$core_x1 + $band_x2 * $scale}]
-foreach region [list [list $core_x1 $core_y1 $band_x1 $core_y2] [list $band_x2 $core_y1 $core_x2 $core_y2]] {
-  foreach layer {M2 M3 M4} {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment [set outer_adjustment_$layer]
-  }
-}
-puts [format "route: band x %.1f to %.1f um without the outer adjustments" $band_x1 $band_x2]
-
 # ---------------------------------------------------------------- clock rules
 # The tree builder gives its double-spacing rule to over 200 clock nets, down to
 # the roots of the gated subtrees. Under congestion the router drops the rule a

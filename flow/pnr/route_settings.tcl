@@ -7,21 +7,16 @@
 
 # ---------------------------------------------------------------- global route
 # Share of each layer's tracks that the global router leaves free for the
-# detailed router, one layer a line. Horizontal tracks run short only in a band
-# west of the payload macros (plan x 34 to 86), which 6,400 nets cross against
-# about 4,000 at x 120. The rest of the core, where r17's detailed router
-# failed with M2 61% full, takes the outer adjustments on top, M2 most
-# because the cell pins are reached on it.
-set adjustment_M2           0.0
+# detailed router, one layer a line, the same over the whole core. M2 keeps
+# the most, because the cell pins are reached on it, and M6, which carries no
+# pins, keeps none. Region adjustments are not used: those of r18 to r24 gave
+# M3 seven times its tracks in the router's resource table.
+set adjustment_M2           0.30
 set adjustment_M3           0.15
-set adjustment_M4           0.0
+set adjustment_M4           0.10
 set adjustment_M5           0.20
 set adjustment_M6           0.0
 set adjustment_M7           0.20
-set route_band_x            {34.0 86.0}
-set outer_adjustment_M2     0.30
-set outer_adjustment_M3     0.10
-set outer_adjustment_M4     0.10
 set route_allow_overflow    1
 set route_iterations        5
 set ndr_trunk_levels        -1
