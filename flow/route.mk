@@ -9,7 +9,8 @@ CLOCK_SPEF   ?=
 GDS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 ROUTE_SETTINGS := flow/pnr/route_settings.tcl
 
-.PHONY: cts global-route detailed-route eco final gds views views-update clock-check clock-check-selftest
+.PHONY: cts global-route detailed-route eco final gds views views-update clock-check clock-check-selftest \
+        overflow-map overflow-map-selftest
 
 cts: $(PNR_REPORTS)/cts.rpt                                  ## clock trees, SRAM clock pins on leaves, timing repair at both corners
 global-route: $(PNR_DIR)/5_1_groute.odb                      ## global route without overflow, antenna check, timing repair
@@ -49,6 +50,15 @@ $(PNR_REPORTS)/cts.rpt: flow/pnr/cts_report.tcl $(PNR_DIR)/4_cts.odb $(PNR_SDC) 
 # ---------------------------------------------------------------- routing
 $(PNR_DIR)/5_1_groute.odb: flow/pnr/route_global.tcl $(PNR_DIR)/4_cts.odb $(PNR_SDC) $(PNR_COMMON) $(ROUTE_SETTINGS)
 	$(call route_step,5_1_groute,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
+
+overflow-map: $(PNR_DIR)/5_1_groute.odb                       ## global-route overflow in 20 um squares of the core
+	@if [ -f $(PNR_REPORTS)/route_congestion.rpt ]; then python3 scripts/overflow_map.py $(PNR_REPORTS)/route_congestion.rpt; \
+	else echo "overflow_map: no overflowed edges, the router wrote no report"; fi
+
+overflow-map-selftest:                                       ## the overflow map fails on an entry it cannot read
+	@if python3 scripts/overflow_map.py tests/cases/congestion_garbled.rpt; then \
+	  echo "overflow-map-selftest: the garbled report passed"; exit 1; fi
+	@echo "overflow-map-selftest: the garbled report failed as it should"
 
 $(PNR_DIR)/5_2_route.odb: flow/pnr/route_detail.tcl $(PNR_DIR)/5_1_groute.odb $(PNR_COMMON) $(ROUTE_SETTINGS)
 	$(call route_step,5_2_route,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
