@@ -118,7 +118,10 @@ puts "eco: $changed_cells cells new, resized or moved, $new_nets new nets, wires
 # ---------------------------------------------------------------- route again
 set congestion_report [file join $reports eco_congestion.rpt]
 file delete -force $congestion_report
-set options {}
+# The router's extra iterations default to 50 over the whole design, one
+# thread each, and the overflow left by the global route stage keeps them all
+# running, so the stage's own count is given.
+set options [list -congestion_iterations $route_iterations]
 if {$route_allow_overflow} { lappend options -allow_congestion }
 global_route -end_incremental -congestion_report_file $congestion_report {*}$options
 detailed_route -output_drc [file join $reports eco_drc.rpt] -droute_end_iter $droute_end_iteration -verbose 1
