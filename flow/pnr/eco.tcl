@@ -61,7 +61,6 @@ foreach net [$block getNets] {
 }
 
 # ---------------------------------------------------------------- repair
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $hold_margin
@@ -116,14 +115,16 @@ foreach net [$block getNets] {
 puts "eco: $changed_cells cells new, resized or moved, $new_nets new nets, wires of $destroyed nets removed"
 
 # ---------------------------------------------------------------- route again
+# The incremental global route, started on a database read from disk, had not
+# ended after 22 minutes on r24's routed database, even with five extra
+# iterations, so the guides are made again by a whole global route as in the
+# routing stage. The detailed router then routes the nets without wires.
 set congestion_report [file join $reports eco_congestion.rpt]
 file delete -force $congestion_report
-# The router's extra iterations default to 50 over the whole design, one
-# thread each, and the overflow left by the global route stage keeps them all
-# running, so the stage's own count is given.
 set options [list -congestion_iterations $route_iterations]
 if {$route_allow_overflow} { lappend options -allow_congestion }
-global_route -end_incremental -congestion_report_file $congestion_report {*}$options
+pin_access
+global_route -congestion_report_file $congestion_report {*}$options
 detailed_route -output_drc [file join $reports eco_drc.rpt] -droute_end_iter $droute_end_iteration -verbose 1
 
 set violations [detailed_route_num_drvs]
