@@ -139,7 +139,10 @@ unless the interface document is named.
      - First placed run, global route overflow and congestion map. Run r13
        found the overflow on the horizontal layers alone, in the west half
        where the tracker CAM lies, not over the macro rows; a smaller
-       horizontal reserve left 285 edges (open until detailed routing)
+       horizontal reserve left 285 edges. With one reserve over the core
+       (r25a) the overflow gathers at the south-west filter macro, where the
+       snoop engine's own nets cross the macro row on M6 (open, routing
+       does not close)
    * - 12
      - The eight 256x64 macros draw 2.5 W/mm2 in their rows. Scaling the kit
        notes' 2.7% at 1.6 W/mm2 with one feed point a bump gives about 4.2%

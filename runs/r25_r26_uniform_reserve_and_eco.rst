@@ -1,0 +1,112 @@
+==========================================================
+r25 and r26: one reserve over the core, and an ECO stage
+==========================================================
+
+1. Region adjustments and the router's resource table
+------------------------------------------------------
+
+From r18 to r24 the global route kept no reserve on M2, M4 and M6 in a band
+west of the payload macros and set region adjustments on M2, M3 and M4
+outside it. The router's resource table of r24 shows that those region
+adjustments gave M3 seven times its tracks, so the overflow figures of r18 to
+r24 rest on a layer that the detailed router never had.
+
+Trial r25a ran the routing stage's global route (5 extra iterations, 4
+threads, no repair) on r24's clock-tree database with one adjustment per layer
+over the whole core and no region adjustment: M2 0.30, M3 0.15, M4 0.10, M5
+0.20, M6 0.0 and M7 0.20, the band's outer values. The table compares it with
+r24's committed global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r24 (band and regions)
+     - r25a (one reserve)
+   * - M3 resource in the router's table
+     - 8,724,868
+     - 1,187,166
+   * - Total resource, demand
+     - 13,174,002, 2,643,895
+     - 5,460,913, 2,700,363
+   * - Overflowed edges, total overflow
+     - 1,850, 2,714
+     - 2,150, 3,122
+   * - Overflow on M2, M4, M6
+     - 290, 668, 1,745
+     - 420, 703, 1,980
+   * - Usage of M2, M4, M6
+     - 63%, 61%, 52%
+     - 66%, 65%, 55%
+   * - Global-route wire
+     - 1,748,843 um
+     - 1,795,413 um
+   * - Slow setup (TNS), hold; fast hold
+     - -163.9 ps (-48.4 ns), -27.8 ps; -43.4 ps
+     - -215.7 ps (-78.6 ns), -52.5 ps; -83.6 ps
+
+Only 15% more overflow is left once the inflated M3 is gone, so commit f505b3d
+replaces the band and the regions with the one reserve of r25a. The overflow,
+summed in 20 um squares by ``make overflow-map``, still gathers at the south
+west filter macro (x = 119 to 136 um, y = 2 to 44 um) and west of it.
+
+::
+
+     y\x     40    60    80   100   120   140   160   180   200
+     140      4    51    63    21    80    25    14     0     6
+     120      4    58   105    30    67    60    13     1     0
+     100      5    59   114    22    76    77    33     0     0
+      80      1    35   105    18    59    77    66     0     0
+      60      0     4    76    41    99    62    80     0     0
+      40      1     2    20    73   198    98    66     0     0
+      20      0     3    12   103   263    90    24     0     0
+       0      0     1     5    80   296    36    20     1     0
+
+The overflowed edges in x = 100 to 140 um, y = 0 to 60 um carry 1,688
+distinct nets. By the units of their pins they are the snoop engine's own
+nets (766), the write and read data (206 and 193), the filter's own (154),
+filter to snoop engine (151) and snoop engine to request tracker (45); 92
+names were not found in the database. Most run from x = 40 to 120 um to x =
+120 to 200 um. The snoop engine's logic spreads from x = 34 to 192 um (10th to
+90th percentile) across the south half, so its own nets cross the south
+macro row, where only M6 runs east and west. This is the cause that the next
+floorplan attempt has to change.
+
+2. ECO stage on r24's routed database (r25)
+-------------------------------------------
+
+Commit b62f84c adds ``make eco`` (``flow/pnr/eco.tcl``) between the detailed
+route and the final stage. It extracts the routed database, repairs slew and
+capacitance, then setup and hold, legalizes only the new, resized and moved
+cells (every other cell is locked around the placer), removes the wires of
+each net whose pins, cells or places changed, and routes again. Run r25 ran it
+on r24's routed database (8 threads). Its first timing line matched the
+sign-off run of r24 to the tenth of a picosecond.
+
+::
+
+   eco: routed: slow setup -371.3 ps (TNS -255155.9), hold -26.2 ps (TNS -97.7); fast setup 72.3 ps (TNS 0.0), hold -55.3 ps (TNS -3107.4); pins over slew 6903, over capacitance 14
+   eco: repaired, changed nets estimated: slow setup -108.0 ps (TNS -9271.3), hold 26.6 ps (TNS 0.0); fast setup 110.2 ps (TNS 0.0), hold -1.6 ps (TNS -1.6); pins over slew 1334, over capacitance 4
+   eco: 4164 cells new, resized or moved, 2053 new nets, wires of 6380 nets removed
+
+Slew repair inserted 1,237 buffers on 1,072 nets and resized 220 cells, setup
+repair resized 2,803 cells (2,000 of them to a faster threshold voltage) and
+cloned 26, and hold repair inserted 790 buffers. The largest move in
+legalization was 9.7 um. The repaired figures use estimates for the changed
+nets, because their wires are gone.
+
+The incremental global route (``global_route -end_incremental``) then ran
+for 22 minutes without a line of output, with the router's default of 50
+extra iterations, and was stopped. A trial on the same database with the
+stage's five extra iterations (4 threads) was stopped after 15 minutes in the
+same state. The stage now makes the guides
+with a whole global route after the repair (commit bd6344b). On r24's
+repaired database that took 10 minutes and reported 3,978 overflowed edges,
+since the repair buffers add to the crowded squares. The detailed route of
+r25 was not run, so that the machine's memory was left to run r26.
+
+3. make signoff at bd6344b (r26)
+--------------------------------
+
+To be filled in from the run.
