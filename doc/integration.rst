@@ -13,11 +13,11 @@ block, ``cxlha``, on ASAP7 at 900 MHz. The behaviour at its ports is specified
 in the interface document (paxton-cxlha ports, protocols and registers), and
 its structure in the design specification.
 
-The block is not signed off. Every physical figure below comes from run r24,
-built at commit 0e36b78 from an empty build folder, and the views are those
-made from that run's final database. The detailed route of r24 stopped after
-the router's first pass, so its wiring, parasitics and clock arrivals are not
-final. The views are rebuilt from the final run with ``make views`` and
+The block is not signed off. Every physical figure below comes from run r26,
+the ``make signoff`` of commit d60b06e from an empty build folder, and the
+views are those made from that run's final database. The detailed route of r26
+stopped after the router's first pass, so its wiring, parasitics and clock
+arrivals are not final. The views are rebuilt from the final run with ``make views`` and
 ``make views-update``, and the figures here then follow that run's logs.
 
 2. Hand-off views
@@ -69,7 +69,7 @@ and hide hold at the top. The models have scalar setup and hold checks,
 clock-to-output tables over the output load, and ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk`` and ``hclk``. They carry no derate, so the
 parent applies its own OCV. Each model session checks that no port path passes
-an SRAM macro, whose Liberty is typical-only. In r24 none does at any corner,
+an SRAM macro, whose Liberty is typical-only. In r26 none does at any corner,
 so no arc of the models rests on that Liberty.
 
 The trace comparison (``make trace-compare``) and the shape check (``make
@@ -79,7 +79,7 @@ results are in the README.
 3. Outline and pins
 -------------------
 
-The block is a rectangle of 240.894 x 160.596 um (r24, from the abstract), of
+The block is a rectangle of 240.894 x 160.596 um (r26, from the abstract), of
 class BLOCK with its origin at the southwest corner. Signals use M1 to M7, and
 M8 and M9 carry power. The abstract obstructs M1 to M7 over the whole block and
 leaves each signal pin's track open, one spacing wide on each side and past the
@@ -87,7 +87,7 @@ pin's inner end, so that the parent reaches every pin from outside. M8 and M9
 are not obstructed and hold only the supply pins (section 7).
 
 Every signal pin is a rectangle 0.24 um deep at the edge. The pins by edge are
-listed below, with the closest centre-to-centre spacing on each layer (r24).
+listed below, with the closest centre-to-centre spacing on each layer (r26).
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +142,7 @@ pairs with ``fab_wdat_data`` (east) on M4, and ``h2d_data_data`` (west) with
 ``fab_rdat_data`` (east) on M6. The other link and fabric pins lie in y 52.1 to
 109.9 um on their edge, alternating between M4 and M6.
 
-The south pins are placed in the groups below (pin centres, r24).
+The south pins are placed in the groups below (pin centres, r26).
 
 .. list-table::
    :header-rows: 1
@@ -166,13 +166,13 @@ The south pins are placed in the groups below (pin centres, r24).
 
 The clock root is at the southwest corner, where ``clk`` enters on M5 at
 x = 4.188 um by the root port's clock spine. The block's own tree starts at
-the pin, which presents 17.2 fF at SS in the r24 model. ``hclk`` enters next to
+the pin, which presents 18.7 fF at SS in the r26 model. ``hclk`` enters next to
 it and drives only the AHB bridge. Both run at 100 MHz in scan shift.
 
 Inside the block the clock reaches its registers and macros as listed below.
 The figures are the late rising arrival at every register and SRAM clock pin,
 measured from the block's pin with an ideal edge there and without derate, in
-the timing model sessions of r24 on its first-pass route. The ten SRAM clock
+the timing model sessions of r26 on its first-pass route. The ten SRAM clock
 pins are among the ``clk`` sinks, and their load is the typical-only value at
 every corner, so the SS and FF figures of ``clk`` are estimates.
 
@@ -190,60 +190,61 @@ every corner, so the SS and FF figures of ``clk`` are estimates.
    * - ``clk``
      - SS, estimate
      - 15,223
-     - 397.7
-     - 453.2
-     - 538.6
-     - 140.9
+     - 386.3
+     - 467.3
+     - 609.5
+     - 223.3
    * - ``clk``
      - TT
      - 15,223
-     - 312.7
-     - 358.6
-     - 439.8
-     - 127.1
+     - 303.1
+     - 370.6
+     - 507.4
+     - 204.3
    * - ``clk``
      - FF, estimate
      - 15,223
-     - 265.3
-     - 305.2
-     - 384.0
-     - 118.7
+     - 257.1
+     - 315.8
+     - 449.0
+     - 191.9
    * - ``hclk``
      - SS
      - 68
-     - 56.7
-     - 59.7
-     - 62.3
-     - 5.6
+     - 55.5
+     - 58.0
+     - 59.9
+     - 4.3
    * - ``hclk``
      - TT
      - 68
-     - 44.5
-     - 47.3
-     - 49.9
-     - 5.4
+     - 43.5
+     - 45.8
+     - 47.6
+     - 4.2
    * - ``hclk``
      - FF
      - 68
-     - 37.5
-     - 40.3
-     - 43.0
-     - 5.5
+     - 36.6
+     - 38.9
+     - 40.9
+     - 4.3
 
 The parent's tree must balance the block's ``clk`` pin against the
 neighbours' registers by the mean insertion, so that the neighbours are clocked
 with the block's registers. The port budgets of section 5 are referred to the
-register nearest that mean. The offset moves by 148 ps between SS and FF, so it
+register nearest that mean. The offset moves by 152 ps between SS and FF, so it
 is balanced with cells rather than wire.
 
 The block's own limits are 350 ps of insertion and 80 ps of skew over every
-sink at SS. The routed tree of r24 misses both (538.6 ps and 140.9 ps above),
+sink at SS. The routed tree of r26 misses both (609.5 ps and 223.3 ps above),
 because its route is the router's first pass and the clock nets lost their
 non-default rule at global route. The tree itself meets them before routing.
 On placement parasitics, with the 5% late derate and the assumed BUFx8 driver
 at the pin, the project's clock check read the figures below at the tree stage
-of r24. On the routed database with its extracted parasitics the same check
-reads 586.4 ps and 147.6 ps at SS, and 411.1 ps and 124.5 ps at FF.
+of r26, the same as r24's. On the routed database with its extracted
+parasitics the same check reads 664.4 ps and 233.9 ps at SS, and 480.6 ps and
+201.4 ps at FF (r24: 586.4 ps and 147.6 ps, 411.1 ps and 124.5 ps).
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +399,7 @@ ignores the returns that it samples at the first three edges at which it sees
 --------
 
 The supply pins are the block's own M8 and M9 straps, listed below from the
-abstract and the grid settings (r24).
+abstract and the grid settings (r26).
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +443,7 @@ margin.
 Full scan is stitched after placement into 16 chains. Chains 0 to 14 are on
 ``clk`` and chain 15 on ``hclk``, so no chain crosses a domain. The scan flop is
 SDFHx1, which has only a QN output, so every chain inverts at each stage. The
-chain lengths of r24 are listed below (15,271 flops in all).
+chain lengths of r26 are listed below (15,271 flops in all).
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +469,7 @@ pins then drive the flops directly, and it holds every clock gate open, as
 tester. The longest chain loads in 1,014 x 10 ns = 10.14 us. In functional
 operation both test inputs must be 0.
 
-The project's scan shift check passes on the final netlist of r24. It traces
+The project's scan shift check passes on the final netlist of r26. It traces
 all 16 chains (15,271 stages) and shifts a pattern through them at 10 ns, and
 every bit is read back without error.
 

@@ -8,7 +8,7 @@ cxlha run records
 Each run that decided something is listed below, failed ones too. Slack is
 setup at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of
 uncertainty, from placement parasitics unless the stage says otherwise. Hold
-is not judged before the clock tree. Only r17, r18, r23 and r24 reached detailed
+is not judged before the clock tree. Only r17, r18, r23, r24 and r26 reached detailed
 routing, and the DRC column gives the router's own count of violations.
 
 .. list-table::
@@ -280,6 +280,38 @@ routing, and the DRC column gives the router's own count of violations.
      - 1,850 edges, total 2,714
      - 123,562 after the first pass
      - 10,734 synthesized
+   * - r25a
+     - 0e36b78
+     - global route on r24's tree with one reserve per layer over the core
+       and no region adjustment
+     - -215.7 (global route)
+     - -78.6
+     - -52.5 (SS), -83.6 (FF)
+     - 2,150 edges, total 3,122
+     - not run
+     - as r24
+   * - r25
+     - 0e36b78
+     - ECO stage on r24's routed database: repair, legal placement and
+       global route; the incremental global route was stopped and the
+       detailed route not run
+     - -108.0 (estimated after repair)
+     - -9.27
+     - +26.6 (SS), -1.6 (FF)
+     - 3,978 edges after the repair
+     - not run
+     - as r24, 2,027 buffers added
+   * - r26
+     - 0e36b78
+     - ``make signoff`` from an empty build folder at d60b06e with one
+       reserve over the core; the ECO stage's detailed route was killed
+       for memory and left out
+     - -292.5 (global route)
+     - -78.2
+     - -51.0 (SS), -88.1 (FF)
+     - 2,126 edges, total 3,056
+     - 131,206 after the first pass
+     - 10,734 synthesized
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run. ``runs/signoff.csv`` is written by
@@ -306,4 +338,5 @@ and the fix that followed each run. ``runs/signoff.csv`` is written by
 - `r22, crossing table, unit regions and a leaner netlist <r22_unit_regions.rst>`_
 - `r23 and r23a, one-round netlist, balanced gates, first route <r23_one_round_netlist.rst>`_
 - `r24, a search address register for each CAM <r24_search_address_copies.rst>`_
+- `r25 and r26, one reserve over the core, and an ECO stage <r25_r26_uniform_reserve_and_eco.rst>`_
 - `Project state up to run r21 <history.rst>`_
