@@ -106,7 +106,70 @@ repaired database that took 10 minutes and reported 3,978 overflowed edges,
 since the repair buffers add to the crowded squares. The detailed route of
 r25 was not run, so that the machine's memory was left to run r26.
 
-3. make signoff at bd6344b (r26)
+3. make signoff at d60b06e (r26)
 --------------------------------
 
-To be filled in from the run.
+r26 ran the committed flow in a clean clone from an empty build folder:
+``make global-route THREADS=4`` at 7dd5e22 with the routing settings of
+f505b3d, then ``make signoff THREADS=8``. The ECO stage was part of the final
+stage's inputs at bd6344b. Its repair on r26's routed database gave results
+like r25's, but its detailed route reported pins without access points and was
+then killed by the kernel at 49 GB, the machine having 47 GB.
+
+::
+
+   eco: routed: slow setup -498.4 ps (TNS -302611.4), hold -82.4 ps (TNS -4302.6); fast setup 48.7 ps (TNS 0.0), hold -101.3 ps (TNS -28352.8); pins over slew 7648, over capacitance 14
+   eco: repaired, changed nets estimated: slow setup -100.0 ps (TNS -15212.8), hold -21.9 ps (TNS -547.4); fast setup 107.4 ps (TNS 0.0), hold -39.4 ps (TNS -5295.5); pins over slew 1603, over capacitance 4
+   eco: 4618 cells new, resized or moved, 2868 new nets, wires of 6160 nets removed
+   [ERROR DRT-1231] Pin ahb_hrdata\[26\]_reg/D does not have access point
+   Out of memory: Killed process 9463 (openroad.bin) total-vm:50092536kB, anon-rss:48968664kB
+
+Commit d60b06e therefore takes the ECO stage out of the final stage's inputs,
+and the run went on from the detailed route. Every stage up to the detailed
+route has the same inputs at d60b06e as at f505b3d, and the pre-route stages
+gave the same netlist, tree and clock check as r24 (87,572 cells after the
+tree, clk 308.4 ps and 45.9 ps at SS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r24 (band and regions)
+     - r26 (one reserve)
+   * - Global route: overflowed edges, total
+     - 1,850, 2,714
+     - 2,126, 3,056
+   * - At global route: slow setup, hold; fast hold
+     - -163.9 ps, -27.8 ps; -43.4 ps
+     - -292.5 ps, -51.0 ps; -88.1 ps
+   * - Detailed route, first pass: violations, time, peak memory
+     - 123,562, 42 min, 38.5 GB
+     - 131,206, 48 min, 39.0 GB
+   * - M2 shorts and end-of-line keep-outs
+     - 13,256 and 22,056
+     - 8,450 and 18,621
+   * - M6 and M7 shorts and end-of-line keep-outs
+     - 4,963 and 2,130
+     - 8,204 and 6,858
+   * - Final database: slow setup (TNS), hold; fast hold
+     - -371.3 ps (-255.2 ns), -26.2 ps; -55.3 ps
+     - -498.4 ps (-302.6 ns), -82.4 ps; -101.3 ps
+   * - Pins over the slew limit at SS (ECO stage's count)
+     - 6,903
+     - 7,648
+   * - clk insertion and skew, routed and extracted, SS and FF
+     - 586.4 and 147.6 ps, 411.1 and 124.5 ps
+     - 664.4 and 233.9 ps, 480.6 and 201.4 ps
+
+With a reserve on M2 and M4 everywhere, the first pass leaves fewer
+violations on M2 but many more on M6 and M7, where M6 now keeps no reserve
+and takes the horizontal wires that M2 and M4 no longer give, and the count
+rises by 6%. The longer detours cost 127 ps of setup and widen the clock
+skew. Neither route is near closure, so the committed settings keep one
+reserve over the core, as the closure work requires, and the overflow at the
+south-west macro (section 1) remains the cause to remove.
+
+The project's checks passed on r26's final database: scan shift (16 chains,
+15,271 stages), four-state after reset and SLVT share (1.40%). The trace
+comparison passed its twelve runs.

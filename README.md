@@ -10,49 +10,52 @@ SystemVerilog and implemented on ASAP7 at 900 MHz with the project's own
 Yosys and OpenROAD stages under make.
 
 **The design is not signed off.** Its detailed route does not close: the
-router's first pass leaves 123,562 violations (run r24), because the east-west
-wires of the two trackers and the data path need more horizontal tracks than
-M2 to M7 give beside the filter macros. The last `make signoff` (r24, commit
-0e36b78) ended SIGNOFF FAIL with 20 checks passed; every miss is listed in
-`signoff/pending`.
+router's first pass leaves 131,206 violations (run r26, 123,562 in r24),
+because the east-west wires of the two trackers and the data path need more
+horizontal tracks than M2 to M7 give beside the filter macros. The last
+completed sign-off run (r24, commit 0e36b78) ended SIGNOFF FAIL with 20
+checks passed; every miss is listed in `signoff/pending`.
 
-![Routed layout, run r24](doc/images/cxlha_routed.png)
+![Routed layout, run r26](doc/images/cxlha_routed.png)
 
-The picture is the routed design of run r24 (commit 0e36b78): the filter's
+The picture is the routed design of run r26 (commit d60b06e): the filter's
 four facing macro pairs at the top and bottom of the east half, the two 64x28
 payload macros in the middle, signal wires only.
 
 ## Targets and results
 
-The table holds the targets of the requirements against the figures of run
-r24, the `make signoff` of commit 0e36b78 from an empty build folder, whose
-RTL is the frozen RTL of 99c22ab with the search address copies. The runs are
+The table holds the targets of the requirements against run r26, the `make
+signoff` of commit d60b06e from an empty build folder, and the best earlier
+figure where another run did better. r26 routes with one reserve per layer
+over the whole core; r24 used a zero-reserve band and region adjustments that
+gave M3 seven times its tracks in the global router. The RTL of both is the
+frozen RTL of 99c22ab with the search address copies (0e36b78). The runs are
 described in [runs/](runs/index.rst).
 
-| Target | Requirement | Measured | Run, commit |
+| Target | Requirement | r26, d60b06e | Best earlier, run |
 |---|---|---|---|
-| Setup and hold | met in func and shift at SS, TT and FF, extracted, 5% OCV | setup -371.3 ps at SS, -39.4 ps at TT, +79.7 ps at FF (func); hold -26.2, -38.2, -55.3 ps at SS, TT, FF | `signoff run`, r24, 0e36b78 |
-| Setup before routing | met | placed -2.0 ps (TNS -3.2 ps); after the tree -37.1 ps; at global route -163.9 ps | r24, 0e36b78 |
-| Global route | no overflow | 1,850 overflowed edges, total 2,714 | r24, 0e36b78 |
-| Detailed route | no violation | 123,562 after the router's first pass (98,432 in the sign-off routing check) | r24, 0e36b78 |
-| DRC, LVS | clean | 26 of 29 DRC rule items fail (7,456 markers); 2,073 shorts | `signoff run`, r24 |
-| Slew, capacitance | within limits | 6,903 pins over the slew limit at SS, 10 over capacitance | `signoff run`, r24 |
-| Clock tree | clk insertion at most 350 ps, skew at most 80 ps at SS and FF | tree stage 308.4 ps, 45.9 ps (SS), 182.6 ps, 23.9 ps (FF); routed 586.4 ps, 147.6 ps (SS) | clock check, r24 |
-| Clock slew, port skew | 60 ps at TT; sign-off port skew 55.6 ps | 241.4 ps; 80.7 ps | `signoff run`, r24 |
-| Static IR drop | at most 3% each rail | 2.985% (20.9 mV) at 70.9 mW | `signoff run`, r24 |
-| RTL comparison | final netlist equals the RTL | pass (proof and random cycles) | `signoff run`, r24 |
-| Outline | 1.5:1 at 52% utilization, fixed at freeze (38,300 to 39,100 um2, aspect 1.49 to 1.51) | 240.894 x 160.596 um (38,687 um2, 1.50); 50.8% of the core used at placement, outside 52 +- 1% | r24; floorplan check in CI of 7a953ed |
-| Size | at most 100,000 placed cells | 73,937 synthesized, 87,572 placed after the tree | r24 |
-| SLVT share | at most 28% | 1.40% | SLVT check, r24 |
-| Throughput | 98% of depth over 128 cycles | 375 lines per 1,000 cycles (100%) | bench, r24 |
-| Snoop miss | answered within 6 cycles | 5 cycles | bench, r24 |
-| Coverage | 90% of lines and branches | 100% and 100%, one written exclusion | `signoff run`, r24 |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 90% (two equivalent survivors argued in the plan) | `signoff run`, r24 |
-| Trace comparison | rebanked RTL equals the 256x128 build at the ports | twelve runs identical; self-test told the bad build apart | `make signoff`, r24 |
-| Shape check | only 8 x fakeram_256x64 and 2 x fakeram7_64x28 | pass on the synthesized and the final netlist; fails on the 256x128 case | `make signoff`, r24 |
-| Scan | 16 chains, shift at 100 MHz | 16 chains, 15,271 stages, every chain shifts | scan shift check, r24 |
-| Control outputs after reset | never unknown | none on RTL, synthesized and final netlists | four-state check, r24 |
-| Views | rebuilt equal to committed | pass (views of r24 committed in 85f834a) | `signoff run --only rebuilt`, r24 |
+| Setup and hold | met in func and shift at SS, TT and FF, extracted, 5% OCV | final database: setup -498.4 ps at SS, hold -82.4 ps at SS, -101.3 ps at FF | `signoff run`: setup -371.3 ps SS, -39.4 ps TT; hold -26.2, -38.2, -55.3 ps (r24) |
+| Setup before routing | met | placed -2.0 ps (TNS -3.2 ps); after the tree -37.1 ps; at global route -292.5 ps | at global route -163.9 ps (r24) |
+| Global route | no overflow | 2,126 overflowed edges, total 3,056 | 1,850, 2,714 on an inflated M3 (r24) |
+| Detailed route | no violation | 131,206 after the router's first pass | 123,562 (r24) |
+| DRC, LVS | clean | see sign-off run | 26 of 29 DRC rule items fail (7,456 markers); 2,073 shorts (r24) |
+| Slew, capacitance | within limits | 7,648 pins over the slew limit at SS, 14 over capacitance (ECO stage's count) | 6,903 and 10 (`signoff run`, r24) |
+| Clock tree | clk insertion at most 350 ps, skew at most 80 ps at SS and FF | tree stage 308.4 ps, 45.9 ps (SS), 182.6 ps, 23.9 ps (FF); routed 664.4 ps, 233.9 ps (SS) | routed 586.4 ps, 147.6 ps (SS, r24) |
+| Clock slew, port skew | 60 ps at TT; sign-off port skew 55.6 ps | see sign-off run | 241.4 ps; 80.7 ps (r24) |
+| Static IR drop | at most 3% each rail | see sign-off run | 2.985% (20.9 mV) at 70.9 mW (r24) |
+| RTL comparison | final netlist equals the RTL | see sign-off run | pass (r24) |
+| Outline | 1.5:1 at 52% utilization, fixed at freeze (38,300 to 39,100 um2, aspect 1.49 to 1.51) | 240.894 x 160.596 um (38,687 um2, 1.50); 50.8% of the core used at placement, outside 52 +- 1% | |
+| Size | at most 100,000 placed cells | 73,937 synthesized, 87,572 placed after the tree | |
+| SLVT share | at most 28% | 1.40% | |
+| Throughput | 98% of depth over 128 cycles | 375 lines per 1,000 cycles (100%) | bench (r24) |
+| Snoop miss | answered within 6 cycles | 5 cycles | bench (r24) |
+| Coverage | 90% of lines and branches | 100% and 100%, one written exclusion | `signoff run` (r24), CI of 011824e |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 90% (two equivalent survivors argued in the plan) | `signoff run` (r24), CI of 011824e |
+| Trace comparison | rebanked RTL equals the 256x128 build at the ports | twelve runs identical at every port | |
+| Shape check | only 8 x fakeram_256x64 and 2 x fakeram7_64x28 | pass on the synthesized and the final netlist; fails on the 256x128 case | |
+| Scan | 16 chains, shift at 100 MHz | 16 chains, 15,271 stages, every chain shifts | |
+| Control outputs after reset | never unknown | none on RTL, synthesized and final netlists | |
+| Views | rebuilt equal to committed | timing models of r26 committed in 91020ee | |
 
 ## Closed and open
 
@@ -62,22 +65,27 @@ line and branch coverage and every mutant caught but two argued equivalent;
 the filter rebanked onto 256x64 macros with the trace comparison and the shape
 check; synthesis that keeps every RTL register, so that the RTL comparison
 passes; a search address register for each CAM; the fixed outline; the clock
-tree within its limits at the tree stage; the static IR drop under 3%; scan
-(16 chains) with the project's scan shift, four-state and SLVT checks; hand-off
-views built by `make views` and committed from r24.
+tree within its limits at the tree stage; the static IR drop under 3% (r24);
+scan (16 chains) with the project's scan shift, four-state and SLVT checks;
+hand-off views built by `make views` and committed from r26; one routing
+reserve per layer over the whole core, without region adjustments.
 
 Open, each with its figure in `signoff/pending`:
 
-- Routing (review finding 11): about 5,400 nets cross the west half and
-  3,800 the macro column at x = 130 um, against the horizontal tracks of M2,
-  M4 and M6. Global route overflows there and the detailed route is stopped
-  after its first pass. Unit regions (r22) and CAM registers held west (r23a)
-  made it worse; the search address copies (r24) cut the overflow by 45%. Every
-  check that reads wires (routing, DRC, LVS, slack, electrical, clocks) fails
-  from there.
+- Routing (review finding 11): global route overflows 3,056 units, most of
+  them at the south-west filter macro, where the snoop engine's own nets
+  (766 of the 1,688 nets in its overflowed edges) cross the macro row on M6,
+  and west of the payload macros. The detailed route is stopped after its
+  first pass. Unit regions (r22) and CAM registers held west (r23a) made it
+  worse; the search address copies (r24) cut the overflow by 45%. Every check
+  that reads wires (routing, DRC, LVS, slack, electrical, clocks) fails from
+  there.
 - The clock nets lose their non-default rule at global route; kept, the
   router drops it net by net while overflow remains (r24b).
-- No ECO stage on the routed database exists yet.
+- The ECO stage (`make eco`) repairs slew, setup and hold on the routed
+  database (r26: setup -498.4 to -100.0 ps estimated, 7,648 to 1,603 slew
+  pins), but its detailed route on a database with 131,206 violations needed
+  more than the machine's 47 GB, so it is not yet part of `make signoff`.
 - Utilization: the fixed core is 50.8% used at placement against 52%,
   because the one-round synthesis took about 8,600 cells out after the
   outline was frozen. The project's floorplan check fails on it, and CI
@@ -85,9 +93,9 @@ Open, each with its figure in `signoff/pending`:
   frozen while routing is short of tracks.
 - No whole `make signoff` has passed; release 1.0 is not made.
 
-A clean-clone `.ci/run` of 7a953ed with an empty HOME took 13.5 minutes on
-the machine (function checks 5.3 minutes, placement 9.7 minutes beside them)
-and passed 10 of 11 steps; the floorplan check is the one that failed.
+A clean-clone `.ci/run` of 011824e with an empty HOME took 12.0 minutes on
+the machine and ended with 11 steps passed and the floorplan check as its one
+listed miss.
 
 The history of earlier runs and of what was closed when is in
 [runs/history.rst](runs/history.rst).
@@ -113,11 +121,12 @@ anything else, fails CI (`make ci-report-selftest` shows both).
 `make signoff` builds every stage to GDS and the views from a clean checkout,
 runs the project's own checks and the two required results (trace comparison
 and shape check), and then the whole `signoff run signoff/cxlha.toml
---record`. It took about 3 hours on 8 threads in r24 and is not part of CI.
+--record`. It took about 3 hours on 8 threads in r24 and r26 and is not part
+of CI.
 `make help` lists the other targets (`make sim`, `make model`, `make synth`,
 `make place`, `make cts`, `make global-route`, `make detailed-route`,
 `make final`, `make gds`, `make views`, `make clock-check`, `make checks`,
-`make crossing-table`).
+`make crossing-table`, `make overflow-map`, `make eco`).
 
 ## Release
 
