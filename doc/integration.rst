@@ -431,8 +431,8 @@ rail, counted from the bump feed points to the cell rails. Drop above the bumps
 (package, bumps and any chip grid between them and the block) adds to it and
 must come out of the chip's own share. The SRAM macros are counted at their
 stated powers of 2.5 mW for each 256x64 and 1.0 mW for each 64x28, 22 mW in
-all. On r24 the sign-off run read 20.8 mV on VDD (2.97%) and 20.9 mV on VSS
-(2.99%) at TT (0.7 V), with 70.9 mW for the block on the workload's activity.
+all. On r26 the sign-off run read 20.8 mV on VDD (2.97%) and 20.9 mV on VSS
+(2.99%) at TT (0.7 V), with 71.1 mW for the block on the workload's activity.
 These figures are estimates, because the macros' power is only what their
 typical Liberty and the stated powers give. They fit the 3% share with little
 margin.
@@ -485,7 +485,7 @@ items below.
 * Its own ``rst_n`` tied to its port's link-layer and fabric resets, and its
   own ``hrst_n`` and AHB select.
 * Its own bump feeds over the instance and its own 3% IR share. The eight
-  draw about 8 x 70.9 = 567 mW on the workload's activity at TT (estimate,
+  draw about 8 x 71.1 = 569 mW on the workload's activity at TT (estimate,
   section 7).
 * 16 scan chains, 128 in all, unless the test controller joins them. The
   ``hclk`` chain of 62 flops is much shorter than the ``clk`` chains.
@@ -499,45 +499,48 @@ that the tree was not built for.
 10. Open items
 --------------
 
-The sign-off run on r24 (``make signoff``) ended with SIGNOFF FAIL and 20
+The sign-off run on r26 (``make signoff``) ended with SIGNOFF FAIL and 22
 checks passed, among them the RTL comparison, the IR drop and power. The
 misses below stand in ``signoff/pending`` until they are closed, and every
-figure above that comes from r24 will change with the fixes.
+figure above that comes from r26 will change with the fixes. Run r24, whose
+global route counted on M3 tracks that did not exist, routed with fewer
+violations and missed by less (setup -371.3 ps, hold -55.3 ps).
 
 .. list-table::
    :header-rows: 1
    :widths: 18 42 40
 
    * - Item
-     - Figure on r24
+     - Figure on r26
      - Effect on the views
    * - Routing, DRC
-     - 123,562 router violations after the first pass (the router's own
-       count), of which the sign-off routing check reads 98,432 as rule
-       violations. The kit's DRC deck fails 26 of 29 rule items, 7,456
-       markers beyond a stock block's (M4 may-not-bend 2,390, M4 spacing
-       1,842 and 870, M6 bends 375).
+     - 131,206 router violations after the first pass (the router's own
+       count); the sign-off routing check reads 104,016 rule violations and
+       23,632 shorts. The kit's DRC deck fails 27 of 30 items, 8,267 markers
+       beyond a stock block's (M4 may-not-bend 2,400, M4 spacing 1,852 and
+       1,011, M6 width 600, M6 bends 494).
      - The GDS is not manufacturable, and its parasitics hold the router's
        detours
    * - LVS
-     - 2,073 shorts traced in the GDS, among them ``VDD`` to ``VSS``. The
+     - 2,182 shorts traced in the GDS, among them ``VDD`` to ``VSS``. The
        cause is the first-pass route.
      - The GDS is not manufacturable
    * - Slack
-     - setup -371.3 ps at SS and -39.4 ps at TT in the functional mode, on
-       the path from ``request_search_addr`` to ``request_snoop_conflict``.
-       Hold -26.2 ps at SS, -38.2 ps at TT and -55.3 ps at FF in both modes.
-       No ECO on the routed database exists yet.
+     - setup -498.4 ps at SS and -42.0 ps at TT in the functional mode, on
+       the path from ``u_snoop.read_index`` to ``fab_wdat_addr``. Hold -82.4
+       ps at SS, -94.2 ps at TT and -101.3 ps at FF in both modes. The ECO
+       stage repairs them on the routed database, but its detailed route
+       does not fit the machine's memory on this route.
      - The models show port paths only, so the misses inside the block do not
        appear in them
    * - Electrical
-     - 6,903 pins over the slew limit at SS (worst 1.036 ns against 0.32 ns),
-       1,766 at TT and 968 at FF, and 10 to 14 pins over the capacitance
+     - 7,648 pins over the slew limit at SS (worst 1.14 ns against 0.32 ns),
+       2,152 at TT and 1,170 at FF, and 11 to 14 pins over the capacitance
        limit. The nets carry the first-pass route's detours.
      - The block needs slew repair before its timing figures hold
    * - Clocks
-     - Clock slew up to 241.4 ps at TT on 629 register clock pins against
-       60 ps, and ``clk`` port-register skew 80.7 ps at SS against 55.6 ps.
-       The project's clock check reads 586.4 ps of insertion and 147.6 ps
+     - Clock slew up to 345.5 ps at TT on 673 register clock pins against
+       60 ps, and ``clk`` port-register skew 118.3 ps at SS against 55.6 ps.
+       The project's clock check reads 664.4 ps of insertion and 233.9 ps
        of skew at SS on the extracted route, against 350 ps and 80 ps.
      - The insertion to balance against (section 4) is over its 350 ps cap

@@ -316,7 +316,7 @@ routing, and the DRC column gives the router's own count of violations.
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run. ``runs/signoff.csv`` is written by
 ``signoff run --record`` and holds the figures of the last recorded run
-(r24).
+(r26).
 
 2. Records
 ----------

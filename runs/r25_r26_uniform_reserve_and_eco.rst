@@ -173,3 +173,44 @@ south-west macro (section 1) remains the cause to remove.
 The project's checks passed on r26's final database: scan shift (16 chains,
 15,271 stages), four-state after reset and SLVT share (1.40%). The trace
 comparison passed its twelve runs.
+
+The recorded sign-off run ended as below, with 22 checks passed, among them
+the RTL comparison, gate-level simulation, power (71.1 mW) and IR drop (2.969%
+on VDD and 2.986% on VSS). The rebuilt check failed only because the committed
+timing models were r24's. They were replaced by r26's in commit 91020ee, and
+``signoff run --only rebuilt`` then passed on r26's build.
+
+::
+
+   SIGNOFF FAIL cxlha (not signed off): 22 passed; failed: rebuilt; open: routing, drc, lvs, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Check
+     - r24
+     - r26
+   * - routing
+     - 98,432 rule violations
+     - 104,016 rule violations, 23,632 shorts
+   * - drc
+     - 26 of 29 items, 7,456 markers
+     - 27 of 30 items, 8,267 markers
+   * - lvs
+     - 2,073 shorts
+     - 2,182 shorts
+   * - slack
+     - setup -371.3 ps SS, -39.4 ps TT; hold -26.2, -38.2, -55.3 ps
+     - setup -498.4 ps SS, -42.0 ps TT; hold -82.4, -94.2, -101.3 ps
+   * - electrical
+     - 6,903, 1,766, 968 pins over slew at SS, TT, FF
+     - 7,648, 2,152, 1,170 pins over slew at SS, TT, FF
+   * - clocks
+     - clock slew 241.4 ps at TT, port skew 80.7 ps at SS
+     - clock slew 345.5 ps at TT, port skew 118.3 ps at SS
+
+The DRC figures come from the 85 windows of 425 that the deck sampled in
+each run. From the first line of the detailed route to the verdict, r26 took
+3 h 20 min, 48 min of it in the detailed route, 44 min in the ECO stage
+that was stopped, and about 40 min in the trace comparison's three builds.

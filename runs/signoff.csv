@@ -9,12 +9,12 @@ cxlha,die_area_um2,38686.6
 cxlha,die_aspect_ratio,1.5
 cxlha,excepted_endpoints,1188
 cxlha,exceptions,10
-cxlha,hold_slack_ns,-0.055306
+cxlha,hold_slack_ns,-0.101326
 cxlha,line_rate_of_depth_pct,100
 cxlha,max_delays_ns,1.111
 cxlha,period_ns,1.111
-cxlha,power_mw,70.9415
-cxlha,setup_slack_ns,-0.371304
+cxlha,power_mw,71.0996
+cxlha,setup_slack_ns,-0.498384
 cxlha,synth_cells,73937
 cxlha,timed_endpoints,65194
-cxlha,wire_length_um,1.55574e+06
+cxlha,wire_length_um,1.5848e+06

@@ -12,9 +12,9 @@ Yosys and OpenROAD stages under make.
 **The design is not signed off.** Its detailed route does not close: the
 router's first pass leaves 131,206 violations (run r26, 123,562 in r24),
 because the east-west wires of the two trackers and the data path need more
-horizontal tracks than M2 to M7 give beside the filter macros. The last
-completed sign-off run (r24, commit 0e36b78) ended SIGNOFF FAIL with 20
-checks passed; every miss is listed in `signoff/pending`.
+horizontal tracks than M2 to M7 give beside the filter macros. The last sign-off
+run (r26, `make signoff` of commit d60b06e) ended SIGNOFF FAIL with 22 checks
+passed; every miss is listed in `signoff/pending`.
 
 ![Routed layout, run r26](doc/images/cxlha_routed.png)
 
@@ -34,28 +34,28 @@ described in [runs/](runs/index.rst).
 
 | Target | Requirement | r26, d60b06e | Best earlier, run |
 |---|---|---|---|
-| Setup and hold | met in func and shift at SS, TT and FF, extracted, 5% OCV | final database: setup -498.4 ps at SS, hold -82.4 ps at SS, -101.3 ps at FF | `signoff run`: setup -371.3 ps SS, -39.4 ps TT; hold -26.2, -38.2, -55.3 ps (r24) |
+| Setup and hold | met in func and shift at SS, TT and FF, extracted, 5% OCV | setup -498.4 ps at SS, -42.0 ps at TT (func); hold -82.4, -94.2, -101.3 ps at SS, TT, FF | setup -371.3 ps SS, -39.4 ps TT; hold -26.2, -38.2, -55.3 ps (r24) |
 | Setup before routing | met | placed -2.0 ps (TNS -3.2 ps); after the tree -37.1 ps; at global route -292.5 ps | at global route -163.9 ps (r24) |
 | Global route | no overflow | 2,126 overflowed edges, total 3,056 | 1,850, 2,714 on an inflated M3 (r24) |
-| Detailed route | no violation | 131,206 after the router's first pass | 123,562 (r24) |
-| DRC, LVS | clean | see sign-off run | 26 of 29 DRC rule items fail (7,456 markers); 2,073 shorts (r24) |
-| Slew, capacitance | within limits | 7,648 pins over the slew limit at SS, 14 over capacitance (ECO stage's count) | 6,903 and 10 (`signoff run`, r24) |
+| Detailed route | no violation | 131,206 after the router's first pass (104,016 rule violations and 23,632 shorts in the sign-off routing check) | 123,562 (r24) |
+| DRC, LVS | clean | 27 of 30 DRC items fail (8,267 markers beyond a stock block's); 2,182 shorts | 26 of 29 (7,456 markers); 2,073 shorts (r24) |
+| Slew, capacitance | within limits | 7,648 pins over the slew limit at SS, 11 over capacitance | 6,903 and 10 (r24) |
 | Clock tree | clk insertion at most 350 ps, skew at most 80 ps at SS and FF | tree stage 308.4 ps, 45.9 ps (SS), 182.6 ps, 23.9 ps (FF); routed 664.4 ps, 233.9 ps (SS) | routed 586.4 ps, 147.6 ps (SS, r24) |
-| Clock slew, port skew | 60 ps at TT; sign-off port skew 55.6 ps | see sign-off run | 241.4 ps; 80.7 ps (r24) |
-| Static IR drop | at most 3% each rail | see sign-off run | 2.985% (20.9 mV) at 70.9 mW (r24) |
-| RTL comparison | final netlist equals the RTL | see sign-off run | pass (r24) |
+| Clock slew, port skew | 60 ps at TT; sign-off port skew 55.6 ps | 345.5 ps; 118.3 ps at SS | 241.4 ps; 80.7 ps (r24) |
+| Static IR drop | at most 3% each rail | 2.969% on VDD, 2.986% on VSS (20.9 mV) at 71.1 mW | |
+| RTL comparison | final netlist equals the RTL | pass (proof and random cycles) | |
 | Outline | 1.5:1 at 52% utilization, fixed at freeze (38,300 to 39,100 um2, aspect 1.49 to 1.51) | 240.894 x 160.596 um (38,687 um2, 1.50); 50.8% of the core used at placement, outside 52 +- 1% | |
 | Size | at most 100,000 placed cells | 73,937 synthesized, 87,572 placed after the tree | |
 | SLVT share | at most 28% | 1.40% | |
-| Throughput | 98% of depth over 128 cycles | 375 lines per 1,000 cycles (100%) | bench (r24) |
-| Snoop miss | answered within 6 cycles | 5 cycles | bench (r24) |
-| Coverage | 90% of lines and branches | 100% and 100%, one written exclusion | `signoff run` (r24), CI of 011824e |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 90% (two equivalent survivors argued in the plan) | `signoff run` (r24), CI of 011824e |
+| Throughput | 98% of depth over 128 cycles | 375 lines per 1,000 cycles (100%) | |
+| Snoop miss | answered within 6 cycles | 5 cycles | |
+| Coverage | 90% of lines and branches | 100% and 100%, one written exclusion | |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 90% (two equivalent survivors argued in the plan) | |
 | Trace comparison | rebanked RTL equals the 256x128 build at the ports | twelve runs identical at every port | |
 | Shape check | only 8 x fakeram_256x64 and 2 x fakeram7_64x28 | pass on the synthesized and the final netlist; fails on the 256x128 case | |
 | Scan | 16 chains, shift at 100 MHz | 16 chains, 15,271 stages, every chain shifts | |
 | Control outputs after reset | never unknown | none on RTL, synthesized and final netlists | |
-| Views | rebuilt equal to committed | timing models of r26 committed in 91020ee | |
+| Views | rebuilt equal to committed | pass with the timing models of r26 committed in 91020ee (`signoff run --only rebuilt`); the recorded run compared r24's | |
 
 ## Closed and open
 
@@ -65,7 +65,7 @@ line and branch coverage and every mutant caught but two argued equivalent;
 the filter rebanked onto 256x64 macros with the trace comparison and the shape
 check; synthesis that keeps every RTL register, so that the RTL comparison
 passes; a search address register for each CAM; the fixed outline; the clock
-tree within its limits at the tree stage; the static IR drop under 3% (r24);
+tree within its limits at the tree stage; the static IR drop under 3%;
 scan (16 chains) with the project's scan shift, four-state and SLVT checks;
 hand-off views built by `make views` and committed from r26; one routing
 reserve per layer over the whole core, without region adjustments.
