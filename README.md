@@ -93,7 +93,7 @@ Open, each with its figure in `signoff/pending`:
   frozen while routing is short of tracks.
 - No whole `make signoff` has passed; release 1.0 is not made.
 
-A clean-clone `.ci/run` of 011824e with an empty HOME took 12.0 minutes on
+A clean-clone `.ci/run` of 7bf3ea2 with an empty HOME took 9.7 minutes on
 the machine and ended with 11 steps passed and the floorplan check as its one
 listed miss.
 
