@@ -87,13 +87,15 @@ set scan_group_window       32
 # bits, their four compares and the match registers) in one box in the west
 # of the centre band, south of the request tracker's CAM, and every other
 # cell out of it. The box ends 4 um short of the payload macros' halo, so that
-# the nets leaving it eastwards rise to M6 outside it (runs r27g to r27i).
+# the nets leaving it eastwards rise to M6 outside it (runs r27g to r27i), and
+# spans y = 28 to 114 um, so that the CAM fills it to 27% (run r28c: the
+# first routing pass left 83,604 violations against 97,955 at 38% in r27).
 # The plan's floorplan section derives the box. Core coordinates in um; the
 # fill limit is the placement density.
 set cam_seed_pattern        {^u_snoop\.g_cam.*row_addr}
 set cam_hold_pattern        {^u_snoop\.(search_match|own_match_held|victim_match_held)}
 set cam_rows                1280
-set cam_region              {12.0 40.0 82.0 102.0}
+set cam_region              {12.0 28.0 82.0 114.0}
 set cam_region_fill         0.50
 
 # ---------------------------------------------------------------- placement
