@@ -16,7 +16,7 @@ if {$timing_driven} {
   lappend options -timing_driven -keep_resize_below_overflow 0.0
 }
 if {$routability_driven} { lappend options -routability_driven }
-global_placement {*}$options -density $place_density
+global_placement {*}$options -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 
 # The partial blockages over the compare channels only steer global placement.
 # The detailed placer and the clock tree builder would take them as full ones.

@@ -101,6 +101,9 @@ set cam_region_fill         0.50
 # ---------------------------------------------------------------- placement
 set place_density           0.50
 set routability_driven      1
+# Sites left free on each side of every cell, in global and detailed
+# placement, so that the detailed router reaches each pin on M2 (run r28).
+set cell_padding            1
 set timing_driven           0
 set place_setup_margin      0.0
 set dont_touch_ports        0

@@ -14,6 +14,11 @@ proc open_stage {database} {
   source [file join $::root_dir flow/tech/libs.tcl]
   read_sdc $::env(PNR_SDC)
   source [file join $::root_dir flow/tech/design_setup.tcl]
+  # The padding is a session setting of the detailed placer, so every stage
+  # that legalizes sets it again.
+  if {$::cell_padding > 0} {
+    set_placement_padding -global -left $::cell_padding -right $::cell_padding
+  }
 }
 
 # Every supply pin of every instance must sit on a supply net. The pins are
