@@ -3,6 +3,10 @@
 # -----------------------------------------------------------------------------
 
 ROUTE_RUN    := THREADS=$(THREADS)
+# The detailed router's memory (about 37 GB) does not grow with its threads,
+# so it alone gets 12 of the machine's 15 cores; every other stage runs with
+# THREADS.
+DROUTE_THREADS ?= 12
 CLOCK_CHECK  := $(PNR_OPENROAD) scripts/clock_tree_check.tcl
 CLOCK_DB     ?= $(PNR_DIR)/4_cts.odb
 CLOCK_SPEF   ?=
@@ -61,7 +65,7 @@ overflow-map-selftest:                                       ## the overflow map
 	@echo "overflow-map-selftest: the garbled report failed as it should"
 
 $(PNR_DIR)/5_2_route.odb: flow/pnr/route_detail.tcl $(PNR_DIR)/5_1_groute.odb $(PNR_COMMON) $(ROUTE_SETTINGS)
-	$(call route_step,5_2_route,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
+	$(call route_step,5_2_route,THREADS=$(DROUTE_THREADS) $(PNR_OPENROAD) $<)
 
 FINAL_FILES := $(addprefix $(PNR_DIR)/6_final,.def .v .sdc _slow.spef _fast.spef)
 

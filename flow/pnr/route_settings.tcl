@@ -30,14 +30,15 @@ set ndr_trunk_levels        all
 set route_repair_timing     0
 
 # ---------------------------------------------------------------- detailed route
-# The route stops after its first pass, so that fill, GDS and the sign-off run
-# fit in one working session, and its violations are reported as misses. On
-# the guides of r27 (overflow 33 on 9 edges) the first pass took 40 minutes
-# and left 97,955 violations, and the second had done a fifth in 13 minutes
-# when it was stopped. Up to r26, on guides with overflow, the first pass left
-# 123,562 to 131,206. The router counts its passes from 0, and the last one
-# named is run.
-set droute_end_iteration    0
+# The route stops after its second pass, so that fill, GDS and the sign-off
+# run fit in one working session, and its violations are reported as misses.
+# The router's memory does not grow with its threads (36.5 GB at 6 threads in
+# run r28c, 38.3 GB at 8 in r27), so route.mk gives it 12 threads. On the guides
+# of r27 the first pass took 40 minutes at 8 threads and left 97,955
+# violations, and the second ran at about an hour a pass; r28c's first pass
+# left 83,604 in 58 minutes at 6 threads. The router counts its passes from
+# 0, and the last one named is run.
+set droute_end_iteration    1
 
 # ---------------------------------------------------------------- shared by the routing stages
 # Routing layers and each layer's global-route adjustment, set after the
