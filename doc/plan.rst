@@ -517,11 +517,12 @@ and the 7 registers whose every load is in that logic. These are 10,346 cells
 of 1,650 um2, a third of the snoop engine's cells and two fifths of its area.
 
 - Size. At the placement density of 50% the cells need 3,300 um2. The box
-  is 70 x 62 um, 4,349 um2 with no macro in it, so the CAM fills it to 38%.
+  is 70 x 86 um, 6,013 um2 with no macro in it, so the CAM fills it to 27%.
   A box of 3,566 um2 (46%, run r27c) left an overflow of 29 with the clock
   rules dropped, but with them kept the router dropped 17 of them (the
-  second table below).
-- Position. x = 12 to 82 um and y = 40 to 102 um, west of the two payload
+  second table below); at 38% (r27) the first detailed routing pass left
+  97,955 violations, at 27% (r28c) 83,604 (the third table below).
+- Position. x = 12 to 82 um and y = 28 to 114 um, west of the two payload
   macros and 4 um short of their halo: south of it lies the snoop engine's
   control, which takes the match results and gives each entry its state;
   north of it lies the request tracker, whose CAM (at y = 145 um) is
@@ -595,7 +596,35 @@ column in front of the macros, and 17 rules had gone after 25 minutes:
      - 18 on 5 edges
 
 The rules dropped are those of CAM entries' gated clocks, whose nets run
-inside the box. The flow takes r27i's box, which lost the fewest rules.
+inside the box. Run r27 took r27i's box, which lost the fewest rules.
+
+Its detailed route's first pass left half of its violations in and beside
+the box. A taller box (r28c) lowers the CAM's fill, and one site of padding
+each side of every cell in global and detailed placement (r28d) gives the
+router room at the pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Run (clock tree, rules kept)
+     - Fill
+     - Global route overflow (rules dropped)
+     - First routing pass
+   * - r27, x 12 to 82, y 40 to 102 um
+     - 38%
+     - 33 on 9 edges (5)
+     - 97,955
+   * - r28c, x 12 to 82, y 28 to 114 um
+     - 27%
+     - 10 on 3 edges (2)
+     - 83,604
+   * - r28d, r28c with padding
+     - 27%
+     - 19 on 7 edges (3)
+     - in run r28
+
+The flow takes r28c's box with the padding.
 
 9.2 Macro rows
 ~~~~~~~~~~~~~~

@@ -344,6 +344,18 @@ routing, and the DRC column gives the router's own count of violations.
      - 9 edges, total 33
      - 97,955 after the first pass
      - 10,734 synthesized
+   * - r28a to r28g
+     - 0e36b78
+     - trials from badf995's floorplan through the clock tree to global
+       route: padding (r28a), larger reserves (r28b, stopped), a taller CAM
+       box (r28c, first routing pass too), both (r28d), clock gate moves and
+       the tree builder's own clustering (r28e to r28g)
+     - -115.5 (r28c), -129.9 (r28d), -135.4 (r28a), at global route
+     - not read
+     - -4.9 (SS), -30.1 (FF) r28c; +7.2, -24.2 r28d
+     - 10 on 3 edges (r28c), 19 on 7 (r28d), 22 on 11 (r28a)
+     - 83,604 after r28c's first pass
+     - as r26
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run. ``runs/signoff.csv`` is written by
@@ -372,4 +384,5 @@ and the fix that followed each run. ``runs/signoff.csv`` is written by
 - `r24, a search address register for each CAM <r24_search_address_copies.rst>`_
 - `r25 and r26, one reserve over the core, and an ECO stage <r25_r26_uniform_reserve_and_eco.rst>`_
 - `r27, the snoop tracker's CAM in a region of its own <r27_cam_region.rst>`_
+- `r28, a taller CAM box, cell padding, and two routing passes <r28_cam_fill_and_padding.rst>`_
 - `Project state up to run r21 <history.rst>`_
