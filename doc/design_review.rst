@@ -145,7 +145,9 @@ unless the interface document is named.
        tracker's CAM held in one region west of the payload macros (plan,
        section 9.1.1) the overflow fell from 2,074 to 34 (trials r27a and
        r27i) and run r27 reached a detailed route (see runs/r27_cam_region.rst
-       for its outcome)
+       for its outcome). A taller box and one site of cell padding (run r28)
+       left 19 on 7 edges, and two routing passes 32,883 violations
+       (runs/r28_cam_fill_and_padding.rst); the route is still open
    * - 12
      - The eight 256x64 macros draw 2.5 W/mm2 in their rows. Scaling the kit
        notes' 2.7% at 1.6 W/mm2 with one feed point a bump gives about 4.2%

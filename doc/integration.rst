@@ -15,16 +15,20 @@ its structure in the design specification.
 
 The block is not signed off. The physical figures below come from run r26,
 the ``make signoff`` of commit d60b06e from an empty build folder, unless a
-figure names r27. The committed views (``views/``) are those of run r27, the
-``make signoff`` of commit 8584ec3, which holds the snoop tracker's CAM in a
-placement region; its pins and outline are the same as r26's. Run r27 changed
-these figures (runs/r27_cam_region.rst): clk insertion and skew on the routed
-and extracted design 797.7 ps and 299.6 ps at SS, 550.8 ps and 237.7 ps at FF
-(r26: 664.4 and 233.9 ps, 480.6 and 201.4 ps); port-register skew 210.5 ps at
-SS; static drop 3.018% on VDD and 3.147% on VSS at 72.0 mW, above the 3%
-budget (r26: 2.97% and 2.99%); setup -270.8 ps at SS and hold -70.8 ps at FF.
-The detailed routes of r26 and r27 stopped after the router's first pass, so
-their wiring, parasitics and clock arrivals are not final. The views are rebuilt from the final run with ``make views`` and
+figure names r27 or r28. The committed views (``views/``) are those of run
+r28, the ``make signoff`` of commit 01d53b3, which holds the snoop tracker's
+CAM in a taller placement region, pads every cell by one site and runs two
+detailed routing passes; its pins and outline are the same as r26's. Run r28
+changed these figures (runs/r28_cam_fill_and_padding.rst): clk insertion and
+skew on the routed and extracted design 565.2 ps and 139.4 ps at SS, 380.2
+ps and 108.8 ps at FF (r27: 797.7 and 299.6 ps, 550.8 and 237.7 ps; r26:
+664.4 and 233.9 ps, 480.6 and 201.4 ps); mean clk arrival at the port
+registers 446.8 ps at SS, 346.0 ps at TT and 289.9 ps at FF, port-register
+skew 69.3 ps at SS; static drop 3.031% on VDD and 3.154% on VSS at 71.4 mW,
+above the 3% budget (r26: 2.97% and 2.99%); setup -257.4 ps at SS and hold
+-23.5 ps at FF. The detailed route of r28 stopped after the router's second
+pass with 32,883 violations, so its wiring, parasitics and clock arrivals are
+not final. The views are rebuilt from the final run with ``make views`` and
 ``make views-update``, and the figures here then follow that run's logs.
 
 2. Hand-off views

@@ -356,11 +356,21 @@ routing, and the DRC column gives the router's own count of violations.
      - 10 on 3 edges (r28c), 19 on 7 (r28d), 22 on 11 (r28a)
      - 83,604 after r28c's first pass
      - as r26
+   * - r28
+     - 0e36b78
+     - ``make signoff`` at 01d53b3: taller CAM box, one site of padding,
+       two routing passes at 12 threads
+     - -129.9 (global route), -257.4 (final)
+     - -132.7 (final)
+     - -6.9 (TT), -23.5 (FF) final
+     - 7 edges, total 19
+     - 34,303 after the second pass (87,251 after the first)
+     - 13,863 placed
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run. ``runs/signoff.csv`` is written by
 ``signoff run --record`` and holds the figures of the last recorded run
-(r27).
+(r28).
 
 2. Records
 ----------

@@ -115,3 +115,107 @@ alone.
 Commits 8a971b5 (the taller box), 899aea7 (padding) and 01d53b3 (two routing
 passes at 12 threads). Their effect on the whole flow is the sign-off run of
 section 4.
+
+4. The sign-off run r28
+-----------------------
+
+``make signoff`` at 01d53b3 with ``build/`` holding r27's results: every
+stage from the floorplan on was redone, since the settings changed (2 hours
+24 minutes to the verdict). Placement, clock tree and global route ran on 8
+threads and matched trial r28d (placed WNS -2.1 ps, fresh hold -4.1 and
+-15.3 ps, global route 19 on 7 edges, setup -129.9 ps, hold +7.2 and -24.2
+ps). The detailed route ran two passes on 12 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Pass
+     - Violations
+     - Time
+     - Memory (peak)
+     - Largest classes
+   * - 0
+     - 87,251
+     - 34.3 min
+     - 40.3 GB
+     - M2 end-of-line keep-out 16,308, M4 7,561, M3 spacing 7,427
+   * - 1
+     - 34,303
+     - 43.7 min
+     - 44.4 GB
+     - M2 end-of-line keep-out 5,449, M3 spacing 4,715, M4 4,370
+
+The first pass left 4% more than r28c's without padding (83,604): on the
+router's own count the padding did not help it. The second pass removed
+61%. Of its 31,336 reported markers, 13,048 lie in the CAM's box; the
+densest 20 um squares (1,000 to 1,400 each) are at x = 60 to 100 um, y = 40
+to 140 um, along the box's east edge and the payload macros, where the
+CAM's nets leave eastwards, and at the request tracker's CAM (y = 120 to
+140 um). The peak of 44.4 GB leaves 3 GB of the machine's 47: more threads
+or a third pass at once would need that memory watched.
+
+Sign-off (``runs/signoff.csv``): SIGNOFF FAIL, 21 passed; failed: rebuilt
+(the committed models were r27's; with r28's committed, ``signoff run
+--only rebuilt`` passed on r28's build); open: routing, ir, drc, lvs, slack,
+clocks, electrical.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - r27
+     - r28
+   * - router violations after the route
+     - 97,955 (one pass)
+     - 32,883 (two passes)
+   * - DRC items failing, markers beyond a stock block's
+     - 28 of 31, 6,741
+     - 23 of 26, 3,578
+   * - LVS shorts
+     - 2,487
+     - 1,298
+   * - setup at SS, TT, FF (func)
+     - -270.8, -20.9 ps, met
+     - -257.4 ps (2,237 endpoints), met, met
+   * - hold at SS, TT, FF
+     - -14.2, -40.6, -70.8 ps
+     - met, -6.9 ps (5), -23.5 ps (123)
+   * - pins over the slew limit at SS, TT, FF
+     - 7,166, 1,092, 491
+     - 5,812, 705, 291 (worst 1.19 ns)
+   * - clock slew at TT; port skew SS, TT, FF
+     - 206.4 ps; 210.5, 179.1, 162.7 ps
+     - 219.5 ps (604 pins); 69.3, 59.0, 53.3 ps
+   * - own clock check, tree stage (SS; FF)
+     - 445.0, 61.8 ps; 258.8, 33.0 ps
+     - 341.7, 35.3 ps; 199.7, 21.4 ps (pass)
+   * - own clock check, routed and extracted (SS; FF)
+     - 797.7, 299.6 ps; 550.8, 237.7 ps
+     - 565.2, 139.4 ps; 380.2, 108.8 ps
+   * - static drop VDD, VSS; power
+     - 3.018%, 3.147%; 72.0 mW
+     - 3.031%, 3.154%; 71.4 mW
+   * - SLVT share
+     - 1.17%
+     - 0.88%
+
+The project's checks passed on the final database (scan shift of 16 chains
+and 15,271 stages, four-state after reset on the RTL and both netlists, SLVT
+0.88%); the trace comparison passed its twelve runs and told the OR-write
+build apart (its ``snoop_hit`` verdicts differ, as they should), and the
+shape check passed on both netlists and failed on the 256x128 case. The
+floorplan check is not part of ``make signoff`` and was not run on r28.
+
+5. Next
+-------
+
+- Detailed route: more passes fit a session only if each is shorter; the
+  second pass's markers sit along the CAM box's east edge and the payload
+  macros' column. Next attempt: the nets that leave the box eastwards (its
+  read-out and the fabric's search address) and the gap before the payload
+  macros, judged by the second pass's count there.
+- Timing and slew: the ECO stage on the routed database, once the route is
+  short enough to reroute in place.
+- IR: the grid over the macro rows (section 1 of the pending row).

@@ -9,41 +9,40 @@ has an AHB-Lite register slave on its own 400 MHz clock. It is written in
 SystemVerilog and implemented on ASAP7 at 900 MHz with the project's own
 Yosys and OpenROAD stages under make.
 
-**The design is not signed off.** Its detailed route does not close: the
-router's first pass leaves 97,955 violations (run r27; 131,206 in r26), half
-of them on M2 to M4 in and beside the snoop tracker CAM's placement region,
-and the later passes do not end inside a working session. The last sign-off
-run (r27, `make signoff` at commit 8584ec3) ended SIGNOFF FAIL with 21 checks
-passed; every miss is listed in `signoff/pending`.
+**The design is not signed off.** Its detailed route does not close: after
+two passes the router leaves 32,883 violations (run r28; 87,251 after its
+first pass, 97,955 after r27's only pass), most of them on M2 to M4 in and
+beside the snoop tracker CAM's placement region in the west half. The last
+sign-off run (r28, `make signoff` at commit 01d53b3) ended SIGNOFF FAIL with
+21 checks passed; every miss is listed in `signoff/pending`.
 
-![Routed layout, run r27](doc/images/cxlha_routed.png)
+![Routed layout, run r28](doc/images/cxlha_routed.png)
 
-The picture is the routed design of run r27 (commit 8584ec3): the filter's
+The picture is the routed design of run r28 (commit 01d53b3): the filter's
 four facing macro pairs at the top and bottom of the east half, the snoop
 tracker's CAM in the dense block left of centre, signal wires only.
 
 ## Targets and results
 
-The table holds the targets of the requirements against run r27, the `make
-signoff` of commit 8584ec3 (placement and clock tree from an empty build
-folder, RTL of 0e36b78), and the best earlier figure where another run did
-better. The runs are described in [runs/](runs/index.rst).
+The table holds the targets of the requirements against run r28, the `make
+signoff` of commit 01d53b3 (every stage from the floorplan on rebuilt, RTL of
+0e36b78), and the best earlier figure where another run did better. The runs are described in [runs/](runs/index.rst).
 
-| Target | Requirement | r27, 8584ec3 | Best earlier, run |
+| Target | Requirement | r28, 01d53b3 | Best earlier, run |
 |---|---|---|---|
-| Setup and hold | met in func and shift at SS, TT and FF, extracted, 5% OCV | setup -270.8 ps at SS (2,057 endpoints), -20.9 ps at TT (func); hold -14.2, -40.6, -70.8 ps at SS, TT, FF | hold -38.2 ps at TT, -55.3 ps at FF (r24) |
-| Setup before routing | met | placed -17.9 ps; after the tree -118.3 ps; at global route -186.5 ps | placed -2.0 ps, after the tree -37.1 ps (r26); at global route -163.9 ps (r24) |
-| Global route | no overflow, clock rules kept | 9 overflowed edges, total 33; 229 of 234 clock nets keep their rule | |
-| Detailed route | no violation | 97,955 after the router's first pass (83,587 rule violations, 20,219 of them shorts, in the sign-off routing check) | |
-| DRC, LVS | clean | 28 of 31 DRC items fail (6,741 markers beyond a stock block's, 85 of 425 windows); 2,487 shorts | 26 of 29 DRC items (7,456 markers); 2,073 shorts (r24) |
-| Slew, capacitance | within limits | 7,166, 1,092 and 491 pins over the slew limit at SS, TT, FF; 3 over capacitance | 6,903 at SS (r24) |
-| Clock tree | clk insertion at most 350 ps, skew at most 80 ps at SS and FF | tree stage 445.0 ps, 61.8 ps (SS), 258.8 ps, 33.0 ps (FF); routed 797.7 ps, 299.6 ps (SS), 550.8 ps, 237.7 ps (FF) | tree stage 308.4 ps, 45.9 ps (SS, r26); routed 586.4 ps, 147.6 ps (SS, r24) |
-| Clock slew, port skew | 60 ps at TT; sign-off port skew 55.6 ps | 206.4 ps (554 of 15,281 pins); 210.5 ps at SS | port skew 80.7 ps (r24) |
-| Static IR drop | at most 3% each rail | 3.018% on VDD, 3.147% on VSS (22.0 mV) at 72.0 mW, at the filter macros | 2.969%, 2.986% (r26) |
+| Setup and hold | met in func and shift at SS, TT and FF, extracted, 5% OCV | setup -257.4 ps at SS (2,237 endpoints), met at TT and FF; hold met at SS, -6.9 ps at TT (5 endpoints), -23.5 ps at FF (123) | |
+| Setup before routing | met | placed -2.1 ps; at global route -129.9 ps | after the tree -37.1 ps (r26) |
+| Global route | no overflow, clock rules kept | 7 overflowed edges, total 19; the router dropped 3 clock rules | 3 edges, total 10 (trial r28c, no padding) |
+| Detailed route | no violation | 32,883 after the router's second pass (87,251 after the first); 37 of 41 routing items fail, 6,660 short markers | |
+| DRC, LVS | clean | 23 of 26 DRC items fail (3,578 markers beyond a stock block's); 1,298 shorts | |
+| Slew, capacitance | within limits | 5,812, 705 and 291 pins over the slew limit at SS, TT, FF; 1 to 2 over capacitance | |
+| Clock tree | clk insertion at most 350 ps, skew at most 80 ps at SS and FF | tree stage 341.7 ps, 35.3 ps (SS), 199.7 ps, 21.4 ps (FF), within; routed 565.2 ps, 139.4 ps (SS), 380.2 ps, 108.8 ps (FF) | tree stage 308.4 ps (SS, r26) |
+| Clock slew, port skew | 60 ps at TT; sign-off port skew 55.6 ps | 219.5 ps (604 of 15,281 pins); port skew 69.3 ps at SS, 59.0 ps at TT, 53.3 ps at FF (within) | clock slew 206.4 ps (r27) |
+| Static IR drop | at most 3% each rail | 3.031% on VDD, 3.154% on VSS (22.1 mV) at 71.4 mW, at the filter macros | 2.969%, 2.986% (r26) |
 | RTL comparison | final netlist equals the RTL | pass (proof and random cycles) | |
-| Outline | 1.5:1 at 52% utilization, fixed at freeze (38,300 to 39,100 um2, aspect 1.49 to 1.51) | 240.894 x 160.596 um (38,687 um2, 1.50); 50.2% of the core used at placement, outside 52 +- 1% | |
-| Size | at most 100,000 placed cells | 73,937 synthesized, 90,666 placed after the tree | |
-| SLVT share | at most 28% | 1.17% | |
+| Outline | 1.5:1 at 52% utilization, fixed at freeze (38,300 to 39,100 um2, aspect 1.49 to 1.51) | 240.894 x 160.596 um (38,687 um2, 1.50); 50.2% of the core used at placement (r27; the floorplan check is not part of make signoff), outside 52 +- 1% | |
+| Size | at most 100,000 placed cells | 73,937 synthesized, 90,720 placed after the tree | |
+| SLVT share | at most 28% | 0.88% | |
 | Throughput | 98% of depth over 128 cycles | 375 lines per 1,000 cycles (100%) | |
 | Snoop miss | answered within 6 cycles | 5 cycles | |
 | Coverage | 90% of lines and branches | 100% and 100%, one written exclusion | |
@@ -52,7 +51,7 @@ better. The runs are described in [runs/](runs/index.rst).
 | Shape check | only 8 x fakeram_256x64 and 2 x fakeram7_64x28 | pass on the synthesized and the final netlist; fails on the 256x128 case | |
 | Scan | 16 chains, shift at 100 MHz | 16 chains, 15,271 stages, every chain shifts | |
 | Control outputs after reset | never unknown | none on RTL, synthesized and final netlists | |
-| Views | rebuilt equal to committed | the recorded run compared r26's models and failed; with r27's committed, `signoff run --only rebuilt` passed on r27's build | |
+| Views | rebuilt equal to committed | the recorded run compared r27's models and failed; with r28's committed, `signoff run --only rebuilt` passed on r28's build | |
 
 ## Closed and open
 
@@ -65,22 +64,22 @@ passes; a search address register for each CAM; the fixed outline; scan (16
 chains) with the project's scan shift, four-state and SLVT checks; hand-off
 views built by `make views`; one routing reserve per layer over the whole
 core, without region adjustments; the global route's overflow, taken from
-3,056 to 33 by holding the snoop tracker's CAM in one placement region
-(plan, section 9.1.1; run r27).
+3,056 to 19 by holding the snoop tracker's CAM in one placement region
+(plan, section 9.1.1; runs r27 and r28); the clock tree stage's insertion and
+skew (341.7 ps and 35.3 ps at SS, run r28); setup at TT and FF, hold at SS,
+and port skew at FF on the routed design (r28).
 
 Open, each with its figure in `signoff/pending`:
 
-- Detailed route (review finding 11): the first pass leaves 97,955
-  violations, half of them in x = 20 to 100 um, y = 40 to 100 um, where the
-  CAM's compare cells put more pins per area than the router reaches on M2
-  to M4; the second pass runs at about an hour per pass, so `make signoff`
-  stops after the first. Every check that reads wires (routing, DRC, LVS,
-  slack, electrical, clocks) fails from there.
-- Clock tree: with the region, the tree stage's insertion rose from 308.4 to
-  445.0 ps at SS (265 delay buffers ahead of the clock gates against 138);
-  the cause is not yet found. Five clock nets lose their rule at global
-  route, four of them CAM entry gates.
-- Static IR drop: 3.018% and 3.147% at the filter macros, over the 3% limit
+- Detailed route (review finding 11): `make signoff` runs two passes (78
+  minutes at 12 threads, 44.4 GB peak of the machine's 47), which leave
+  32,883 violations, 13,048 of the 31,336 reported markers in the CAM's box
+  and most of the rest in the west half beside it. Every check that reads
+  wires (routing, DRC, LVS, slack, electrical, clocks) fails from there.
+- Clock tree: routed, the insertion and skew (565.2 ps and 139.4 ps at SS)
+  and the clock slew (219.5 ps at TT) are over their limits, though the tree
+  stage is within (r28); three clock nets lose their rule at global route.
+- Static IR drop: 3.031% and 3.154% at the filter macros, over the 3% limit
   (r26: 2.969% and 2.986% on the same grid). Cutting the M6 landings of the
   macros' via stacks, which would free M6 tracks over the rows, raised the
   placed estimate from 2.70% to 2.96% (trial r27d) and was not taken.
@@ -120,9 +119,10 @@ anything else, fails CI (`make ci-report-selftest` shows both).
 `make signoff` builds every stage to GDS and the views from a clean checkout,
 runs the project's own checks and the two required results (trace comparison
 and shape check), and then the whole `signoff run signoff/cxlha.toml
---record`. In r27 it took 1 hour 42 minutes on 8 threads from the detailed route
-(40 minutes) to the verdict, after about 35 minutes of placement, clock tree
-and global route; it is not part of CI.
+--record`. In r28 it took 2 hours 24 minutes from the floorplan to the
+verdict: 30 minutes of placement, clock tree and global route on 8 threads,
+78 minutes of detailed route (two passes) on 12, and 36 minutes of final
+stages, views, checks and the sign-off run; it is not part of CI.
 `make help` lists the other targets (`make sim`, `make model`, `make synth`,
 `make place`, `make cts`, `make global-route`, `make detailed-route`,
 `make final`, `make gds`, `make views`, `make clock-check`, `make checks`,
