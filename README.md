@@ -40,7 +40,7 @@ signoff` of commit 01d53b3 (every stage from the floorplan on rebuilt, RTL of
 | Clock slew, port skew | 60 ps at TT; sign-off port skew 55.6 ps | 219.5 ps (604 of 15,281 pins); port skew 69.3 ps at SS, 59.0 ps at TT, 53.3 ps at FF (within) | clock slew 206.4 ps (r27) |
 | Static IR drop | at most 3% each rail | 3.031% on VDD, 3.154% on VSS (22.1 mV) at 71.4 mW, at the filter macros | 2.969%, 2.986% (r26) |
 | RTL comparison | final netlist equals the RTL | pass (proof and random cycles) | |
-| Outline | 1.5:1 at 52% utilization, fixed at freeze (38,300 to 39,100 um2, aspect 1.49 to 1.51) | 240.894 x 160.596 um (38,687 um2, 1.50); 50.2% of the core used at placement (r27; the floorplan check is not part of make signoff), outside 52 +- 1% | |
+| Outline | 1.5:1 at 52% utilization, fixed at freeze (38,300 to 39,100 um2, aspect 1.49 to 1.51) | 240.894 x 160.596 um (38,687 um2, 1.50); 50.60% of the core used at placement (CI of 6a618a9; the floorplan check is not part of make signoff), outside 52 +- 1% | |
 | Size | at most 100,000 placed cells | 73,937 synthesized, 90,720 placed after the tree | |
 | SLVT share | at most 28% | 0.88% | |
 | Throughput | 98% of depth over 128 cycles | 375 lines per 1,000 cycles (100%) | |
@@ -85,15 +85,15 @@ Open, each with its figure in `signoff/pending`:
   placed estimate from 2.70% to 2.96% (trial r27d) and was not taken.
 - Timing repair at global route stops in its incremental route (GRT-0232),
   and the ECO stage (`make eco`) is not yet part of `make signoff`.
-- Utilization: the fixed core is 50.2% used at placement against 52%, because
+- Utilization: the fixed core is 50.6% used at placement against 52%, because
   the one-round synthesis took about 8,600 cells out after the outline was
   frozen. The project's floorplan check fails on it, and CI reports it as a
   listed miss (`tests/ci_misses.tsv`).
 - No whole `make signoff` has passed; release 1.0 is not made.
 
-A clean-clone `.ci/run` of 063c6ff with an empty HOME took 9.5 minutes on
+A clean-clone `.ci/run` of 6a618a9 with an empty HOME took 10.5 minutes on
 the machine and ended with 12 steps passed and the floorplan check as its one
-listed miss.
+listed miss (utilization 50.60% at placement with the padded placement).
 
 The history of earlier runs and of what was closed when is in
 [runs/history.rst](runs/history.rst).
