@@ -424,7 +424,9 @@ abstract and the grid settings (r26).
    * - ``VDD``, ``VSS``
      - M9
      - vertical
-     - 1.6, 5.4 for each net
+     - 1.6, 5.4 for each net (committed views of run r28; the flow now
+       draws 2.0, 4.8, run r29, and the views change with the next
+       sign-off run)
      - 43 straps each, x 4.872 to 235.272, y 2.151 to 159.849
    * - ``VDD``, ``VSS``
      - M8

@@ -785,8 +785,8 @@ The grid's straps are listed below as width, spacing and pitch in um.
      - 0.8, 0.4, 5.4
      - twice the core's straps at half the width
    * - M9
-     - 1.6, 0.4, 5.4
-     - bump feeds
+     - 2.0, 0.4, 4.8 (1.6, 0.4, 5.4 up to run r28)
+     - bump feeds; widened in run r29 on the placed estimate
 
 Each M5 to M8 stack lands on M6 across the width of its M8 strap. Over the
 macros these landings are the only M6 obstruction, so the M8 straps there are

@@ -366,6 +366,16 @@ routing, and the DRC column gives the router's own count of violations.
      - 7 edges, total 19
      - 34,303 after the second pass (87,251 after the first)
      - 13,863 placed
+   * - r29a to r29f
+     - 0e36b78
+     - supply grid trials on r28's placed database, placed IR estimate only:
+       M9 2.0 um at 4.8 um (r29c) taken; no routing or timing run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as r28
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run. ``runs/signoff.csv`` is written by
@@ -395,4 +405,5 @@ and the fix that followed each run. ``runs/signoff.csv`` is written by
 - `r25 and r26, one reserve over the core, and an ECO stage <r25_r26_uniform_reserve_and_eco.rst>`_
 - `r27, the snoop tracker's CAM in a region of its own <r27_cam_region.rst>`_
 - `r28, a taller CAM box, cell padding, and two routing passes <r28_cam_fill_and_padding.rst>`_
+- `r29, a wider M9 grid, judged on the placed design <r29_m9_grid.rst>`_
 - `Project state up to run r21 <history.rst>`_

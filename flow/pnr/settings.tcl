@@ -54,7 +54,9 @@ set row_min_width           2.16
 
 # ---------------------------------------------------------------- power
 # Stripes are width, spacing and pitch. M9 is the thin top layer, so its pitch
-# sets most of the drop between the bumps. The filter macros get twice the
+# sets most of the drop between the bumps: at the widest strap (2.0 um) and the
+# spacing of before, a pair every 4.8 um covers M9 and cut the placed estimate
+# on r28's placement from 2.66/2.69% to 2.28/1.81% (run r29, trial r29c). The filter macros get twice the
 # core's M8 straps at half the width, because each M5 to M8 stack lands on M6
 # across its strap's width and M6 is the only horizontal layer over the rows.
 # Vias from M5 up to M8 and from M8 to M9 are spread to the cut pitches that
@@ -64,7 +66,7 @@ set rail_width              0.018
 set m5_strap                {0.12 0.072 2.7}
 set m6_strap                {0.288 0.096 5.4}
 set m8_strap                {1.6 0.4 10.8}
-set m9_strap                {1.6 0.4 5.4}
+set m9_strap                {2.0 0.4 4.8}
 set macro_m8_strap          {0.8 0.4 5.4}
 set m5_m8_cut_pitch         0.078
 set m8_m9_cut_pitch         0.114

@@ -83,6 +83,10 @@ Open, each with its figure in `signoff/pending`:
   (r26: 2.969% and 2.986% on the same grid). Cutting the M6 landings of the
   macros' via stacks, which would free M6 tracks over the rows, raised the
   placed estimate from 2.70% to 2.96% (trial r27d) and was not taken.
+  Since r28, M9 is 2.0 um wide at a 4.8 um pitch (run r29):
+  on r28's placement the project's placed estimate fell from 2.66%/2.69% to
+  2.28%/1.81% (run r29). The sign-off IR check has not yet read a routed
+  design with that grid, so the item stays open.
 - Timing repair at global route stops in its incremental route (GRT-0232),
   and the ECO stage (`make eco`) is not yet part of `make signoff`.
 - Utilization: the fixed core is 50.6% used at placement against 52%, because
