@@ -95,9 +95,11 @@ Open, each with its figure in `signoff/pending`:
   listed miss (`tests/ci_misses.tsv`).
 - No whole `make signoff` has passed; release 1.0 is not made.
 
-A clean-clone `.ci/run` of 6a618a9 with an empty HOME took 10.5 minutes on
-the machine and ended with 12 steps passed and the floorplan check as its one
-listed miss (utilization 50.60% at placement with the padded placement).
+A clean-clone `.ci/run` of 0e3b69f (the wider M9 grid) with an empty HOME
+took about 14 minutes on the machine and ended with 12 steps passed, 0
+failed, and the floorplan check as its one listed miss (utilization 50.60%
+at placement with the padded placement; 6a618a9 gave the same in 10.5
+minutes).
 
 The history of earlier runs and of what was closed when is in
 [runs/history.rst](runs/history.rst).
