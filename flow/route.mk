@@ -12,6 +12,7 @@ CLOCK_DB     ?= $(PNR_DIR)/4_cts.odb
 CLOCK_SPEF   ?=
 GDS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 ROUTE_SETTINGS := flow/pnr/route_settings.tcl
+DROUTE_SETTINGS := flow/pnr/droute_settings.tcl
 
 .PHONY: cts global-route detailed-route eco final gds views views-update clock-check clock-check-selftest \
         overflow-map overflow-map-selftest
@@ -64,7 +65,7 @@ overflow-map-selftest:                                       ## the overflow map
 	  echo "overflow-map-selftest: the garbled report passed"; exit 1; fi
 	@echo "overflow-map-selftest: the garbled report failed as it should"
 
-$(PNR_DIR)/5_2_route.odb: flow/pnr/route_detail.tcl $(PNR_DIR)/5_1_groute.odb $(PNR_COMMON) $(ROUTE_SETTINGS)
+$(PNR_DIR)/5_2_route.odb: flow/pnr/route_detail.tcl $(PNR_DIR)/5_1_groute.odb $(PNR_COMMON) $(ROUTE_SETTINGS) $(DROUTE_SETTINGS)
 	$(call route_step,5_2_route,THREADS=$(DROUTE_THREADS) $(PNR_OPENROAD) $<)
 
 FINAL_FILES := $(addprefix $(PNR_DIR)/6_final,.def .v .sdc _slow.spef _fast.spef)
@@ -73,7 +74,7 @@ FINAL_FILES := $(addprefix $(PNR_DIR)/6_final,.def .v .sdc _slow.spef _fast.spef
 # database of r26, with about 130,000 violations left by the first pass, its
 # detailed route grew past the machine's 47 GB and was killed, after reporting
 # pins without access points (DRT-1231).
-$(PNR_DIR)/5_3_eco.odb: flow/pnr/eco.tcl $(PNR_DIR)/5_2_route.odb $(PNR_SDC) $(PNR_COMMON) $(ROUTE_SETTINGS)
+$(PNR_DIR)/5_3_eco.odb: flow/pnr/eco.tcl $(PNR_DIR)/5_2_route.odb $(PNR_SDC) $(PNR_COMMON) $(ROUTE_SETTINGS) $(DROUTE_SETTINGS)
 	$(call route_step,5_3_eco,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
 
 # ---------------------------------------------------------------- final layout

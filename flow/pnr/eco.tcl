@@ -4,6 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source [file join $flow_dir route_settings.tcl]
+source [file join $flow_dir droute_settings.tcl]
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 open_stage [file join $pnr_dir 5_2_route.odb]
 set reports [file join $pnr_dir reports]

@@ -1,9 +1,10 @@
 # -----------------------------------------------------------------------------
-# route_settings.tcl : settings of the global and detailed routing stages
+# route_settings.tcl : settings shared by the routing stages
 # -----------------------------------------------------------------------------
 # Only the routing stages read this file, so a change here redoes routing and
-# what follows, not the floorplan, placement and clock tree. Every value stays
-# on one line.
+# what follows, not the floorplan, placement and clock tree. The detailed
+# router's own settings are in droute_settings.tcl, so that a change there
+# does not redo the global route. Every value stays on one line.
 
 # ---------------------------------------------------------------- global route
 # Share of each layer's tracks that the global router leaves free for the
@@ -28,17 +29,6 @@ set route_iterations        5
 # repaired by the ECO stage instead.
 set ndr_trunk_levels        all
 set route_repair_timing     0
-
-# ---------------------------------------------------------------- detailed route
-# The route stops after its second pass, so that fill, GDS and the sign-off
-# run fit in one working session, and its violations are reported as misses.
-# The router's memory does not grow with its threads (36.5 GB at 6 threads in
-# run r28c, 38.3 GB at 8 in r27), so route.mk gives it 12 threads. On the guides
-# of r27 the first pass took 40 minutes at 8 threads and left 97,955
-# violations, and the second ran at about an hour a pass; r28c's first pass
-# left 83,604 in 58 minutes at 6 threads. The router counts its passes from
-# 0, and the last one named is run.
-set droute_end_iteration    1
 
 # ---------------------------------------------------------------- shared by the routing stages
 # Routing layers and each layer's global-route adjustment, set after the
