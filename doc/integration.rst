@@ -64,12 +64,23 @@ placement, tree and route r30 reproduces exactly. Figures that rest on the
 typical-only SRAM models are marked as estimates.
 
 Run r31 (``make signoff`` from an empty build folder at ad0860f) changed
-the M5 straps west of the payload macros and is the latest run. Its route
-leaves 25,059 violations, its setup is -200.9 ps at SS, and hold (-39.3 ps
-at FF) and port skew (78.0 ps at SS) are worse than r30's. The committed
-timing models are r31's, and its abstract equals r30's. The figures of
-these notes other than this paragraph are still r30's; the run record of
-r31 gives the difference.
+the M5 straps west of the payload macros. Run r32 (``make signoff`` at
+2c9aadb, on r31's placement, tree and global route) ran the detailed route
+to its tenth pass and is the latest run: its route leaves 162 violations
+(27 LVS shorts), setup is -213.4 ps at SS, hold -41.0 ps at FF, clock slew
+191.2 ps at TT and port skew 77.3 ps at SS (mean ``clk`` arrival 446.4 ps
+at SS, 346.2 ps at TT, 290.4 ps at FF, estimates at SS and FF). The
+committed timing models are r32's, and its abstract equals r30's. The
+figures of these notes other than this paragraph are still r30's; the run
+records of r31 and r32 give the difference.
+
+The tree-stage clock figures quoted in section 4 (from r28) were measured
+without the clock wires, which the flow and the project's clock check left
+out of the estimate at that stage (run r32, section 4). Measured with them,
+r32's tree reads 548.0 ps of insertion and 115.1 ps of skew at SS, and its
+routed tree 576.2 ps and 154.6 ps at SS, 392.7 ps and 126.9 ps at FF
+(estimates at SS and FF). The tree does not meet the block's limits before
+routing either.
 
 2. Hand-off views
 -----------------
@@ -301,8 +312,10 @@ port registers of ``clk`` lie up to 68.9 ps from that mean at SS (estimate),
 The block's own limits are 350 ps of insertion and 80 ps of skew over every
 sink. The routed tree misses both, because the clock nets carry the detours of
 the unfinished detailed route, and in r30 the global router also dropped the
-non-default rule from three clock nets to relieve congestion. The tree itself
-meets both limits before routing. The project's clock check, with the 5% late
+non-default rule from three clock nets to relieve congestion. The statement
+made here up to r31, that the tree meets both limits before routing, was
+wrong: the tree-stage figures below left the clock wires out (see section 1
+and run r32). The project's clock check, with the 5% late
 derate and the assumed BUFx8 driver at the pin, read the figures below in run
 r28, at the tree stage on placement parasitics and on the routed database with
 its extracted parasitics. It was not run on r30, whose placement, tree and

@@ -9,7 +9,7 @@ Each run that decided something is listed below, failed ones too. Slack is
 setup at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of
 uncertainty, from placement parasitics unless the stage says otherwise. Hold
 is not judged before the clock tree. Only r17, r18, r23, r24, r26, r27, r28,
-r30 and r31 reached detailed routing, and the DRC column gives the router's own count of violations.
+r30, r31 and r32 reached detailed routing, and the DRC column gives the router's own count of violations.
 
 .. list-table::
    :header-rows: 1
@@ -406,11 +406,23 @@ r30 and r31 reached detailed routing, and the DRC column gives the router's own 
      - 11 edges, total 15
      - 25,059 after the second pass (76,585 after the first)
      - 13,839 placed
+   * - r32
+     - 0e36b78
+     - ``make signoff`` at 2c9aadb on r31's global route: the detailed route
+       run to its tenth pass
+     - -213.4 (final)
+     - -115.6 (final)
+     - -10.9 (SS), -24.0 (TT), -41.0 (FF) final
+     - r31's (11 edges, total 15)
+     - 162 after the tenth pass (22,538 after the third)
+     - 13,839 placed
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run. ``runs/signoff.csv`` is written by
 ``signoff run --record`` and holds the figures of the last recorded run
-(r30; r31 ran in a worktree where the record check was not applicable).
+(r32; r31 ran in a worktree where the record check was not applicable).
+Hold and setup at the tree stage and at global route up to r32 were
+estimated without the clock wires (r32, section 4).
 
 2. Records
 ----------
@@ -438,4 +450,5 @@ and the fix that followed each run. ``runs/signoff.csv`` is written by
 - `r29, a wider M9 grid, judged on the placed design <r29_m9_grid.rst>`_
 - `r30, sign-off of the wider M9 grid, and the M5 straps <r30_m9_signoff_and_m5_straps.rst>`_
 - `r31, M5 straps at half density west of the macros <r31_m5_straps.rst>`_
+- `r32, the route run to its tenth pass, an ECO trial, and the tree stage's clock parasitics <r32_route_passes.rst>`_
 - `Project state up to run r21 <history.rst>`_

@@ -1,0 +1,214 @@
+=====================================================================
+r32: the detailed route run to its tenth pass, an ECO trial, and the
+clock parasitics of the tree stage
+=====================================================================
+
+1. What was run
+---------------
+
+``make signoff`` at commit 2c9aadb, which moves the detailed router's
+settings into a file of their own (``flow/pnr/droute_settings.tcl``), lets
+the route run to pass 9 (passes are counted from 0; r31 stopped after pass 1)
+and has the router write its database after every pass. The build folder
+was a copy of r31's (ad0860f, whose flow inputs up to the global route are
+the same as 2c9aadb's). Moving the detailed-route section out of
+``route_settings.tcl`` changed that file's content, which the global route
+does not read for anything that moved, so r31's global-route database was
+kept (its date was set forward by hand) and make redid the detailed route
+and everything after it. The detailed route therefore starts from the very
+guides of r31, and its first two passes repeat r31's counts exactly.
+
+Detailed route, 12 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22
+
+   * - Pass
+     - Kind
+     - Violations after it
+     - Time (min)
+   * - 0
+     - every net of every clip
+     - 76,585
+     - 27.0
+   * - 1
+     - every net of every clip
+     - 25,059
+     - 36.9
+   * - 2
+     - every net of every clip
+     - 22,538
+     - 33.8
+   * - 3
+     - clips with violations only
+     - 2,767
+     - 24.0
+   * - 4
+     - clips with violations only
+     - 690
+     - 12.0
+   * - 5
+     - clips with violations only
+     - 361
+     - 7.1
+   * - 6
+     - clips with violations only
+     - 232
+     - 6.3
+   * - 7
+     - clips with violations only
+     - 187
+     - 4.7
+   * - 8
+     - clips with violations only
+     - 184
+     - 6.0
+   * - 9
+     - clips with violations only
+     - 162
+     - 7.2
+
+The stage took 2 hours 47 minutes (10,013 s with the pin access and the
+database writes), with a peak of 43.9 GB in the router (passes 1 and 2) and
+44.5 GB in use on the machine. A 16 GB swap file was added to the machine
+during pass 1 as a guard against the kernel's out-of-memory kill; it was
+never used (0 MB at every reading). The ten pass databases take 1.9 GB.
+The final stage took 4 minutes, the views 7, and the sign-off run 27.
+
+The passes that rip up every net (0 to 2) leave the route far from closed;
+the marker-driven passes from 3 on take it from 22,538 to 162 in 61
+minutes. Of the 162, 132 lie west of x = 87 um, and nearly all in one spot
+at x = 84 to 88 um, y = 78 to 84 um, where the second set of M5 straps
+begins (die x = 87.7 um, run r31) beside the snoop tracker CAM's box; 17
+involve VDD or VSS.
+
+2. Sign-off
+-----------
+
+SIGNOFF FAIL, 22 passed; failed ``rebuilt`` (the committed views were r31's;
+r32's are committed after the run); open routing, DRC, LVS, slack, clocks,
+electrical. The run wrote its figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r31 (two passes)
+     - r32 (ten passes)
+   * - sign-off routing markers, short circuits
+     - 23,892, 4,102
+     - 153, 49
+   * - DRC items failing, markers beyond a stock block's
+     - 20 of 23, 2,364
+     - 6 of 9, 572
+   * - LVS shorts
+     - 1,184
+     - 27
+   * - setup at SS (func)
+     - -200.9 ps (2,004 endpoints)
+     - -213.4 ps (2,115 endpoints), met at TT (+8.5) and FF
+   * - hold at SS, TT, FF
+     - -12.9 ps (4), -22.1 ps (32), -39.3 ps (203)
+     - -10.9 ps (4), -24.0 ps (43), -41.0 ps (207)
+   * - pins over the slew limit at SS, TT, FF
+     - 4,712, 369, 132
+     - 5,005, 444, 170
+   * - clock slew at TT
+     - 180.8 ps (652 pins)
+     - 191.2 ps (601 pins)
+   * - port skew at SS, TT, FF (limit 55.6 ps)
+     - 78.0, 64.2, 55.7 ps
+     - 77.3, 63.3, 55.6 ps (1 register at FF)
+   * - static drop VDD, VSS
+     - 2.375%, 2.442%
+     - 2.442% worst (pass)
+   * - wire length, vias
+     - 1,458,736 um (router)
+     - 1,462,745 um, 1,546,767
+
+Of the 572 DRC markers beyond a stock block's, 456 are M6.W.2 (M6 wider
+than 0.64 um across the strap) and 97 V7.M7.EN.1 (V7 enclosure by M7);
+both are the power grid's, the M6 landings of the M5-to-M8 stacks across
+the 1.6 um M8 straps and the V7 cuts of the same stacks along a few strap
+rows, and both counts are the same in r31 (458 and 97). The other 19 lie in
+the routing spot above. The 27 LVS shorts are the route's 49 short
+circuits.
+
+The project's own checks (scan shift, four-state, SLVT share), the trace
+comparison and both shape checks passed in the run.
+
+3. The project's clock check on r32
+-----------------------------------
+
+``make clock-check`` on the final database with each corner's SPEF:
+insertion 576.2 ps and skew 154.6 ps at SS, 392.7 ps and 126.9 ps at FF
+(limits 350 ps and 80 ps). r28's routed figures were 565.2/139.4 and
+380.2/108.8 ps.
+
+4. Clock wires missing at the tree stage (diagnosis)
+----------------------------------------------------
+
+The tree stage had read 341.7 ps of insertion and 35.3 ps of skew at SS
+(r28), within both limits, and the routed design reads 576 and 155 ps. The
+clock path of one register (``u_snoop.u_queue.g_slot[1].slot[16]_reg``,
+the capture end of the worst hold miss) was reported on r32's tree-stage
+database and on its final database with SPEF. At the tree stage the trunk
+nets carried only their pin loads: ``delaynet_9_clk`` read 5.0 fF against
+47.7 fF routed, although its pins span 182 um (half-perimeter) and its
+routed wire is 203 um, so the net was not detoured; the same sink's arrival
+was 324.5 ps at the tree stage and 550.3 ps routed.
+
+The cause is the order of three lines. The stages after the tree
+(``cts_repair.tcl``, ``cts_hold.tcl``, ``cts_report.tcl``), the timing at
+global route (``route_global.tcl``) and the project's clock check without
+SPEF (``scripts/clock_tree_check.tcl``) estimated the parasitics while the
+clocks were still ideal, and only then read the constraints again with
+propagated clocks. OpenROAD leaves the wires of ideal clock nets out of
+the estimate, so every clock arrival at those stages was taken without
+clock wires. With the estimate made after the constraints, the same
+tree-stage database of r32 reads 497.3 ps at that sink, and the clock check
+reads 548.0 ps of insertion and 115.1 ps of skew at SS, 366.9 ps and 92.6 ps
+at FF: the tree was never within either limit, and the earlier tree-stage
+figures (r26 to r28) measured a clock without wires. The same error fed the
+hold repair of the tree stage, which is why hold misses reappear after the
+route on shift paths between the register tree and the gated branches
+(section 2), and it is the "up to 80 ps of hold" between the repair session
+and a fresh one noted in ``cts_report.tcl``.
+
+The order is fixed in the five scripts in the commit after this record;
+run r33a (section 6) shows the tree stage and global route with it.
+
+5. ECO trial on r32's routed database (r32e)
+--------------------------------------------
+
+``flow/pnr/eco.tcl`` as committed, on a copy of r32's ``5_2_route.odb``, 4
+threads, beside the sign-off run:
+
+- extracted: setup -213.4 ps at SS, hold -41.0 ps at FF, 5,005 pins over
+  the slew limit (the sign-off run read the same three figures);
+- after ``repair_design``, setup and hold repair, with the changed nets
+  estimated: setup -46.4 ps at SS, hold -17.3 ps at FF, 382 pins over the
+  slew limit; 3,169 cells new, resized or moved, 1,853 new nets, wires of
+  4,283 nets removed (13 minutes);
+- the stage's whole global route made new guides for every net, and the
+  detailed router then treated the routed nets as incremental: its first
+  pass visits every clip, and had done 10% after 12.6 minutes at 26 GB.
+  At that rate its first three passes would take about six hours on 4
+  threads, so the trial was stopped.
+
+The repair itself works on the routed design; what does not fit is the
+reroute. Next: keep the guides of the nets that the repair did not touch
+(no whole global route), or route only the changed nets with the others
+held, and give the stage the router's 12 threads.
+
+6. Not run or not checked
+-------------------------
+
+- The floorplan check and the crossing table were not run on r32.
+- The ECO's reroute did not finish, so its figures above are estimates on
+  the changed nets, not sign-off figures.
+- The routing spot at x = 84 to 88 um was located from the router's
+  report; its cause (the M5 strap sets' boundary beside the CAM box) is an
+  inference from where it lies, not yet tested.

@@ -9,39 +9,43 @@ has an AHB-Lite register slave on its own 400 MHz clock. It is written in
 SystemVerilog and implemented on ASAP7 at 900 MHz with the project's own
 Yosys and OpenROAD stages under make.
 
-**The design is not signed off.** Its detailed route does not close. After
-two passes the router leaves 25,059 violations (run r31, 34,303 in r30),
-most of them on M2 to M4 in and beside the snoop tracker CAM's placement
-region in the west half, and every check that reads wires fails from there.
-The last sign-off run, r31 (`make signoff` from an empty build folder at
-commit ad0860f), ended SIGNOFF FAIL with 20 checks passed. Every miss is
-listed in `signoff/pending`.
+**The design is not signed off.** Its detailed route now converges but
+does not close: after ten passes the router leaves 162 violations (run r32;
+25,059 after the two passes of r31), nearly all in one spot beside the snoop
+tracker CAM's placement region. Setup at SS, hold, slew and the clock tree
+miss their targets, because nothing repairs the routed design yet and the
+tree stage judged the clock without its wires (found in r32, fixed after
+it). The last sign-off run, r32 (`make signoff` at commit 2c9aadb, from
+r31's build up to the global route), ended SIGNOFF FAIL with 22 checks
+passed. Every miss is listed in `signoff/pending`.
 
-![Routed layout, run r31](doc/images/cxlha_routed.png)
+![Routed layout, run r32](doc/images/cxlha_routed.png)
 
-The picture is the routed design of run r31 (`make final-picture`, reduced
+The picture is the routed design of run r32 (`make final-picture`, reduced
 to 800 pixels), signal wires only. The filter's four facing macro pairs sit
 at the top and bottom of the east half, and the snoop tracker's CAM is the
 dense block left of centre.
 
 ## Targets and results
 
-The table holds the targets of the requirements against run r31, and the
+The table holds the targets of the requirements against run r32, and the
 best earlier figure where another run did better (r30 is `make signoff` from
-an empty build folder at cb2f2fc, the grid before r31's M5 change). The runs are described in
+an empty build folder at cb2f2fc, the grid before r31's M5 change; r31 is
+`make signoff` from an empty build folder at ad0860f, whose placement, tree
+and global route r32 kept). The runs are described in
 [runs/](runs/index.rst).
 
-| Target | Requirement | r31, ad0860f | Best earlier, run |
+| Target | Requirement | r32, 2c9aadb | Best earlier, run |
 |---|---|---|---|
-| Setup and hold | met in func and shift at SS, TT and FF, extracted, 5% OCV | setup -200.9 ps at SS (2,004 endpoints), met at TT and FF; hold -12.9 ps at SS (4 endpoints), -22.1 ps at TT (32), -39.3 ps at FF (203) | hold met at SS, -6.7 ps at TT, -23.3 ps at FF (r30) |
-| Setup before routing | met | at global route -128.7 ps | after the tree -37.1 ps (r26) |
-| Global route | no overflow, clock rules kept | 11 overflowed edges, total 15; the router dropped the rule of 1 clock net (GRT-0273) | 4 edges, total 12 (trial r30d) |
-| Detailed route | no violation | 25,059 after the router's second pass (76,585 after the first); 36 of 40 routing items fail with 23,892 markers, 4,102 shorts | |
-| DRC, LVS | clean | 20 of 23 DRC items fail (2,364 markers beyond a stock block's); 1,184 shorts | |
-| Slew, capacitance | within limits | 4,712, 369 and 132 pins over the slew limit at SS, TT, FF; 1 to 2 over capacitance | |
-| Clock tree | clk insertion at most 350 ps, skew at most 80 ps at SS and FF | tree stage 341.7 ps, 35.3 ps (SS), 199.7 ps, 21.4 ps (FF) in r28, within; routed 565.2 ps, 139.4 ps (SS), 380.2 ps, 108.8 ps (FF) in r28; not run on r30 or r31 | tree stage 308.4 ps (SS, r26) |
-| Clock slew, port skew | 60 ps at TT; sign-off port skew 55.6 ps | 180.8 ps (652 of 15,281 pins); port skew 78.0 ps at SS, 64.2 ps at TT, 55.7 ps at FF | port skew 68.9, 58.7 ps, within at FF (r30) |
-| Static IR drop | at most 3% each rail | 2.375% on VDD, 2.442% on VSS (17.1 mV) at 71.3 mW, pass | |
+| Setup and hold | met in func and shift at SS, TT and FF, extracted, 5% OCV | setup -213.4 ps at SS (2,115 endpoints), met at TT and FF; hold -10.9 ps at SS (4 endpoints), -24.0 ps at TT (43), -41.0 ps at FF (207) | setup -200.9 ps (r31); hold met at SS, -6.7 ps at TT, -23.3 ps at FF (r30) |
+| Setup before routing | met | at global route -128.7 ps (r31's global route, clock wires left out of the estimate) | after the tree -37.1 ps (r26, clock wires left out) |
+| Global route | no overflow, clock rules kept | 11 overflowed edges, total 15; the router dropped the rule of 1 clock net (GRT-0273) (r31's, kept in r32) | 4 edges, total 12 (trial r30d) |
+| Detailed route | no violation | 162 after the router's tenth pass (22,538 after the third, 690 after the fifth); 20 of 24 routing items fail with 153 markers, 49 shorts | |
+| DRC, LVS | clean | 6 of 9 DRC items fail (572 markers beyond a stock block's, 553 of them the power grid's M5-to-M8 stacks); 27 shorts | |
+| Slew, capacitance | within limits | 5,005, 444 and 170 pins over the slew limit at SS, TT, FF; 2 over capacitance | 4,712, 369, 132 (r31) |
+| Clock tree | clk insertion at most 350 ps, skew at most 80 ps at SS and FF | routed 576.2 ps, 154.6 ps (SS), 392.7 ps, 126.9 ps (FF); tree stage with the clock wires estimated 548.0 ps, 115.1 ps (SS), 366.9 ps, 92.6 ps (FF) | routed 565.2 ps, 139.4 ps (SS) in r28; the tree-stage figures of r26 to r28 (341.7 ps, 35.3 ps) left the clock wires out |
+| Clock slew, port skew | 60 ps at TT; sign-off port skew 55.6 ps | 191.2 ps (601 of 15,281 pins); port skew 77.3 ps at SS, 63.3 ps at TT, 55.6 ps at FF (1 register over) | clock slew 180.8 ps (r31); port skew 68.9, 58.7 ps, within at FF (r30) |
+| Static IR drop | at most 3% each rail | 2.442% worst rail (17.1 mV) at 71.3 mW, pass | |
 | RTL comparison | final netlist equals the RTL | pass (proof and random cycles) | |
 | Outline | 1.5:1 at 52% utilization, fixed at freeze (38,300 to 39,100 um2, aspect 1.49 to 1.51) | 240.894 x 160.596 um (38,687 um2, 1.50); 50.60% of the core used at placement (CI of 6a618a9; the floorplan check is not part of make signoff), outside 52 +- 1% | |
 | Size | planned about 50,000 placed cells; sign-off ceiling 100,000 | 73,937 synthesized, 90,449 placed after the tree and repair | |
@@ -54,7 +58,7 @@ an empty build folder at cb2f2fc, the grid before r31's M5 change). The runs are
 | Shape check | only 8 x fakeram_256x64 and 2 x fakeram7_64x28 | pass on the synthesized and the final netlist; fails on the 256x128 case | |
 | Scan | 16 chains, shift at 100 MHz | 16 chains, 15,271 stages, every chain shifts | |
 | Control outputs after reset | never unknown | none on RTL, synthesized and final netlists | |
-| Views | rebuilt equal to committed | the run compared r28's views and failed; with r31's committed, `signoff run --only rebuilt` passed on r31's build | |
+| Views | rebuilt equal to committed | the run compared r31's views and failed; r32's are committed after the run | r31's passed on r31's build |
 
 ## Closed and open
 
@@ -67,22 +71,31 @@ passes; a search address register for each CAM; the fixed outline; scan (16
 chains) with the project's scan shift, four-state and SLVT checks; hand-off
 views built by `make views`; the global route's overflow, taken from 3,056 to
 19 by holding the snoop tracker's CAM in one placement region (plan, section
-9.1.1; runs r27 and r28); the clock tree stage's insertion and skew; setup at
-TT and FF on the routed design; static IR drop, within 3% on both rails
-since the wider M9 grid (runs r29, r30 and r31).
+9.1.1; runs r27 and r28); setup at TT and FF on the routed design; static
+IR drop, within 3% on both rails since the wider M9 grid (runs r29 to r32).
+The tree stage's insertion and skew, listed here as closed up to r31, are
+open again: those figures left the clock wires out (run r32, section 4).
 
 Open, each with its figure in `signoff/pending`:
 
-- Detailed route (review finding 11). `make signoff` runs two passes (67
-  minutes at 12 threads, 43.9 GB peak of the machine's 47), which leave
-  25,059 violations. Attempts at the cause (runs r22, r24, r27, r28 and r31)
-  lowered the count but did not close it. The last, M5 straps at half
-  density west of the macros (r31), took it from 34,303 to 25,059.
-- Every check that reads wires (routing, DRC, LVS, slack, electrical,
-  clocks) fails with the route. Hold and port skew are worse in r31 than in
-  r30, and the cause is not yet known.
-- Timing repair at global route stops in its incremental route (GRT-0232),
-  and the ECO stage (`make eco`) is not yet part of `make signoff`.
+- Detailed route (review finding 11). `make signoff` now runs ten passes
+  (2 hours 47 minutes at 12 threads, 43.9 GB peak of the machine's 47),
+  which leave 162 violations (r32), nearly all at x = 84 to 88 um, y = 78 to
+  84 um, where the second set of M5 straps begins beside the CAM's box.
+  Attempts at the cause: runs r22, r24, r27, r28, r31, and the longer route
+  of r32 (25,059 -> 162). DRC: 553 of the 572 markers beyond a stock block's
+  are the power grid's M5-to-M8 stacks (M6 landing width, V7 enclosure).
+- Clock tree: routed insertion 576 ps and skew 155 ps at SS against 350 and
+  80. The tree stage, its hold repair, the timing at global route and the
+  project's clock check estimated the parasitics while the clocks were
+  still ideal, so the clock wires were left out (r32, section 4); the order
+  is fixed after r32 and has not yet been run through a whole route.
+- Setup at SS (-213.4 ps), hold (-41.0 ps at FF) and slew (5,005 pins at
+  SS): nothing repairs the routed design. The ECO stage (`make eco`)
+  repaired r32 to -46.4 ps setup and 382 slew pins on estimates, but its
+  reroute took 12.6 minutes for a tenth of one pass and was stopped; it is
+  not part of `make signoff`. Timing repair at global route stops in its
+  incremental route (GRT-0232).
 - Utilization: the fixed core is 50.6% used at placement against 52%, because
   the one-round synthesis took about 8,600 cells out after the outline was
   frozen. The project's floorplan check fails on it, and CI reports it as a
@@ -126,7 +139,10 @@ own. In r30 it took 2 hours 48 minutes from an empty build folder: about 22
 minutes of floorplan, placement, clock tree and global route on 8 threads,
 72 minutes of detailed route (two passes) on 12, 13 minutes of final stages
 and views, and 29 minutes of the sign-off run, the rest synthesis, checks and
-the trace comparison. r31's detailed route took 67 minutes. The detailed route takes up to 45 GB, so no other large
+the trace comparison. Since r32 the detailed route runs ten passes and takes
+2 hours 47 minutes, so a whole run from an empty build folder takes about
+4 hours 30 minutes (estimated from r30's other stages and r32's route; not
+yet run in one go). The detailed route takes up to 45 GB, so no other large
 job can run beside it on this machine. It is not part of CI.
 `make help` lists every target, among them `make sim`, `make model`,
 `make synth`, `make place`, `make cts`, `make global-route`,
