@@ -35,13 +35,17 @@ foreach path $::tech(lib_$corner) { read_liberty -corner $corner $path }
 foreach path $::tech(macro_libs) { read_liberty -corner $corner $path }
 read_sdc $sdc
 source [file join $root_dir flow/tech/design_setup.tcl]
+# The parasitics are estimated after the constraints that propagate the
+# clocks: OpenROAD leaves the wires of ideal clock nets out of the estimate,
+# and up to run r32 this stage timed the clock without its wires (run r32,
+# section 4).
+set ::clock_tree_built 1
+read_sdc $sdc
 if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
 } else {
   estimate_parasitics -placement
 }
-set ::clock_tree_built 1
-read_sdc $sdc
 
 # ---------------------------------------------------------------- sinks
 # Late rising arrival at every register and macro clock pin, in ps.

@@ -7,9 +7,13 @@ if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 open_stage [file join $pnr_dir 4_4_repair.odb]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-estimate_parasitics -placement
+# The parasitics are estimated after the constraints that propagate the
+# clocks: OpenROAD leaves the wires of ideal clock nets out of the estimate,
+# and up to run r32 this stage timed the clock without its wires (run r32,
+# section 4).
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
+estimate_parasitics -placement
 
 # The repair session's slack after legal placement differed from a fresh
 # session's on the saved database by up to 80 ps of hold, in either

@@ -9,13 +9,17 @@ set reports [file join $pnr_dir reports]
 file mkdir $reports
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-estimate_parasitics -placement
 
 # ---------------------------------------------------------------- built tree
 # The port budgets count from the mean clock arrival, which exists only once
 # the tree is in, so the constraints are read again with propagated clocks.
+# The parasitics are estimated after the constraints that propagate the
+# clocks: OpenROAD leaves the wires of ideal clock nets out of the estimate,
+# and up to run r32 this stage timed the clock without its wires (run r32,
+# section 4).
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
+estimate_parasitics -placement
 
 proc slack_line {stage} {
   set line "$stage:"

@@ -7,12 +7,13 @@ if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 open_stage [file join $pnr_dir 4_cts.odb]
 set reports [file join $pnr_dir reports]
 
-# The repair session's own slack after legal placement read up to 80 ps of
-# hold worse than a fresh session on the saved database, so the stage is
-# reported from a fresh one.
-estimate_parasitics -placement
+# The stage is reported from a fresh session on the saved database. Up to run
+# r32 the fresh session estimated the parasitics before the clocks were
+# propagated, which left the clock wires out and read up to 80 ps of hold
+# better than the repair session; the estimate now follows the constraints.
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
+estimate_parasitics -placement
 
 set line "cts:"
 foreach corner {slow fast} {

@@ -78,9 +78,13 @@ proc overflow_edges {report} {
 puts "route: [overflow_edges $congestion_report] overflowed edges at global route"
 
 # ---------------------------------------------------------------- timing at global route
-estimate_parasitics -global_routing
+# The parasitics are estimated after the constraints that propagate the
+# clocks: OpenROAD leaves the wires of ideal clock nets out of the estimate,
+# and up to run r32 this stage timed the clock without its wires (run r32,
+# section 4).
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
+estimate_parasitics -global_routing
 
 proc slack_line {stage} {
   set line "$stage:"
