@@ -870,9 +870,15 @@ r30a and r30c).
 
 Each M5 to M8 stack lands on M6 across the width of its M8 strap. Over the
 macros these landings are the only M6 obstruction, so the M8 straps there are
-kept narrow: twice as many straps as in the core give the macros' pins short
-paths to M9, and at 0.8 um they block about a third of the M6 tracks that the
-data crossing needs.
+kept narrow. The kit's deck allows M6 at most 0.64 um wide across a shape
+(rule M6.W.2), and the landings under the 1.6 um core straps and the 0.8 um
+macro straps broke it at 456 places in r31 and r32. Since the trials after
+run r32, every M8 strap is 0.6 um wide: in the core at a 3.6 um
+pitch (1.6 um at 10.8 um before), over the filter macros at 5.4 um as
+before. Every landing is then 0.6 um tall, and the placed IR estimate on
+r32's placement reads 2.25% and 1.73% against 2.27% and 1.83% with the
+former straps (trials r33b and r33c in the record of run r32); the
+landings block about 11% of the M6 tracks over the macros (15% at 0.8 um).
 
 The eight 256x64 macros draw 8 x 2.5 = 20 mW in the two rows of 95 x 42 um,
 about 8,000 um2, which is 2.5 W/mm2. The two 64x28 macros add 2 mW. IR drop is

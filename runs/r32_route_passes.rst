@@ -177,8 +177,8 @@ route on shift paths between the register tree and the gated branches
 (section 2), and it is the "up to 80 ps of hold" between the repair session
 and a fresh one noted in ``cts_report.tcl``.
 
-The order is fixed in the five scripts in the commit after this record;
-run r33a (section 6) shows the tree stage and global route with it.
+The order is fixed in the five scripts in commit d38f15a; trial r33a
+(section 6) shows the tree stage and global route with it.
 
 5. ECO trial on r32's routed database (r32e)
 --------------------------------------------
@@ -203,7 +203,77 @@ reroute. Next: keep the guides of the nets that the repair did not touch
 (no whole global route), or route only the changed nets with the others
 held, and give the stage the router's 12 threads.
 
-6. Not run or not checked
+6. Trials after the run
+-----------------------
+
+r33a: the order fix of section 4 (commit d38f15a), made from r32's placement
+(the same netlist, placement and tree-builder run) through the tree's repair,
+its hold repair and the global route, 8 threads, in a build folder of its
+own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r31/r32 (clock wires left out)
+     - r33a (clock wires estimated)
+   * - hold before the tree's repair, SS and FF (TNS)
+     - -80.3 ps (-6.3 ns), -61.4 ps (-13.3 ns)
+     - -93.4 ps (-75.7 ns), -75.4 ps (-118.3 ns)
+   * - buffers ahead of the clock gates; ungated registers' arrival (SS)
+     - 163; 292.8 to 334.8 ps
+     - 56; 432.9 to 480.7 ps
+   * - after the tree stage: setup SS, hold SS and FF
+     - hold -6.4 and -17.0 ps (fresh session, no clock wires)
+     - setup -0.2 ps, hold +17.7 and +8.3 ps
+   * - hold buffers, clock cells at the tree stage
+     - 6,711, 1,409
+     - 6,114, 1,302
+   * - global route: overflowed edges, clock rules dropped
+     - 11 (total 15), 1
+     - 4, 0 (231 trunk nets keep theirs)
+   * - timing at global route: setup SS, hold FF
+     - -128.7 ps, -38.1 ps (no clock wires)
+     - -154.3 ps, -37.1 ps
+
+The repair now sees the real skew and needs fewer hold buffers. Hold still
+falls by about 45 ps at FF between the tree stage and the global route;
+that and setup are for the repair after the route. r33a was not routed in
+detail.
+
+r33b and r33c: the M6.W.2 markers of section 2. A scratch rebuild of the
+grid on r32's placed database (the flow's own ``power.tcl`` with the settings
+changed) listed the M6 boxes of every supply via: under the 1.6 um core M8
+straps 1,680 stacks land on M6 1.536 um tall, under the 0.8 um macro straps
+768 land 0.756 um tall, both over the deck's 0.64 um. With every M8 strap at
+0.6 um all 4,352 landings are 0.6 um tall. The placed IR estimate (``make
+ir-estimate``'s analysis on the rebuilt grid):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - M8 straps (core; filter macros)
+     - VDD
+     - VSS
+   * - 1.6 um at 10.8 um; 0.8 um at 5.4 um (r32)
+     - 2.27%
+     - 1.83%
+   * - 0.6 um at 5.4 um; 0.6 um at 5.4 um
+     - 2.44%
+     - 1.96%
+   * - 0.6 um at 3.6 um; 0.6 um at 3.6 um (r33b)
+     - 2.22%
+     - 1.69%
+   * - 0.6 um at 3.6 um; 0.6 um at 5.4 um (r33c)
+     - 2.25%
+     - 1.73%
+
+r33c's straps are in the flow from the commit after d38f15a. Their DRC
+and routed drop have not been run: the next whole run shows both.
+
+7. Not run or not checked
 -------------------------
 
 - The floorplan check and the crossing table were not run on r32.

@@ -58,9 +58,13 @@ set row_min_width           2.16
 # (run r30, trials r30c and r30d). M9 is the thin top layer, so its pitch
 # sets most of the drop between the bumps: at the widest strap (2.0 um) and the
 # spacing of before, a pair every 4.8 um covers M9 and cut the placed estimate
-# on r28's placement from 2.66/2.69% to 2.28/1.81% (run r29, trial r29c). The filter macros get twice the
-# core's M8 straps at half the width, because each M5 to M8 stack lands on M6
-# across its strap's width and M6 is the only horizontal layer over the rows.
+# on r28's placement from 2.66/2.69% to 2.28/1.81% (run r29, trial r29c). Each
+# M5 to M8 stack lands on M6 across its M8 strap's width, and the deck allows
+# M6 at most 0.64 um across (M6.W.2), so every M8 strap is 0.6 um wide: in the
+# core at 3.6 um (1.6 um at 10.8 um before, 456 M6.W.2 markers in r32), over
+# the filter macros, where M6 is the only horizontal layer for the data, at
+# 5.4 um (0.8 um before). Placed estimate on r32's placement 2.25/1.73%
+# against 2.27/1.83% (trials r33b and r33c, record of run r32).
 # Vias from M5 up to M8 and from M8 to M9 are spread to the cut pitches that
 # the ASAP7 deck accepts.
 set power_pin_layer         M9
@@ -68,9 +72,9 @@ set rail_width              0.018
 set m5_strap                {0.12 0.072 5.4}
 set m5_east_offset          84.0
 set m6_strap                {0.288 0.096 5.4}
-set m8_strap                {1.6 0.4 10.8}
+set m8_strap                {0.6 0.4 3.6}
 set m9_strap                {2.0 0.4 4.8}
-set macro_m8_strap          {0.8 0.4 5.4}
+set macro_m8_strap          {0.6 0.4 5.4}
 set m5_m8_cut_pitch         0.078
 set m8_m9_cut_pitch         0.114
 set bump_pitch              40.0

@@ -96,6 +96,12 @@ Open, each with its figure in `signoff/pending`:
   reroute took 12.6 minutes for a tenth of one pass and was stopped; it is
   not part of `make signoff`. Timing repair at global route stops in its
   incremental route (GRT-0232).
+- Changed after r32 and not yet run through a whole route: the tree stage,
+  its hold repair and the timing at global route now estimate the clock
+  with its wires (trial r33a: hold met at the tree stage, 4 overflowed edges
+  at global route, every clock rule kept), and every M8 strap is 0.6 um wide
+  so that the M5-to-M8 stacks' M6 landings keep within the deck's 0.64 um
+  (trial r33c: placed drop 2.25% and 1.73%). Both are in the record of r32.
 - Utilization: the fixed core is 50.6% used at placement against 52%, because
   the one-round synthesis took about 8,600 cells out after the outline was
   frozen. The project's floorplan check fails on it, and CI reports it as a
