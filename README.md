@@ -108,10 +108,11 @@ Open, each with its figure in `signoff/pending`:
   listed miss (`tests/ci_misses.tsv`).
 - No whole `make signoff` has passed, and release 1.0 is not made.
 
-A clean-clone `.ci/run` of 929de55 (run r31's figures and models) with an
-empty HOME took 10 minutes on the machine and ended with 14 steps passed, 0
-failed, and the floorplan check as its one listed miss (utilization 50.61%
-at placement). e9b1697 gave the same in 9.5 minutes.
+A clean-clone `.ci/run` of 40ee4c9 (run r32's figures and models, the
+clock-wire fix and the 0.6 um M8 straps) with an empty HOME took 11 minutes
+on the machine and ended with 14 steps passed, 0 failed, and the floorplan
+check as its one listed miss (utilization 50.61% at placement). 929de55 gave
+the same in 10 minutes.
 
 The history of earlier runs and of what was closed when is in
 [runs/history.rst](runs/history.rst).
