@@ -273,6 +273,16 @@ ir-estimate``'s analysis on the rebuilt grid):
 r33c's straps are in the flow from the commit after d38f15a. Their DRC
 and routed drop have not been run: the next whole run shows both.
 
+r33d: the timing repair at global route (``route_repair_timing`` 1), on
+r33a's tree, with r33a's flow otherwise, 12 threads. The repair and its
+incremental global route finished (no GRT-0232); the route ended with 0
+overflowed edges and every clock rule kept. At global route setup went from
+-154.3 ps to -24.5 ps at SS (TNS -25.6 ns to -0.29 ns), and hold from -6.9
+and -37.1 ps to +24.1 and +6.6 ps at SS and FF (77 buffers inserted, 1,279
+cells resized, 1 hold buffer). The stage took 16 minutes. The repair is
+switched on in the flow from the commit after 40ee4c9. r33d was not routed
+in detail.
+
 7. Not run or not checked
 -------------------------
 

@@ -22,13 +22,14 @@ set route_allow_overflow    1
 set route_iterations        5
 # With the snoop tracker's CAM in its region (run r27) the placed design routes
 # with an overflow of 34 against 2,074 before, so every clock net keeps the
-# tree's rule. The repair at global route stays off: in r27 its incremental
-# route stopped the stage with GRT-0232 on the 9 edges left, after the first
-# repair pass had dropped four more clock rules. Up to r26, with more
-# overflow, the repair made no move in 30 minutes. The routed database is
-# repaired by the ECO stage instead.
+# tree's rule. The repair at global route was off from r27 to r32: in r27 its
+# incremental route stopped the stage with GRT-0232 on the 9 edges left. With
+# the clock wires in the estimate (trial r33a, record of run r32) the global
+# route leaves 4 overflowed edges, and the repair (trial r33d) ended with 0,
+# every clock rule kept, setup -154.3 -> -24.5 ps at SS and hold met at both
+# corners, in 16 minutes on 12 threads.
 set ndr_trunk_levels        all
-set route_repair_timing     0
+set route_repair_timing     1
 
 # ---------------------------------------------------------------- shared by the routing stages
 # Routing layers and each layer's global-route adjustment, set after the

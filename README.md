@@ -94,8 +94,10 @@ Open, each with its figure in `signoff/pending`:
   SS): nothing repairs the routed design. The ECO stage (`make eco`)
   repaired r32 to -46.4 ps setup and 382 slew pins on estimates, but its
   reroute took 12.6 minutes for a tenth of one pass and was stopped; it is
-  not part of `make signoff`. Timing repair at global route stops in its
-  incremental route (GRT-0232).
+  not part of `make signoff`. Timing repair at global route, off since r27
+  (GRT-0232), is on again: on r33a's tree it took setup at global route
+  from -154.3 to -24.5 ps and met hold, with 0 overflowed edges (trial
+  r33d); not yet routed in detail.
 - Changed after r32 and not yet run through a whole route: the tree stage,
   its hold repair and the timing at global route now estimate the clock
   with its wires (trial r33a: hold met at the tree stage, 4 overflowed edges
