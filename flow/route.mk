@@ -13,6 +13,7 @@ CLOCK_SPEF   ?=
 GDS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 ROUTE_SETTINGS := flow/pnr/route_settings.tcl
 DROUTE_SETTINGS := flow/pnr/droute_settings.tcl
+ECO_SETTINGS := flow/pnr/eco_settings.tcl
 
 .PHONY: cts global-route detailed-route eco final gds views views-update clock-check clock-check-selftest \
         overflow-map overflow-map-selftest
@@ -20,7 +21,7 @@ DROUTE_SETTINGS := flow/pnr/droute_settings.tcl
 cts: $(PNR_REPORTS)/cts.rpt                                  ## clock trees, SRAM clock pins on leaves, timing repair at both corners
 global-route: $(PNR_DIR)/5_1_groute.odb                      ## global route without overflow, antenna check, timing repair
 detailed-route: $(PNR_DIR)/5_2_route.odb                     ## detailed route
-eco: $(PNR_DIR)/5_3_eco.odb                                  ## setup, hold, slew and capacitance repair on the routed database, routed again (not yet part of make signoff)
+eco: $(PNR_DIR)/5_3_eco.odb                                  ## setup and hold repair on the routed database by threshold-voltage swaps
 final: $(PNR_DIR)/6_final.odb                                ## fill, final database, netlist, SDC and SPEF of each corner
 gds: $(PNR_DIR)/6_final.gds                                  ## final layout merged with the cell layouts
 
@@ -70,15 +71,14 @@ $(PNR_DIR)/5_2_route.odb: flow/pnr/route_detail.tcl $(PNR_DIR)/5_1_groute.odb $(
 
 FINAL_FILES := $(addprefix $(PNR_DIR)/6_final,.def .v .sdc _slow.spef _fast.spef)
 
-# The ECO stage is not yet a prerequisite of the final stage. On the routed
-# database of r26, with about 130,000 violations left by the first pass, its
-# detailed route grew past the machine's 47 GB and was killed, after reporting
-# pins without access points (DRT-1231).
-$(PNR_DIR)/5_3_eco.odb: flow/pnr/eco.tcl $(PNR_DIR)/5_2_route.odb $(PNR_SDC) $(PNR_COMMON) $(ROUTE_SETTINGS) $(DROUTE_SETTINGS)
+# The ECO changes only cells' threshold-voltage flavours, so the wires stay.
+# A reroute of the changed nets visited every clip of the die and took 12.6
+# minutes for a tenth of one pass (trial r32e).
+$(PNR_DIR)/5_3_eco.odb: flow/pnr/eco.tcl $(PNR_DIR)/5_2_route.odb $(PNR_SDC) $(PNR_COMMON) $(ECO_SETTINGS)
 	$(call route_step,5_3_eco,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
 
 # ---------------------------------------------------------------- final layout
-$(PNR_DIR)/6_final.odb: flow/pnr/finish.tcl $(PNR_DIR)/5_2_route.odb $(PNR_SDC) $(PNR_COMMON)
+$(PNR_DIR)/6_final.odb: flow/pnr/finish.tcl $(PNR_DIR)/5_3_eco.odb $(PNR_SDC) $(PNR_COMMON)
 	$(call route_step,6_final,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
 
 $(FINAL_FILES): $(PNR_DIR)/6_final.odb

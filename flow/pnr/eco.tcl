@@ -1,23 +1,23 @@
 # -----------------------------------------------------------------------------
-# eco.tcl : timing and electrical repair on the routed database
+# eco.tcl : threshold-voltage ECO on the routed database
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
-source [file join $flow_dir route_settings.tcl]
-source [file join $flow_dir droute_settings.tcl]
+source [file join $flow_dir eco_settings.tcl]
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 open_stage [file join $pnr_dir 5_2_route.odb]
 set reports [file join $pnr_dir reports]
 file mkdir $reports
 set block [ord::get_db_block]
 
-route_layers
-
 # ---------------------------------------------------------------- extracted timing
-# Repair reads the routed wires' parasitics. Nets that it changes fall back to
-# estimates until they are routed again.
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
+
+# The estimate is set to placement before the extracted parasitics are read
+# over it, so that no step asks the global router, which is not set up on a
+# database read from disk (repair_timing crashed there in addDirtyNet).
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $::tech(platform_dir) rcx_patterns.rules]
 set spef [file join $pnr_dir 5_3_eco_in.spef]
@@ -40,106 +40,145 @@ proc eco_line {stage} {
 eco_line "routed"
 
 # ---------------------------------------------------------------- snapshot
-# Each instance's master and place, and each net's pins, so that only the
-# cells and nets that repair touches are placed and routed again.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-  return [lsort $pins]
+proc flavourless {master} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} $master ""]
 }
-set before_cells [dict create]
+
+set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
-    [$inst getPlacementStatus]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-set before_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set before_nets [$net getName] [net_pins $net]
+set nets_before [llength [$block getNets]]
+
+# ---------------------------------------------------------------- setup
+# Only the threshold voltage changes. Every flavour of a cell has the same
+# layout apart from its implant, so the routed wires stay as they are. Each
+# round moves every cell of a failing path to the next faster flavour while
+# hold through it keeps the margin. The swaps are made here rather than by
+# repair_timing, whose swaps crashed in the global router's callback
+# (addDirtyNet, signal 11) on the routed database.
+proc faster {master} {
+  if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} { return ${base}_ASAP7_75t_L }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return ${base}_ASAP7_75t_SL }
+  return ""
 }
 
-# ---------------------------------------------------------------- repair
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-repair_timing -hold -hold_margin $hold_margin
-eco_line "repaired, changed nets estimated"
+proc slower {master} {
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} { return ${base}_ASAP7_75t_L }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return ${base}_ASAP7_75t_R }
+  return ""
+}
 
-# ---------------------------------------------------------------- legal placement
-# Cells that repair left alone are locked, so that the placer moves only new
-# and resized ones.
-set locked {}
+proc usable {master} {
+  return [expr {$master ne "" && [llength [get_lib_cells -quiet */$master]] > 0 && $master ni $::tech(dont_use)}]
+}
+
+# The output pins of each path are listed before any slack is asked for,
+# since a slack query can update the timing and free the paths (signal 11).
+proc path_outputs {ends} {
+  set paths {}
+  foreach path_end $ends {
+    set outputs {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} { lappend outputs [get_full_name $pin] }
+    }
+    lappend paths $outputs
+  }
+  return $paths
+}
+
+set setup_swaps 0
+for {set round 0} {$round < $eco_setup_rounds} {incr round} {
+  set chosen [dict create]
+  set ends [find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
+    -group_path_count $eco_setup_paths -endpoint_path_count 1]
+  set paths [path_outputs $ends]
+  foreach outputs $paths {
+    foreach pin_name $outputs {
+      set pin [get_pins $pin_name]
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[dict exists $chosen $name]} continue
+      set to [faster [get_property $cell ref_name]]
+      if {![usable $to]} continue
+      if {[get_property $pin slack_min] < $eco_hold_keep} continue
+      dict set chosen $name $to
+    }
+  }
+  if {![dict size $chosen]} break
+  dict for {name to} $chosen {
+    replace_cell [get_cells $name] $to
+    incr setup_swaps
+  }
+  eco_line "setup round $round, [dict size $chosen] swaps"
+}
+
+# ---------------------------------------------------------------- hold
+# On each path that is too fast, the cell with the most setup slack at its
+# output, the launching register included, moves to the next slower flavour
+# while setup through it keeps the margin. Shift paths often have no cell
+# but the register, so buffers would mean routing again.
+set hold_swaps 0
+for {set round 0} {$round < $eco_hold_rounds} {incr round} {
+  set chosen [dict create]
+  foreach corner {fast slow} {
+    set ends [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 \
+      -group_path_count $eco_hold_paths -endpoint_path_count 1]
+    foreach outputs [path_outputs $ends] {
+      set best ""
+      set best_slack $eco_setup_keep
+      foreach pin_name $outputs {
+        set pin [get_pins $pin_name]
+        set cell [get_cells -of_objects $pin]
+        set to [slower [get_property $cell ref_name]]
+        if {![usable $to]} continue
+        set slack [get_property $pin slack_max]
+        if {$slack > $best_slack} {
+          set best [get_full_name $cell]
+          set best_slack $slack
+          set best_to $to
+        }
+      }
+      if {$best ne ""} { dict set chosen $best $best_to }
+    }
+  }
+  if {![dict size $chosen]} break
+  dict for {name to} $chosen {
+    replace_cell [get_cells $name] $to
+    incr hold_swaps
+  }
+  eco_line "hold round $round, [dict size $chosen] swaps"
+}
+
+# ---------------------------------------------------------------- check
+# Anything beyond a change of flavour would need placement and routing again.
+set swapped [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_cells $name]} continue
-  lassign [dict get $before_cells $name] master location orient status
-  if {[[$inst getMaster] getName] eq $master && $status ne "FIRM" && $status ne "LOCKED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  if {![dict exists $before $name]} { error "eco: $name was added" }
+  lassign [dict get $before $name] master location orient
+  set now [[$inst getMaster] getName]
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} { error "eco: $name moved" }
+  if {$now eq $master} continue
+  if {[flavourless $now] ne [flavourless $master]} { error "eco: $name changed from $master to $now" }
+  dict incr swapped "[regsub {^.*_} $master {}] to [regsub {^.*_} $now {}]"
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-global_connect
-check_supply_pins
+if {[llength [$block getInsts]] != [dict size $before]} { error "eco: cells were removed" }
+if {[llength [$block getNets]] != $nets_before} { error "eco: nets were added or removed" }
+set line "eco: flavour swaps:"
+dict for {change count} $swapped { append line " $change $count," }
+puts [string trimright $line ","]
 
-# ---------------------------------------------------------------- changed wires
-# A net whose pins changed, or whose cells changed master or place, loses its
-# wires and is routed again.
-set changed_cells 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before_cells $name] && [lrange [dict get $before_cells $name] 0 2] eq $now} continue
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
-  }
+# ---------------------------------------------------------------- extracted again
+# Repair times the nets around a swapped cell on estimates, so the result is
+# read from a fresh extraction.
+extract_parasitics -ext_model_file [file join $::tech(platform_dir) rcx_patterns.rules]
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
 }
-set destroyed 0
-set new_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $before_nets $name]} { incr new_nets }
-  if {![dict exists $touched $name] && [dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_pins $net]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "eco: $changed_cells cells new, resized or moved, $new_nets new nets, wires of $destroyed nets removed"
-
-# ---------------------------------------------------------------- route again
-# The incremental global route, started on a database read from disk, had not
-# ended after 22 minutes on r24's routed database, even with five extra
-# iterations, so the guides are made again by a whole global route as in the
-# routing stage. The detailed router then routes the nets without wires.
-set congestion_report [file join $reports eco_congestion.rpt]
-file delete -force $congestion_report
-set options [list -congestion_iterations $route_iterations]
-if {$route_allow_overflow} { lappend options -allow_congestion }
-pin_access
-global_route -congestion_report_file $congestion_report {*}$options
-detailed_route -output_drc [file join $reports eco_drc.rpt] -droute_end_iter $droute_end_iteration -verbose 1
-
-set violations [detailed_route_num_drvs]
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} { incr unrouted }
-}
-puts "eco: $violations router violations, $unrouted unrouted nets"
-report_design_area
+eco_line "extracted again"
 
 save_stage 5_3_eco
 file delete $spef
-if {$unrouted > 0} {
-  error "eco: $unrouted nets have no wires"
-}

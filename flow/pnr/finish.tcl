@@ -4,7 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
-open_stage [file join $pnr_dir 5_2_route.odb]
+open_stage [file join $pnr_dir 5_3_eco.odb]
 set reports [file join $pnr_dir reports]
 file mkdir $reports
 
