@@ -28,12 +28,17 @@ gds: $(PNR_DIR)/6_final.gds                                  ## final layout mer
 # A step's own summary lines follow the wrapper's error lines.
 define route_step
 $(call pnr_step,$(1),$(2))
-	@grep -hE "^(cts|sram_clocks|route|eco|finish|gds|views):" $(PNR_DIR)/logs/$(1).log || true
+	@grep -hE "^(cts|clock_gate_split|sram_clocks|route|eco|finish|gds|views):" $(PNR_DIR)/logs/$(1).log || true
 endef
 
 # ---------------------------------------------------------------- clock tree
-$(PNR_DIR)/4_1_sram_off.odb: scripts/sram_clocks.py $(PNR_DIR)/3_place.odb $(PNR_COMMON)
-	$(call route_step,4_1_sram_off,$(PNR_PYTHON) $< detach $(PNR_DIR)/3_place.odb $@ \
+# A clock gate whose registers are spread out gets a copy for each group of
+# them, so that its branch of the tree stays local.
+$(PNR_DIR)/4_0_gates.odb: scripts/clock_gate_split.py $(PNR_DIR)/3_place.odb $(PNR_COMMON)
+	$(call route_step,4_0_gates,$(PNR_PYTHON) $< $(PNR_DIR)/3_place.odb $@)
+
+$(PNR_DIR)/4_1_sram_off.odb: scripts/sram_clocks.py $(PNR_DIR)/4_0_gates.odb $(PNR_COMMON)
+	$(call route_step,4_1_sram_off,$(PNR_PYTHON) $< detach $(PNR_DIR)/4_0_gates.odb $@ \
 	  --listing $(PNR_DIR)/4_1_sram_clocks.txt)
 
 $(PNR_DIR)/4_2_tree.odb: flow/pnr/cts.tcl $(PNR_DIR)/4_1_sram_off.odb $(PNR_SDC) $(PNR_COMMON)

@@ -145,6 +145,15 @@ set register_pattern        {^(SDFH|DFFH)}
 set sram_clock_pin          clk
 set sram_leaf_distance      40.0
 set clock_gate_pattern      {^ICG}
+set clock_gate_output       GCLK
+# A gate's registers are split into groups of at most 32 within 40 um (half
+# perimeter), each behind its own copy of the gate. A snoop CAM entry's gate
+# clocked 48 registers spread over 200 um, and they came last in the tree.
+# With the copies the tree stage on r34's placement read 41.5 ps of skew
+# against 131.9 ps (trial r34a).
+set clock_gate_registers    32
+set clock_gate_span         40.0
+set clock_gate_least        4
 set gate_delay_buffer       BUFx4_ASAP7_75t_L
 set gate_balance_threshold  10.0
 set gate_delay_step         20.0
