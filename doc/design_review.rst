@@ -205,10 +205,17 @@ unless the interface document is named.
        fabric waits for snoop data that never comes.
      - low
      - Open. A device keeping the link protocol marks only write-pull data
-       bogus, so the case needs a faulty device. The response for that case is
-       not yet decided.
-     - No test covers it. ``test=snoop_hit`` drops bogus forwarded data only
-       for a back-snoop, which sends no ``fab_srsp``.
+       bogus, so the case needs a faulty device. The frozen design sends
+       ``fab_srsp`` RspIFwdM and no ``fab_wdat``, writes I into the way and
+       frees the entry (interface document, section 7.2). Which response the
+       fabric should get, and how it stops waiting, is not yet decided.
+     - ``test=snoop_hit``, four trials of a host SnpInv answered RspIFwdM
+       with bogus data, sent with, before and after the response, three of
+       them with a read of the line close behind. Each checks ``fab_srsp``
+       RspIFwdM 5 cycles after ``d2h_rsp``, no ``fab_wdat``, the read's
+       ``fab_req`` or a snoop miss of the line, and traffic of other lines
+       passing meanwhile. The bench's fabric waits for the data until the
+       trial gives the snoop up.
    * - 18
      - The device holds X modified, and SnpData X waits in the entry of its
        read. When the read retires, the snoop has no snoop tracker entry until

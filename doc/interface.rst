@@ -1046,6 +1046,13 @@ passes with the data, and bogus data is dropped. ``fab_srsp`` and ``fab_wdat``
 of one snoop may leave in either order. The way is then updated as in section
 5.3, and the entry frees when the response and any data have left.
 
+A faulty device may answer RspIFwdM with its data marked bogus. The block then
+sends ``fab_srsp`` RspIFwdM and nothing on ``fab_wdat``, updates the way as
+for a good answer, and frees the entry once the response has left and the data
+has been dropped. A fabric that waits for the announced data therefore waits
+until it gives the snoop up. What the fabric should receive instead is not yet
+specified.
+
 A snoop whose line has a request tracker entry or an outstanding back-snoop
 may first wait, as section 10 gives.
 

@@ -506,6 +506,9 @@ module cxlha_tb;
     device.bogus_forward[line] = 1;
     request_line(D2H_RDSHARED, line_at(302, 5));
 
+    // host snoops answered with bogus forwarded data
+    run_bogus_snoops();
+
     // responses and data that name no waiting entry are dropped
     device.inject_response(12'h05F, D2H_RSPIHITI);
     device.inject_data(12'h03E, 0);
@@ -595,6 +598,152 @@ module cxlha_tb;
     device.snoop_delay_min = 1;
     device.snoop_delay_max = 40;
     wait_idle(3000);
+  endtask
+
+  // ---------------------------------------------------------------- bogus data of a host snoop
+  // A faulty device answers a host SnpInv of a clean line RspIFwdM and marks
+  // its data bogus. The block drops the data and still sends fab_srsp
+  // RspIFwdM, so the fabric model waits for snoop data that never comes. Each
+  // trial gives that snoop up, as a fabric time-out would, once traffic of
+  // other lines has passed, and then uses the line again.
+  localparam int BOGUS_SETS      = 720;
+  localparam int BOGUS_DELAY     = 6;
+  localparam int BOGUS_READ_LEAD = 3;
+
+  // Edges of the frozen design, which the specification leaves open
+  localparam int BOGUS_SNOOP_TO_DEVICE  = 9;
+  localparam int BOGUS_RESPONSE_TO_SRSP = 5;
+
+  task automatic run_bogus_snoops();
+    device.snoop_delay_min = BOGUS_DELAY;
+    device.snoop_delay_max = BOGUS_DELAY;
+
+    // data with the response, data first, data last, then no read behind.
+    // The last argument is the frozen lag from fab_srsp to the read's fab_req.
+    bogus_snoop_trial(BOGUS_SETS, 0, 0, 1, 10);
+    bogus_snoop_trial(BOGUS_SETS + 4, 4, 0, 1, 10);
+    bogus_snoop_trial(BOGUS_SETS + 8, 0, 6, 1, 12);
+    bogus_snoop_trial(BOGUS_SETS + 12, 0, 0, 0, 0);
+
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 40;
+  endtask
+
+  // X is the snooped line, Z and W are lines of the same bank that pass
+  // while the fabric waits for the snoop data of X.
+  task automatic bogus_snoop_trial(int set, int response_lag, int data_lag, bit with_read, int read_lag);
+    logic [39:0] line;
+    logic [39:0] other;
+    logic [39:0] fresh;
+    longint      base;
+    longint      device_snoop;
+    longint      response;
+    longint      data;
+    longint      srsp;
+    longint      read;
+    longint      writes;
+    int          srsp_index;
+    int          rid;
+    logic [31:0] status;
+    string       what;
+    string       problem;
+
+    line  = line_at(set, 1);
+    other = line_at(set + 64, 1);
+    fresh = line_at(set + 64, 2);
+    what  = $sformatf("bogus snoop data, response lag %0d, data lag %0d", response_lag, data_lag);
+    if (with_read)
+      what = {what, ", read of X behind"};
+    request_line(D2H_RDOWN, line);
+    request_line(D2H_RDOWN, other);
+    wait_cycles(20);
+
+    // snoop of X, the read of X close behind
+    window_begin();
+    window_label[line]  = "X";
+    window_label[other] = "Z";
+    window_label[fresh] = "W";
+    device.bogus_forward[line] = 1;
+    device.response_lag = response_lag;
+    device.forward_lag  = data_lag;
+    writes = out_transfers[5];
+    fabric.send_snoop(FAB_SNPINV, line);
+    if (with_read)
+      device.push_request(D2H_RDOWN, line, BOGUS_READ_LEAD);
+    `TB_WAIT(window_find(W_FAB_SRSP, line) >= 0 && window_find(W_D2H_DATA, line) >= 0 &&
+             (!with_read || window_find(W_FAB_REQ, line) >= 0), 300, {what, ": the answer to the snoop of X"})
+    device.response_lag = 0;
+    device.forward_lag  = 0;
+
+    // other lines pass while the fabric waits
+    snoop_line(FAB_SNPDATA, other);
+    device.push_request(D2H_RDSHARED, fresh);
+    `TB_WAIT(refm.find_request(fresh) >= 0 && refm.reqs[refm.find_request(fresh)].done, 300,
+             {what, ": the read of W"})
+    if (!fabric.snoop_waits_for_data(line))
+      fail("snoop_hit", {what, ": the fabric no longer waits for snoop data of X"});
+    rid = refm.find_request(line);
+    if (with_read && (rid < 0 || refm.reqs[rid].cmp_seen))
+      fail("snoop_hit", {what, ": the read of X was completed while its snoop waited for data"});
+
+    // the snoop given up, then the read of X or a second snoop
+    if (!fabric.abandon_snoop(line))
+      fail("snoop_hit", {what, ": no snoop of X waits for data"});
+    if (with_read) begin
+      `TB_WAIT(device.idle(), 300, {what, ": the read of X"})
+    end else begin
+      wait_cycles(20);
+      snoop_line(FAB_SNPINV, line);
+      if (refm.last_miss_latency != 5)
+        fail("snoop_hit", $sformatf("%s: second snoop of X answered in %0d cycles, expected a miss in 5", what,
+                                    refm.last_miss_latency));
+    end
+    wait_cycles(8);
+    reg_read(REG_STATUS, status);
+    if (status[21:8] != '0)
+      fail("snoop_hit", $sformatf("%s: STATUS reads %h after the snoop, expected no entry in use", what, status));
+
+    // port edges of the snoop
+    base         = window_edge(W_FAB_SNP, line);
+    device_snoop = window_edge(W_H2D_REQ, line);
+    response     = window_edge(W_D2H_RSP, line);
+    data         = window_edge(W_D2H_DATA, line);
+    srsp_index   = window_find(W_FAB_SRSP, line);
+    srsp         = srsp_index < 0 ? -1 : window_log[srsp_index].sampled;
+    read         = window_edge(W_FAB_REQ, line);
+    problem      = "";
+    if (device_snoop - base != BOGUS_SNOOP_TO_DEVICE)
+      problem = $sformatf("h2d_req %0d edges after fab_snp, expected %0d", device_snoop - base,
+                          BOGUS_SNOOP_TO_DEVICE);
+    else if (data - response != data_lag - response_lag)
+      problem = "the device's response and data were not sampled at the intended lag";
+    else if (window_log[window_find(W_D2H_DATA, line)].opcode != 1)
+      problem = "the device's data was not marked bogus";
+    else if (window_log[srsp_index].opcode != FAB_RSPIFWDM)
+      problem = $sformatf("fab_srsp %s, expected RspIFwdM", fab_srsp_name(window_log[srsp_index].opcode));
+    else if (srsp - response != BOGUS_RESPONSE_TO_SRSP)
+      problem = $sformatf("fab_srsp %0d edges after d2h_rsp, expected %0d", srsp - response, BOGUS_RESPONSE_TO_SRSP);
+    else if (out_transfers[5] != writes || window_count(W_SNOOP_DATA, line) != 0)
+      problem = $sformatf("%0d fab_wdat transfers left, expected none", out_transfers[5] - writes);
+    else if (with_read && window_edge(W_D2H_REQ, line) - base != BOGUS_READ_LEAD)
+      problem = "the read of X was not sampled at the intended lead";
+    else if (with_read && read - srsp != read_lag)
+      problem = $sformatf("fab_req of X %0d edges after fab_srsp, expected %0d", read - srsp, read_lag);
+    else if (window_count(W_H2D_REQ, line) != 1)
+      problem = $sformatf("%0d h2d_req of X, expected 1", window_count(W_H2D_REQ, line));
+    if (problem != "")
+      fail("snoop_hit", $sformatf("%s: %s; %s", what, problem, window_story(base)));
+    $display("NOTE snoop_hit %s: %s", what, window_story(base));
+
+    // X used again, with good data
+    if (!with_read)
+      request_line(D2H_RDOWN, line);
+    device.make_dirty(line);
+    snoop_line(FAB_SNPINV, line);
+    if (window_count(W_SNOOP_DATA, line) != 1)
+      fail("snoop_hit", $sformatf("%s: snoop of X modified sent %0d lines of snoop data, expected 1; %s", what,
+                                  window_count(W_SNOOP_DATA, line), window_story(base)));
+    window_on = 0;
   endtask
 
   // ---------------------------------------------------------------- host snoop rounds
@@ -2685,6 +2834,15 @@ module cxlha_tb;
     int i;
     i = window_find(port, line);
     return i < 0 ? -1 : window_log[i].sampled;
+  endfunction
+
+  function automatic int window_count(window_port_e port, logic [39:0] line);
+    int count;
+    count = 0;
+    foreach (window_log[i])
+      if (window_log[i].port == port && window_log[i].line == line)
+        count++;
+    return count;
   endfunction
 
   function automatic string signed_text(longint value);

@@ -438,7 +438,7 @@ module cxlha_tb_device
       data.data   = line_pattern(job.addr, 32'hB0B0);
       data.poison = 0;
       data.bogus  = 1;
-      data.due    = now;
+      data.due    = now + forward_lag;
       data_jobs.push_back(data);
       bogus_forward.delete(job.addr);
       if (cache.exists(job.addr))

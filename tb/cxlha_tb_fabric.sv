@@ -196,6 +196,27 @@ module cxlha_tb_fabric
     return line_snooped.exists(addr);
   endfunction
 
+  // A snoop whose response announced data that has not come
+  function automatic bit snoop_waits_for_data(logic [39:0] addr);
+    foreach (snoops[h])
+      if (snoops[h].open && snoops[h].addr == addr && snoops[h].rsp_seen && snoops[h].data_expected &&
+          !snoops[h].data_seen)
+        return 1;
+    return 0;
+  endfunction
+
+  // Closes such a snoop without its data, as a fabric time-out would. No
+  // time-out is specified, so only a test calls this.
+  function automatic bit abandon_snoop(logic [39:0] addr);
+    foreach (snoops[h])
+      if (snoops[h].open && snoops[h].addr == addr && snoops[h].rsp_seen && snoops[h].data_expected &&
+          !snoops[h].data_seen) begin
+        close_snoop(10'(h));
+        return 1;
+      end
+    return 0;
+  endfunction
+
   function automatic bit idle();
     return reads_open() == 0 && snoop_queue.size() == 0 && line_snooped.num() == 0 && !pair_pending;
   endfunction
