@@ -79,8 +79,11 @@ FINAL_FILES := $(addprefix $(PNR_DIR)/6_final,.def .v .sdc _slow.spef _fast.spef
 # The ECO changes only cells' threshold-voltage flavours, so the wires stay.
 # A reroute of the changed nets visited every clip of the die and took 12.6
 # minutes for a tenth of one pass (trial r32e).
-$(PNR_DIR)/5_3_eco.odb: flow/pnr/eco.tcl $(PNR_DIR)/5_2_route.odb $(PNR_SDC) $(PNR_COMMON) $(ECO_SETTINGS)
+$(PNR_DIR)/5_3_eco_swaps.txt: flow/pnr/eco.tcl $(PNR_DIR)/5_2_route.odb $(PNR_SDC) $(PNR_COMMON) $(ECO_SETTINGS)
 	$(call route_step,5_3_eco,$(ROUTE_RUN) $(PNR_OPENROAD) $<)
+
+$(PNR_DIR)/5_3_eco.odb: scripts/eco_apply.py $(PNR_DIR)/5_3_eco_swaps.txt $(PNR_DIR)/5_2_route.odb $(PNR_COMMON)
+	$(call route_step,5_3_eco_apply,$(PNR_PYTHON) $< $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_3_eco_swaps.txt $@)
 
 # ---------------------------------------------------------------- final layout
 $(PNR_DIR)/6_final.odb: flow/pnr/finish.tcl $(PNR_DIR)/5_3_eco.odb $(PNR_SDC) $(PNR_COMMON)

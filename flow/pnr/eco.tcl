@@ -180,5 +180,16 @@ foreach corner {slow fast} {
 }
 eco_line "extracted again"
 
-save_stage 5_3_eco
+# ---------------------------------------------------------------- swap list
+# Extraction drops the router's patches from the session, so this database is
+# not saved. The swaps are written out and made on the routed database by
+# scripts/eco_apply.py (run r35 lost 14 wires and broke V1.M2.EN.2 17,634
+# times when this session's database was saved).
+set listing [open [file join $pnr_dir 5_3_eco_swaps.txt] w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [[$inst getMaster] getName]
+  if {$now ne [lindex [dict get $before $name] 0]} { puts $listing "$name $now" }
+}
+close $listing
 file delete $spef
