@@ -850,11 +850,11 @@ The grid's straps are listed below as width, spacing and pitch in um.
      - 0.288, 0.096, 5.4
      - outside the macro rows
    * - M8, core
-     - 1.6, 0.4, 10.8
-     -
+     - 0.6, 0.4, 3.6
+     - 1.6, 0.4, 10.8 up to run r32
    * - M8, over the 256x64 macros
-     - 0.8, 0.4, 5.4
-     - twice the core's straps at half the width
+     - 0.6, 0.4, 5.4
+     - 0.8 um wide up to run r32
    * - M9
      - 2.0, 0.4, 4.8 (1.6, 0.4, 5.4 up to run r28)
      - bump feeds; widened in run r29 on the placed estimate

@@ -1,13 +1,14 @@
 ==============================
-Project state up to run r21
+Project state at earlier runs
 ==============================
 
 1. Scope
 --------
 
-This is the README's list of what was closed and what was open at commit
-2413524, after run r21, kept here as the project's history. Later runs have
-their own records, and the README holds the present state.
+Sections 2 and 3 are the README's list of what was closed and what was open
+at commit 2413524, after run r21, and section 4 its account after run r32.
+They are kept here as the project's history. Each run has its own record,
+and the README holds the present state.
 
 2. Closed
 ---------
@@ -139,3 +140,67 @@ their own records, and the README holds the present state.
   ``filter_state()``, whose only call passes 0, and the bridge's wait-phase
   error arm, since the register bank never reports an error). Both are
   harmless and left as they are under the freeze.
+
+
+4. Project state at run r32
+---------------------------
+
+The README's account of what was closed and what was open after run r32
+(commit 206c66f), kept here when the README was shortened after run r35.
+
+Closed: specification, interface, design review and integration notes;
+protocol model check; RTL, reference model and self-checking bench with full
+line and branch coverage and every mutant caught but two argued equivalent;
+the filter rebanked onto 256x64 macros with the trace comparison and the shape
+check; synthesis that keeps every RTL register, so that the RTL comparison
+passes; a search address register for each CAM; the fixed outline; scan (16
+chains) with the project's scan shift, four-state and SLVT checks; hand-off
+views built by ``make views``; the global route's overflow, taken from 3,056 to
+19 by holding the snoop tracker's CAM in one placement region (plan, section
+9.1.1; runs r27 and r28); setup at TT and FF on the routed design; static
+IR drop, within 3% on both rails since the wider M9 grid (runs r29 to r32).
+The tree stage's insertion and skew, listed here as closed up to r31, are
+open again: those figures left the clock wires out (run r32, section 4).
+
+Open, each with its figure in ``signoff/pending``:
+
+- Detailed route (review finding 11). ``make signoff`` now runs ten passes
+  (2 hours 47 minutes at 12 threads, 43.9 GB peak of the machine's 47),
+  which leave 162 violations (r32), nearly all at x = 84 to 88 um, y = 78 to
+  84 um, where the second set of M5 straps begins beside the CAM's box.
+  Attempts at the cause: runs r22, r24, r27, r28, r31, and the longer route
+  of r32 (25,059 -> 162). DRC: 553 of the 572 markers beyond a stock block's
+  are the power grid's M5-to-M8 stacks (M6 landing width, V7 enclosure).
+- Clock tree: routed insertion 576 ps and skew 155 ps at SS against 350 and
+  80. The tree stage, its hold repair, the timing at global route and the
+  project's clock check estimated the parasitics while the clocks were
+  still ideal, so the clock wires were left out (r32, section 4); the order
+  is fixed after r32 and has not yet been run through a whole route.
+- Setup at SS (-213.4 ps), hold (-41.0 ps at FF) and slew (5,005 pins at
+  SS): nothing repairs the routed design. The ECO stage (``make eco``)
+  repaired r32 to -46.4 ps setup and 382 slew pins on estimates, but its
+  reroute took 12.6 minutes for a tenth of one pass and was stopped; it is
+  not part of ``make signoff``. Timing repair at global route, off since r27
+  (GRT-0232), is on again: on r33a's tree it took setup at global route
+  from -154.3 to -24.5 ps and met hold, with 0 overflowed edges (trial
+  r33d); not yet routed in detail.
+- Changed after r32 and not yet run through a whole route: the tree stage,
+  its hold repair and the timing at global route now estimate the clock
+  with its wires (trial r33a: hold met at the tree stage, 4 overflowed edges
+  at global route, every clock rule kept), and every M8 strap is 0.6 um wide
+  so that the M5-to-M8 stacks' M6 landings keep within the deck's 0.64 um
+  (trial r33c: placed drop 2.25% and 1.73%). Both are in the record of r32.
+- Utilization: the fixed core is 50.6% used at placement against 52%, because
+  the one-round synthesis took about 8,600 cells out after the outline was
+  frozen. The project's floorplan check fails on it, and CI reports it as a
+  listed miss (``tests/ci_misses.tsv``).
+- No whole ``make signoff`` has passed, and release 1.0 is not made.
+
+A clean-clone ``.ci/run`` of 40ee4c9 (run r32's figures and models, the
+clock-wire fix and the 0.6 um M8 straps) with an empty HOME took 11 minutes
+on the machine and ended with 14 steps passed, 0 failed, and the floorplan
+check as its one listed miss (utilization 50.61% at placement). 929de55 gave
+the same in 10 minutes.
+
+The history of earlier runs and of what was closed when is in
+[runs/history.rst](runs/history.rst).

@@ -9,7 +9,7 @@ Each run that decided something is listed below, failed ones too. Slack is
 setup at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of
 uncertainty, from placement parasitics unless the stage says otherwise. Hold
 is not judged before the clock tree. Only r17, r18, r23, r24, r26, r27, r28,
-r30, r31 and r32 reached detailed routing, and the DRC column gives the router's own count of violations.
+r30, r31, r32 and r34 reached detailed routing, and the DRC column gives the router's own count of violations.
 
 .. list-table::
    :header-rows: 1
@@ -416,11 +416,48 @@ r30, r31 and r32 reached detailed routing, and the DRC column gives the router's
      - r31's (11 edges, total 15)
      - 162 after the tenth pass (22,538 after the third)
      - 13,839 placed
+   * - r34
+     - 0e36b78
+     - ``make signoff`` from an empty build folder at e86463f, 4 h 34 min
+     - -165.9 (final)
+     - -55.2 (final)
+     - -11.7 (SS), -14.6 (TT), -20.5 (FF) final
+     - 5 edges, 0 after repair
+     - 25 after the tenth pass (20,513 after the third)
+     - 13,803 placed
+   * - r34a to r34c
+     - 0e36b78
+     - tree stage on r34's placement: clock gates split, delay-buffer derate,
+       no latency balancing
+     - -86.3 (r34a, tree stage)
+     - -2.7 (r34a)
+     - 12.4 (SS), 8.6 (FF) r34a
+     - not run
+     - not run
+     - not read
+   * - r34d
+     - 0e36b78
+     - flavour-swap ECO on r34's routed database (flow timing)
+     - -124.9 (from -165.9)
+     - -7.2
+     - 22.4 (SS), -0.4 (FF)
+     - r34's
+     - r34's route unchanged
+     - not read
+   * - r35
+     - 0e36b78
+     - ``make signoff`` at ad1e28b on r34's route, with the ECO stage
+     - -89.0 (final)
+     - -5.4 (final)
+     - -11.7 (SS), -14.6 (TT), -20.5 (FF) final
+     - r34's
+     - r34's route unchanged
+     - not read
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run. ``runs/signoff.csv`` is written by
 ``signoff run --record`` and holds the figures of the last recorded run
-(r32; r31 ran in a worktree where the record check was not applicable).
+(r35; r31 ran in a worktree where the record check was not applicable).
 Hold and setup at the tree stage and at global route up to r32 were
 estimated without the clock wires (r32, section 4).
 
@@ -451,4 +488,5 @@ estimated without the clock wires (r32, section 4).
 - `r30, sign-off of the wider M9 grid, and the M5 straps <r30_m9_signoff_and_m5_straps.rst>`_
 - `r31, M5 straps at half density west of the macros <r31_m5_straps.rst>`_
 - `r32, the route run to its tenth pass, an ECO trial, and the tree stage's clock parasitics <r32_route_passes.rst>`_
+- `r34 and r35, a whole make signoff, the routed ECO, and split clock gates <r34_r35_full_run_and_eco.rst>`_
 - `Project state up to run r21 <history.rst>`_
