@@ -13,82 +13,100 @@ block, ``cxlha``, on ASAP7 at 900 MHz. The behaviour at its ports is specified
 in the interface document (paxton-cxlha ports, protocols and registers), and
 its structure in the design specification.
 
-The block is not signed off. Its main figures from the latest sign-off run,
-r30, are listed below.
+The block is not signed off, and no release has been made. Its main figures
+are listed below with the run that made each one. Figures that rest on
+the typical-only SRAM models are marked as estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 30 26
+   :widths: 40 22 14 24
 
    * - Figure
-     - r30
+     - Value
+     - Run
      - Limit
-   * - Router violations after the second routing pass
-     - 34,303
+   * - Router violations after the tenth routing pass
+     - 25
+     - r34
      - none
-   * - DRC items failing, markers beyond a stock block's
-     - 23 of 26, 3,578
+   * - Sign-off routing markers, short circuits among them
+     - 25, 7
+     - r34
+     - none
+   * - DRC markers beyond a stock block's
+     - 2
+     - r34
      - none
    * - LVS shorts
-     - 1,298
+     - 3
+     - r34
      - none
    * - Setup slack at SS, functional mode
-     - -255.3 ps
+     - -165.9 ps
+     - r34
      - at least 0
-   * - Hold slack at TT and FF
-     - -6.7 ps, -23.3 ps
+   * - Hold slack at SS, TT and FF
+     - -11.7, -14.6, -20.5 ps
+     - r34
      - at least 0
+   * - Pins over the slew limit at SS, TT and FF
+     - 4,456, 381, 183
+     - r34
+     - none
+   * - Clock slew at TT
+     - 162.2 ps
+     - r34
+     - at most 60 ps
    * - Mean ``clk`` arrival that the port budgets refer to, at SS, TT and
        FF (SS and FF estimates)
-     - 446.7, 345.9, 289.8 ps
+     - 448.8, 347.8, 291.7 ps
+     - r34
      - none
    * - ``clk`` port-register skew at SS, TT and FF (SS and FF estimates)
-     - 68.9, 58.7, 53.2 ps
+     - 58.1, 46.3, 40.3 ps
+     - r34
      - at most 55.6 ps
-   * - ``clk`` insertion and skew over every sink at SS, run r28 (estimate)
-     - 565.2 ps, 139.4 ps
+   * - ``clk`` insertion and skew over every sink at SS, routed (estimate)
+     - 558.5 ps, 138.9 ps
+     - r34, r35
      - at most 350 ps, 80 ps
-   * - Static IR drop on VDD and VSS at TT (estimate)
-     - 2.369%, 2.441%
+   * - SLVT share of the standard cells
+     - 1.49%
+     - r34
+     - at most 28%
+   * - Static IR drop on ``VDD`` and ``VSS`` at TT (estimate)
+     - 2.374%, 2.189%
+     - r34
      - at most 3%
    * - Power on the workload at TT (estimate)
-     - 71.4 mW
+     - 71.1 mW
+     - r34
      - none
 
-Run r30 is the ``make signoff`` of commit cb2f2fc from an empty build folder,
-with the bump feed points of commit bd11f41, and the committed views are its
-own. Its detailed route is not closed, so every timing, clock and parasitic
-figure in these notes comes from an unfinished route. The project's clock
-check was not run on r30, and its figures are those of run r28, whose
-placement, tree and route r30 reproduces exactly. Figures that rest on the
-typical-only SRAM models are marked as estimates.
-
-Run r31 (``make signoff`` from an empty build folder at ad0860f) changed
-the M5 straps west of the payload macros. Run r32 (``make signoff`` at
-2c9aadb, on r31's placement, tree and global route) ran the detailed route
-to its tenth pass and is the latest run: its route leaves 162 violations
-(27 LVS shorts), setup is -213.4 ps at SS, hold -41.0 ps at FF, clock slew
-191.2 ps at TT and port skew 77.3 ps at SS (mean ``clk`` arrival 446.4 ps
-at SS, 346.2 ps at TT, 290.4 ps at FF, estimates at SS and FF). The
-committed timing models are r32's, and its abstract equals r30's. The
-figures of these notes other than this paragraph are still r30's; the run
-records of r31 and r32 give the difference.
-
-The tree-stage clock figures quoted in section 4 (from r28) were measured
-without the clock wires, which the flow and the project's clock check left
-out of the estimate at that stage (run r32, section 4). Measured with them,
-r32's tree reads 548.0 ps of insertion and 115.1 ps of skew at SS, and its
-routed tree 576.2 ps and 154.6 ps at SS, 392.7 ps and 126.9 ps at FF
-(estimates at SS and FF). The tree does not meet the block's limits before
-routing either.
+Run r34 is the ``make signoff`` of commit e86463f from an empty build folder.
+Run r35 is the ``make signoff`` of commit ad1e28b on r34's build folder up to
+the detailed route, so that it ran the routed threshold-voltage ECO stage,
+which that commit adds before the final stage, and every stage after it. The
+ECO replaces cells by other threshold-voltage flavours of the same layout and
+moves no cell, so the placement, clock tree and route of r35 are those of
+r34. r35's ECO saved a database from which extraction had dropped the
+router's patches, so its GDS lost 14 M2 wires and broke several DRC rules at
+the patches. The fix (commit 32d50f8) has not yet been run, and the views
+handed over are r34's. The clock-tree figures of these notes are r34's and
+hold for r35. The timing, electrical, IR-drop and power figures are r34's,
+and r35's flavour swaps took setup at SS from -165.9 to -89.0 ps. Notes up
+to run r31 stated that the clock tree met its insertion and skew limits before
+routing, but those tree-stage figures left the clock wires out, and with them
+neither r32's nor r34's tree meets either limit.
 
 2. Hand-off views
 -----------------
 
-``make views`` writes the views below into ``build/pnr/views/``. The abstract
-and the three timing models are also committed under ``views/``, each opening
-with a line that names its generator, and the sign-off run compares them with
-the ones just built.
+``make views`` writes the views below into ``build/pnr/views/``, and the views
+handed over are those of r34. The abstract and the three
+timing models are also committed under ``views/``, each opening with a line
+that names its generator, and the sign-off run compares them with the ones just
+built.
 
 .. list-table::
    :header-rows: 1
@@ -126,23 +144,27 @@ the ones just built.
 The timing models are written under the constraints of
 ``flow/sdc/cxlha_views.sdc``, which hold the functional clocks, ``test_mode``
 and ``scan_en`` at 0, and the reset and crossing exceptions. They give no port
-a driving cell, because the parent's own driver would then be counted twice
-and hide hold at the top. The models have scalar setup and hold checks,
+a driving cell, because the parent's own driver would then be counted twice and
+hide hold at the top. The models have scalar setup and hold checks,
 clock-to-output tables over the output load, and ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk`` and ``hclk``. They carry no derate, so the
 parent applies its own OCV. Each model session checks that no port path passes
-an SRAM macro, whose Liberty is typical-only. In r30 none does at any corner,
-so no arc of the models rests on that Liberty. The views of a later run are
-built with ``make views`` and copied into ``views/`` with ``make views-update``.
+an SRAM macro, whose Liberty is typical-only. In r35, as in r34, none does at
+any corner, so no arc of the models rests on that Liberty. The views of a later
+run are built with ``make views`` and copied into ``views/`` with ``make
+views-update``.
 
 The trace comparison (``make trace-compare``) and the shape check (``make
-shape-check``) of the rebanked filter are handed over with the views. Their
-results are in the README.
+shape-check``) of the rebanked filter are handed over with the views. Both
+passed in r34. Each of the 12 bench runs gives port traces identical in every
+cycle between the rebanked RTL and the RTL built on a behavioral model of the
+withdrawn 256x128 shape, and the synthesized and final netlists hold only the 8
+``fakeram_256x64`` and 2 ``fakeram7_64x28`` macros.
 
 3. Outline and pins
 -------------------
 
-The block is a rectangle of 240.894 x 160.596 um (r30, from the abstract), of
+The block is a rectangle of 240.894 x 160.596 um (r35, from the abstract), of
 class BLOCK with its origin at the southwest corner. Signals use M1 to M7, and
 M8 and M9 carry power. The abstract obstructs M1 to M7 over the whole block and
 leaves each signal pin's track open, one spacing wide on each side and past the
@@ -150,7 +172,8 @@ pin's inner end, so that the parent reaches every pin from outside. M8 and M9
 are not obstructed and hold only the supply pins (section 7).
 
 Every signal pin is a rectangle 0.24 um deep at the edge. The pins by edge are
-listed below, with the closest centre-to-centre spacing on each layer (r30).
+listed below, with the closest centre-to-centre spacing on each layer (r35, the
+same as r34).
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +228,7 @@ pairs with ``fab_wdat_data`` (east) on M4, and ``h2d_data_data`` (west) with
 ``fab_rdat_data`` (east) on M6. The other link and fabric pins lie in y 52.1 to
 109.9 um on their edge, alternating between M4 and M6.
 
-The south pins are placed in the groups below (pin centres, r30).
+The south pins are placed in the groups below (pin centres, r35).
 
 .. list-table::
    :header-rows: 1
@@ -228,20 +251,20 @@ The south pins are placed in the groups below (pin centres, r30).
 ---------
 
 The clock root is at the southwest corner, where ``clk`` enters on M5 at
-x = 4.188 um by the root port's clock spine. The block's own tree starts at
-the pin, which presents 12.5 fF at SS, 12.7 fF at TT and 13.0 fF at FF in the
-r30 models. ``hclk`` enters next to it and drives only the AHB bridge. Both
-run at 100 MHz in scan shift.
+x = 4.188 um by the root port's clock spine. The block's own tree starts at the
+pin, which presents 11.8 fF at SS, 12.0 fF at TT and 12.3 fF at FF in the
+models of r35, as in those of r34. ``hclk`` enters next to it and drives only
+the AHB bridge. Both run at 100 MHz in scan shift.
 
 Inside the block the clock reaches its registers and macros as listed below.
 The figures are the late rising arrival at every register and SRAM clock pin,
 measured from the block's pin with an ideal edge there and without derate, in
-the timing model sessions of r30 on its two-pass route. The latest arrivals
-are the rising ``max_clock_tree_path`` values of the models, and the models'
-rising ``min_clock_tree_path`` values of ``clk`` are 374.2 ps at SS, 290.2 ps
-at TT and 243.3 ps at FF. The ten SRAM clock pins are among the ``clk``
-sinks, and their load is the typical-only value at every corner, so the SS
-and FF figures of ``clk`` are estimates.
+the timing model sessions of r35 on its routed database. Those of r34 are the
+same to 0.1 ps. The latest arrivals are the rising ``max_clock_tree_path``
+values of the models, and the models' rising ``min_clock_tree_path`` values of
+``clk`` are 363.3 ps at SS, 284.5 ps at TT and 239.2 ps at FF. The ten SRAM
+clock pins are among the ``clk`` sinks, and their load is the typical-only
+value at every corner, so the SS and FF figures of ``clk`` are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -257,95 +280,136 @@ and FF figures of ``clk`` are estimates.
    * - ``clk``
      - SS, estimate
      - 15,223
-     - 387.5
-     - 438.7
-     - 520.1
-     - 132.6
+     - 382.1
+     - 440.9
+     - 514.3
+     - 132.2
    * - ``clk``
      - TT
      - 15,223
-     - 300.5
-     - 343.0
-     - 414.6
-     - 114.1
+     - 297.9
+     - 345.0
+     - 410.8
+     - 113.0
    * - ``clk``
      - FF, estimate
      - 15,223
-     - 251.8
-     - 289.1
-     - 355.2
-     - 103.4
+     - 249.9
+     - 290.9
+     - 353.5
+     - 103.6
    * - ``hclk``
      - SS
      - 68
-     - 56.6
-     - 58.2
-     - 60.6
-     - 4.0
+     - 55.5
+     - 57.6
+     - 59.7
+     - 4.2
    * - ``hclk``
      - TT
      - 68
-     - 44.5
-     - 46.0
-     - 48.0
-     - 3.5
+     - 43.4
+     - 45.4
+     - 47.4
+     - 4.1
    * - ``hclk``
      - FF
      - 68
-     - 37.7
-     - 39.2
-     - 41.1
-     - 3.4
+     - 36.5
+     - 38.6
+     - 40.7
+     - 4.1
 
-The parent's tree must balance the block's ``clk`` pin against the
-neighbours' registers by the mean insertion, so that the neighbours are clocked
-with the block's registers. The port budgets of section 5 are referred to the
-register nearest the mean ``clk`` arrival that the sign-off constraints
-measure over the block's registers, midway between early and late arrival and
-with the assumed BUFx8 driver at the pin. In r30 that mean is 446.7 ps at SS
-(estimate), 345.9 ps at TT and 289.8 ps at FF (estimate). It moves by 157 ps
-between SS and FF, so the offset is balanced with cells rather than wire. The
-port registers of ``clk`` lie up to 68.9 ps from that mean at SS (estimate),
-58.7 ps at TT and 53.2 ps at FF (estimate), against a limit of 55.6 ps
-(section 10).
+The parent's tree must balance the block's ``clk`` pin against the neighbours'
+registers by the mean insertion, so that the neighbours are clocked with the
+block's registers. The port budgets of section 5 are referred to the register
+nearest the mean ``clk`` arrival that the sign-off constraints measure over the
+block's registers, midway between early and late arrival and with the assumed
+BUFx8 driver at the pin. In r34 that mean is 448.8 ps at SS (estimate),
+347.8 ps at TT and 291.7 ps at FF (estimate). It moves by 157 ps between SS and
+FF, so the offset is balanced with cells rather than wire. The port registers
+of ``clk`` lie up to 58.1 ps from that mean at SS (estimate), 46.3 ps at TT and
+40.3 ps at FF (estimate), against a limit of 55.6 ps (section 10).
 
 The block's own limits are 350 ps of insertion and 80 ps of skew over every
-sink. The routed tree misses both, because the clock nets carry the detours of
-the unfinished detailed route, and in r30 the global router also dropped the
-non-default rule from three clock nets to relieve congestion. The statement
-made here up to r31, that the tree meets both limits before routing, was
-wrong: the tree-stage figures below left the clock wires out (see section 1
-and run r32). The project's clock check, with the 5% late
-derate and the assumed BUFx8 driver at the pin, read the figures below in run
-r28, at the tree stage on placement parasitics and on the routed database with
-its extracted parasitics. It was not run on r30, whose placement, tree and
-route are those of r28. Its ``hclk`` figures were not recorded for r28, and the
-model sessions' figures above stand for them.
+sink, and the tree misses both at SS and at FF. It misses them already at the
+tree stage, so the cause lies in the tree and not in the route. Most clock
+gates drive registers spread over more than 60 um, and the tree builder delays
+the ungated registers to meet the gated branches. The project's clock check
+reads the figures below with the 5% late derate and the assumed BUFx8 driver at
+the pin. The tree-stage figures are r34's, on placement parasitics with the
+clock wires estimated. The routed figures are read on the final database with
+its extracted parasitics, after r35's ECO stage on r34's route, and hold for
+both runs, since the ECO changes no clock cell or wire. Every ``clk`` figure of
+the check is an estimate, because the ten SRAM clock pins are among the sinks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 12 10 14 16 16 16 16
 
    * - Stage
+     - Clock
      - Corner
-     - ``clk`` insertion (ps)
-     - ``clk`` skew (ps)
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
    * - Tree
+     - ``clk``
      - SS, estimate
-     - 341.7
-     - 35.3
+     - 427.5
+     - 483.9
+     - 559.5
+     - 131.9
    * - Tree
+     - ``clk``
      - FF, estimate
-     - 199.7
-     - 21.4
+     - 273.8
+     - 311.6
+     - 371.2
+     - 97.4
+   * - Tree
+     - ``hclk``
+     - SS
+     - 81.9
+     - 83.5
+     - 85.2
+     - 3.2
+   * - Tree
+     - ``hclk``
+     - FF
+     - 48.8
+     - 50.2
+     - 51.9
+     - 3.0
    * - Routed
+     - ``clk``
      - SS, estimate
-     - 565.2
-     - 139.4
+     - 419.6
+     - 481.4
+     - 558.5
+     - 138.9
    * - Routed
+     - ``clk``
      - FF, estimate
-     - 380.2
+     - 269.3
+     - 312.5
+     - 378.1
      - 108.8
+   * - Routed
+     - ``hclk``
+     - SS
+     - 76.5
+     - 78.7
+     - 80.9
+     - 4.4
+   * - Routed
+     - ``hclk``
+     - FF
+     - 45.8
+     - 48.0
+     - 50.2
+     - 4.4
 
 5. Port budgets and neighbours
 ------------------------------
@@ -355,9 +419,9 @@ the clock edge at the block's register nearest the mean arrival. An input
 budget is the longest time that the neighbour may take from that edge to the
 block's pin, and an output budget is the longest time that the neighbour may
 need from the pin to its own capture, setup included. The minimum delays are 0
-on every port, so the block meets hold with any neighbour whose clock edge comes
-no earlier than the block's mean arrival. The budgets and the drivers and loads
-that the block was timed with are the following.
+on every port, so that the block meets hold with any neighbour whose clock edge
+comes no earlier than the block's mean arrival. The budgets and the drivers and
+loads that the block was timed with are the following.
 
 .. list-table::
    :header-rows: 1
@@ -398,6 +462,13 @@ that the block was timed with are the following.
 Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks. The
 crossings between ``clk`` and ``hclk`` are all inside the block, behind
 two-flop synchronizers, and no port is on a divided clock.
+
+Hold at the inputs is not yet met everywhere. In r34 some bits of
+``fab_snp_addr`` miss it by up to 20.5 ps at FF and some of ``d2h_data_uqid``
+by up to 13.0 ps, because their registers are clocked later than the mean
+arrival, and in scan shift ``rst_n`` and ``hrst_n`` miss at their synchronizers
+by up to 12.3 ps. Until these are repaired, the neighbour, or in scan shift the
+tester, must hold those inputs for that long after its clock edge (section 10).
 
 The neighbours must also keep the contracts of the interface document,
 sections 9 and 3.3, which the protocol model check assumes. Two of them are
@@ -466,17 +537,18 @@ document, section 13).
 
 ``rst_n`` is the port's reset. It must be asserted together with the link
 layer's reset (link down, device cache invalidated) and the fabric port's reset
-of the credits, tags and snoops that it holds for this agent, while ``hclk`` and
-``hrst_n`` carry on. After a reset of one or two edges a neighbour can still
-sample a credit return that the block drove before it, so each neighbour
+of the credits, tags and snoops that it holds for this agent, while ``hclk``
+and ``hrst_n`` carry on. After a reset of one or two edges a neighbour can
+still sample a credit return that the block drove before it, so each neighbour
 ignores the returns that it samples at the first three edges at which it sees
 ``rst_n`` high. ``hrst_n`` may be asserted alone.
+
 
 7. Power
 --------
 
 The supply pins are the block's own M8 and M9 straps, listed below from the
-abstract and the grid settings (r30).
+abstract of r35 and the grid settings. The abstract is the same as r34's.
 
 .. list-table::
    :header-rows: 1
@@ -496,8 +568,10 @@ abstract and the grid settings (r30).
    * - ``VDD``, ``VSS``
      - M8
      - horizontal
-     - 1.6, 10.8 for each net in the core, 0.8, 5.4 over the filter macros
-     - 103 strap segments each across the core
+     - 0.6, 3.6 for each net in the core, 0.6, 5.4 over the filter macros
+     - 179 ``VDD`` and 180 ``VSS`` strap segments. The core's straps cross the
+       core and stop at the edge of the filter rows, over which the denser
+       straps run.
 
 The grid is designed to be fed from bump pads on M9, assuming a staggered
 40 um bump pitch with 16 um pads, with ``VDD`` and ``VSS`` alternating along
@@ -525,30 +599,30 @@ Each bump feeds the M9 straps of its net that pass under its pad, and these
 feed points are the ones used by sign-off. ``make power-sources`` writes them
 from the grid into ``signoff/cxlha_bumps.toml``, and ``make
 power-sources-check``, part of ``make signoff`` and CI, fails when the
-committed points differ from the grid's. The points were regenerated for the
-present M9 straps before r30's drop analysis.
+committed points differ from the grid's. It passed in r34.
 
 The block's share of the static IR-drop budget is 3% of the supply on each
 rail, counted from the bump feed points to the cell rails. Drop above the bumps
 (package, bumps and any chip grid between them and the block) adds to it and
-must come out of the chip's own share. On r30 the sign-off run read 16.6 mV on
-``VDD`` (2.369%) and 17.1 mV on ``VSS`` (2.441%) at TT (0.7 V), with 71.4 mW for
-the block on the workload's activity. The worst points are at the filter
-macros of bank 0 (ways 2 and 3) for ``VDD`` and of bank 3 (ways 0 and 1) for
+must come out of the chip's own share. In r34 the sign-off run read 16.6 mV on
+``VDD`` (2.374%) and 15.3 mV on ``VSS`` (2.189%) at TT (0.7 V), with 71.1 mW
+for the block on the workload's activity. The worst points are at the filter
+macros of bank 0 (ways 2 and 3) for ``VDD`` and of bank 1 (ways 0 and 1) for
 ``VSS``. The block therefore meets its 3% share with 4.4 mV of margin on
-``VDD`` and 3.9 mV on ``VSS``. The ten SRAM macros count for 47.6 mW of the
-71.4 mW, 25.6 mW from their typical Liberty and 22 mW from the stated powers
-of 2.5 mW for each 256x64 and 1.0 mW for each 64x28, which the sign-off run
-adds. The drop and power figures are estimates, because the macros' power is
-only what their typical Liberty and the stated powers give.
+``VDD`` and 5.7 mV on ``VSS``. The ten SRAM macros count for 47.6 mW of the
+71.1 mW, 25.6 mW from their typical Liberty and 22 mW from the stated powers of
+2.5 mW for each 256x64 and 1.0 mW for each 64x28, which the sign-off run adds.
+The drop and power figures are estimates, because the macros' power is only
+what their typical Liberty and the stated powers give.
 
 8. Scan
 -------
 
 Full scan is stitched after placement into 16 chains. Chains 0 to 14 are on
-``clk`` and chain 15 on ``hclk``, so no chain crosses a domain. The scan flop is
-SDFHx1, which has only a QN output, so every chain inverts at each stage. The
-chain lengths of r30 are listed below (15,271 flops in all).
+``clk`` and chain 15 on ``hclk``, so no chain crosses a domain. The scan flop
+is SDFHx1, which has only a QN output, so every chain inverts at each stage.
+The chain lengths are listed below (15,271 flops in all). They are r34's, and
+r35 keeps r34's placement and chains.
 
 .. list-table::
    :header-rows: 1
@@ -576,7 +650,7 @@ operation both test inputs must be 0, and ``rst_n`` must be asserted after
 ``test_mode`` falls and before functional operation resumes (interface
 document, section 13.4).
 
-The project's scan shift check passes on the final netlist of r30. It traces
+The project's scan shift check passes on the final netlist of r34. It traces
 all 16 chains (15,271 stages) and shifts a pattern through them at 10 ns, and
 every bit is read back without error.
 
@@ -592,8 +666,8 @@ items below.
 * Its own ``rst_n`` tied to its port's link-layer and fabric resets, and its
   own ``hrst_n`` and AHB select.
 * Its own 12 ``VDD`` and 12 ``VSS`` bumps over the instance and its own 3% IR
-  share. The eight draw about 8 x 71.4 = 571 mW on the workload's activity at
-  TT (estimate, section 7).
+  share. The eight draw about 8 x 71.1 = 569 mW on the workload's activity at
+  TT (r34, estimate, section 7).
 * 16 scan chains, 128 in all, unless the test controller joins them. The
   ``hclk`` chain of 62 flops is much shorter than the ``clk`` chains.
 
@@ -606,75 +680,75 @@ that the tree was not built for.
 10. Open items
 --------------
 
-The sign-off run r30 ended with SIGNOFF FAIL and 21 checks passed, among them
-the bench, equivalence with the RTL, the crossings, the power grid and power.
-The IR drop check read 2.369% and 2.441%, within 3% on both rails, and failed
-only because its row in ``signoff/pending`` had nothing left to fail, so the
-row was removed. The check of the views in ``views/`` failed because they were
-still r28's. With r30's views in their place, ``signoff run --only rebuilt``
-passed on r30's build. The project's scan shift, four-state and SLVT
-checks, the trace comparison and the shape checks passed. The project's clock
-check and floorplan check are not part of ``make signoff`` and were not run on
-r30.
+The sign-off run of r34 ended with SIGNOFF FAIL and 22 checks passed, among
+them the bench, equivalence with the RTL, the crossings, the power grid, IR
+drop and power. The checks of routing, DRC, LVS, slack, clocks and electrical
+stay open against their rows in ``signoff/pending``, and the check of the
+committed views failed because ``views/`` held r32's views. The project's scan
+shift, four-state, SLVT and bump feed-point checks, the trace comparison and
+the shape checks passed. The project's clock check (``make clock-check``) is
+not part of ``make signoff`` and fails on both limits at both corners. The
+floorplan check is not part of it either and was last run in CI.
 
 The misses below stand in ``signoff/pending`` until they are closed, and every
 figure above that depends on the route will change with the fixes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 48 34
+   :widths: 16 52 32
 
    * - Item
-     - Figure on r30
+     - Figure and run
      - Effect on the views
    * - Routing
-     - 34,303 router violations after the second pass (87,252 after the
-       first). The sign-off routing check counts 32,883 markers, 5,827 of
-       them short circuits. The route stops after two passes so that the run
-       fits the machine's memory (45.1 GB of 47 GB). 18,616 of the second
-       pass's 31,336 reported markers lie west of x = 87 um, in and beside the
-       box of the snoop tracker's CAM.
-     - The wiring and parasitics are not final, and the timing figures of
-       the models come from an unfinished route
+     - 25 router violations after the tenth pass of r34's route, which r35
+       keeps. The sign-off routing check of r34 counts 25 markers, 7 of them
+       short circuits. Twelve lie at x 85 to 88 um, y 80 to 90 um, beside the
+       snoop tracker CAM's box where the second set of M5 straps begins, six at
+       x 150 to 158 um, y 108 to 121 um, three at x 85 um, y 131 um, and four
+       elsewhere.
+     - The nets at these spots will be routed again, and their wiring and
+       parasitics will change
    * - DRC
-     - 23 of 26 items fail on the GDS, with 3,578 markers beyond a stock
-       block's. The largest are M4 may-not-bend (973) and M4 spacing (699
-       and 510). They are the kit deck's view of the route's remaining
-       violations.
+     - 2 markers beyond a stock block's on the GDS of r34, both M4.AUX.3 (M4
+       may not bend), at x 85.11 and 85.22 um, y 85.06 um, in the route's spot.
+       The kit's deck ran on 85 of the die's 425 windows.
      - The GDS is not manufacturable
    * - LVS
-     - 1,298 shorts traced in the GDS, among them ``VDD`` to ``VSS``, from the
-       second pass's remaining short circuits.
+     - 3 shorts traced in the GDS of r34, ``VDD`` to three signal nets, ``VSS``
+       to two and two signal nets to each other. They are the route's short
+       circuits.
      - The GDS is not manufacturable
    * - Slack
-     - Setup -255.3 ps at SS (2,205 endpoints) in the functional mode, on the
-       path from ``u_snoop.read_index`` into the ``fab_wdat_addr`` register,
-       met at TT and FF. Hold -6.7 ps at TT (5 endpoints) and -23.3 ps at FF
-       (123 endpoints), met at SS. The ECO stage that repairs them is not part
-       of ``make signoff``.
+     - Setup -165.9 ps at SS in r34 (1,244 endpoints), met at TT and FF. The
+       worst path runs from ``alloc_res_victim_addr[0]`` to
+       ``u_snoop.g_cam[2].row_addr[0]``. Hold -11.7, -14.6 and -20.5 ps at SS,
+       TT and FF (4, 6 and 21 endpoints), at bits of the inputs
+       ``fab_snp_addr`` and ``d2h_data_uqid``, and in scan shift also at
+       ``rst_n`` and ``hrst_n``. The ECO stage changes threshold-voltage
+       flavours only.
      - The models show port paths only, so the misses inside the block do not
-       appear in them
+       appear in them. The input hold misses appear as hold checks at those
+       pins (section 5).
    * - Electrical
-     - 5,732, 680 and 283 pins over the slew limit at SS, TT and FF (worst
-       1.19 ns against 0.32 ns), and 1 to 2 pins over the capacitance limit.
-       The nets carry the unfinished route's detours.
+     - 4,456, 381 and 183 pins over the slew limit at SS, TT and FF in r34
+       (worst 0.98 ns against 0.32 ns, a clock gate's enable), and 1 or 2 over
+       the capacitance limit. No slew repair runs after the route.
      - The block needs slew repair before its timing figures hold
    * - Clocks
-     - Clock slew up to 219.5 ps at TT against 60 ps, on 604 of 15,281
-       register clock pins. ``clk`` port-register skew 68.9 ps at SS
-       (estimate) and 58.7 ps at TT against 55.6 ps (807 and 160 of 6,824
-       port registers), within at FF.
+     - Clock slew up to 162.2 ps at TT against 60 ps in r34, on 557 of 15,281
+       register clock pins. ``clk`` port-register skew 58.1 ps at SS (estimate)
+       against 55.6 ps (1 of 6,824 port registers), within at TT and FF.
      - The port registers lie farther from the mean arrival that the budgets
        of section 5 refer to than the sign-off limit allows
    * - Clock check
-     - Run r28, routed and extracted: ``clk`` insertion 565.2 ps and skew
-       139.4 ps at SS, 380.2 ps and 108.8 ps at FF, against 350 ps and 80 ps
-       (estimates). At the tree stage the check reads 341.7 ps and 35.3 ps at
-       SS, within both. Not run on r30.
+     - ``clk`` insertion 558.5 ps and skew 138.9 ps at SS, 378.1 ps and
+       108.8 ps at FF on the routed database, the same for r34 and r35, and
+       559.5 ps and 131.9 ps at SS, 371.2 ps and 97.4 ps at FF at r34's tree
+       stage, against 350 ps and 80 ps (estimates).
      - The insertion to balance against (section 4) is over its 350 ps cap
    * - Floorplan check
-     - Utilization 50.60% of the fixed core at placement, against 52 +- 1%, in
-       the CI run of commit 6a618a9. The core is left as frozen, because
+     - Utilization 50.61% of the fixed core at placement, against 52 +- 1%, in
+       the CI run of commit 40ee4c9. The core is left as frozen, because
        narrowing it would take tracks from a route that does not yet close.
-       Not run on r30.
      - None, since the outline and pins are fixed

@@ -418,7 +418,7 @@ r30, r31, r32 and r34 reached detailed routing, and the DRC column gives the rou
      - 13,839 placed
    * - r34
      - 0e36b78
-     - ``make signoff`` from an empty build folder at e86463f, 4 h 34 min
+     - ``make signoff`` from an empty build folder at e86463f, 4 h 31 min
      - -165.9 (final)
      - -55.2 (final)
      - -11.7 (SS), -14.6 (TT), -20.5 (FF) final

@@ -8,7 +8,7 @@ r34 and r35: a whole make signoff, the routed ECO, and split clock gates
 Run r34 is ``make signoff THREADS=12`` from an empty build folder at commit
 e86463f, which carries the clock wires in the tree-stage estimates (d38f15a),
 0.6 um M8 straps (40ee4c9) and timing repair at global route (e86463f). It
-took 4 hours 34 minutes, from 04:41 to 09:15 on the machine's 15 cores. Run
+took 4 hours 31 minutes (make under /usr/bin/time, from 04:41) on the machine's 15 cores. Run
 r35 is ``make signoff THREADS=12`` at commit ad1e28b on a copy of r34's build
 folder up to the detailed route: make redid the new ECO stage and everything
 after it. Trials r34a to r34c tried the clock tree on r34's placement, and

@@ -63,7 +63,7 @@ register; the fixed outline; scan with the project's scan shift, four-state
 and SLVT checks; hand-off views; global-route overflow; static IR drop; the
 power grid's DRC classes (M6.W.2, V7.M7.EN.1, gone since the 0.6 um M8
 straps); and `make signoff` from an empty build folder in one session (r34,
-4 hours 34 minutes).
+4 hours 31 minutes).
 
 Open, each with its figure in `signoff/pending`:
 
