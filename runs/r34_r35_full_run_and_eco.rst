@@ -326,10 +326,10 @@ Run r35 (``make signoff`` at ad1e28b on r34's route):
      - 2.37% (VDD), 2.19% (VSS)
    * - Power on the workload at TT
      - 71.1 mW
-     - not read when this was written
+     - 71.2 mW
    * - Sign-off
      - FAIL, 22 passed
-     - FAIL (see below)
+     - FAIL, 21 passed (routing, DRC and LVS broken by the ECO, below)
 
 r35's worst setup path at SS runs from ``u_tracker.free_high_index`` into
 the enable of a tracker CAM entry's clock gate. Hold did not change: the
@@ -339,7 +339,8 @@ see (it read -0.4 ps at FF), so the ECO's hold rounds had nothing to swap.
 r35 also broke its own layout. Its sign-off run found 14 M2 wires of the
 database missing from the GDS and new DRC classes beyond a stock block's
 (V1.M2.EN.2 17,634, M3.S.6 2,810, M2.S.6 531, M4.S.2 10, V1.S.3 10, beside
-r34's two M4.AUX.3), all at the router's patches. The ECO session saved its
+r34's two M4.AUX.3) and 26 of 30 routing items failing (Corner_Spacing alone
+2,132 on M2, 12,803 on M3, 6,039 on M4), all at the router's patches. The ECO session saved its
 database after extracting parasitics, and extraction drops the router's
 patches from the session (``finish.tcl`` already wrote its database before
 extraction for that reason): the routed database decodes to 8,898,294 wire

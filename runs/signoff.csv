@@ -9,12 +9,12 @@ cxlha,die_area_um2,38686.6
 cxlha,die_aspect_ratio,1.5
 cxlha,excepted_endpoints,1188
 cxlha,exceptions,10
-cxlha,hold_slack_ns,-0.020481
+cxlha,hold_slack_ns,-0.02047
 cxlha,line_rate_of_depth_pct,100
 cxlha,max_delays_ns,1.111
 cxlha,period_ns,1.111
-cxlha,power_mw,71.1249
-cxlha,setup_slack_ns,-0.16589
+cxlha,power_mw,71.2396
+cxlha,setup_slack_ns,-0.088995
 cxlha,synth_cells,73937
 cxlha,timed_endpoints,65188
 cxlha,wire_length_um,1.44617e+06

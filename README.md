@@ -11,7 +11,8 @@ Yosys and OpenROAD stages under make.
 
 **The design is not signed off.** The latest sign-off run, r35 (`make
 signoff` at commit ad1e28b on the build of r34, which is `make signoff` from
-an empty build folder at e86463f), ended SIGNOFF FAIL. Its ECO stage
+an empty build folder at e86463f), ended SIGNOFF FAIL with 21 checks passed
+(r34 itself: 22). Its ECO stage
 dropped the router's patches from the layout, which a later commit fixes
 (not yet run), so the route, DRC and LVS figures below are r34's. Every miss
 is listed in `signoff/pending` and below.
