@@ -5,15 +5,19 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source [file join $flow_dir eco_settings.tcl]
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
-open_stage [file join $pnr_dir 5_2_route.odb]
+# The constraints are read only once the extracted parasitics are in, since
+# the port budgets take their reference register from the clock arrivals at
+# that moment. Read before them, the reference was measured without wires: the
+# ECO of run r34 saw -0.4 ps of hold where sign-off saw -20.5 ps at FF on the
+# same paths (fab_snp_addr into the snoop queue).
+read_db [file join $pnr_dir 5_2_route.odb]
+source [file join $root_dir flow/tech/libs.tcl]
+source [file join $root_dir flow/tech/design_setup.tcl]
 set reports [file join $pnr_dir reports]
 file mkdir $reports
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- extracted timing
-set ::clock_tree_built 1
-read_sdc $::env(PNR_SDC)
-
 # The estimate is set to placement before the extracted parasitics are read
 # over it, so that no step asks the global router, which is not set up on a
 # database read from disk (repair_timing crashed there in addDirtyNet).
@@ -24,6 +28,11 @@ set spef [file join $pnr_dir 5_3_eco_in.spef]
 write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "eco: port budgets of [lindex [split $key ,] 0] refer to [lindex [split $key ,] 1]"
 }
 
 proc eco_line {stage} {
@@ -114,6 +123,52 @@ for {set round 0} {$round < $eco_setup_rounds} {incr round} {
   eco_line "setup round $round, [dict size $chosen] swaps"
 }
 
+# ---------------------------------------------------------------- slew
+# Pins over their slew or capacitance limit on the extracted wires. A faster
+# flavour drives the same wire harder, so each round moves the driver of every
+# such net to the next faster flavour while hold through it keeps the margin.
+proc limit_violators {} {
+  set path [file join $::reports eco_limits.rpt]
+  report_check_types -max_slew -max_capacitance -violators > $path
+  set pins {}
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(\S+)\s+-?[0-9.e+-]+\s+-?[0-9.e+-]+\s+-?[0-9.e+-]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return [lsort -unique $pins]
+}
+
+set slew_swaps 0
+for {set round 0} {$round < $eco_slew_rounds} {incr round} {
+  set chosen [dict create]
+  set violators [limit_violators]
+  set unfound 0
+  foreach pin_name $violators {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} { incr unfound; continue }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      if {[dict exists $chosen $name]} continue
+      set to [faster [get_property $cell ref_name]]
+      if {![usable $to]} continue
+      if {[get_property $driver slack_min] < $eco_hold_keep} continue
+      dict set chosen $name $to
+    }
+  }
+  if {![dict size $chosen]} break
+  dict for {name to} $chosen {
+    replace_cell [get_cells $name] $to
+    incr slew_swaps
+  }
+  eco_line "slew round $round, [llength $violators] pins listed ($unfound not found), [dict size $chosen] swaps"
+}
+
 # ---------------------------------------------------------------- hold
 # On each path that is too fast, the cell with the most setup slack at its
 # output, the launching register included, moves to the next slower flavour
@@ -123,7 +178,7 @@ set hold_swaps 0
 for {set round 0} {$round < $eco_hold_rounds} {incr round} {
   set chosen [dict create]
   foreach corner {fast slow} {
-    set ends [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 \
+    set ends [find_timing_paths -path_delay min -corner $corner -slack_max $eco_hold_target \
       -group_path_count $eco_hold_paths -endpoint_path_count 1]
     foreach outputs [path_outputs $ends] {
       set best ""
@@ -179,6 +234,12 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 eco_line "extracted again"
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
+    > [file join $reports eco_setup_$corner.rpt]
+  report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded \
+    > [file join $reports eco_hold_$corner.rpt]
+}
 
 # ---------------------------------------------------------------- swap list
 # Extraction drops the router's patches from the session, so this database is

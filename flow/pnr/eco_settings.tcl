@@ -12,3 +12,9 @@ set eco_hold_keep           15.0
 set eco_hold_rounds         6
 set eco_hold_paths          5000
 set eco_setup_keep          40.0
+# Hold is repaired to this slack (ps): the session loads both corners and so
+# takes one reference register for the port budgets, where sign-off takes the
+# one nearest each corner's own mean.
+set eco_hold_target         5.0
+# Rounds of faster drivers on nets over their slew or capacitance limit.
+set eco_slew_rounds         3
