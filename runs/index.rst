@@ -9,7 +9,7 @@ Each run that decided something is listed below, failed ones too. Slack is
 setup at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of
 uncertainty, from placement parasitics unless the stage says otherwise. Hold
 is not judged before the clock tree. Only r17, r18, r23, r24, r26, r27, r28,
-r30, r31, r32 and r34 reached detailed routing, and the DRC column gives the router's own count of violations.
+r30, r31, r32, r34 and r36 reached detailed routing, and the DRC column gives the router's own count of violations.
 
 .. list-table::
    :header-rows: 1
@@ -453,11 +453,31 @@ r30, r31, r32 and r34 reached detailed routing, and the DRC column gives the rou
      - r34's
      - r34's route unchanged
      - not read
+   * - r36
+     - 0e36b78
+     - ``make signoff`` from an empty build folder, flow of 1b5af36 (split
+       clock gates, ECO on extracted references), 6 h 31 min
+     - -117.9 (final)
+     - -13.6 (final)
+     - met in func (21.0 SS, 4.8 FF); shift -29.9 (FF, rst_n)
+     - 2 edges, 0 after repair
+     - 154 after the tenth pass (24,003 after the third)
+     - 20,844 final with macros
+   * - r36a
+     - 0e36b78
+     - trial from r36's tree: constraints read over the estimate, slew
+       repair at global route; stopped there with GRT-0229
+     - -94.3 (global route, before repair)
+     - -24.2
+     - -15.3 (FF, global route)
+     - 14 edges
+     - not run
+     - not read
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run. ``runs/signoff.csv`` is written by
 ``signoff run --record`` and holds the figures of the last recorded run
-(r35; r31 ran in a worktree where the record check was not applicable).
+(r36; r31 ran in a worktree where the record check was not applicable).
 Hold and setup at the tree stage and at global route up to r32 were
 estimated without the clock wires (r32, section 4).
 
@@ -489,4 +509,5 @@ estimated without the clock wires (r32, section 4).
 - `r31, M5 straps at half density west of the macros <r31_m5_straps.rst>`_
 - `r32, the route run to its tenth pass, an ECO trial, and the tree stage's clock parasitics <r32_route_passes.rst>`_
 - `r34 and r35, a whole make signoff, the routed ECO, and split clock gates <r34_r35_full_run_and_eco.rst>`_
+- `r36, make signoff with split clock gates and the ECO on extracted references <r36_split_gates_full_run.rst>`_
 - `Project state up to run r21 <history.rst>`_

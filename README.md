@@ -9,50 +9,50 @@ has an AHB-Lite register slave on its own 400 MHz clock. It is written in
 SystemVerilog and implemented on ASAP7 at 900 MHz with the project's own
 Yosys and OpenROAD stages under make.
 
-**The design is not signed off.** The latest sign-off run, r35 (`make
-signoff` at commit ad1e28b on the build of r34, which is `make signoff` from
-an empty build folder at e86463f), ended SIGNOFF FAIL with 21 checks passed
-(r34 itself: 22). Its ECO stage
-dropped the router's patches from the layout, which a later commit fixes
-(not yet run), so the route, DRC and LVS figures below are r34's. Every miss
-is listed in `signoff/pending` and below.
+**The design is not signed off.** The latest sign-off run, r36 (`make
+signoff` from an empty build folder with the flow of commit 1b5af36; its
+record row is commit dee664b), ended SIGNOFF FAIL with 22 checks passed. Its
+clock checks all pass and hold is met in func at every corner, but its
+route leaves 154 violations in one spot east of the snoop CAM, setup misses
+by 117.9 ps at SS, and slew by 3,473 pins. Every miss is listed in
+`signoff/pending` and below.
 
 ![Routed layout, r34's route](doc/images/cxlha_routed.png)
 
 The picture is r34's route, drawn from r35's final database (`make
-final-picture`, reduced to 800 pixels), signal wires only. The filter's four facing macro pairs sit
-at the top and bottom of the east half, and the snoop tracker's CAM is the
-dense block left of centre.
+final-picture`, reduced to 800 pixels), signal wires only; r36's route has
+not been drawn. The filter's four facing macro pairs sit at the top and
+bottom of the east half, and the snoop tracker's CAM is the dense block left
+of centre.
 
 ## Targets and results
 
-The table holds the requirements' targets against run r35 (ad1e28b) and, for
-the stages before the ECO, run r34 (e86463f), whose route r35 kept. The runs
-are described in [runs/](runs/index.rst).
+The table holds the requirements' targets against run r36 (flow of 1b5af36,
+from an empty build folder) unless a row names another run. The runs are
+described in [runs/](runs/index.rst).
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Setup and hold | met in func and shift at SS, TT and FF, extracted, 5% OCV | setup -89.0 ps at SS (142 endpoints; -165.9 ps and 1,244 before the ECO in r34), met at TT and FF; hold -11.7, -14.6, -20.5 ps at SS, TT, FF (4, 6, 24 endpoints, input paths from `fab_snp_addr`) | r35 |
-| Global route | no overflow, clock rules kept | 0 overflowed edges after repair (5 before), rule kept on all 232 trunk nets | r34 |
-| Detailed route | no violation | 25 router violations after ten passes; sign-off counts 25 markers, 7 shorts | r34 |
-| DRC, LVS | clean, no class beyond a stock block's | 2 markers beyond a stock block's (M4.AUX.3 in the route's spot); 3 shorts | r34 |
-| Slew, capacitance | within limits | 4,078, 359 and 178 pins over the slew limit at SS, TT, FF; 1 to 2 over capacitance | r35 |
-| Clock tree | clk insertion at most 350 ps, skew at most 80 ps at SS and FF | routed 558.5 ps, 138.9 ps (SS), 378.1 ps, 108.8 ps (FF) | r34, r35 |
-| Clock slew, port skew | 60 ps at TT; sign-off port skew 55.6 ps | clock slew 162.2 ps (557 of 15,281 pins); port skew 58.1 ps at SS (1 register over) | r35 |
-| Static IR drop | at most 3% each rail | 2.37% (VDD), 2.19% (VSS) | r35 |
-| RTL comparison | final netlist equals the RTL | pass | r35 |
-| Outline | 1.5:1, fixed at freeze (38,300 to 39,100 um2, aspect 1.49 to 1.51) | 240.894 x 160.596 um (38,687 um2, 1.50); 50.6% of the core used at placement against 52 +- 1% | r34 |
-| Size | planned about 50,000 placed cells; sign-off ceiling 100,000 | 73,937 synthesized, 90,009 placed | r34 |
-| SLVT share | at most 28% | 5.84% after the ECO (1.49% in r34) | r35 |
-| Throughput | 98% of depth over 128 cycles | 375 lines per 1,000 cycles (100%) | r35 |
-| Snoop miss | answered within 6 cycles | 5 cycles | r35 |
-| Coverage | 90% of lines and branches | 100% and 100%, one written exclusion | r35 |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 90% (two equivalent survivors argued in the plan) | r35 |
-| Trace comparison | rebanked RTL equals the 256x128 build at the ports | twelve runs identical at every port | r34 |
-| Shape check | only 8 x fakeram_256x64 and 2 x fakeram7_64x28 | pass on the synthesized and the final netlist; fails on the 256x128 case | r35 |
-| Scan | 16 chains, shift at 100 MHz | 16 chains, 15,271 stages, every chain shifts | r35 |
-| Control outputs after reset | never unknown | none on RTL, synthesized and final netlists | r35 |
-| Views | rebuilt equal to committed | r35's views are committed after the run | r35 |
+| Setup and hold | met in func and shift at SS, TT and FF, extracted, 5% OCV | setup -117.9 ps at SS (457 endpoints; -165.1 ps before the ECO), met at TT and FF; hold met in func (21.0, 15.1, 4.8 ps); in shift -27.2, -28.4, -29.9 ps on `rst_n` into the reset synchronizer (1 to 2 endpoints) | r36 |
+| Global route | no overflow, clock rules kept | 0 overflowed edges after repair (2 before), rule kept on all 1,650 trunk nets | r36 |
+| Detailed route | no violation | 154 router violations after ten passes (r34: 25); sign-off counts 31 shorts | r36 |
+| DRC, LVS | clean, no class beyond a stock block's | 4 markers beyond a stock block's (M4.S.2, M6.S.1, in the route's spot); 22 shorts | r36 |
+| Slew, capacitance | within limits | 3,473, 1,431 and 1,280 pins over the slew limit at SS, TT, FF; 1 over capacitance | r36 |
+| Clock tree | clk insertion at most 350 ps, skew at most 80 ps at SS and FF | routed 456.9 ps, 70.7 ps (SS), 311.7 ps, 60.3 ps (FF), from the timing-model sessions | r36 |
+| Clock slew, port skew | 60 ps at TT; sign-off port skew 55.6 ps | clock slew 58.3 ps; port skew 44.3 ps at SS (pass) | r36 |
+| Static IR drop | at most 3% each rail | 2.396% (VDD), 2.211% (VSS) | r36 |
+| RTL comparison | final netlist equals the RTL | pass | r36 |
+| Outline | 1.5:1, fixed at freeze (38,300 to 39,100 um2, aspect 1.49 to 1.51) | 240.894 x 160.596 um (38,687 um2, 1.50); 50.6% of the core used at placement against 52 +- 1% | r36 |
+| Size | planned about 50,000 placed cells; sign-off ceiling 100,000 | 73,937 synthesized; r34 placed 90,009 before the tree | r36, r34 |
+| Power | reported | 76.85 mW on the workload at TT | r36 |
+| Throughput | 98% of depth over 128 cycles | 375 lines per 1,000 cycles (100%) | r36 |
+| Snoop miss | answered within 6 cycles | 5 cycles | r36 |
+| Coverage | 90% of lines and branches | 100% and 100%, one written exclusion | r36 |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 90% (two equivalent survivors argued in the plan) | r36 |
+| Trace comparison | rebanked RTL equals the 256x128 build at the ports | twelve runs identical at every port | r36 |
+| Shape check | only 8 x fakeram_256x64 and 2 x fakeram7_64x28 | pass on the synthesized and the final netlist; fails on the 256x128 case | r36 |
+| Scan | 16 chains, shift at 100 MHz | 16 chains, 15,271 stages, every chain shifts | r36 |
+| Views | rebuilt equal to committed | r36's timing models are committed after the run | r36 |
 
 ## Closed and open
 
@@ -62,28 +62,26 @@ full line and branch coverage; the filter rebanked onto 256x64 macros with
 the trace comparison and the shape check; synthesis that keeps every RTL
 register; the fixed outline; scan with the project's scan shift, four-state
 and SLVT checks; hand-off views; global-route overflow; static IR drop; the
-power grid's DRC classes (M6.W.2, V7.M7.EN.1, gone since the 0.6 um M8
-straps); and `make signoff` from an empty build folder in one session (r34,
-4 hours 31 minutes).
+sign-off clocks check (clock slew and port skew, r36); hold in func mode;
+clock skew within 80 ps at SS and FF (r36).
 
 Open, each with its figure in `signoff/pending`:
 
-- The routed ECO (flavour swaps, no rerouting) is in `make signoff` and took
-  setup from -165.9 to -89.0 ps, but r35 showed that it lost the router's
-  patches; the fix (32d50f8) keeps every wire and is not yet run.
-- Detailed route: 25 violations after ten passes (162 in r32), at the edge
-  of the snoop tracker CAM's box (x about 85 um) and beside the filter
-  macros (x 150 to 158 um). They give the 2 DRC markers and the 3 LVS shorts.
-- Timing: setup -89.0 ps at SS after the ECO (worst into a tracker CAM gate's
-  enable), hold up to -20.5 ps on input paths that the flow's own timing
-  does not see. The rest of the setup miss is the tree's skew on port paths
-  and slow nets that need sizes, which a flavour swap cannot give.
-- Clock tree: insertion 558.5 ps and skew 138.9 ps at SS against 350 and 80.
-  Copies of the clock gates for each group of their registers (e9ac7c6,
-  trial r34a) bring the tree-stage skew to 41.5 ps; they are committed and
-  not yet routed. The insertion stays near 470 ps.
-- Clock slew (162 ps at TT against 60) and slew at SS (4,078 pins):
-  these need sizes or buffers, which the flavour-only ECO cannot give.
+- Detailed route: 154 violations after ten passes in r36 (25 in r34), 145
+  of them at x 83 to 88 um, y 70 to 84 um, between the payload macros and
+  the snoop CAM's box, where the CAM's nets rise beside the M5 strap stacks.
+  The split clock gates, which met the clock checks, added 3,064 clock cells
+  and 5,811 hold buffers there. They give the 4 DRC markers and 22 LVS shorts.
+- Timing: setup -117.9 ps at SS after the ECO; the global route's estimate
+  read -10.9 ps, so it is far from the extracted wires. Hold in shift misses
+  by up to 29.9 ps on `rst_n`, a path the flow does not time.
+- Clock insertion 456.9 ps at SS against 350 ps: the tree builder puts five
+  delay buffers (135 ps) ahead of the register tree to balance the gated
+  branches.
+- Slew: 3,473 pins at SS need sizes or buffers, which the flavour-only ECO
+  cannot give.
+- `make signoff` from an empty build folder took 6 h 31 min in r36 (4 h 29
+  min of detailed route), over the six hours that a session can give it.
 - Utilization 50.6% of the fixed core against 52% (a listed miss in CI).
 - Review finding 17 stays open: a faulty device's bogus RspIFwdM data leaves
   the fabric waiting; `test=snoop_hit` now checks the frozen behaviour.
@@ -106,18 +104,19 @@ passed, N listed misses, N failed`. A step listed in `tests/ci_misses.tsv`
 counts as a listed miss only while it fails with exactly its listed item.
 A clean-clone `.ci/run` of fb4e1fa with an empty HOME took 11 minutes and
 ended with 14 steps passed, 0 failed, and the floorplan check (utilization
-50.61%) as its one listed miss. Later commits change only the routed ECO and
-documents, which CI does not run.
+50.61%) as its one listed miss. Later commits change only the routed ECO,
+views and documents, which CI does not run; no clean-clone run was made of
+them.
 
 `make signoff` builds every stage to GDS and the views from a clean
 checkout, including the routed ECO, runs the project's scan shift,
 four-state and SLVT checks, the bump feed-point check and the two required
 results (trace comparison and shape check), and then `signoff run
-signoff/cxlha.toml --record`. From an empty build folder it took 4 hours 34
-minutes in r34: 26 minutes to global route, 2 hours 56 minutes of detailed
-route on 12 threads (43.9 GB peak of the machine's 47), 11 minutes of final
-stages and views, about 32 minutes of checks and trace comparison, and 23
-minutes of sign-off. No other large job can run beside the detailed route.
+signoff/cxlha.toml --record`. From an empty build folder it took 6 hours 31
+minutes in r36 (4 hours 31 minutes in r34): 26 minutes to global route,
+4 hours 29 minutes of detailed route on 12 threads (46.3 GB peak of the
+machine's 47), 20 minutes of ECO, final stages and views, and about 80
+minutes of checks, trace comparison and sign-off. No other large job can run beside the detailed route.
 `make help` lists every target, among them `make sim`, `make model`,
 `make synth`, `make place`, `make cts`, `make global-route`,
 `make detailed-route`, `make eco`, `make final`, `make gds`, `make views`,
@@ -126,10 +125,9 @@ minutes of sign-off. No other large job can run beside the detailed route.
 ## Release
 
 No release has been made. Release 1.0 will be the commit whose `make
-signoff` from a clean checkout gives the figures in this README. r35 ran on
-r34's route rather than from a clean checkout, and commits after it (split
-clock gates, the finding-17 test) have not been through a whole run, so no
-commit qualifies yet.
+signoff` from a clean checkout gives the figures in this README and signs
+off. r36 is such a run of 1b5af36's flow, but it ended SIGNOFF FAIL with the
+items above open, so no release is made.
 
 ## Layout of the repository
 
