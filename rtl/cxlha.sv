@@ -395,6 +395,10 @@ module cxlha
   logic [5:0]               crossed_read_index;
   logic [TRACKER_DEPTH-1:0] read_granted;
   logic [LINE_BITS-1:0]     request_search_addr;
+  logic                     request_search_priority;
+  logic                     request_priority;
+  logic                     request_epoch;
+  logic [LINE_BITS-1:0]     request_priority_addr;
   logic                     request_snoop_conflict;
   logic                     retire_valid;
   logic [5:0]               retire_index;
@@ -488,8 +492,12 @@ module cxlha
     .snoop_read_match       (snoop_read_match),
     .snoop_read_index       (crossed_read_index),
     .read_granted           (read_granted),
-    .request_search_addr    (request_search_addr),
-    .request_snoop_conflict (request_snoop_conflict),
+    .request_search_addr     (request_search_addr),
+    .request_search_priority (request_search_priority),
+    .request_priority        (request_priority),
+    .request_epoch           (request_epoch),
+    .request_priority_addr   (request_priority_addr),
+    .request_snoop_conflict  (request_snoop_conflict),
     .retire_valid           (retire_valid),
     .retire_index           (retire_index),
     .victim_done_valid      (victim_done_valid),
@@ -600,8 +608,12 @@ module cxlha
     .snoop_read_match       (snoop_read_match),
     .snoop_read_index       (crossed_read_index),
     .read_granted           (read_granted),
-    .request_search_addr    (request_search_addr),
-    .request_snoop_conflict (request_snoop_conflict),
+    .request_search_addr     (request_search_addr),
+    .request_search_priority (request_search_priority),
+    .request_priority        (request_priority),
+    .request_epoch           (request_epoch),
+    .request_priority_addr   (request_priority_addr),
+    .request_snoop_conflict  (request_snoop_conflict),
     .retire_valid           (retire_valid),
     .retire_index           (retire_index),
     .victim_done_valid      (victim_done_valid),

@@ -81,6 +81,10 @@ module cxlha_req_tracker
   output logic [TRACKER_DEPTH-1:0] read_granted,
 
   output logic [LINE_BITS-1:0]     request_search_addr,
+  output logic                     request_search_priority,
+  output logic                     request_priority,
+  output logic                     request_epoch,
+  output logic [LINE_BITS-1:0]     request_priority_addr,
   input  logic                     request_snoop_conflict,
 
   output logic                     retire_valid,
@@ -513,6 +517,37 @@ module cxlha_req_tracker
       blocked_q <= blocked_next;
     end
   end
+
+  // ---------------------------------------------------------------- priority after a snoop wait
+  // A request whose last decision failed on snoops of its line alone has
+  // priority. Host snoops of its line sampled from then on wait for its entry,
+  // so a stream of snoops cannot starve it. A wait for a free entry or for an
+  // earlier request of the line drops the priority, because the fabric may
+  // hold that completion for a snoop behind the held one.
+  logic                   priority_next;
+
+  always_comb begin
+    priority_next = request_priority;
+    if (head_to_decide || commit) begin
+      priority_next = 1'b0;
+    end else if (decide_valid && decide_fresh) begin
+      priority_next = free_ok && !request_match_any && !last_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_priority        <= 1'b0;
+      request_epoch           <= 1'b0;
+      request_search_priority <= 1'b0;
+    end else begin
+      request_priority        <= priority_next;
+      request_epoch           <= request_epoch ^ head_to_decide;
+      request_search_priority <= search_decide_next && request_priority && priority_next;
+    end
+  end
+
+  assign request_priority_addr = decide_addr;
 
   for (genvar i = 0; i < N; i++) begin : g_commit
     assign commit_onehot[i] = commit && (commit_index == 6'(i));

@@ -81,6 +81,10 @@ module cxlha_snoop_engine
   input  logic [TRACKER_DEPTH-1:0] read_granted,
 
   input  logic [LINE_BITS-1:0]     request_search_addr,
+  input  logic                     request_search_priority,
+  input  logic                     request_priority,
+  input  logic                     request_epoch,
+  input  logic [LINE_BITS-1:0]     request_priority_addr,
   output logic                     request_snoop_conflict,
 
   input  logic                     retire_valid,
@@ -135,7 +139,7 @@ module cxlha_snoop_engine
   localparam logic [1:0] JOB_RESPONSE = 2'd2;
   localparam logic [1:0] JOB_UPDATE   = 2'd3;
 
-  localparam int SNP_FIELDS = 2 + LINE_BITS + HTAG_BITS;
+  localparam int SNP_FIELDS = 2 + 2 + LINE_BITS + HTAG_BITS;
 
   // ---------------------------------------------------------------- response decode
   function automatic logic [2:0] fabric_response(input logic [4:0] opcode);
@@ -213,9 +217,10 @@ module cxlha_snoop_engine
   logic                   fresh_offer;
   logic [6:0]             room;
   logic                   victim_promised;
+  logic                   priority_hold;
 
   assign room         = 7'(free_count) - 7'(victim_promised);
-  assign fresh_gate   = !room[6] && (room >= 7'd1) && (host_count < 5'(SNOOP_HOST_MAX));
+  assign fresh_gate   = !room[6] && (room >= 7'd1) && (host_count < 5'(SNOOP_HOST_MAX)) && !priority_hold;
   assign victim_ready = !room[6] && (room >= 7'd1 + 7'(fresh_offer));
 
   always_ff @(posedge clk) begin
@@ -256,6 +261,27 @@ module cxlha_snoop_engine
   logic [1:0]             issue_op;
   logic [LINE_BITS-1:0]   issue_addr;
   logic [HTAG_BITS-1:0]   issue_htag;
+  logic [1:0]             issue_tag;
+
+  // A fresh snoop set aside while a replay takes the issue register
+  logic                   park_valid;
+  logic [1:0]             park_op;
+  logic [LINE_BITS-1:0]   park_addr;
+  logic [HTAG_BITS-1:0]   park_htag;
+  logic [1:0]             park_tag;
+  logic                   park_load;
+  logic                   park_pop;
+
+  // Each fresh snoop carries a tag {late, epoch}. Late marks a snoop sampled
+  // while the request at the decide stage had priority, and the epoch names
+  // that request.
+  logic [1:0]             port_tag;
+  logic [1:0]             queue_tag;
+  logic [1:0]             load_tag;
+
+  function automatic logic late_now(input logic [1:0] tag, input logic epoch);
+    late_now = tag[1] && (tag[0] == epoch);
+  endfunction
 
   logic                   queue_push;
   logic                   queue_pop;
@@ -275,6 +301,7 @@ module cxlha_snoop_engine
 
   logic                   issue;
   logic                   issue_load;
+  logic                   issue_take;
   logic                   replay_offer;
   logic                   replay_take;
   logic [SNOOP_BITS-1:0]  replay_entry;
@@ -296,11 +323,20 @@ module cxlha_snoop_engine
   assign lookup_id         = {5'd0, slot_free_index};
   assign issue             = lookup_valid && lookup_ready;
 
-  // Replays go first, then the queue, then the port.
-  assign issue_load     = !issue_valid || issue;
-  assign replay_take = replay_offer && issue_load;
-  assign queue_pop   = issue_load && !replay_take && queue_valid;
-  assign queue_push  = fab_snp_valid && !(issue_load && !replay_take && !queue_valid);
+  // Replays go first, then a parked snoop, then the queue, then the port. A
+  // fresh snoop that cannot issue is parked for a replay, because the replay
+  // may be what frees the entry or the cap that the fresh snoop waits for.
+  assign issue_load  = !issue_valid || issue;
+  assign park_load   = replay_offer && issue_valid && !issue_replay && !issue;
+  assign replay_take = replay_offer && (issue_load || park_load);
+  assign issue_take  = issue_load || replay_take;
+  assign park_pop    = issue_load && !replay_take && park_valid;
+  assign queue_pop   = issue_load && !replay_take && !park_valid && queue_valid;
+  assign queue_push  = fab_snp_valid && !(issue_load && !replay_take && !park_valid && !queue_valid);
+
+  assign port_tag  = {request_priority, request_epoch};
+  assign queue_tag = queue_head[SNP_FIELDS-1 -: 2];
+  assign load_tag  = park_valid ? park_tag : (queue_valid ? queue_tag : port_tag);
 
   assign snp_slot_free = issue && !issue_replay;
 
@@ -313,7 +349,7 @@ module cxlha_snoop_engine
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .push        (queue_push),
-    .push_data   ({fab_snp_opcode, fab_snp_addr, fab_snp_htag}),
+    .push_data   ({port_tag, fab_snp_opcode, fab_snp_addr, fab_snp_htag}),
     .pop         (queue_pop),
     .pop_data    (queue_head),
     .valid       (queue_valid),
@@ -325,28 +361,71 @@ module cxlha_snoop_engine
     if (!rst_n) begin
       issue_valid  <= 1'b0;
       issue_replay <= 1'b0;
-    end else if (issue_load) begin
-      issue_valid  <= replay_take || queue_valid || fab_snp_valid;
+    end else if (issue_take) begin
+      issue_valid  <= replay_take || park_valid || queue_valid || fab_snp_valid;
       issue_replay <= replay_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue_load) begin
+    if (issue_take) begin
       if (replay_take) begin
         issue_entry       <= replay_entry;
         issue_op          <= replay_op;
         issue_addr        <= replay_addr;
         snoop_search_addr <= replay_addr;
+        issue_tag         <= 2'b00;
+      end else if (park_valid) begin
+        issue_op          <= park_op;
+        issue_addr        <= park_addr;
+        snoop_search_addr <= park_addr;
+        issue_htag        <= park_htag;
+        issue_tag         <= park_tag;
       end else if (queue_valid) begin
-        {issue_op, issue_addr, issue_htag} <= queue_head;
-        snoop_search_addr                  <= queue_head[HTAG_BITS +: LINE_BITS];
+        {issue_tag, issue_op, issue_addr, issue_htag} <= queue_head;
+        snoop_search_addr                             <= queue_head[HTAG_BITS +: LINE_BITS];
       end else begin
         issue_op          <= fab_snp_opcode;
         issue_addr        <= fab_snp_addr;
         snoop_search_addr <= fab_snp_addr;
         issue_htag        <= fab_snp_htag;
+        issue_tag         <= port_tag;
       end
+    end
+  end
+
+  // park register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid <= 1'b0;
+    end else if (park_load) begin
+      park_valid <= 1'b1;
+    end else if (park_pop) begin
+      park_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_load) begin
+      park_op   <= issue_op;
+      park_addr <= issue_addr;
+      park_htag <= issue_htag;
+      park_tag  <= issue_tag;
+    end
+  end
+
+  // ---------------------------------------------------------------- priority hold
+  // A late snoop of the priority request's line waits in the issue register
+  // until that request has taken its entry. A late snoop just loaded waits one
+  // cycle whatever its line, so that the address compare stays registered.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_hold <= 1'b0;
+    end else if (issue_take) begin
+      priority_hold <= request_priority && !replay_take && late_now(load_tag, request_epoch);
+    end else begin
+      priority_hold <= request_priority && issue_valid && !issue_replay && late_now(issue_tag, request_epoch) &&
+                       (issue_addr == request_priority_addr);
     end
   end
 
@@ -392,15 +471,31 @@ module cxlha_snoop_engine
   logic                   replay_search_match;
   logic                   queue_search_match;
   logic                   port_search_match;
+  logic                   park_search_match;
   logic                   entering_match;
 
+  // A priority request's search leaves out the late snoops that the priority
+  // hold keeps from issuing until the request has taken its entry.
+  logic                   issue_counted;
+  logic                   park_counted;
+  logic                   queue_counted;
+  logic                   port_counted;
+
+  assign issue_counted = !(request_search_priority && !issue_replay && late_now(issue_tag, request_epoch));
+  assign park_counted  = !(request_search_priority && late_now(park_tag, request_epoch));
+  assign queue_counted = !(request_search_priority && late_now(queue_tag, request_epoch));
+  assign port_counted  = !request_search_priority;
+
   assign replay_search_match = (replay_addr == request_search_addr);
-  assign queue_search_match  = (queue_head[HTAG_BITS +: LINE_BITS] == request_search_addr);
-  assign port_search_match   = fab_snp_valid && (fab_snp_addr == request_search_addr);
+  assign queue_search_match  = (queue_head[HTAG_BITS +: LINE_BITS] == request_search_addr) && queue_counted;
+  assign port_search_match   = fab_snp_valid && (fab_snp_addr == request_search_addr) && port_counted;
+  assign park_search_match   = park_valid && (park_addr == request_search_addr) && park_counted;
 
   always_comb begin
     if (replay_offer) begin
       entering_match = replay_search_match;
+    end else if (park_valid) begin
+      entering_match = 1'b0;
     end else if (queue_valid) begin
       entering_match = queue_search_match;
     end else begin
@@ -409,7 +504,8 @@ module cxlha_snoop_engine
   end
 
   assign request_now = (|request_match) ||
-                       (issue_valid && issue_addr == request_search_addr) ||
+                       (issue_valid && issue_addr == request_search_addr && issue_counted) ||
+                       park_search_match ||
                        (issue_load && entering_match) ||
                        (victim_alloc && alloc_res_victim_addr == request_search_addr);
 
