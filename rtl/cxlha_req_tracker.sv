@@ -671,8 +671,7 @@ module cxlha_req_tracker
     assign job_alloc[i]  = busy[i] && is_read[i] && alloc_pend[i];
     assign job_fabreq[i] = busy[i] && fabreq_pend[i] && fab_req_credit;
     assign job_go[i]     = busy[i] && go_pend[i] && !victim_pend[i] && !own_pend[i] && h2d_rsp_credit;
-    assign job_filter[i] = busy[i] && !filter_done[i] && go_sent[i] &&
-                           ((is_read[i] && data_done[i]) || is_evict[i]);
+    assign job_filter[i] = busy[i] && !filter_done[i] && go_sent[i] && is_read[i] && data_done[i];
     assign in_service[i] = (read_valid && read_index == 6'(i)) || (work_valid && work_index == 6'(i)) ||
                            (grant_held && grant_index == 6'(i));
 
@@ -979,8 +978,14 @@ module cxlha_req_tracker
   logic [ID_BITS-1:0]     service_go_data;
   logic                 service_go_error;
 
+  // An eviction's GO leaves only in a cycle in which the filter takes its
+  // update to I, so that a later lookup or allocation finds the way free.
+  logic evict_go;
+  logic evict_update_taken;
+
+  assign evict_go        = work_go && (work_kind == KIND_EVICT);
   assign fast_go_sent    = fast_go_eligible && h2d_rsp_credit;
-  assign service_go_sent = work_go && h2d_rsp_credit && !fast_go_eligible;
+  assign service_go_sent = work_go && h2d_rsp_credit && !fast_go_eligible && (!evict_go || evict_update_taken);
 
   always_comb begin
     service_go_opcode = H2D_GO;
@@ -1036,8 +1041,9 @@ module cxlha_req_tracker
                           (data_done[completion_tag] || (data_sent_valid && data_sent_tag == completion_tag));
 
   // ---------------------------------------------------------------- filter port 2
-  // A grant or update that the bank refuses waits in a holding register and is
-  // offered again every cycle. Tracker and snoop updates alternate when both wait.
+  // A grant that the bank refuses waits in a holding register and is offered
+  // again every cycle. An eviction's update is offered with its GO and tried
+  // again with the GO. Tracker and snoop updates alternate when both wait.
   logic                 tracker_turn;
   logic                 tracker_valid;
   logic                 tracker_update;
@@ -1067,7 +1073,7 @@ module cxlha_req_tracker
     end
   end
 
-  assign tracker_valid  = grant_held || work_filter;
+  assign tracker_valid  = grant_held || work_filter || evict_go;
   assign tracker_update = tracker_valid && (!snoop_update_valid || tracker_turn);
 
   assign update_valid       = tracker_valid || snoop_update_valid;
@@ -1079,6 +1085,7 @@ module cxlha_req_tracker
   assign snoop_update_ready = update_ready && !tracker_update;
 
   assign service_filter_done = update_take && tracker_update;
+  assign evict_update_taken  = service_filter_done && !grant_held;
   assign grant_retire        = service_filter_done && filter_read;
   assign grant_park          = work_filter && !grant_held && !service_filter_done;
 
@@ -1122,7 +1129,7 @@ module cxlha_req_tracker
     always_comb begin
       case (kind[i])
         KIND_RDCURR: retire_ready[i] = cmp_arrived[i] && data_done[i];
-        KIND_EVICT:  retire_ready[i] = filter_done[i] && data_done[i];
+        KIND_EVICT:  retire_ready[i] = go_sent[i] && data_done[i];
         KIND_BADOP:  retire_ready[i] = go_sent[i];
         default:     retire_ready[i] = 1'b0;
       endcase

@@ -133,7 +133,6 @@ module cxlha_snoop_engine
   localparam logic [1:0] JOB_REPLAY   = 2'd0;
   localparam logic [1:0] JOB_SEND     = 2'd1;
   localparam logic [1:0] JOB_RESPONSE = 2'd2;
-  localparam logic [1:0] JOB_UPDATE   = 2'd3;
 
   localparam int SNP_FIELDS = 2 + LINE_BITS + HTAG_BITS;
 
@@ -775,6 +774,7 @@ module cxlha_snoop_engine
   logic [LINE_BITS-1:0]   work_addr;
   logic [2:0]             work_response_op;
   logic [1:0]             work_update_to;
+  logic                   work_update_pend;
 
   for (genvar j = 0; j < M; j++) begin : g_jobs
     assign in_service[j] = (read_valid && read_index == SNOOP_BITS'(j)) || (work_valid && work_index == SNOOP_BITS'(j));
@@ -782,8 +782,7 @@ module cxlha_snoop_engine
     assign service_request[j] = busy[j] && !in_service[j] && !free_now[j] &&
                                 (in_state_replay[j] ||
                                  (in_state_send[j] && h2d_req_credit) ||
-                                 (response_pend[j] && fab_srsp_credit) ||
-                                 (update_pend[j] && !crossed[j]));
+                                 (response_pend[j] && fab_srsp_credit && !(update_pend[j] && crossed[j])));
   end
 
   cxlha_pick_round #(.WIDTH(M)) u_service_pick (
@@ -812,10 +811,8 @@ module cxlha_snoop_engine
       read_job = JOB_REPLAY;
     end else if (in_state_send[read_index]) begin
       read_job = JOB_SEND;
-    end else if (response_pend[read_index]) begin
-      read_job = JOB_RESPONSE;
     end else begin
-      read_job = JOB_UPDATE;
+      read_job = JOB_RESPONSE;
     end
   end
 
@@ -836,18 +833,17 @@ module cxlha_snoop_engine
       work_addr        <= read_line;
       work_response_op <= response_op[read_index];
       work_update_to   <= update_to[read_index];
+      work_update_pend <= update_pend[read_index];
     end
   end
 
   logic work_replay;
   logic work_send;
   logic work_response;
-  logic work_update;
 
   assign work_replay   = work_valid && (work_job == JOB_REPLAY);
   assign work_send     = work_valid && (work_job == JOB_SEND);
   assign work_response = work_valid && (work_job == JOB_RESPONSE);
-  assign work_update   = work_valid && (work_job == JOB_UPDATE);
 
   assign replay_offer = work_replay;
   assign replay_entry = work_index;
@@ -880,9 +876,12 @@ module cxlha_snoop_engine
   end
 
   // ---------------------------------------------------------------- fab_srsp output
+  // The way update goes to the filter with the response, and the response
+  // leaves only in a cycle in which the filter takes the update. A lookup that
+  // follows the fab_srsp then reads the updated way.
   logic response_done;
 
-  assign response_done = work_response && fab_srsp_credit && !direct_miss;
+  assign response_done = work_response && fab_srsp_credit && !direct_miss && (!work_update_pend || update_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -905,11 +904,11 @@ module cxlha_snoop_engine
   // ---------------------------------------------------------------- filter update
   logic update_done;
 
-  assign update_valid = work_update;
+  assign update_valid = work_response && work_update_pend;
   assign update_state = work_update_to;
   assign update_addr  = work_addr;
   assign update_id    = {2'b10, work_index};
-  assign update_done  = work_update && update_ready;
+  assign update_done  = update_valid && update_ready;
 
   // ---------------------------------------------------------------- device responses
   logic                   response_in_valid;
