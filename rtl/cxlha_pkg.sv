@@ -98,6 +98,7 @@ package cxlha_pkg;
   localparam logic [2:0] FAB_RSPV             = 3'd2;
   localparam logic [2:0] FAB_RSPIFWDM         = 3'd3;
   localparam logic [2:0] FAB_RSPSFWDM         = 3'd4;
+  localparam logic [2:0] FAB_RSPVFWDV         = 3'd5;
 
   // fab_wdat kinds
   localparam logic       FAB_WDAT_WRITEBACK   = 1'b0;

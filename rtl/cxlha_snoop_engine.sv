@@ -142,7 +142,7 @@ module cxlha_snoop_engine
     case (opcode)
       D2H_RSPSHITSE: fabric_response = FAB_RSPS;
       D2H_RSPVHITV:  fabric_response = FAB_RSPV;
-      D2H_RSPVFWDV:  fabric_response = FAB_RSPV;
+      D2H_RSPVFWDV:  fabric_response = FAB_RSPVFWDV;
       D2H_RSPIFWDM:  fabric_response = FAB_RSPIFWDM;
       D2H_RSPSFWDM:  fabric_response = FAB_RSPSFWDM;
       default:       fabric_response = FAB_RSPI;
