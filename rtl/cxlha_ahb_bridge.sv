@@ -87,11 +87,38 @@ module cxlha_ahb_bridge (
   assign size_ok     = (ahb_hsize == 3'd2);
   assign issue_ready = ack_settled && !ack_sync;
 
+  // ---------------------------------------------------------------- takes in reset
+  // The synchronized reset ends two edges after the pin rises, while a master
+  // may start an access at the first edge with the pin high. An address phase
+  // taken in reset is therefore kept for two more edges of reset. An access
+  // taken before the reset is dropped at once, since its master has left it.
+  logic [1:0] reset_take;
+  logic       hold_take;
+
+  always_ff @(posedge hclk) begin
+    reset_take <= {reset_take[0], !hrst_n && take};
+  end
+
+  assign hold_take = |reset_take;
+
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      phase      <= PHASE_IDLE;
-      last_error <= 1'b0;
       bridge_req <= 1'b0;
+      if (hold_take && phase == PHASE_ISSUE) begin
+        phase <= PHASE_ISSUE;
+      end else if (hold_take && phase == PHASE_ERROR) begin
+        phase      <= PHASE_LAST;
+        last_error <= 1'b1;
+      end else if (take && size_ok) begin
+        phase      <= PHASE_ISSUE;
+        last_error <= 1'b0;
+      end else if (take) begin
+        phase      <= PHASE_ERROR;
+        last_error <= 1'b0;
+      end else begin
+        phase      <= PHASE_IDLE;
+        last_error <= 1'b0;
+      end
     end else begin
       case (phase)
         PHASE_ISSUE: begin
@@ -137,6 +164,7 @@ module cxlha_ahb_bridge (
 
   // ---------------------------------------------------------------- address and data
   // Qualified by the phase and by the request level, so none of these is reset.
+  // Write data loads only out of reset, because a master in reset drives 0.
   always_ff @(posedge hclk) begin
     if (take) begin
       access_addr  <= ahb_haddr[11:2];
@@ -145,7 +173,7 @@ module cxlha_ahb_bridge (
   end
 
   always_ff @(posedge hclk) begin
-    if (phase == PHASE_ISSUE && issue_ready && !clk_reset_sync) begin
+    if (hrst_n && phase == PHASE_ISSUE && issue_ready && !clk_reset_sync) begin
       bridge_addr  <= access_addr;
       bridge_write <= access_write;
       bridge_wdata <= ahb_hwdata;

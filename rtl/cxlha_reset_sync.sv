@@ -12,10 +12,16 @@ module cxlha_reset_sync (
   logic meta;
   logic stable;
 
-  // Plain flops, so assertion is synchronous as well and takes two cycles.
-  always_ff @(posedge clk) begin
-    meta   <= rst_n_pin;
-    stable <= meta;
+  // The pin clears both stages directly, so the domain enters reset as soon as
+  // the pin falls. Release still passes both stages and takes two edges.
+  always_ff @(posedge clk or negedge rst_n_pin) begin
+    if (!rst_n_pin) begin
+      meta   <= 1'b0;
+      stable <= 1'b0;
+    end else begin
+      meta   <= 1'b1;
+      stable <= meta;
+    end
   end
 
   assign rst_n_out = test_mode ? rst_n_pin : stable;

@@ -179,6 +179,23 @@ class Netlist:
                 continue
             stages[inst.getName()] = 1
             stages[second.getName()] = 2
+
+        # Reset synchronizers: flops that a reset pin clears or sets directly.
+        # A stage whose data comes from another such flop is the second.
+        cleared = {}
+        for inst in self.block.getInsts():
+            if not self.is_flop(inst):
+                continue
+            pins = [iterm_named(inst, name) for name in ("RESETN", "SETN")]
+            if any(pin is not None and pin.getNet() is not None
+                   and self.direct_port(pin.getNet()) in self.async_ports for pin in pins):
+                cleared[inst.getName()] = inst
+        for name, inst in cleared.items():
+            data = iterm_named(inst, "D")
+            source = driver_of(data.getNet()) if data is not None and data.getNet() is not None else None
+            while source is not None and not self.is_flop(source) and len(input_iterms(source)) == 1:
+                source = driver_of(input_iterms(source)[0].getNet())
+            stages[name] = 2 if source is not None and source.getName() in cleared else 1
         return stages
 
 

@@ -127,16 +127,16 @@ reason   = "Read data is loaded at the edge that raises the acknowledge and held
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_rst_sync.meta_reg"]
+to     = ["u_rst_sync.meta_reg", "u_rst_sync.stable_reg"]
 modes  = ["func"]
-reason = "rst_n is asynchronous at the pin and reaches only the first stage of the clk domain's reset synchronizer."
+reason = "rst_n is asynchronous at the pin and reaches only the clear pins of the two stages of the clk domain's reset synchronizer, so the domain enters reset at the pin and leaves it two edges after the pin rises."
 
 [[crossing]]
 scheme = "reset"
 from   = ["hrst_n"]
-to     = ["u_hrst_sync.meta_reg"]
+to     = ["u_hrst_sync.meta_reg", "u_hrst_sync.stable_reg"]
 modes  = ["func"]
-reason = "hrst_n is asynchronous at the pin and reaches only the first stage of the hclk domain's reset synchronizer."
+reason = "hrst_n is asynchronous at the pin and reaches only the clear pins of the two stages of the hclk domain's reset synchronizer, so the domain enters reset at the pin and leaves it two edges after the pin rises."
 
 # ---------------------------------------------------------------- hand-off views
 # make views writes them and make views-update copies them into views/.
