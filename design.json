@@ -74,7 +74,12 @@
       "+test=regs",
       "+test=mixed",
       "+test=random +seed=1",
-      "+test=contracts"
+      "+test=contracts",
+      "+test=snoop_cap",
+      "+test=request_wait",
+      "+test=ahb_reset_edges",
+      "+test=snoop_current",
+      "+test=filter_update"
     ]
   },
   "spec": "doc/interface.rst",

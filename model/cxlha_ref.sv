@@ -385,7 +385,7 @@ module cxlha_ref
     case (rsp)
       D2H_RSPSHITSE: return FAB_RSPS;
       D2H_RSPVHITV:  return FAB_RSPV;
-      D2H_RSPVFWDV:  return FAB_RSPV;
+      D2H_RSPVFWDV:  return TB_FAB_RSPVFWDV;
       D2H_RSPSFWDM:  return FAB_RSPSFWDM;
       D2H_RSPIFWDM:  return FAB_RSPIFWDM;
       default:       return FAB_RSPI;

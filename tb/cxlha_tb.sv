@@ -2845,6 +2845,17 @@ module cxlha_tb;
     return count;
   endfunction
 
+  // String operands keep Verilator from padding a choice of literals.
+  function automatic string text_if(bit condition, string yes, string no);
+    return condition ? yes : no;
+  endfunction
+
+  function automatic string request_text(int rid);
+    if (rid < 0)
+      return "request";
+    return d2h_req_name(refm.reqs[rid].opcode);
+  endfunction
+
   function automatic string signed_text(longint value);
     return value > 0 ? $sformatf("+%0d", value) : $sformatf("%0d", value);
   endfunction
@@ -2864,6 +2875,7 @@ module cxlha_tb;
       FAB_RSPI:     return "RspI";
       FAB_RSPS:     return "RspS";
       FAB_RSPV:     return "RspV";
+      TB_FAB_RSPVFWDV: return "RspVFwdV";
       FAB_RSPIFWDM: return "RspIFwdM";
       FAB_RSPSFWDM: return "RspSFwdM";
       default:      return $sformatf("response_%0d", opcode);
@@ -3364,6 +3376,620 @@ module cxlha_tb;
     fabric.answer_gap      = 0;
   endtask
 
+  // ================================================================ run: snoop_cap
+  // Every host snoop that the cap admits waits in an entry whose GO or
+  // write-back is held back, and one more waits in the fab_snp queue. Once
+  // the entries let them go, all of them must be answered, the queued one
+  // too, and the requests of their lines must finish.
+  localparam int CAP_READ_SETS  = 300;
+  localparam int CAP_EVICT_SETS = 340;
+  localparam int CAP_BOUND      = 2000;
+  localparam int CAP_PULL_DELAY = 400;
+
+  task automatic run_snoop_cap();
+    power_up();
+    cap_reads();
+
+    // A port reset starts the second case afresh, since a failed first case
+    // leaves the block stuck.
+    power_up();
+    cap_evictions();
+  endtask
+
+  // Reads completed while no GO can leave, a SnpData of each, then one more
+  task automatic cap_reads();
+    logic [39:0] lines [SNOOP_HOST_MAX + 1];
+    longint      released;
+    int          waited;
+
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 1;
+    fabric.read_latency    = 5;
+    exhaust_h2d_rsp_credits();
+
+    foreach (lines[k])
+      lines[k] = line_at(CAP_READ_SETS + k, 5);
+    for (int k = 0; k < SNOOP_HOST_MAX; k++)
+      device.push_request(D2H_RDSHARED, lines[k]);
+    `TB_WAIT(cap_completions(lines) == SNOOP_HOST_MAX, 2000, "the completions of 24 reads whose GOs are held")
+
+    // snoops after the completions, the last line not held
+    foreach (lines[k])
+      fabric.send_snoop(FAB_SNPDATA, lines[k]);
+    wait_cycles(200);
+
+    // GO credits back
+    @(negedge clk);
+    released = now;
+    device.credit_hold[1] = 0;
+    waited = 0;
+    while (waited < CAP_BOUND && !cap_finished(lines)) begin
+      @(posedge clk);
+      waited++;
+    end
+    cap_check("snoop_cap reads", lines, released, CAP_BOUND);
+    wait_idle(4000);
+  endtask
+
+  // DirtyEvicts with late write-pull data, a SnpInv of each, then one more
+  task automatic cap_evictions();
+    logic [39:0] lines [SNOOP_HOST_MAX + 1];
+    longint      sent;
+    int          waited;
+
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 1;
+    fabric.read_latency    = 5;
+    foreach (lines[k])
+      lines[k] = line_at(CAP_EVICT_SETS + k, 6);
+    for (int k = 0; k < SNOOP_HOST_MAX; k++)
+      device.push_request(D2H_RDOWN, lines[k]);
+    `TB_WAIT(device.idle(), 4000, "24 reads of lines to evict")
+    for (int k = 0; k < SNOOP_HOST_MAX; k++)
+      device.make_dirty(lines[k]);
+    wait_cycles(40);
+
+    // evictions whose write-backs wait for the data
+    device.pull_delay = CAP_PULL_DELAY;
+    for (int k = 0; k < SNOOP_HOST_MAX; k++)
+      device.push_request(D2H_DIRTYEVICT, lines[k]);
+    `TB_WAIT(cap_pulls(lines) == SNOOP_HOST_MAX, 2000, "the GO_WritePull of 24 DirtyEvicts")
+
+    @(negedge clk);
+    sent = now;
+    foreach (lines[k])
+      fabric.send_snoop(FAB_SNPINV, lines[k]);
+    waited = 0;
+    while (waited < CAP_PULL_DELAY + CAP_BOUND && !cap_finished(lines)) begin
+      @(posedge clk);
+      waited++;
+    end
+    cap_check("snoop_cap evictions", lines, sent, CAP_PULL_DELAY + CAP_BOUND);
+    device.pull_delay = 1;
+    wait_idle(4000);
+  endtask
+
+  function automatic int cap_completions(logic [39:0] lines [SNOOP_HOST_MAX + 1]);
+    int count;
+    count = 0;
+    for (int k = 0; k < SNOOP_HOST_MAX; k++) begin
+      int rid;
+      rid = refm.find_request(lines[k]);
+      if (rid >= 0 && refm.reqs[rid].cmp_seen && refm.reqs[rid].rdat_seen)
+        count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int cap_pulls(logic [39:0] lines [SNOOP_HOST_MAX + 1]);
+    int count;
+    count = 0;
+    for (int k = 0; k < SNOOP_HOST_MAX; k++) begin
+      int rid;
+      rid = refm.find_request(lines[k]);
+      if (rid >= 0 && refm.reqs[rid].opcode == D2H_DIRTYEVICT && refm.reqs[rid].pull_seen)
+        count++;
+    end
+    return count;
+  endfunction
+
+  function automatic bit cap_finished(logic [39:0] lines [SNOOP_HOST_MAX + 1]);
+    foreach (lines[k]) begin
+      int sid;
+      int rid;
+      sid = refm.find_host_snoop(lines[k]);
+      rid = refm.find_request(lines[k]);
+      if (sid < 0 || !refm.snps[sid].srsp_seen || (k < SNOOP_HOST_MAX && (rid < 0 || !refm.reqs[rid].done)))
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // Each snoop answered and each request done within bound edges of start
+  task automatic cap_check(string what, logic [39:0] lines [SNOOP_HOST_MAX + 1], longint start, int bound);
+    int     late;
+    longint last;
+    late = 0;
+    last = 0;
+    foreach (lines[k]) begin
+      int sid;
+      int rid;
+      sid = refm.find_host_snoop(lines[k]);
+      rid = refm.find_request(lines[k]);
+      if (sid < 0) begin
+        fail(what, $sformatf("snoop %0d of line %h never sampled on fab_snp by edge %0d", k, lines[k], now));
+        late++;
+      end else if (!refm.snps[sid].srsp_seen || refm.snps[sid].t_srsp > start + bound) begin
+        if (late < 6)
+          fail(what, $sformatf("snoop %0d of line %h sampled at edge %0d has no fab_srsp at edge %0d, expected one within %0d edges of edge %0d: a snoop held in an entry must be issued once the entry lets it go, and the cap must not stop snoops for good (interface document, sections 7 and 10)",
+                               k, lines[k], refm.snps[sid].t_arrive, now, bound, start));
+        late++;
+      end else if (refm.snps[sid].t_srsp > last)
+        last = refm.snps[sid].t_srsp;
+      if (k < SNOOP_HOST_MAX && (rid < 0 || !refm.reqs[rid].done)) begin
+        if (late < 6)
+          fail(what, $sformatf("%s of line %h not finished at edge %0d, expected within %0d edges of edge %0d",
+                               request_text(rid), lines[k], now, bound, start));
+        late++;
+      end
+    end
+    if (late > 0)
+      fail(what, $sformatf("%0d snoops or requests unfinished %0d edges after edge %0d", late, bound, start));
+    else
+      $display("NOTE %s: the 25 snoops answered by edge %0d, %0d edges after edge %0d", what, last, last - start, start);
+  endtask
+
+  // ================================================================ run: request_wait
+  // The fabric snoops a line again at the edge after each answer, while a
+  // request of that line waits behind the first snoop. The request must take
+  // its entry ahead of every snoop sampled after the fab_srsp of the snoop it
+  // waited for. The first snoop after that fab_srsp may still be answered
+  // ahead of the request's first message, since a miss is answered in 5
+  // cycles, but no later one. A read of another line waits behind the
+  // request and must not wait for the stream.
+  localparam int WAIT_SETS      = 500;
+  localparam int WAIT_FIRST     = 200;
+  localparam int WAIT_STREAM    = 24;
+  localparam int WAIT_Y_BOUND   = 100;
+
+  task automatic run_request_wait();
+    logic [4:0] opcodes [5] = '{D2H_RDOWN, D2H_RDSHARED, D2H_RDCURR, D2H_CLEANEVICT, D2H_CLEANEVICTNODATA};
+    int         trial;
+    power_up();
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 1;
+    fabric.read_latency    = 5;
+    trial = 0;
+    foreach (opcodes[o])
+      for (int state = 0; state < 3; state++)
+        for (int gap = 1; gap <= 3; gap++) begin
+          wait_trial(opcodes[o], state, gap, trial == 0 ? WAIT_FIRST : WAIT_STREAM, WAIT_SETS + 2 * trial);
+          trial++;
+        end
+  endtask
+
+  // state: 0 the line absent, 1 held shared, 2 held exclusive
+  task automatic wait_trial(logic [4:0] opcode, int state, int gap, int stream, int set);
+    logic [39:0] line;
+    logic [39:0] other;
+    string       what;
+    longint      start;
+    int          rid;
+    int          oid;
+    int          waited_for;
+    int          ahead;
+    string       edges;
+
+    line  = line_at(set, 7);
+    other = line_at(set + 1, 7);
+    what  = $sformatf("request_wait %s, line %s, next snoop %0d edges after each fab_srsp", d2h_req_name(opcode),
+                      text_if(state == 0, "absent", text_if(state == 1, "shared", "exclusive")), gap);
+    if (state == 1)
+      request_line(D2H_RDSHARED, line);
+    if (state == 2)
+      request_line(D2H_RDOWN, line);
+    wait_idle(2000);
+
+    // first snoop, the request one edge later, the other read after it
+    fabric.repeat_line   = line;
+    fabric.repeat_opcode = FAB_SNPDATA;
+    fabric.repeat_gap    = gap;
+    fabric.repeat_left   = stream - 1;
+    @(negedge clk);
+    start = now;
+    fabric.send_snoop(FAB_SNPDATA, line);
+    device.push_request(opcode, line, 1);
+    device.push_request(D2H_RDSHARED, other, 4);
+    `TB_WAIT(fabric.repeat_left == 0 && fabric.idle() && device.idle(), stream * 80 + 2000,
+             $sformatf("%s: the snoop stream and the requests", what))
+    fabric.repeat_left = 0;
+    wait_idle(2000);
+
+    // the snoop that the request waited for
+    rid = refm.find_request(line);
+    oid = refm.find_request(other);
+    if (rid < 0 || oid < 0 || refm.reqs[rid].t_arrive <= start || refm.reqs[rid].t_first < 0) begin
+      fail(what, "request or its first message not seen");
+      return;
+    end
+    waited_for = -1;
+    foreach (refm.snps[s])
+      if (refm.snps[s].host && refm.snps[s].addr == line && refm.snps[s].t_arrive > start &&
+          refm.snps[s].t_arrive <= refm.reqs[rid].t_arrive)
+        waited_for = s;
+    if (waited_for < 0 || refm.snps[waited_for].t_arrive + 1 != refm.reqs[rid].t_arrive ||
+        !refm.snps[waited_for].srsp_seen) begin
+      fail("bench", $sformatf("%s: the request sampled at edge %0d does not follow an answered snoop by one edge",
+                              what, refm.reqs[rid].t_arrive));
+      return;
+    end
+
+    // later snoops answered ahead of the request's first message
+    ahead = 0;
+    edges = "";
+    foreach (refm.snps[s])
+      if (refm.snps[s].host && refm.snps[s].addr == line && refm.snps[s].t_arrive > refm.snps[waited_for].t_srsp &&
+          refm.snps[s].srsp_seen && refm.snps[s].t_srsp < refm.reqs[rid].t_first) begin
+        ahead++;
+        if (ahead <= 4)
+          edges = {edges, $sformatf(" %0d/%0d", refm.snps[s].t_arrive, refm.snps[s].t_srsp)};
+      end
+    if (ahead > 1)
+      fail(what, $sformatf("request sampled at edge %0d behind the snoop sampled at edge %0d (fab_srsp at edge %0d) sent its first message at edge %0d, after %0d later snoops of its line were answered (sampled/fab_srsp edges%s%s); expected at most 1: a waiting request goes ahead of every snoop of its line sampled after that fab_srsp",
+                           refm.reqs[rid].t_arrive, refm.snps[waited_for].t_arrive, refm.snps[waited_for].t_srsp,
+                           refm.reqs[rid].t_first, ahead, edges, text_if(ahead > 4, " ...", "")));
+    if (refm.reqs[oid].t_first < 0 || refm.reqs[oid].t_first - refm.reqs[oid].t_arrive > WAIT_Y_BOUND)
+      fail(what, $sformatf("RdShared of line %h sampled at edge %0d sent its fab_req at edge %0d, expected by edge %0d",
+                           other, refm.reqs[oid].t_arrive, refm.reqs[oid].t_first,
+                           refm.reqs[oid].t_arrive + WAIT_Y_BOUND));
+  endtask
+
+  // ================================================================ run: ahb_reset_edges
+  // Edges are counted in rising hclk edges at the pins. A transfer whose
+  // address phase is sampled at an edge with hrst_n high must complete, with
+  // wait states if need be, or end with ERROR. A write caught by hrst_n at the
+  // pin must leave CTRL with its own data or its old value.
+  localparam int RESET_LOW_CYCLES = 6;
+
+  task automatic run_ahb_reset_edges();
+    power_up();
+    ahb.reset_at_pin = 1;
+
+    // release
+    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+      release_access(1'b1, edge_index);
+      release_access(1'b0, edge_index);
+    end
+
+    // assertion
+    for (int trial = 0; trial < 4; trial++)
+      reset_under_write(trial);
+    ahb.reset_at_pin = 0;
+  endtask
+
+  // An access to CTRL, which holds 3, with its address phase at edge
+  // edge_index after the release (1 is the first edge with hrst_n high).
+  task automatic release_access(bit write, int edge_index);
+    logic [31:0] data;
+    logic [31:0] after;
+    bit          error;
+    bit          aborted;
+    longint      first_high;
+    string       what;
+
+    reg_write(REG_CTRL, 32'h3);
+    @(posedge hclk);
+    #(hperiod_ns / 4.0) hrst_n = 1'b0;
+    wait_hclk(RESET_LOW_CYCLES);
+    #(hperiod_ns / 4.0) hrst_n = 1'b1;
+    first_high = ahb.edges + 1;
+    wait_hclk(edge_index - 1);
+    ahb.transfer(write, REG_CTRL, 32'h1, 3'd2, data, error, aborted);
+    what = $sformatf("%s CTRL with its address phase at hclk edge %0d (hrst_n high at the pin from edge %0d)",
+                     text_if(write, "write of 1 to", "read of"), ahb.address_edge, first_high);
+    if (aborted || ahb.address_edge != first_high + edge_index - 1) begin
+      fail("bench", $sformatf("%s: address phase expected at edge %0d", what, first_high + edge_index - 1));
+      return;
+    end
+
+    reg_read(REG_CTRL, after);
+    if (write && !error && after != 32'h1)
+      fail("ahb_reset_edges", $sformatf("%s ended OKAY at edge %0d after %0d wait states, but CTRL then reads %h, expected 1: an OKAY with HREADYOUT high completes the transfer (AHB-Lite), so the write must take effect or end with ERROR",
+                                        what, ahb.end_edge, ahb.end_waits, after));
+    if (write && error && after != 32'h3)
+      fail("ahb_reset_edges", $sformatf("%s ended with ERROR at edge %0d, but CTRL then reads %h, expected 3",
+                                        what, ahb.end_edge, after));
+    if (!write && !error && data != 32'h3)
+      fail("ahb_reset_edges", $sformatf("%s ended OKAY at edge %0d after %0d wait states with data %h, expected 3: an OKAY read returns the register, or the access must end with ERROR",
+                                        what, ahb.end_edge, ahb.end_waits, data));
+  endtask
+
+  // A write of 3 to CTRL, which holds 3, whose address phase is taken and
+  // whose data phase meets hrst_n at the pin. The master then drives IDLE
+  // and HWDATA 0.
+  task automatic reset_under_write(int trial);
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    longint      fell;
+    longint      released;
+
+    reg_write(REG_CTRL, 32'h3);
+    wait_hclk(1 + trial);
+    @(negedge hclk);
+    fork
+      ahb.transfer(1'b1, REG_CTRL, 32'h3, 3'd2, data, error, aborted);
+      begin
+        @(negedge hclk);
+        @(posedge hclk);
+        #(hperiod_ns / 4.0) hrst_n = 1'b0;
+        fell = ahb.edges;
+      end
+    join
+    if (!aborted || ahb.address_edge != fell)
+      fail("bench", $sformatf("write of CTRL: address phase at edge %0d, hrst_n fell after edge %0d", ahb.address_edge,
+                              fell));
+    wait_hclk(8);
+    #(hperiod_ns / 4.0) hrst_n = 1'b1;
+    released = ahb.edges + 1;
+    ahb.wait_release();
+    ahb.read(REG_CTRL, data, error);
+    if (error || data != 32'h3)
+      fail("ahb_reset_edges", $sformatf("write of 3 to CTRL holding 3, address phase at hclk edge %0d, hrst_n low at the pin from before edge %0d to edge %0d with the master at IDLE and HWDATA 0: CTRL then reads %h (error %0d), expected 3, the write's data or the old value (interface document, section 13.3)",
+                                        fell, fell + 1, released, data, error));
+  endtask
+
+  // ================================================================ run: snoop_current
+  // SnpCur of lines the device holds. RspVHitV must leave as fab_srsp RspV
+  // with no line behind it, and RspVFwdV as RspVFwdV with its line on
+  // fab_wdat, so that the fabric knows from fab_srsp whether a line follows.
+  localparam int CURRENT_SETS = 600;
+
+  task automatic run_snoop_current();
+    int set;
+    power_up();
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 1;
+    set = CURRENT_SETS;
+
+    // clean lines held shared and exclusive
+    for (int k = 0; k < 2; k++) begin
+      current_trial(set, k == 0 ? D2H_RDSHARED : D2H_RDOWN, 0, 0, 0);
+      set++;
+    end
+
+    // modified lines, the data with, behind and ahead of the response
+    for (int k = 0; k < 3; k++) begin
+      current_trial(set, D2H_RDOWN, 1, k == 2 ? 6 : 0, k == 1 ? 6 : 0);
+      set++;
+    end
+    device.response_lag    = 0;
+    device.forward_lag     = 0;
+    device.snoop_delay_max = 40;
+  endtask
+
+  task automatic current_trial(int set, logic [4:0] opcode, bit dirty, int response_lag, int forward_lag);
+    logic [39:0] line;
+    longint      start;
+    int          sid;
+    int          htag;
+    string       what;
+
+    line = line_at(set, 3);
+    request_line(opcode, line);
+    if (dirty)
+      device.make_dirty(line);
+    wait_idle(2000);
+    device.response_lag = response_lag;
+    device.forward_lag  = forward_lag;
+    what = $sformatf("SnpCur of line %h held %s, device answer %s", line,
+                     text_if(dirty, "modified", text_if(opcode == D2H_RDSHARED, "shared", "exclusive")),
+                     text_if(dirty, "RspVFwdV", "RspVHitV"));
+
+    @(negedge clk);
+    start = now;
+    fabric.send_snoop(FAB_SNPCUR, line);
+    `TB_WAIT(fabric.idle() && device.idle(), 400, what)
+    wait_cycles(40);
+
+    sid  = refm.find_host_snoop(line);
+    htag = -1;
+    foreach (fabric.snoops[h])
+      if (fabric.snoops[h].addr == line && fabric.snoops[h].t_sent > start)
+        htag = h;
+    if (sid < 0 || htag < 0 || !refm.snps[sid].srsp_seen || !refm.snps[sid].fwd) begin
+      fail(what, "snoop not sent to the device or not answered");
+      return;
+    end
+    if (!dirty && (fabric.snoops[htag].rsp != FAB_RSPV || fabric.snoops[htag].data_seen))
+      fail("snoop_current", $sformatf("%s: sampled at edge %0d, fab_srsp opcode %0d at edge %0d%s, expected RspV (%0d) with no fab_wdat (interface document, tables 4.3 and 4.5)",
+                                      what, refm.snps[sid].t_arrive, fabric.snoops[htag].rsp, refm.snps[sid].t_srsp,
+                                      text_if(fabric.snoops[htag].data_seen, " followed by fab_wdat", ""), FAB_RSPV));
+    if (dirty && (fabric.snoops[htag].rsp != TB_FAB_RSPVFWDV || !fabric.snoops[htag].data_seen))
+      fail("snoop_current", $sformatf("%s: sampled at edge %0d, fab_srsp opcode %0d at edge %0d%s, expected RspVFwdV (%0d) and the line on fab_wdat kind 1, so that the fabric can tell that a line follows (interface document, tables 4.3 and 4.5)",
+                                      what, refm.snps[sid].t_arrive, fabric.snoops[htag].rsp, refm.snps[sid].t_srsp,
+                                      text_if(fabric.snoops[htag].data_seen, " with fab_wdat", " without fab_wdat"),
+                                      TB_FAB_RSPVFWDV));
+  endtask
+
+  // ================================================================ run: filter_update
+  // A lookup or allocation that reaches the filter after a snoop's fab_srsp,
+  // or after an eviction's GO, must see that snoop's or eviction's update,
+  // while misses of other sets keep the bank busy.
+  localparam int UPDATE_SNOOP_SETS = 700;
+  localparam int UPDATE_EVICT_SETS = 100;
+  localparam int UPDATE_BURST      = 40;
+  localparam int UPDATE_MISSES [5] = '{11, 14, 18, 20, 27};
+
+  task automatic run_filter_update();
+    logic [4:0] evictions [3] = '{D2H_CLEANEVICT, D2H_DIRTYEVICT, D2H_CLEANEVICTNODATA};
+    int         trial;
+    power_up();
+    fabric.read_latency = 5;
+
+    // SnpCur after a SnpInv, with misses of the bank at the listed edges
+    trial = 0;
+    for (int gap = 1; gap <= 3; gap++)
+      for (int delay = 1; delay <= 3; delay++)
+        for (int shift = -2; shift <= 2; shift++) begin
+          snoop_update_trial(trial, delay, shift, 0, gap);
+          trial++;
+        end
+
+    // the same with a miss every rate edges
+    for (int gap = 1; gap <= 3; gap++)
+      for (int delay = 1; delay <= 3; delay++)
+        for (int rate = 1; rate <= 3; rate++) begin
+          snoop_update_trial(trial, delay, 0, rate, gap);
+          trial++;
+        end
+
+    // reads into the way that an eviction freed
+    trial = 0;
+    foreach (evictions[e])
+      for (int lag = 2; lag <= 18; lag++) begin
+        evict_update_trial(trial, evictions[e], lag);
+        trial++;
+      end
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 40;
+  endtask
+
+  // Line A held shared. SnpInv of A at edge +0 with the device answer delay
+  // given, misses of other sets of A's bank at the listed edges moved by
+  // shift or, with rate above 0, every rate edges from +11 to +40, and SnpCur
+  // of A gap edges after the edge that sampled the SnpInv's fab_srsp.
+  task automatic snoop_update_trial(int trial, int delay, int shift, int rate, int gap);
+    logic [39:0] line;
+    longint      start;
+    int          inv;
+    int          cur;
+    string       what;
+
+    line = line_at(UPDATE_SNOOP_SETS + 4 * (trial % 20), 200 + trial);
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 1;
+    request_line(D2H_RDSHARED, line);
+    wait_idle(2000);
+    device.snoop_delay_min = delay;
+    device.snoop_delay_max = delay;
+    what = $sformatf("SnpCur %0d edges after the SnpInv of line %h, device delay %0d, %s", gap, line, delay,
+                     rate == 0 ? {"misses at the listed edges ", signed_text(shift)} :
+                                 $sformatf("a miss every %0d edges", rate));
+
+    fabric.repeat_line   = line;
+    fabric.repeat_opcode = FAB_SNPCUR;
+    fabric.repeat_gap    = gap;
+    fabric.repeat_left   = 1;
+    @(negedge clk);
+    start = now + 1;
+    fabric.send_snoop(FAB_SNPINV, line);
+    if (rate == 0) begin
+      foreach (UPDATE_MISSES[m])
+        fabric.send_snoop(FAB_SNPDATA, line_at((set_of_line(line) + 4 * (m + 1)) % 1024, 400 + trial),
+                          UPDATE_MISSES[m] + shift);
+    end else begin
+      for (int k = 0; 11 + k * rate <= 40; k++)
+        fabric.send_snoop(FAB_SNPDATA, line_at((set_of_line(line) + 4 * (k + 1)) % 1024, 400 + trial), 11 + k * rate);
+    end
+    `TB_WAIT(fabric.repeat_left == 0 && fabric.idle() && device.idle(), 1000, what)
+    wait_idle(2000);
+
+    // the SnpInv and the SnpCur
+    inv = -1;
+    cur = -1;
+    foreach (refm.snps[s])
+      if (refm.snps[s].host && refm.snps[s].addr == line && refm.snps[s].t_arrive >= start) begin
+        if (refm.snps[s].opcode == FAB_SNPINV)
+          inv = s;
+        if (refm.snps[s].opcode == FAB_SNPCUR)
+          cur = s;
+      end
+    if (inv < 0 || cur < 0 || !refm.snps[inv].srsp_seen || !refm.snps[cur].srsp_seen) begin
+      fail("bench", {what, ": SnpInv or SnpCur not answered"});
+      return;
+    end
+    if (refm.snps[cur].t_arrive != refm.snps[inv].t_srsp + gap)
+      note("filter_update", $sformatf("%s: SnpCur sampled at edge %s, fab_srsp at edge %s",
+                                      what, signed_text(refm.snps[cur].t_arrive - start),
+                                      signed_text(refm.snps[inv].t_srsp - start)));
+    if (refm.snps[cur].fwd)
+      fail("filter_update", $sformatf("%s: SnpInv sampled at edge +0, device response at edge %s, fab_srsp at edge %s, SnpCur sampled at edge %s was sent to the device as h2d_req at edge %s, expected a miss answered RspI from the filter: the way is I from the device's response on, and a lookup after the fab_srsp must see it (interface document, section 5.3)",
+                                    what, signed_text(refm.snps[inv].t_rsp - start), signed_text(refm.snps[inv].t_srsp - start),
+                                    signed_text(refm.snps[cur].t_arrive - start), signed_text(refm.snps[cur].t_fwd - start)));
+  endtask
+
+  function automatic int set_of_line(logic [39:0] line);
+    return int'(line[9:0]);
+  endfunction
+
+  // Four lines of a set held exclusive, one of them evicted while misses of
+  // other sets of the bank arrive every edge for 40 edges from the
+  // eviction's sample, then a read of a fifth line of the set sampled lag
+  // edges after the eviction's GO. The read must take the freed way.
+  task automatic evict_update_trial(int trial, logic [4:0] opcode, int lag);
+    logic [39:0] lines [4];
+    logic [39:0] fifth;
+    int          set;
+    int          eid;
+    int          rid;
+    longint      go_edge;
+    longint      lead;
+    string       what;
+
+    set = UPDATE_EVICT_SETS + 5 * trial;
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 1;
+    foreach (lines[k]) begin
+      lines[k] = line_at(set, 20 + k);
+      device.push_request(D2H_RDOWN, lines[k]);
+    end
+    `TB_WAIT(device.idle(), 2000, "four reads of one set")
+    if (opcode == D2H_DIRTYEVICT)
+      device.make_dirty(lines[0]);
+    wait_idle(2000);
+    fifth = line_at(set, 24);
+    what  = $sformatf("%s of line %h (set %0d), RdShared of line %h sampled %0d edges after its %s",
+                      d2h_req_name(opcode), lines[0], set, fifth, lag,
+                      text_if(opcode == D2H_CLEANEVICT, "GO_WritePull_Drop", text_if(opcode == D2H_DIRTYEVICT, "GO_WritePull", "GO")));
+
+    // eviction and misses from the same edge
+    @(negedge clk);
+    device.push_request(opcode, lines[0]);
+    for (int k = 0; k < UPDATE_BURST; k++)
+      fabric.send_snoop(FAB_SNPDATA, line_at((set + 4 * (k + 1)) % 1024, 80 + trial), k);
+
+    // the read, lag edges after the GO
+    eid = -1;
+    for (int waited = 0; waited < 400; waited++) begin
+      @(negedge clk);
+      eid = refm.find_request(lines[0]);
+      if (eid >= 0 && refm.reqs[eid].opcode == opcode && refm.reqs[eid].go_seen)
+        break;
+    end
+    if (eid < 0 || !refm.reqs[eid].go_seen) begin
+      fail("bench", {what, ": no GO for the eviction"});
+      return;
+    end
+    go_edge = refm.reqs[eid].t_go;
+    lead    = go_edge + lag - now - 1;
+    device.push_request(D2H_RDSHARED, fifth, lead < 0 ? 0 : lead);
+    `TB_WAIT(fabric.idle() && device.idle(), 2000, what)
+    wait_idle(2000);
+
+    rid = refm.find_request(fifth);
+    if (rid < 0) begin
+      fail("bench", {what, ": read not seen"});
+      return;
+    end
+    if (refm.reqs[rid].t_arrive != go_edge + lag)
+      note("filter_update", $sformatf("%s: read sampled at edge %0d, GO at edge %0d", what, refm.reqs[rid].t_arrive, go_edge));
+    if (refm.reqs[rid].has_victim)
+      fail("filter_update", $sformatf("%s: eviction sampled at edge %0d, GO at edge %0d, read sampled at edge %0d took line %h as its victim, back-snoop h2d_req at edge %0d; expected the way that the eviction freed, with no back-snoop: the way is I from the GO on and a miss takes an invalid way first (interface document, sections 5.2 and 5.3)",
+                                    what, refm.reqs[eid].t_arrive, go_edge, refm.reqs[rid].t_arrive,
+                                    refm.snps[refm.reqs[rid].victim_snoop].addr, refm.snps[refm.reqs[rid].victim_snoop].t_fwd));
+  endtask
+
   // ================================================================ test selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3376,19 +4002,24 @@ module cxlha_tb;
     $display("NOTE run %s seed %0d clk %0.3f ns hclk %0.3f ns", test_name, seed, period_ns, hperiod_ns);
 
     case (test_name)
-      "workload":    run_workload();
-      "snoop_miss":  run_snoop_miss();
-      "snoop_hit":   run_snoop_hit();
-      "conflict":    run_conflict();
-      "victim_full": run_victim_full();
-      "ordering":    run_ordering();
-      "reset_clk":   run_reset_clk();
-      "reset_hclk":  run_reset_hclk();
-      "regs":        run_regs();
-      "mixed":       run_mixed();
-      "random":      run_random();
-      "contracts":   run_contracts();
-      default:       fail("bench", $sformatf("no run named %s", test_name));
+      "workload":        run_workload();
+      "snoop_miss":      run_snoop_miss();
+      "snoop_hit":       run_snoop_hit();
+      "conflict":        run_conflict();
+      "victim_full":     run_victim_full();
+      "ordering":        run_ordering();
+      "reset_clk":       run_reset_clk();
+      "reset_hclk":      run_reset_hclk();
+      "regs":            run_regs();
+      "mixed":           run_mixed();
+      "random":          run_random();
+      "contracts":       run_contracts();
+      "snoop_cap":       run_snoop_cap();
+      "request_wait":    run_request_wait();
+      "ahb_reset_edges": run_ahb_reset_edges();
+      "snoop_current":   run_snoop_current();
+      "filter_update":   run_filter_update();
+      default:           fail("bench", $sformatf("no run named %s", test_name));
     endcase
     finish_run();
   end

@@ -28,6 +28,19 @@ module cxlha_tb_ahb
   // first access after hrst_n, which also waits for the old acknowledge.
   int unsigned data_phase_max = 12;
 
+  // A master on the same reset goes IDLE, with HWDATA 0, as hrst_n falls at
+  // the pin. Left off, the master idles at the next falling edge and still
+  // drives the data of a transfer whose address phase was taken.
+  bit          reset_at_pin = 0;
+
+  // Edges of the last transfer, counted in rising hclk edges
+  longint      edges        = 0;
+  longint      address_edge = -1;
+  longint      end_edge     = -1;
+  int unsigned end_waits    = 0;
+
+  always @(posedge hclk)
+    edges++;
 
   // ---------------------------------------------------------------- bus idle
   // The master drives and looks at the bus on the falling edge of hclk: what
@@ -50,9 +63,12 @@ module cxlha_tb_ahb
                           output bit          error,
                           output bit          aborted);
     int unsigned waits;
-    rdata   = '0;
-    error   = 0;
-    aborted = 0;
+    rdata        = '0;
+    error        = 0;
+    aborted      = 0;
+    address_edge = -1;
+    end_edge     = -1;
+    end_waits    = 0;
 
     // address phase
     @(negedge hclk);
@@ -68,12 +84,18 @@ module cxlha_tb_ahb
       aborted = 1;
       return;
     end
+    address_edge = edges + 1;
 
     // data phase
     @(negedge hclk);
     hsel   = 1'b0;
     htrans = TRANS_IDLE;
     hwrite = 1'b0;
+    if (reset_at_pin && !hrst_n) begin
+      hwdata  = '0;
+      aborted = 1;
+      return;
+    end
     if (write)
       hwdata = wdata;
     waits = 0;
@@ -101,7 +123,9 @@ module cxlha_tb_ahb
     end
     if (!error && hresp)
       fail("ahb", $sformatf("ERROR response to %h without its first cycle", addr));
-    rdata = hrdata;
+    rdata     = hrdata;
+    end_edge  = edges + 1;
+    end_waits = waits;
   endtask
 
   task automatic read(input logic [11:0] addr, output logic [31:0] data, output bit error,
@@ -151,6 +175,12 @@ module cxlha_tb_ahb
   always @(negedge hclk)
     if (!hrst_n)
       drive_idle();
+
+  always @(negedge hrst_n)
+    if (reset_at_pin) begin
+      drive_idle();
+      hwdata = '0;
+    end
 
   initial begin
     hsel      = 1'b0;

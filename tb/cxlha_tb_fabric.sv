@@ -107,6 +107,14 @@ module cxlha_tb_fabric
   bit          credit_hold [3]       = '{0, 0, 0};
   int unsigned answer_gap            = 0;
 
+  // The fabric snoops repeat_line again, repeat_left more times, each
+  // snoop sampled repeat_gap edges after the edge that closed the last and
+  // sent ahead of the other queued snoops.
+  logic [39:0] repeat_line           = '0;
+  logic [1:0]  repeat_opcode         = 2'd1;
+  int unsigned repeat_gap            = 1;
+  int unsigned repeat_left           = 0;
+
   // ---------------------------------------------------------------- state
   logic [511:0]   memory [logic [39:0]];
   read_t          reads [64];
@@ -258,6 +266,7 @@ module cxlha_tb_fabric
     block_return_edge = -1;
     next_htag         = 10'h001;
     pair_pending      = 0;
+    repeat_left       = 0;
 
     // The device lost its cache with the port reset, so memory holds the newest copies.
     foreach (golden[line])
@@ -328,8 +337,11 @@ module cxlha_tb_fabric
         if (snoops[htag].data_seen)
           fail("fabric", $sformatf("snoop of %h answered without data after its data arrived", entry.addr));
       end
-      FAB_RSPV: ;
-      FAB_RSPIFWDM, FAB_RSPSFWDM: snoops[htag].data_expected = 1;
+      FAB_RSPV: begin
+        if (snoops[htag].data_seen)
+          fail("fabric", $sformatf("snoop of %h answered RspV after its data arrived", entry.addr));
+      end
+      FAB_RSPIFWDM, FAB_RSPSFWDM, TB_FAB_RSPVFWDV: snoops[htag].data_expected = 1;
       default: fail("fabric", $sformatf("fab_srsp opcode %0d", opcode));
     endcase
 
@@ -337,7 +349,7 @@ module cxlha_tb_fabric
       fail("fabric", $sformatf("SnpInv of %h answered with opcode %0d", entry.addr, opcode));
     if (entry.opcode == FAB_SNPDATA && !(opcode inside {FAB_RSPI, FAB_RSPS, FAB_RSPIFWDM, FAB_RSPSFWDM}))
       fail("fabric", $sformatf("SnpData of %h answered with opcode %0d", entry.addr, opcode));
-    if (entry.opcode == FAB_SNPCUR && !(opcode inside {FAB_RSPI, FAB_RSPV, FAB_RSPS}))
+    if (entry.opcode == FAB_SNPCUR && !(opcode inside {FAB_RSPI, FAB_RSPV, TB_FAB_RSPVFWDV, FAB_RSPS}))
       fail("fabric", $sformatf("SnpCur of %h answered with opcode %0d", entry.addr, opcode));
 
     if (!snoops[htag].data_expected || snoops[htag].data_seen)
@@ -350,6 +362,16 @@ module cxlha_tb_fabric
     last_close_edge[snoops[htag].addr] = now;
     if (line_snooped.exists(snoops[htag].addr))
       line_snooped.delete(snoops[htag].addr);
+
+    // next snoop of a repeated line, ahead of the queue
+    if (repeat_left > 0 && snoops[htag].addr == repeat_line) begin
+      snoop_request_t item;
+      item.opcode   = repeat_opcode;
+      item.addr     = repeat_line;
+      item.earliest = now + repeat_gap - 1;
+      snoop_queue.push_front(item);
+      repeat_left--;
+    end
   endfunction
 
   function automatic void take_write(bit kind, logic [9:0] htag, logic [39:0] addr, logic [511:0] data, bit poison);
@@ -365,7 +387,7 @@ module cxlha_tb_fabric
         return;
       end
       entry = snoops[htag];
-      if (entry.data_seen || (entry.rsp_seen && entry.rsp inside {FAB_RSPI, FAB_RSPS})) begin
+      if (entry.data_seen || (entry.rsp_seen && entry.rsp inside {FAB_RSPI, FAB_RSPS, FAB_RSPV})) begin
         fail("fabric", $sformatf("unexpected snoop data for htag %h line %h", htag, snoops[htag].addr));
         return;
       end

@@ -23,6 +23,12 @@ package cxlha_tb_pkg;
     $display("NOTE cycle %0d %s: %s", cycle, who, message);
   endfunction
 
+  // ---------------------------------------------------------------- fabric encodings
+  // fab_srsp RspVFwdV, a V response with a line behind it. The bench keeps its
+  // own name for it, so that it builds whether or not cxlha_pkg defines
+  // FAB_RSPVFWDV.
+  localparam logic [2:0] TB_FAB_RSPVFWDV = 3'd5;
+
   // ---------------------------------------------------------------- line patterns
   // Every version of every line gets its own 512-bit pattern, so a line that
   // arrives on the wrong tag or in the wrong version is seen at once.
