@@ -3844,6 +3844,10 @@ module cxlha_tb;
           trial++;
         end
 
+    // host snoops alone in one bank at a high rate
+    for (int round = 0; round < STORM_ROUNDS; round++)
+      snoop_storm(round);
+
     // reads into the way that an eviction freed
     trial = 0;
     foreach (evictions[e])
@@ -3917,6 +3921,74 @@ module cxlha_tb;
       fail("filter_update", $sformatf("%s: SnpInv sampled at edge +0, device response at edge %s, fab_srsp at edge %s, SnpCur sampled at edge %s was sent to the device as h2d_req at edge %s, expected a miss answered RspI from the filter: the way is I from the device's response on, and a lookup after the fab_srsp must see it (interface document, section 5.3)",
                                     what, signed_text(refm.snps[inv].t_rsp - start), signed_text(refm.snps[inv].t_srsp - start),
                                     signed_text(refm.snps[cur].t_arrive - start), signed_text(refm.snps[cur].t_fwd - start)));
+  endtask
+
+  // Lines held shared and absent lines, all of bank 0, each snooped again 1
+  // or 2 edges after each answer with opcodes drawn at random. Once a SnpInv
+  // of a line has been answered, the line is I and every later snoop of it
+  // must miss, as must every snoop of an absent line.
+  localparam int STORM_SETS   = 800;
+  localparam int STORM_HELD   = 32;
+  localparam int STORM_ABSENT = 16;
+  localparam int STORM_ROUNDS = 8;
+  localparam int STORM_SNOOPS = 12;
+
+  task automatic snoop_storm(int round);
+    logic [39:0] held [STORM_HELD];
+    logic [39:0] absent [STORM_ABSENT];
+    longint      start;
+
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 1;
+    foreach (held[k]) begin
+      held[k] = line_at(STORM_SETS + 4 * k, 600 + round);
+      device.push_request(D2H_RDSHARED, held[k]);
+    end
+    `TB_WAIT(device.idle(), 4000, "reads of the lines to snoop")
+    wait_idle(2000);
+    foreach (absent[k])
+      absent[k] = line_at(STORM_SETS + 4 * (STORM_HELD + k), 700 + round);
+
+    // every line snooped at once, then again after each answer
+    device.snoop_delay_max = 3;
+    @(negedge clk);
+    start = now + 1;
+    foreach (held[k]) begin
+      fabric.pool_left[held[k]] = STORM_SNOOPS - 1;
+      fabric.send_snoop(2'(k % 3 + 1), held[k]);
+    end
+    foreach (absent[k]) begin
+      fabric.pool_left[absent[k]] = STORM_SNOOPS - 1;
+      fabric.send_snoop(2'(k % 3 + 1), absent[k]);
+    end
+    `TB_WAIT(fabric.pool_done() && fabric.idle() && device.idle(), 20000, "the snoop storm")
+    fabric.pool_left.delete();
+    wait_idle(2000);
+
+    foreach (held[k])
+      storm_check(held[k], 1, start);
+    foreach (absent[k])
+      storm_check(absent[k], 0, start);
+  endtask
+
+  task automatic storm_check(logic [39:0] line, bit held, longint start);
+    int gone;
+    gone = held ? -1 : -2;
+    foreach (refm.snps[s])
+      if (refm.snps[s].host && refm.snps[s].addr == line && refm.snps[s].t_arrive >= start) begin
+        if (gone != -1 && refm.snps[s].fwd) begin
+          if (gone >= 0)
+            fail("filter_update", $sformatf("snoop storm in bank 0: %s of line %h sampled at edge %0d was sent to the device as h2d_req at edge %0d, after the SnpInv of the line sampled at edge %0d had its device response at edge %0d and its fab_srsp at edge %0d; expected a miss answered RspI from the filter: the way is I from the device's response on, and a lookup after the fab_srsp must see it (interface document, section 5.3)",
+                                            fab_snoop_name(refm.snps[s].opcode), line, refm.snps[s].t_arrive, refm.snps[s].t_fwd,
+                                            refm.snps[gone].t_arrive, refm.snps[gone].t_rsp, refm.snps[gone].t_srsp));
+          else
+            fail("filter_update", $sformatf("snoop storm in bank 0: %s of line %h, which the filter never held, sampled at edge %0d was sent to the device as h2d_req at edge %0d",
+                                            fab_snoop_name(refm.snps[s].opcode), line, refm.snps[s].t_arrive, refm.snps[s].t_fwd));
+          return;
+        end
+        if (gone == -1 && refm.snps[s].opcode == FAB_SNPINV)
+          gone = s;
+      end
   endtask
 
   function automatic int set_of_line(logic [39:0] line);

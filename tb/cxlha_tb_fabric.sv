@@ -115,6 +115,10 @@ module cxlha_tb_fabric
   int unsigned repeat_gap            = 1;
   int unsigned repeat_left           = 0;
 
+  // Each line of pool_left is snooped again, pool_left[line] more times,
+  // 1 or 2 edges after each close, with an opcode drawn at random.
+  int unsigned pool_left [logic [39:0]];
+
   // ---------------------------------------------------------------- state
   logic [511:0]   memory [logic [39:0]];
   read_t          reads [64];
@@ -225,6 +229,13 @@ module cxlha_tb_fabric
     return 0;
   endfunction
 
+  function automatic bit pool_done();
+    foreach (pool_left[line])
+      if (pool_left[line] > 0)
+        return 0;
+    return 1;
+  endfunction
+
   function automatic bit idle();
     return reads_open() == 0 && snoop_queue.size() == 0 && line_snooped.num() == 0 && !pair_pending;
   endfunction
@@ -267,6 +278,7 @@ module cxlha_tb_fabric
     next_htag         = 10'h001;
     pair_pending      = 0;
     repeat_left       = 0;
+    pool_left.delete();
 
     // The device lost its cache with the port reset, so memory holds the newest copies.
     foreach (golden[line])
@@ -371,6 +383,13 @@ module cxlha_tb_fabric
       item.earliest = now + repeat_gap - 1;
       snoop_queue.push_front(item);
       repeat_left--;
+    end else if (pool_left.exists(snoops[htag].addr) && pool_left[snoops[htag].addr] > 0) begin
+      snoop_request_t item;
+      item.opcode   = 2'(random_range(1, 3));
+      item.addr     = snoops[htag].addr;
+      item.earliest = now + random_range(0, 1);
+      snoop_queue.push_front(item);
+      pool_left[snoops[htag].addr]--;
     end
   endfunction
 
