@@ -122,6 +122,13 @@ module cxlha_xstate_tb;
   int ahb_waits     = 0;
   int power_up_unknown = 0;
 
+  // The reset pins clear the synchronizers at once, so the outputs can be
+  // known by the first falling edge. They are also sampled before any edge.
+  initial begin
+    #0.3;
+    if (^clk_outputs === 1'bx) power_up_unknown++;
+  end
+
   always @(negedge clk) begin
     if (!clk_armed && (^clk_outputs === 1'bx)) power_up_unknown++;
     if (clk_armed) begin
