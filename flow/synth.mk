@@ -65,7 +65,13 @@ sdc-check-selftest: $(SYNTH_NETLIST)  ## the SDC check fails on a broken SDC
 	    --sdc tests/cases/sdc_bad_func.sdc --log $(SYNTH_DIR)/sdc_bad.log; then \
 	  echo "sdc-check-selftest: the broken SDC passed"; exit 1; \
 	fi
-	@echo "sdc-check-selftest: the broken SDC failed as it should"
+	@python3 flow/sdc/check.py --netlist $(SYNTH_NETLIST) --top $(SYNTH_TOP) --mode shift \
+	    --sdc tests/cases/sdc_bad_shift.sdc --log $(SYNTH_DIR)/sdc_bad_shift.log > $(SYNTH_DIR)/sdc_bad_shift.txt; \
+	  status=$$?; cat $(SYNTH_DIR)/sdc_bad_shift.txt; \
+	  if [ $$status -eq 0 ] || ! grep -q "input scan_en is held by case analysis" $(SYNTH_DIR)/sdc_bad_shift.txt; then \
+	    echo "sdc-check-selftest: the shift SDC with scan_en held was not reported"; exit 1; \
+	  fi
+	@echo "sdc-check-selftest: both broken SDCs failed as they should"
 
 # ---------------------------------------------------------------- macro shapes
 shape-check: $(TECH_DIR)/tech.tcl $(SHAPE_NETLIST)  ## netlist holds only the listed macro shapes

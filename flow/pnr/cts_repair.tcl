@@ -105,6 +105,10 @@ puts [format "cts: %d buffers ahead of %d clock gates, ungated registers %.1f to
   [dict size $gates] [tcl::mathfunc::min {*}$free] [tcl::mathfunc::max {*}$free]]
 
 # ---------------------------------------------------------------- repair
+# The gate copies and the tree came after the placement's repair_design. In
+# r36 the copies shared one scan-enable net and reached 2.2 ns of slew at their
+# SE pins, so slew and capacitance are repaired again here.
+repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 

@@ -17,6 +17,13 @@ UNDELAYED = {
     "shift": {"clk", "hclk"},
 }
 
+# Inputs that each mode holds by case analysis, and no others.
+HELD = {
+    "func": {"test_mode", "scan_en"},
+    "flow": {"test_mode"},
+    "shift": {"test_mode"},
+}
+
 
 def sections(log):
     found = {}
@@ -68,6 +75,18 @@ def main():
             problems.append(f"reading: {line.strip()}")
 
     held = [line for line in found.get("gates", []) if line.startswith("gates held")]
+
+    held_inputs = set()
+    for line in found.get("held", []):
+        fields = line.split()
+        if fields[:1] == ["held"]:
+            held_inputs.add(fields[1])
+        elif line.strip():
+            problems.append(f"held: {line.strip()}")
+    for port in sorted(held_inputs - HELD[args.mode]):
+        problems.append(f"input {port} is held by case analysis, so no path from it is timed")
+    for port in sorted(HELD[args.mode] - held_inputs):
+        problems.append(f"input {port} is not held by case analysis")
 
     for line in found.get("setup", []):
         if line.strip():

@@ -26,6 +26,13 @@ if {[llength $held]} {
 }
 puts "gates held open by SE, now gated by ENA: [llength $held]"
 
+# Inputs held by case analysis start no timed path.
+puts "check: held"
+foreach port [all_inputs] {
+  set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+  if {$value eq "0" || $value eq "1"} { puts "held [get_full_name $port] $value" }
+}
+
 puts "check: setup"
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 

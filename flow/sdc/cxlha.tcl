@@ -49,11 +49,11 @@ if {$sdc_mode eq "flow"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
-# Shifting bypasses the reset synchronizers, opens every clock gate and selects
-# the scan inputs of the flops.
+# Shifting holds test_mode at 1, which bypasses the reset synchronizers and
+# opens every clock gate. scan_en stays free, so its tree to the scan inputs is
+# timed at the shift period against its budget.
 if {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # ---------------------------------------------------------------- drivers and loads
@@ -150,11 +150,11 @@ if {$sdc_mode eq "flow"} {
   set_false_path -from [get_clocks clk]  -through $test_inputs -to [get_clocks hclk]
   set_false_path -from [get_clocks hclk] -through $test_inputs -to [get_clocks clk]
 
-  # Functional operation holds test_mode and scan_en at 0 and the shift mode
-  # times them at the 10 ns shift period, so the flow keeps only their hold
-  # check. Timed at 1.111 ns, the scan_en tree to every flop became a false
-  # critical path after placement.
-  set_false_path -setup -from $test_inputs
+  # scan_en changes only while shifting, at the 10 ns scan rate, and shift
+  # times it there against its budget. Timed at 1.111 ns, its tree to every
+  # flop became a false critical path after placement, so the flow bounds it
+  # by the shift period less its budget and keeps its hold check.
+  set_max_delay [expr {10000.0 * (1.0 - $tester_share)}] -from $test_inputs
 }
 
 # ---------------------------------------------------------------- resets
@@ -170,9 +170,13 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$hclk_outside 0.0 [get_ports hrst_n]
 
   # rst_n and hrst_n are asynchronous at the pins and enter through two-flop
-  # synchronizers, so they are bounded to one clk period and have no hold check.
+  # synchronizers, so they are bounded to one clk period and have no hold
+  # check in func. The flow keeps the hold check, because shift times the pins
+  # from the tester into the synchronizers' first stage.
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n hrst_n}]
-  set_false_path -hold -from [get_ports {rst_n hrst_n}]
+  if {$sdc_mode eq "func"} {
+    set_false_path -hold -from [get_ports {rst_n hrst_n}]
+  }
 }
 
 # ---------------------------------------------------------------- clk and hclk crossings
