@@ -124,6 +124,11 @@ def main():
     if share > settings["cam_region_fill"]:
         print(f"place_regions: FAIL, the CAM region is filled above {100 * settings['cam_region_fill']:.0f}%")
         sys.exit(1)
+
+    # Hard keep-out in the CAM's exit gap, kept to the end of the flow.
+    x0, y0, x1, y1 = (round(value * dbu) for value in settings["cam_exit_keepout"])
+    odb.dbBlockage.create(block, x0, y0, x1, y1)
+    print(f"place_regions: keep-out ({x0 / dbu:.2f} {y0 / dbu:.2f}) to ({x1 / dbu:.2f} {y1 / dbu:.2f}) um")
     write_block(database, args.output)
 
 

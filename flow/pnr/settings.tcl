@@ -106,6 +106,11 @@ set cam_hold_pattern        {^u_snoop\.(search_match|own_match_held|victim_match
 set cam_rows                1280
 set cam_region              {12.0 28.0 82.0 114.0}
 set cam_region_fill         0.50
+# No cell is placed in the gap between the box and the payload macros, where
+# the CAM's nets rise beside the M5 strap stacks. In r36 the placer filled it
+# (trial r37a: 378 cells, 10.6 pins per um2) and 145 of the route's 154
+# violations were there. Die coordinates in um.
+set cam_exit_keepout        {82.0 62.0 86.1 93.0}
 
 # ---------------------------------------------------------------- placement
 set place_density           0.50
