@@ -109,8 +109,9 @@ set cam_region_fill         0.50
 # No cell is placed in the gap between the box and the payload macros, where
 # the CAM's nets rise beside the M5 strap stacks. In r36 the placer filled it
 # (trial r37a: 378 cells, 10.6 pins per um2) and 145 of the route's 154
-# violations were there. Die coordinates in um.
-set cam_exit_keepout        {82.0 62.0 86.1 93.0}
+# violations were there. It ends one site short of the row-end taps at the
+# macros. Die coordinates in um.
+set cam_exit_keepout        {82.0 62.0 85.96 93.0}
 
 # ---------------------------------------------------------------- placement
 set place_density           0.50
