@@ -26,87 +26,79 @@ the typical-only SRAM models are marked as estimates.
      - Run
      - Limit
    * - Router violations after the tenth routing pass
-     - 25
-     - r34
+     - 154
+     - r36
      - none
-   * - Sign-off routing markers, short circuits among them
-     - 25, 7
-     - r34
+   * - Short circuits in the sign-off routing check
+     - 31
+     - r36
      - none
    * - DRC markers beyond a stock block's
-     - 2
-     - r34
+     - 4
+     - r36
      - none
    * - LVS shorts
-     - 3
-     - r34
+     - 22
+     - r36
      - none
    * - Setup slack at SS, functional mode
-     - -165.9 ps
-     - r34
+     - -117.9 ps
+     - r36
      - at least 0
-   * - Hold slack at SS, TT and FF
-     - -11.7, -14.6, -20.5 ps
-     - r34
+   * - Hold slack at SS, TT and FF, functional mode
+     - 21.0, 15.1, 4.8 ps
+     - r36
+     - at least 0
+   * - Hold slack at SS, TT and FF, scan shift
+     - -27.2, -28.4, -29.9 ps
+     - r36
      - at least 0
    * - Pins over the slew limit at SS, TT and FF
-     - 4,456, 381, 183
-     - r34
+     - 3,473, 1,431, 1,280
+     - r36
      - none
    * - Clock slew at TT
-     - 162.2 ps
-     - r34
+     - 58.3 ps
+     - r36
      - at most 60 ps
-   * - Mean ``clk`` arrival that the port budgets refer to, at SS, TT and
-       FF (SS and FF estimates)
-     - 448.8, 347.8, 291.7 ps
-     - r34
+   * - Mean ``clk`` arrival that the port budgets refer to
+     - not recorded
+     - r36
      - none
-   * - ``clk`` port-register skew at SS, TT and FF (SS and FF estimates)
-     - 58.1, 46.3, 40.3 ps
-     - r34
+   * - ``clk`` port-register skew at SS (estimate)
+     - 44.3 ps
+     - r36
      - at most 55.6 ps
-   * - ``clk`` insertion and skew over every sink at SS, routed (estimate)
-     - 558.5 ps, 138.9 ps
-     - r34, r35
+   * - ``clk`` insertion and skew over every sink at SS and FF, routed
+       (estimates)
+     - 456.9 ps, 70.7 ps (SS), 311.7 ps, 60.3 ps (FF)
+     - r36
      - at most 350 ps, 80 ps
    * - SLVT share of the standard cells
-     - 1.49%
-     - r34
+     - not recorded
+     - r36
      - at most 28%
    * - Static IR drop on ``VDD`` and ``VSS`` at TT (estimate)
-     - 2.374%, 2.189%
-     - r34
+     - 2.396%, 2.211%
+     - r36
      - at most 3%
    * - Power on the workload at TT (estimate)
-     - 71.1 mW
-     - r34
+     - 76.85 mW
+     - r36
      - none
 
-Run r34 is the ``make signoff`` of commit e86463f from an empty build folder.
-Run r35 is the ``make signoff`` of commit ad1e28b on r34's build folder up to
-the detailed route, so that it ran the routed threshold-voltage ECO stage,
-which that commit adds before the final stage, and every stage after it. The
-ECO replaces cells by other threshold-voltage flavours of the same layout and
-moves no cell, so the placement, clock tree and route of r35 are those of
-r34. r35's ECO saved a database from which extraction had dropped the
-router's patches, so its GDS lost 14 M2 wires and broke several DRC rules at
-the patches. The fix (commit 32d50f8) has not yet been run, and the views
-handed over are r34's. The clock-tree figures of these notes are r34's and
-hold for r35. The timing, electrical, IR-drop and power figures are r34's,
-and r35's flavour swaps took setup at SS from -165.9 to -89.0 ps. Notes up
-to run r31 stated that the clock tree met its insertion and skew limits before
-routing, but those tree-stage figures left the clock wires out, and with them
-neither r32's nor r34's tree meets either limit.
+Run r36 is the ``make signoff`` of the flow of commit 1b5af36 from an empty
+build folder, and the views handed over are r36's. Its three timing models
+are committed under ``views/``, and its abstract is the same as the committed
+one.
 
 2. Hand-off views
 -----------------
 
 ``make views`` writes the views below into ``build/pnr/views/``, and the views
-handed over are those of r34. The abstract and the three
-timing models are also committed under ``views/``, each opening with a line
-that names its generator, and the sign-off run compares them with the ones just
-built.
+handed over are those of r36. The abstract and the three timing models are
+also committed under ``views/``, each opening with a line that names its
+generator, and the sign-off run compares them with the ones just built.
 
 .. list-table::
    :header-rows: 1
@@ -149,14 +141,14 @@ hide hold at the top. The models have scalar setup and hold checks,
 clock-to-output tables over the output load, and ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk`` and ``hclk``. They carry no derate, so the
 parent applies its own OCV. Each model session checks that no port path passes
-an SRAM macro, whose Liberty is typical-only. In r35, as in r34, none does at
-any corner, so no arc of the models rests on that Liberty. The views of a later
+an SRAM macro, whose Liberty is typical-only. In r36 none does at any corner,
+so no arc of the models rests on that Liberty. The views of a later
 run are built with ``make views`` and copied into ``views/`` with ``make
 views-update``.
 
 The trace comparison (``make trace-compare``) and the shape check (``make
 shape-check``) of the rebanked filter are handed over with the views. Both
-passed in r34. Each of the 12 bench runs gives port traces identical in every
+passed in r36. Each of the 12 bench runs gives port traces identical in every
 cycle between the rebanked RTL and the RTL built on a behavioral model of the
 withdrawn 256x128 shape, and the synthesized and final netlists hold only the 8
 ``fakeram_256x64`` and 2 ``fakeram7_64x28`` macros.
@@ -252,164 +244,79 @@ The south pins are placed in the groups below (pin centres, r35).
 
 The clock root is at the southwest corner, where ``clk`` enters on M5 at
 x = 4.188 um by the root port's clock spine. The block's own tree starts at the
-pin, which presents 11.8 fF at SS, 12.0 fF at TT and 12.3 fF at FF in the
-models of r35, as in those of r34. ``hclk`` enters next to it and drives only
-the AHB bridge. Both run at 100 MHz in scan shift.
+pin. ``hclk`` enters next to it and drives only the AHB bridge. Both run at
+100 MHz in scan shift.
 
-Inside the block the clock reaches its registers and macros as listed below.
-The figures are the late rising arrival at every register and SRAM clock pin,
-measured from the block's pin with an ideal edge there and without derate, in
-the timing model sessions of r35 on its routed database. Those of r34 are the
-same to 0.1 ps. The latest arrivals are the rising ``max_clock_tree_path``
-values of the models, and the models' rising ``min_clock_tree_path`` values of
-``clk`` are 363.3 ps at SS, 284.5 ps at TT and 239.2 ps at FF. The ten SRAM
-clock pins are among the ``clk`` sinks, and their load is the typical-only
-value at every corner, so the SS and FF figures of ``clk`` are estimates.
+The committed timing models of r36 give the clock pins the figures below, as
+rising values. The ten SRAM clock pins are among the ``clk`` sinks, and their
+load is the typical-only value at every corner, so the SS and FF figures of
+``clk`` are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 12 16 16 16 18
+   :widths: 12 16 24 24 24
 
    * - Clock
      - Corner
-     - Sinks
-     - Earliest (ps)
-     - Mean (ps)
-     - Latest (ps)
-     - Skew (ps)
+     - Pin capacitance (fF)
+     - ``min_clock_tree_path`` (ps)
+     - ``max_clock_tree_path`` (ps)
    * - ``clk``
      - SS, estimate
-     - 15,223
-     - 382.1
-     - 440.9
-     - 514.3
-     - 132.2
+     - 12.24
+     - 367.1
+     - 456.9
    * - ``clk``
      - TT
-     - 15,223
-     - 297.9
-     - 345.0
-     - 410.8
-     - 113.0
+     - 12.44
+     - 286.9
+     - 363.8
    * - ``clk``
      - FF, estimate
-     - 15,223
-     - 249.9
-     - 290.9
-     - 353.5
-     - 103.6
+     - 12.74
+     - 241.3
+     - 311.7
    * - ``hclk``
      - SS
-     - 68
-     - 55.5
-     - 57.6
-     - 59.7
-     - 4.2
+     - 6.97
+     - 53.3
+     - 60.9
    * - ``hclk``
      - TT
-     - 68
-     - 43.4
-     - 45.4
-     - 47.4
-     - 4.1
+     - 7.15
+     - 41.8
+     - 48.6
    * - ``hclk``
      - FF
-     - 68
-     - 36.5
-     - 38.6
-     - 40.7
-     - 4.1
+     - 7.43
+     - 35.5
+     - 41.8
+
+The ``max_clock_tree_path`` values are the latest rising arrival at any
+register or SRAM clock pin, measured from the block's pin with an ideal edge
+there and without derate, in the timing model sessions of r36 on its routed
+database. In the same sessions the earliest such arrival over the 15,223
+``clk`` sinks is 386.2 ps at SS, 299.9 ps at TT and 251.4 ps at FF, so the
+``clk`` skew is 70.7, 63.9 and 60.3 ps.
 
 The parent's tree must balance the block's ``clk`` pin against the neighbours'
 registers by the mean insertion, so that the neighbours are clocked with the
 block's registers. The port budgets of section 5 are referred to the register
 nearest the mean ``clk`` arrival that the sign-off constraints measure over the
 block's registers, midway between early and late arrival and with the assumed
-BUFx8 driver at the pin. In r34 that mean is 448.8 ps at SS (estimate),
-347.8 ps at TT and 291.7 ps at FF (estimate). It moves by 157 ps between SS and
-FF, so the offset is balanced with cells rather than wire. The port registers
-of ``clk`` lie up to 58.1 ps from that mean at SS (estimate), 46.3 ps at TT and
-40.3 ps at FF (estimate), against a limit of 55.6 ps (section 10).
+BUFx8 driver at the pin. Run r36 recorded no figure for that mean, so these
+notes give none. It is not the midpoint of the models' ``min_clock_tree_path``
+and ``max_clock_tree_path`` values. The latest ``clk`` arrival moves by 145 ps
+between SS and FF, so the offset is balanced with cells rather than wire. The
+sign-off clocks check of r36 passed, with the ``clk`` port registers at most
+44.3 ps from that mean at SS (estimate) against a limit of 55.6 ps.
 
 The block's own limits are 350 ps of insertion and 80 ps of skew over every
-sink, and the tree misses both at SS and at FF. It misses them already at the
-tree stage, so the cause lies in the tree and not in the route. Most clock
-gates drive registers spread over more than 60 um, and the tree builder delays
-the ungated registers to meet the gated branches. The project's clock check
-reads the figures below with the 5% late derate and the assumed BUFx8 driver at
-the pin. The tree-stage figures are r34's, on placement parasitics with the
-clock wires estimated. The routed figures are read on the final database with
-its extracted parasitics, after r35's ECO stage on r34's route, and hold for
-both runs, since the ECO changes no clock cell or wire. Every ``clk`` figure of
-the check is an estimate, because the ten SRAM clock pins are among the sinks.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 10 14 16 16 16 16
-
-   * - Stage
-     - Clock
-     - Corner
-     - Earliest (ps)
-     - Mean (ps)
-     - Latest (ps)
-     - Skew (ps)
-   * - Tree
-     - ``clk``
-     - SS, estimate
-     - 427.5
-     - 483.9
-     - 559.5
-     - 131.9
-   * - Tree
-     - ``clk``
-     - FF, estimate
-     - 273.8
-     - 311.6
-     - 371.2
-     - 97.4
-   * - Tree
-     - ``hclk``
-     - SS
-     - 81.9
-     - 83.5
-     - 85.2
-     - 3.2
-   * - Tree
-     - ``hclk``
-     - FF
-     - 48.8
-     - 50.2
-     - 51.9
-     - 3.0
-   * - Routed
-     - ``clk``
-     - SS, estimate
-     - 419.6
-     - 481.4
-     - 558.5
-     - 138.9
-   * - Routed
-     - ``clk``
-     - FF, estimate
-     - 269.3
-     - 312.5
-     - 378.1
-     - 108.8
-   * - Routed
-     - ``hclk``
-     - SS
-     - 76.5
-     - 78.7
-     - 80.9
-     - 4.4
-   * - Routed
-     - ``hclk``
-     - FF
-     - 45.8
-     - 48.0
-     - 50.2
-     - 4.4
+sink. The routed figures of r36 above meet the skew limit at SS and FF and
+miss the insertion limit at SS by 106.9 ps (estimates). Five of the tree
+builder's delay buffers ahead of the register tree (135 ps at SS) balance it
+against the gated branches. The project's clock check (``make clock-check``)
+was not run on r36.
 
 5. Port budgets and neighbours
 ------------------------------
@@ -463,12 +370,10 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks. The
 crossings between ``clk`` and ``hclk`` are all inside the block, behind
 two-flop synchronizers, and no port is on a divided clock.
 
-Hold at the inputs is not yet met everywhere. In r34 some bits of
-``fab_snp_addr`` miss it by up to 20.5 ps at FF and some of ``d2h_data_uqid``
-by up to 13.0 ps, because their registers are clocked later than the mean
-arrival, and in scan shift ``rst_n`` and ``hrst_n`` miss at their synchronizers
-by up to 12.3 ps. Until these are repaired, the neighbour, or in scan shift the
-tester, must hold those inputs for that long after its clock edge (section 10).
+Hold at every input is met in functional mode at SS, TT and FF in r36. In scan
+shift ``rst_n`` misses hold at its synchronizer by up to 29.9 ps (FF), so until
+it is repaired the tester must hold ``rst_n`` for that long after its clock
+edge.
 
 The neighbours must also keep the contracts of the interface document,
 sections 9 and 3.3, which the protocol model check assumes. Two of them are

@@ -595,7 +595,10 @@ The advertised credits are the following.
      - Note
    * - d2h_req
      - 8
-     - Returned only while CTRL.REQ_EN is 1 (section 11).
+     - Returned only while CTRL.REQ_EN is 1 (section 11). A request's credit
+       returns when it moves from the queue head into the decision stage,
+       before it has a tracker entry. While the request in the decision stage
+       is blocked, up to nine requests wait, that one and eight behind it.
    * - d2h_rsp
      - 8
      -
@@ -1020,7 +1023,9 @@ queue, whether it will hit or miss, and holds it until its response and any
 data have left. Host snoops hold at most 24 of the 32 entries. A snoop that
 finds 24 held, or finds every entry in use or promised to a victim, waits in
 the ``fab_snp`` queue, and the snoops behind it wait too. At least 8 entries
-are thus left for back-snoops.
+are thus left for back-snoops. A snoop also waits in the queue for a few
+cycles while its filter bank writes a row, while four snoop lookups are in
+flight, and behind released snoops that look the filter up again (section 10).
 
 7.1 Snoop miss
 ~~~~~~~~~~~~~~
@@ -1153,10 +1158,10 @@ says the order is free, a testbench must accept either order.
        so the request waits behind the snoop as in the second row, whether the
        snoop hits or misses. The snoop is answered from the filter as it was
        before the request. This holds when the snoop leaves the ``fab_snp``
-       queue at once. A snoop that waits in the queue behind held snoops (row
-       on 24 host snoops held, below) takes its entry later, and the request
-       may take its entry first. The snoop is then ordered after the request
-       as in the next row. Which order applies is free.
+       queue at once. A snoop that waits in the queue for any of the reasons
+       of section 7 takes its entry later, and the request may take its entry
+       first. The snoop is then ordered after the request as in the next row.
+       Which order applies is free.
    * - Host snoop sampled after a request to the same line
      - The snoop sees the request's entry if the entry was taken at least one
        cycle before the snoop's tracker search, and the rows below then apply
@@ -1277,7 +1282,8 @@ returns every one to its reset value. The register map is the following.
      - RO
      - 0x00000000
      - [0] INIT_DONE, [14:8] request tracker entries in use, [21:16] snoop
-       tracker entries in use, host snoops counted from their acceptance
+       tracker entries in use, host snoops counted from the cycle in which
+       they take their entry
    * - 0x00C
      - CREDITS
      - RO
@@ -1293,7 +1299,7 @@ returns every one to its reset value. The register map is the following.
      - CNT_SNOOP
      - RW
      - 0
-     - Host snoops accepted from ``fab_snp``
+     - Host snoops sampled on ``fab_snp``
    * - 0x018
      - CNT_SNOOP_HIT
      - RW
@@ -1466,6 +1472,10 @@ asserted after ``test_mode`` falls and before functional operation resumes.
 14. Latency and throughput
 --------------------------
 
+Requests are taken and allocated at one a cycle while tracker entries are
+free. In a cycle with an allocation the other tracker steps wait, apart from a
+filter grant (section 6.1).
+
 14.1 Fixed latencies
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1493,7 +1503,7 @@ no allocation retries.
      - No back-snoop outstanding for the read's line or its victim.
    * - Later of a read's GO and data to the ``h2d_req`` of a host snoop
        held in the read's entry
-     - at most 15
+     - at most 16
      - Each host snoop of a line in the same filter bank that is sampled on
        ``fab_snp`` in between may add one cycle.
    * - AHB data phase

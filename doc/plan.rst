@@ -358,12 +358,12 @@ and each address broadcast starts from a register that the placer puts by its
 own CAM (run r24).
 
 Host snoops may hold at most 24 of the 32 snoop tracker entries, counted from
-their acceptance, and a snoop that would exceed the cap waits in the
-``fab_snp`` queue. The cap keeps back-snoops, and with them the reads that
-take victims, moving while the fabric snoops heavily. It is not needed against
-deadlock. The protocol model check finds none with host snoops free to fill the
-tracker, because an allocation that finds no entry for its victim has not sent
-its read, so no held snoop waits on it.
+the cycle in which they take their entry, and a snoop that would exceed the cap
+waits in the ``fab_snp`` queue. The cap keeps back-snoops, and with them the
+reads that take victims, moving while the fabric snoops heavily. It is not
+needed against deadlock. The protocol model check finds none with host snoops
+free to fill the tracker, because an allocation that finds no entry for its
+victim has not sent its read, so no held snoop waits on it.
 
 7. Latency and throughput
 -------------------------
