@@ -407,11 +407,12 @@ at 31.
 6. Resets
 ---------
 
-Each reset is asynchronous at the pin and passes a two-flop synchronizer in its
-own domain, so assertion and release both take effect two edges after the pin
-is first sampled. In ``test_mode`` the pins drive their domains directly. What
-the block does during and after each reset is listed below (interface
-document, section 13).
+Each reset is asynchronous at the pin. ``rst_n`` passes a two-flop
+synchronizer, so its assertion and release both take effect two edges after
+the pin is first sampled. The AHB bridge stops at the first ``hclk`` edge at
+which ``hrst_n`` is low. In ``test_mode`` the pins drive their domains
+directly. What the block does during and after each reset is listed below
+(interface document, section 13).
 
 .. list-table::
    :header-rows: 1
@@ -436,9 +437,10 @@ document, section 13).
        domain's traffic are untouched. ``ahb_hreadyout`` is 1, ``ahb_hresp``
        is 0 and no access is taken.
      - No new access goes into the ``clk`` domain until the acknowledge of
-       the old one reads low. An access in the first ``hclk`` cycle out of
-       reset is held with wait states and then completes. An access caught by
-       the reset may still complete in the ``clk`` domain.
+       the old one reads low. An access whose address phase is sampled at any
+       ``hclk`` edge with ``hrst_n`` high completes, with wait states while the
+       bridge is still leaving reset. A write caught by the reset leaves the
+       register with its old value or with the write's data.
 
 ``rst_n`` is the port's reset. It must be asserted together with the link
 layer's reset (link down, device cache invalidated) and the fabric port's reset

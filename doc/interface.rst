@@ -751,7 +751,7 @@ the device sends a line on ``d2h_data`` with it.
      - yes
    * - RspVFwdV
      - 0x16
-     - RspV
+     - RspVFwdV
      - yes
 
 4.4 Host-to-device encodings
@@ -800,7 +800,8 @@ The fabric's opcodes and states are the following.
    * - ``fab_snp_opcode``
      - SnpData 1, SnpInv 2, SnpCur 3
    * - ``fab_srsp_opcode``
-     - RspI 0, RspS 1, RspV 2, RspIFwdM 3, RspSFwdM 4
+     - RspI 0, RspS 1, RspV 2 (V, no data), RspIFwdM 3, RspSFwdM 4,
+       RspVFwdV 5 (V, a line follows on ``fab_wdat``)
    * - ``fab_wdat_kind``
      - write-back 0 (``fab_wdat_addr`` valid, ``fab_wdat_htag`` 0),
        snoop data 1 (``fab_wdat_htag`` valid, ``fab_wdat_addr`` 0)
@@ -891,10 +892,12 @@ data. It then takes S for a grant of S, E for a grant of E or M, and I for a
 grant of I. After a failed read (GO Error) the way returns to the state it had
 before the allocation. That is I when the allocation missed, and S or E when it
 hit, so a device that still holds a shared copy after a failed RdOwn or
-RdOwnNoData stays in the filter. An eviction sets its way to I when its GO or
-GO_WritePull is sent. A host snoop that was sent to the device updates its way
-when the device's response arrives, to I for SnpInv and to S for SnpData, and
-leaves it unchanged for SnpCur. A way in R is never changed by a snoop response.
+RdOwnNoData stays in the filter. An eviction sets its way to I, and a lookup or
+allocation that reaches the filter after the eviction's ``h2d_rsp`` (GO,
+GO_WritePull or GO_WritePull_Drop) sees the I. A host snoop that was sent to
+the device updates its way from the device's response, to I for SnpInv and to
+S for SnpData, and leaves it unchanged for SnpCur (section 7.2). A way in R is
+never changed by a snoop response.
 
 6. Request flows
 ----------------
@@ -1026,6 +1029,8 @@ the ``fab_snp`` queue, and the snoops behind it wait too. At least 8 entries
 are thus left for back-snoops. A snoop also waits in the queue for a few
 cycles while its filter bank writes a row, while four snoop lookups are in
 flight, and behind released snoops that look the filter up again (section 10).
+A held snoop that its entry releases looks the filter up again ahead of the
+queue, also while a new snoop waits at the cap of 24.
 
 7.1 Snoop miss
 ~~~~~~~~~~~~~~
@@ -1048,8 +1053,9 @@ UQID and, for RspIFwdM, RspSFwdM and RspVFwdV, a line on ``d2h_data`` with that
 UQID. The response leaves as ``fab_srsp`` with the snoop's host tag, mapped as
 in table 4.3. The data leaves as ``fab_wdat`` kind 1 with the host tag. Poison
 passes with the data, and bogus data is dropped. ``fab_srsp`` and ``fab_wdat``
-of one snoop may leave in either order. The way is then updated as in section
-5.3, and the entry frees when the response and any data have left.
+of one snoop may leave in either order. A lookup or allocation that reaches
+the filter after the snoop's ``fab_srsp`` sees the way updated as in section
+5.3. The entry frees when the response and any data have left.
 
 A faulty device may answer RspIFwdM with its data marked bogus. The block then
 sends ``fab_srsp`` RspIFwdM and nothing on ``fab_wdat``, updates the way as
@@ -1145,7 +1151,10 @@ says the order is free, a testbench must accept either order.
        snoop's response and any data or write-back have left. Its
        ``fab_req``, or its ``h2d_rsp`` for an eviction, is sampled after every
        ``fab_srsp`` and ``fab_wdat`` transfer of that snoop and after its
-       ``d2h_rsp`` if it went to the device.
+       ``d2h_rsp`` if it went to the device. A request that waited behind a
+       host snoop of its line goes ahead of every snoop of that line sampled
+       after the ``fab_srsp`` of the snoop it waited for. Such a snoop then
+       meets the request's entry as in the rows below.
    * - Request with every tracker entry in use
      - The request waits at the head of the queue for a free entry.
    * - Requests to different lines
@@ -1166,8 +1175,9 @@ says the order is free, a testbench must accept either order.
      - The snoop sees the request's entry if the entry was taken at least one
        cycle before the snoop's tracker search, and the rows below then apply
        by the entry's phase. A request that has not taken its entry before
-       that cycle is ordered after the snoop as in the row above. Which case
-       applies depends on queueing and is free.
+       that cycle is ordered after the snoop as in the row above, unless it
+       waited behind an earlier snoop of the line (second row). Which case
+       applies otherwise depends on queueing and is free.
    * - Host snoop on a caching read's entry whose completion has not arrived
      - The snoop goes on at once, through the filter, as if no entry existed.
        The fabric has ordered it ahead of the read and completes the read only
@@ -1436,15 +1446,15 @@ ERROR or complete normally. An access that starts 8 or more hclk cycles after
 13.3 Reset of the hclk domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``hrst_n`` passes its own two-flop synchronizer in the hclk domain with the same
-timing, counted in hclk edges. It resets only the AHB bridge. Register settings,
-counters and the clk domain's traffic are untouched. While the bridge is in
-reset, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and no access is taken. An
-access caught by ``hrst_n`` may still complete in the clk domain, so an
-interrupted write may or may not take effect. After the release the bridge
-starts no new access into the clk domain until the acknowledge of the old one
-has been seen low. An access whose address phase is in the first hclk cycle out
-of reset is held with wait states and then completes normally.
+``hrst_n`` resets only the AHB bridge. Register settings, counters and the clk
+domain's traffic are untouched. The bridge stops at the first hclk edge at
+which ``hrst_n`` is low. While ``hrst_n`` is low, ``ahb_hreadyout`` is 1,
+``ahb_hresp`` is 0 and no access is taken. A write interrupted by ``hrst_n``
+leaves the register with its old value or with the write's data. An access
+whose address phase is sampled at any hclk edge with ``hrst_n`` high
+completes as section 12 gives, with wait states while the bridge is still
+leaving reset. After the release the bridge starts no new access into the clk
+domain until the acknowledge of the old one has been seen low.
 
 13.4 Test mode
 ~~~~~~~~~~~~~~

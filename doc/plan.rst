@@ -290,9 +290,12 @@ as a victim. The rules are the following.
    back-snoop back, and it then waits for the back-snoop by rule 5.
 7. A snoop response updates the way (SnpInv to I, SnpData to S, SnpCur
    unchanged) unless the way is R, which it leaves alone.
-8. An eviction sets its way to I when its GO_WritePull, GO_WritePull_Drop or GO
-   is sent. DirtyEvict data leaves as a write-back on ``fab_wdat``. Data marked
-   bogus is dropped, and the eviction retires without a write-back.
+8. An eviction sets its way to I, and a lookup or allocation that reaches the
+   filter after its GO_WritePull, GO_WritePull_Drop or GO sees the I. A lookup
+   or allocation that reaches the filter after a host snoop's ``fab_srsp`` sees
+   that snoop's update by rule 7. DirtyEvict data leaves as a write-back on
+   ``fab_wdat``. Data marked bogus is dropped, and the eviction retires without
+   a write-back.
 
 The victim pointer starts at 0 after reset, and after each victim it moves to
 the way after the victim.
@@ -330,7 +333,10 @@ tracker CAM is searched by the D2H request, the host snoop and the victim.
 3. A D2H request to a line that has an outstanding request tracker entry, or an
    outstanding snoop or back-snoop in the snoop tracker, waits at the head of
    the request queue until that entry retires (for a snoop, until its response
-   and any write-back have left).
+   and any write-back have left). A request that waited behind a host snoop
+   goes ahead of every snoop of its line sampled after that snoop's
+   ``fab_srsp``, so a fabric that snoops the line again at once cannot hold it
+   back.
 4. A host snoop takes its snoop tracker entry, with its line in the CAM, in
    the cycle in which it leaves the ``fab_snp`` queue. It keeps the entry
    while it waits on a request entry, an eviction or a back-snoop and until
@@ -361,9 +367,12 @@ Host snoops may hold at most 24 of the 32 snoop tracker entries, counted from
 the cycle in which they take their entry, and a snoop that would exceed the cap
 waits in the ``fab_snp`` queue. The cap keeps back-snoops, and with them the
 reads that take victims, moving while the fabric snoops heavily. It is not
-needed against deadlock. The protocol model check finds none with host snoops
-free to fill the tracker, because an allocation that finds no entry for its
-victim has not sent its read, so no held snoop waits on it.
+needed against deadlock. A held snoop that its entry releases looks the filter
+up again ahead of the queue, also while a new snoop waits at the cap, so the
+held snoops always finish and free their entries. The protocol model check
+finds no deadlock with host snoops free to fill the tracker, because an
+allocation that finds no entry for its victim has not sent its read, so no held
+snoop waits on it.
 
 7. Latency and throughput
 -------------------------
@@ -918,8 +927,10 @@ synchronized reset releases the block's credit counters.
 While the clk domain is in reset the AHB bridge answers every access with
 ERROR, and the clk side ignores a request level that was already high when its
 reset ended. The bridge's address and data registers have no reset, because
-the request level qualifies them. After ``hrst_n`` the bridge takes no new
-access until the synchronized acknowledge reads low. The exact timing is in the
+the request level qualifies them. The bridge stops at the first ``hclk`` edge
+at which ``hrst_n`` is low, and an access whose address phase is sampled with
+``hrst_n`` high completes. After ``hrst_n`` the bridge takes no new access
+until the synchronized acknowledge reads low. The exact timing is in the
 interface document, section 13.
 
 The two modes are the following.
@@ -929,7 +940,7 @@ The two modes are the following.
    :widths: 14 22 22 42
 
    * - Mode
-     - ``test_mode``, ``scan_en``
+     - ``test_mode``, ``scan_en`` by case analysis
      - Clocks
      - Timing
    * - ``func``
@@ -937,9 +948,10 @@ The two modes are the following.
      - ``clk`` 1.111 ns, ``hclk`` 2.5 ns
      - Port budgets, crossings bounded by one clk period
    * - ``shift``
-     - 1, 1
+     - 1, free
      - both 10 ns
-     - Every port at 30% of the period, crossings still bounded at 1.111 ns
+     - Every port at 30% of the period, ``scan_en`` included, crossings still
+       bounded at 1.111 ns
 
 Placement and routing read a third constraint set, ``flow``, with the
 functional clocks and port budgets. It holds ``test_mode`` at 0 and leaves
@@ -981,10 +993,12 @@ Every timing exception of the constraints is listed below with its reason.
        one clock captured by the other is not a real path.
    * - Setup false path from ``test_mode`` and ``scan_en``
      - ``flow``
-     - Functional operation holds both at 0, and ``shift`` times them at the
-       10 ns period, so the flow keeps only their hold check. Timed at
-       1.111 ns, the ``scan_en`` tree to every flop became a false critical
-       path after placement.
+     - ``func`` holds both at 0. ``shift`` holds ``test_mode`` at 1 by case
+       analysis and leaves ``scan_en`` free, so ``scan_en`` is timed there at
+       the 10 ns period against its budget of 30% of the period. The flow
+       therefore keeps only their hold check. Timed at 1.111 ns, the
+       ``scan_en`` tree to every flop became a false critical path after
+       placement.
    * - Cell derate 0.90 early and 1.10 late on fakeram_256x64 and
        fakeram7_64x28
      - ``func``, ``flow``, ``shift``
