@@ -363,7 +363,7 @@ loads that the block was timed with are the following.
      - ``rst_n``, ``hrst_n``
      - none
      - asynchronous, synchronized inside, bounded to 1,111 ps from the pin
-       with no hold check
+       with no hold check in functional mode
      - BUFx2, 4 fF
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks. The
@@ -407,12 +407,14 @@ at 31.
 6. Resets
 ---------
 
-Each reset is asynchronous at the pin. ``rst_n`` passes a two-flop
-synchronizer, so its assertion and release both take effect two edges after
-the pin is first sampled. The AHB bridge stops at the first ``hclk`` edge at
-which ``hrst_n`` is low. In ``test_mode`` the pins drive their domains
-directly. What the block does during and after each reset is listed below
-(interface document, section 13).
+Each reset is asynchronous at the pin and clears both stages of a two-flop
+synchronizer in its own domain. A domain is in reset as soon as its pin is low,
+and its logic is reset at the first edge with the pin low, also after a low
+pulse that no edge samples. The release takes effect two edges after the pin is
+first sampled high. The rest of the logic uses the synchronized reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset. In
+``test_mode`` the pins drive their domains directly. What the block does during
+and after each reset is listed below (interface document, section 13).
 
 .. list-table::
    :header-rows: 1
@@ -434,21 +436,23 @@ directly. What the block does during and after each reset is listed below
        the release completes normally.
    * - ``hrst_n``
      - Only the AHB bridge is reset. Settings, counters and the ``clk``
-       domain's traffic are untouched. ``ahb_hreadyout`` is 1, ``ahb_hresp``
-       is 0 and no access is taken.
-     - No new access goes into the ``clk`` domain until the acknowledge of
-       the old one reads low. An access whose address phase is sampled at any
-       ``hclk`` edge with ``hrst_n`` high completes, with wait states while the
-       bridge is still leaving reset. A write caught by the reset leaves the
+       domain's traffic are untouched. An access not yet issued into the
+       ``clk`` domain is dropped, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is
+       0. A write already issued may still complete, so it leaves the
        register with its old value or with the write's data.
+     - No new access goes into the ``clk`` domain until the acknowledge of
+       the old one reads low. An address phase sampled at any ``hclk`` edge
+       with ``hrst_n`` high is held with wait states while the bridge leaves
+       reset, and then completes or ends with ERROR. Its data phase ends
+       within 12 ``hclk`` cycles.
 
 ``rst_n`` is the port's reset. It must be asserted together with the link
 layer's reset (link down, device cache invalidated) and the fabric port's reset
 of the credits, tags and snoops that it holds for this agent, while ``hclk``
-and ``hrst_n`` carry on. After a reset of one or two edges a neighbour can
-still sample a credit return that the block drove before it, so each neighbour
-ignores the returns that it samples at the first three edges at which it sees
-``rst_n`` high. ``hrst_n`` may be asserted alone.
+and ``hrst_n`` carry on. After a low pulse that no edge samples a neighbour
+can still sample a credit return that the block drove before the reset, so each
+neighbour ignores the returns that it samples at the first three edges at which
+it sees ``rst_n`` high. ``hrst_n`` may be asserted alone.
 
 
 7. Power

@@ -892,12 +892,13 @@ data. It then takes S for a grant of S, E for a grant of E or M, and I for a
 grant of I. After a failed read (GO Error) the way returns to the state it had
 before the allocation. That is I when the allocation missed, and S or E when it
 hit, so a device that still holds a shared copy after a failed RdOwn or
-RdOwnNoData stays in the filter. An eviction sets its way to I, and a lookup or
-allocation that reaches the filter after the eviction's ``h2d_rsp`` (GO,
-GO_WritePull or GO_WritePull_Drop) sees the I. A host snoop that was sent to
-the device updates its way from the device's response, to I for SnpInv and to
-S for SnpData, and leaves it unchanged for SnpCur (section 7.2). A way in R is
-never changed by a snoop response.
+RdOwnNoData stays in the filter. An eviction sets its way to I. Its ``h2d_rsp``
+(GO, GO_WritePull or GO_WritePull_Drop) is sent only in a cycle in which the
+filter takes that update, so a lookup or allocation that reaches the filter
+after the ``h2d_rsp`` sees the I. A host snoop that was sent to the device
+updates its way from the device's response, to I for SnpInv and to S for
+SnpData, and leaves it unchanged for SnpCur (section 7.2). A way in R is never
+changed by a snoop response.
 
 6. Request flows
 ----------------
@@ -1028,20 +1029,21 @@ finds 24 held, or finds every entry in use or promised to a victim, waits in
 the ``fab_snp`` queue, and the snoops behind it wait too. At least 8 entries
 are thus left for back-snoops. A snoop also waits in the queue for a few
 cycles while its filter bank writes a row, while four snoop lookups are in
-flight, and behind released snoops that look the filter up again (section 10).
-A held snoop that its entry releases looks the filter up again ahead of the
-queue, also while a new snoop waits at the cap of 24.
+flight, behind released snoops that look the filter up again, and behind a
+held snoop of the line of a request with priority until that request takes its
+entry (section 10). A held snoop that its entry releases looks the filter up
+ahead of a new snoop that cannot issue, and the new snoop then returns ahead of
+the queue. Held snoops therefore always finish.
 
 7.1 Snoop miss
 ~~~~~~~~~~~~~~
 
 A host snoop whose line is I in the filter, or not present, is answered with
 ``fab_srsp`` RspI and the snoop's host tag, and its entry is freed. Nothing is
-sent to the device and the filter is unchanged. Uncontended, the response is
-sampled exactly 5 cycles after the snoop (section 14.1). A miss is answered
-only when neither a back-snoop nor an eviction of its line is outstanding at
-the filter result. Otherwise the snoop waits for them and then looks the filter
-up again (section 10).
+sent to the device and the filter is unchanged. The uncontended latency is
+given in section 14.1. A miss is answered only when neither a back-snoop nor an
+eviction of its line is outstanding at the filter result. Otherwise the snoop
+waits for them and then looks the filter up again (section 10).
 
 7.2 Snoop hit
 ~~~~~~~~~~~~~
@@ -1053,16 +1055,19 @@ UQID and, for RspIFwdM, RspSFwdM and RspVFwdV, a line on ``d2h_data`` with that
 UQID. The response leaves as ``fab_srsp`` with the snoop's host tag, mapped as
 in table 4.3. The data leaves as ``fab_wdat`` kind 1 with the host tag. Poison
 passes with the data, and bogus data is dropped. ``fab_srsp`` and ``fab_wdat``
-of one snoop may leave in either order. A lookup or allocation that reaches
-the filter after the snoop's ``fab_srsp`` sees the way updated as in section
-5.3. The entry frees when the response and any data have left.
+of one snoop may leave in either order. Where the response updates the way
+(section 5.3), ``fab_srsp`` is sent only in a cycle in which the filter takes
+the update, so a lookup or allocation that reaches the filter after the
+``fab_srsp`` sees the updated way. The entry frees when the response and any
+data have left.
 
 A faulty device may answer RspIFwdM with its data marked bogus. The block then
 sends ``fab_srsp`` RspIFwdM and nothing on ``fab_wdat``, updates the way as
 for a good answer, and frees the entry once the response has left and the data
 has been dropped. A fabric that waits for the announced data therefore waits
 until it gives the snoop up. What the fabric should receive instead is not yet
-specified.
+specified. RspVFwdV with bogus data is handled alike, with ``fab_srsp``
+RspVFwdV and nothing on ``fab_wdat``.
 
 A snoop whose line has a request tracker entry or an outstanding back-snoop
 may first wait, as section 10 gives.
@@ -1151,10 +1156,26 @@ says the order is free, a testbench must accept either order.
        snoop's response and any data or write-back have left. Its
        ``fab_req``, or its ``h2d_rsp`` for an eviction, is sampled after every
        ``fab_srsp`` and ``fab_wdat`` transfer of that snoop and after its
-       ``d2h_rsp`` if it went to the device. A request that waited behind a
-       host snoop of its line goes ahead of every snoop of that line sampled
-       after the ``fab_srsp`` of the snoop it waited for. Such a snoop then
-       meets the request's entry as in the rows below.
+       ``d2h_rsp`` if it went to the device.
+
+       The request gains priority at the edge after a decision that fails
+       only on host snoops or back-snoops of its line, with a tracker entry
+       free and no earlier request of the line outstanding. It loses priority
+       when it takes its entry, or at a decision that fails for want of an
+       entry or behind an earlier request of its line, because the fabric may
+       hold that request's completion for a snoop queued behind the held one
+       (section 9.1, obligation 6). A host snoop of its line sampled while it
+       has priority is not issued. That snoop waits at the issue stage, with
+       every snoop behind it, until the request has its entry, and then meets
+       the entry as in the row on a host snoop sampled after a request. A
+       snoop sampled at the same edge as the request, or earlier, is never
+       held. Once the request is at the head with an entry free and no
+       earlier request of its line, at most two host snoops of its line go
+       ahead of it. These are the snoop outstanding then and one sampled
+       after that snoop's ``fab_srsp`` and before the request's first failed
+       decision. Back-snoops of the line can also go ahead. A host snoop
+       sampled while any request has priority spends one more cycle at the
+       issue stage, whatever its line.
    * - Request with every tracker entry in use
      - The request waits at the head of the queue for a free entry.
    * - Requests to different lines
@@ -1175,9 +1196,9 @@ says the order is free, a testbench must accept either order.
      - The snoop sees the request's entry if the entry was taken at least one
        cycle before the snoop's tracker search, and the rows below then apply
        by the entry's phase. A request that has not taken its entry before
-       that cycle is ordered after the snoop as in the row above, unless it
-       waited behind an earlier snoop of the line (second row). Which case
-       applies otherwise depends on queueing and is free.
+       that cycle is ordered after the snoop as in the row above, unless the
+       snoop was sampled while the request had priority (second row). Which
+       case applies otherwise depends on queueing and is free.
    * - Host snoop on a caching read's entry whose completion has not arrived
      - The snoop goes on at once, through the filter, as if no entry existed.
        The fabric has ordered it ahead of the read and completes the read only
@@ -1404,16 +1425,16 @@ port is on a divided clock.
 13.2 Reset of the clk domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` passes a two-flop synchronizer in the clk domain, and the logic uses
-the synchronized reset synchronously. Both assertion and release are delayed by
-two cycles. If ``rst_n`` is first sampled low at edge 0, the logic still runs at
-edges 0 and 1 and is in reset from edge 2. Transfers sampled at edges 0 and 1
-are lost with the rest of the state, and outputs driven after edges 0 and 1 may
-still carry transfers. A low level that no edge samples has no effect, and one
-sampled low level resets the whole domain.
+``rst_n`` clears both stages of a two-flop reset synchronizer in the clk
+domain directly, and the logic uses the synchronized reset synchronously. The
+domain is in reset as soon as ``rst_n`` is low, and the logic is reset at the
+first edge at which ``rst_n`` is low (edge 0). Transfers sampled from edge 0
+until the release are not taken. Any low pulse on ``rst_n`` resets the whole
+domain, also one that no edge samples.
 
-If ``rst_n`` is first sampled high at edge 0, the clk domain is out of reset
-from edge 2, and inputs sampled at edge 2 and later are taken. A credit return
+The release passes both stages and takes two edges, counted afresh. If
+``rst_n`` is first sampled high at edge 0, the clk domain is out of reset from
+edge 2, and inputs sampled at edge 2 and later are taken. A credit return
 sampled before edge 2 is lost. Because ``rst_n`` is asynchronous at the pin,
 the synchronizer can first sample it high one edge later than a neighbour
 does, so a neighbour cannot tell which of its own edges is edge 2. The
@@ -1430,9 +1451,9 @@ the counters, the credits and every register. After it the filter is
 initialized for 256 cycles, during which no credit is returned and so no
 transfer can arrive. The first credit returns follow, no earlier than edge 258
 after the release at edge 0, on all inbound channels in the same cycle (on
-d2h_req only if CTRL.REQ_EN is then 1). From edge 2 after ``rst_n`` is first
-sampled low until these first returns, the block drives no ``*_crd_rtn``. After
-a reset of one or two edges a neighbour can still sample a return that the
+d2h_req only if CTRL.REQ_EN is then 1). From the first edge at which ``rst_n``
+is low until these first returns, the block drives no ``*_crd_rtn``. After a
+low pulse that no edge samples, a neighbour can still sample a return that the
 block drove before the reset, so a neighbour ignores the returns that it
 samples at the first three edges at which it sees ``rst_n`` high.
 
@@ -1447,14 +1468,20 @@ ERROR or complete normally. An access that starts 8 or more hclk cycles after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``hrst_n`` resets only the AHB bridge. Register settings, counters and the clk
-domain's traffic are untouched. The bridge stops at the first hclk edge at
-which ``hrst_n`` is low. While ``hrst_n`` is low, ``ahb_hreadyout`` is 1,
-``ahb_hresp`` is 0 and no access is taken. A write interrupted by ``hrst_n``
-leaves the register with its old value or with the write's data. An access
-whose address phase is sampled at any hclk edge with ``hrst_n`` high
-completes as section 12 gives, with wait states while the bridge is still
-leaving reset. After the release the bridge starts no new access into the clk
-domain until the acknowledge of the old one has been seen low.
+domain's traffic are untouched. It passes a reset synchronizer of the same
+kind in the hclk domain, and any low pulse on ``hrst_n`` resets the bridge. At
+the first hclk edge at which ``hrst_n`` is low (edge 0) no request into the
+clk domain is raised, an access not yet issued is dropped and the write data
+register is not loaded. From then on ``ahb_hreadyout`` is 1 and ``ahb_hresp``
+is 0. A request raised before edge 0 may still complete in the clk domain with
+its own data, so an interrupted write leaves the register with its old value
+or with the write's data.
+
+At the release, an address phase sampled at any hclk edge with ``hrst_n``
+high is taken and held with wait states while the bridge leaves reset. It then
+completes or ends with ERROR as section 12 gives, and its data phase still
+ends within 12 hclk cycles. After the release the bridge starts no new access
+into the clk domain until the acknowledge of the old one has been seen low.
 
 13.4 Test mode
 ~~~~~~~~~~~~~~
@@ -1503,7 +1530,7 @@ no allocation retries.
      - Cycles
      - Note
    * - ``fab_snp`` of a filter miss to its ``fab_srsp`` RspI
-     - exactly 5
+     - exactly 5, or 6 while a request has priority (section 10)
      - The requirement allows 6.
    * - ``d2h_req`` of a read to its ``fab_req``
      - at most 6

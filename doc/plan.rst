@@ -157,8 +157,8 @@ counted from the edge at which ``fab_snp`` is sampled.
      - ``fab_srsp`` output register, loaded at edge 4 and sampled by the fabric
        at edge 5.
 
-The requirement allows 6 cycles, so one cycle is spare for a retiming stage in
-the compare.
+The requirement allows 6 cycles. The spare cycle is spent at the issue stage
+by a snoop sampled while a request has priority (section 6, rule 3).
 
 3.3 Request path
 ~~~~~~~~~~~~~~~~
@@ -290,12 +290,14 @@ as a victim. The rules are the following.
    back-snoop back, and it then waits for the back-snoop by rule 5.
 7. A snoop response updates the way (SnpInv to I, SnpData to S, SnpCur
    unchanged) unless the way is R, which it leaves alone.
-8. An eviction sets its way to I, and a lookup or allocation that reaches the
-   filter after its GO_WritePull, GO_WritePull_Drop or GO sees the I. A lookup
-   or allocation that reaches the filter after a host snoop's ``fab_srsp`` sees
-   that snoop's update by rule 7. DirtyEvict data leaves as a write-back on
-   ``fab_wdat``. Data marked bogus is dropped, and the eviction retires without
-   a write-back.
+8. An eviction sets its way to I. Its GO_WritePull, GO_WritePull_Drop or GO
+   is sent only in a cycle in which the filter takes that update, and the
+   entry retires once the GO is sent and any data is done. A host snoop's
+   ``fab_srsp`` is sent only in a cycle in which the filter takes its update
+   by rule 7, where it has one. A lookup or allocation that reaches the filter
+   after either message therefore sees the update. DirtyEvict data leaves as
+   a write-back on ``fab_wdat``. Data marked bogus is dropped, and the
+   eviction retires without a write-back.
 
 The victim pointer starts at 0 after reset, and after each victim it moves to
 the way after the victim.
@@ -333,10 +335,18 @@ tracker CAM is searched by the D2H request, the host snoop and the victim.
 3. A D2H request to a line that has an outstanding request tracker entry, or an
    outstanding snoop or back-snoop in the snoop tracker, waits at the head of
    the request queue until that entry retires (for a snoop, until its response
-   and any write-back have left). A request that waited behind a host snoop
-   goes ahead of every snoop of its line sampled after that snoop's
-   ``fab_srsp``, so a fabric that snoops the line again at once cannot hold it
-   back.
+   and any write-back have left). A request whose decision fails only on
+   snoops or back-snoops of its line, with an entry free and no earlier request
+   of the line, gains priority at the next edge. It keeps it until it takes
+   its entry, or until a decision fails for want of an entry or on an earlier
+   request of its line, because the fabric may hold that request's completion
+   for a snoop queued behind the held one. A host snoop of the line sampled
+   while the request has priority waits at the issue stage, with the snoops
+   behind it, until the request has its entry. At most two host snoops of the
+   line then go ahead of the request (interface document, section 10), so a
+   fabric that snoops the line again at once cannot hold it back. A snoop
+   sampled during priority spends one more cycle at the issue stage whatever
+   its line, which keeps the line compare registered.
 4. A host snoop takes its snoop tracker entry, with its line in the CAM, in
    the cycle in which it leaves the ``fab_snp`` queue. It keeps the entry
    while it waits on a request entry, an eviction or a back-snoop and until
@@ -367,12 +377,13 @@ Host snoops may hold at most 24 of the 32 snoop tracker entries, counted from
 the cycle in which they take their entry, and a snoop that would exceed the cap
 waits in the ``fab_snp`` queue. The cap keeps back-snoops, and with them the
 reads that take victims, moving while the fabric snoops heavily. It is not
-needed against deadlock. A held snoop that its entry releases looks the filter
-up again ahead of the queue, also while a new snoop waits at the cap, so the
-held snoops always finish and free their entries. The protocol model check
-finds no deadlock with host snoops free to fill the tracker, because an
-allocation that finds no entry for its victim has not sent its read, so no held
-snoop waits on it.
+needed against deadlock. A fresh snoop that cannot issue (cap, no free entry,
+no lookup slot, bank busy) is moved to a one-entry park register whenever a
+released held snoop needs the issue stage. The released snoop looks the filter
+up first and the parked snoop returns ahead of the queue, so held snoops always
+finish and free their entries. The protocol model check finds no deadlock with
+host snoops free to fill the tracker, because an allocation that finds no entry
+for its victim has not sent its read, so no held snoop waits on it.
 
 7. Latency and throughput
 -------------------------
@@ -822,11 +833,11 @@ listed below.
      - synchronizer
    * - ``rst_n``
      - pin, asynchronous
-     - ``u_rst_sync`` (``clk``)
+     - clear pins of ``u_rst_sync.meta_reg`` and ``stable_reg`` (``clk``)
      - reset, functional mode
    * - ``hrst_n``
      - pin, asynchronous
-     - ``u_hrst_sync`` (``hclk``)
+     - clear pins of ``u_hrst_sync.meta_reg`` and ``stable_reg`` (``hclk``)
      - reset, functional mode
 
 11. Power grid
@@ -913,9 +924,12 @@ new grid, within the limit on both rails.
 ``clk`` is the main clock, and ``hclk`` drives only the AHB bridge. The register
 bank sits on ``clk``, so a reset of hclk alone never changes a setting.
 
-Each reset is synchronized in its own domain by two plain flops, and the logic
-uses the synchronized reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. In ``test_mode`` the synchronizer is bypassed by the pin.
+Each reset is synchronized in its own domain by two flops (DFFASRHQNx1, not
+scan flops) that the pin clears directly. A domain is thus in reset as soon as
+its pin is low, and it leaves reset two edges after the pin is first sampled
+high. The rest of the logic uses the synchronized reset synchronously, because
+no ASAP7 scan flop has an asynchronous reset. In ``test_mode`` the synchronizer
+is bypassed by the pin.
 ``rst_n`` is the port's reset. It is asserted with the link layer's reset
 (link down, device cache invalidated) and with the fabric port's reset of the
 credits, tags and snoops it holds for this agent, while ``hclk`` and ``hrst_n``
@@ -927,9 +941,11 @@ synchronized reset releases the block's credit counters.
 While the clk domain is in reset the AHB bridge answers every access with
 ERROR, and the clk side ignores a request level that was already high when its
 reset ended. The bridge's address and data registers have no reset, because
-the request level qualifies them. The bridge stops at the first ``hclk`` edge
-at which ``hrst_n`` is low, and an access whose address phase is sampled with
-``hrst_n`` high completes. After ``hrst_n`` the bridge takes no new access
+the request level qualifies them. At the first ``hclk`` edge at which
+``hrst_n`` is low the bridge raises no request, drops an access not yet issued
+and does not load its write data register. An address phase sampled with
+``hrst_n`` high is kept while the synchronized reset still holds, and then
+completes or ends with ERROR. After ``hrst_n`` the bridge takes no new access
 until the synchronized acknowledge reads low. The exact timing is in the
 interface document, section 13.
 
@@ -950,8 +966,8 @@ The two modes are the following.
    * - ``shift``
      - 1, free
      - both 10 ns
-     - Every port at 30% of the period, ``scan_en`` included, crossings still
-       bounded at 1.111 ns
+     - Every port at 30% of the period, ``scan_en`` included and timed at the
+       shift period against its budget, crossings still bounded at 1.111 ns
 
 Placement and routing read a third constraint set, ``flow``, with the
 functional clocks and port budgets. It holds ``test_mode`` at 0 and leaves
@@ -976,12 +992,17 @@ Every timing exception of the constraints is listed below with its reason.
        held stable while the level is up (section 10.1). The bound is a
        fixed 1.111 ns, so in ``shift`` it is tighter than the period.
    * - ``set_max_delay`` 1.111 ns with ``-ignore_clock_latency`` from
-       ``rst_n`` and ``hrst_n``, and a hold false path from them
+       ``rst_n`` and ``hrst_n``
      - all but ``shift``
-     - Both pins are asynchronous and enter through two-flop synchronizers.
-       ``hrst_n`` is held to the ``clk`` period as well, which is shorter
-       than its own. In ``shift`` the pins drive the flops through the
-       bypass and are timed from the tester like any other input.
+     - Both pins are asynchronous and clear the two stages of their
+       synchronizers. ``hrst_n`` is held to the ``clk`` period as well, which
+       is shorter than its own. In ``shift`` the pins drive the flops through
+       the bypass and are timed from the tester like any other input.
+   * - Hold false path from ``rst_n`` and ``hrst_n``
+     - ``func``, timing models
+     - The pins are asynchronous in functional operation. The flow keeps
+       the hold check, because ``shift`` times the pins from the tester into
+       the synchronizers' first stage.
    * - ``set_case_analysis`` 0 on ``test_mode``
      - ``flow``
      - With ``test_mode`` free, the reset bypass made ``rst_n`` a 1.111 ns
@@ -991,12 +1012,12 @@ Every timing exception of the constraints is listed below with its reason.
      - ``flow``
      - The test inputs carry an input delay on each clock, so a launch on
        one clock captured by the other is not a real path.
-   * - Setup false path from ``test_mode`` and ``scan_en``
+   * - ``set_max_delay`` 7 ns from ``test_mode`` and ``scan_en``
      - ``flow``
-     - ``func`` holds both at 0. ``shift`` holds ``test_mode`` at 1 by case
-       analysis and leaves ``scan_en`` free, so ``scan_en`` is timed there at
-       the 10 ns period against its budget of 30% of the period. The flow
-       therefore keeps only their hold check. Timed at 1.111 ns, the
+     - ``func`` holds both at 0, and ``shift`` holds only ``test_mode`` at 1,
+       so ``scan_en`` is timed there at the 10 ns period against its budget
+       of 30% of the period. The flow bounds both by the shift period less
+       that budget and keeps their hold check. Timed at 1.111 ns, the
        ``scan_en`` tree to every flop became a false critical path after
        placement.
    * - Cell derate 0.90 early and 1.10 late on fakeram_256x64 and
@@ -1363,7 +1384,7 @@ The main margins are summarized below.
      - Planned
      - Limit or capacity
    * - Snoop miss latency
-     - 5 cycles
+     - 5 cycles, 6 while a request has priority
      - 6 cycles
    * - Throughput at 48 entries
      - 375 lines per 1,000 cycles
