@@ -2090,74 +2090,68 @@ module cxlha_ref
       hreset_high          = 0;
       first_access_pending = 1;
 
-      // the bridge is in reset from the third low edge, its outputs from the fourth
-      if (hreset_low_run >= 4 && (!ahb_hreadyout || ahb_hresp))
+      // the bridge is in reset from the first low edge, its outputs from the second
+      if (hreset_low_run >= 2 && (!ahb_hreadyout || ahb_hresp))
         report($sformatf("AHB bridge not idle at edge %0d of hrst_n (hreadyout %0d hresp %0d)",
                          hreset_low_run - 1, ahb_hreadyout, ahb_hresp));
     end else begin
       if (hreset_high < 1000)
         hreset_high++;
 
-      if (hreset_high <= 2) begin
-        if ((!ahb_hreadyout || ahb_hresp) && hreset_low_run >= 3)
-          report($sformatf("AHB bridge not idle at edge %0d after a reset of %0d hclk edges (hreadyout %0d hresp %0d)",
-                           hreset_high - 1, hreset_low_run, ahb_hreadyout, ahb_hresp));
-      end else begin
-        // data phase
-        if (access.active) begin
-          access.hcycles++;
-          if (!rst_n)
-            access.clk_reset_seen = 1;
-          if (access.write && !access.wdata_taken) begin
-            access.wdata       = ahb_hwdata;
-            access.wdata_taken = 1;
-            if ({access.addr[11:2], 2'b00} == 12'h004 && access.size == 3'd2)
-              apply_write(access.addr, ahb_hwdata, 0);
-            for (int c = 0; c < 7; c++)
-              window_cnt_hi_start[c] = cnt_hi[c];
-          end
-          if (ahb_hreadyout) begin
-            bit error;
-            error = ahb_hresp;
-            if (access.must_error && !error)
-              report($sformatf("AHB access to %h answered OKAY where ERROR is required", access.addr));
-            if (access.must_ok && !access.clk_reset_seen && error)
-              report($sformatf("AHB access to %h answered ERROR where OKAY is required", access.addr));
-            if (!error && access.hcycles > (access.first_after_hreset ? 24 : 12))
-              report($sformatf("AHB data phase of %h took %0d hclk cycles", access.addr, access.hcycles));
-            if (!error && access.size == 3'd2) begin
-              if (access.write)
-                apply_write(access.addr, access.wdata, 1);
-              else if (!access.clk_reset_seen && hclk_since_rise >= 8)
-                check_read_value(access.addr, ahb_hrdata);
-            end else if (access.write && {access.addr[11:2], 2'b00} == 12'h004 && access.size == 3'd2 &&
-                         access.clk_reset_seen == 0)
-              apply_write(access.addr, access.wdata, 1);
-            access.active = 0;
-            window_open   = 0;
-          end else if (ahb_hresp) begin
-            if (access.must_ok && !access.clk_reset_seen)
-              report($sformatf("AHB access to %h answered ERROR where OKAY is required", access.addr));
-          end
-        end else if (!ahb_hreadyout || ahb_hresp)
-          report("AHB wait state or ERROR outside a data phase");
-
-        // address phase
-        if (ahb_hsel && ahb_htrans[1] && ahb_hready) begin
-          access.active             = 1;
-          access.addr               = ahb_haddr;
-          access.write              = ahb_hwrite;
-          access.size               = ahb_hsize;
-          access.hcycles            = 0;
-          access.t_clk_start        = now;
-          access.clk_reset_seen     = !rst_n;
-          access.wdata_taken        = 0;
-          access.first_after_hreset = first_access_pending;
-          access.must_error         = (ahb_hsize != 3'd2) || (!rst_n && hclk_since_fall >= 8);
-          access.must_ok            = (ahb_hsize == 3'd2) && rst_n && hclk_since_rise >= 8;
-          first_access_pending      = 0;
-          window_start();
+      // data phase
+      if (access.active) begin
+        access.hcycles++;
+        if (!rst_n)
+          access.clk_reset_seen = 1;
+        if (access.write && !access.wdata_taken) begin
+          access.wdata       = ahb_hwdata;
+          access.wdata_taken = 1;
+          if ({access.addr[11:2], 2'b00} == 12'h004 && access.size == 3'd2)
+            apply_write(access.addr, ahb_hwdata, 0);
+          for (int c = 0; c < 7; c++)
+            window_cnt_hi_start[c] = cnt_hi[c];
         end
+        if (ahb_hreadyout) begin
+          bit error;
+          error = ahb_hresp;
+          if (access.must_error && !error)
+            report($sformatf("AHB access to %h answered OKAY where ERROR is required", access.addr));
+          if (access.must_ok && !access.clk_reset_seen && error)
+            report($sformatf("AHB access to %h answered ERROR where OKAY is required", access.addr));
+          if (!error && access.hcycles > (access.first_after_hreset ? 24 : 12))
+            report($sformatf("AHB data phase of %h took %0d hclk cycles", access.addr, access.hcycles));
+          if (!error && access.size == 3'd2) begin
+            if (access.write)
+              apply_write(access.addr, access.wdata, 1);
+            else if (!access.clk_reset_seen && hclk_since_rise >= 8)
+              check_read_value(access.addr, ahb_hrdata);
+          end else if (access.write && {access.addr[11:2], 2'b00} == 12'h004 && access.size == 3'd2 &&
+                       access.clk_reset_seen == 0)
+            apply_write(access.addr, access.wdata, 1);
+          access.active = 0;
+          window_open   = 0;
+        end else if (ahb_hresp) begin
+          if (access.must_ok && !access.clk_reset_seen)
+            report($sformatf("AHB access to %h answered ERROR where OKAY is required", access.addr));
+        end
+      end else if (!ahb_hreadyout || ahb_hresp)
+        report("AHB wait state or ERROR outside a data phase");
+
+      // address phase
+      if (ahb_hsel && ahb_htrans[1] && ahb_hready) begin
+        access.active             = 1;
+        access.addr               = ahb_haddr;
+        access.write              = ahb_hwrite;
+        access.size               = ahb_hsize;
+        access.hcycles            = 0;
+        access.t_clk_start        = now;
+        access.clk_reset_seen     = !rst_n;
+        access.wdata_taken        = 0;
+        access.first_after_hreset = first_access_pending;
+        access.must_error         = (ahb_hsize != 3'd2) || (!rst_n && hclk_since_fall >= 8);
+        access.must_ok            = (ahb_hsize == 3'd2) && rst_n && hclk_since_rise >= 8;
+        first_access_pending      = 0;
+        window_start();
       end
     end
   end

@@ -316,6 +316,14 @@ module cxlha_tb;
 
   // Both resets released between edges; the filter initialization is awaited.
   task automatic power_up();
+    // The pins fall just after time zero, so that the synchronizers'
+    // asynchronous clear sees an edge in simulation as it sees the level in
+    // silicon.
+    if ($realtime == 0.0) begin
+      rst_n  = 1'b1;
+      hrst_n = 1'b1;
+      #0.05;
+    end
     rst_n  = 1'b0;
     hrst_n = 1'b0;
     wait_cycles(12);
@@ -620,8 +628,8 @@ module cxlha_tb;
 
     // data with the response, data first, data last, then no read behind.
     // The last argument is the frozen lag from fab_srsp to the read's fab_req.
-    bogus_snoop_trial(BOGUS_SETS, 0, 0, 1, 10);
-    bogus_snoop_trial(BOGUS_SETS + 4, 4, 0, 1, 10);
+    bogus_snoop_trial(BOGUS_SETS, 0, 0, 1, 8);
+    bogus_snoop_trial(BOGUS_SETS + 4, 4, 0, 1, 8);
     bogus_snoop_trial(BOGUS_SETS + 8, 0, 6, 1, 12);
     bogus_snoop_trial(BOGUS_SETS + 12, 0, 0, 0, 0);
 
@@ -2078,12 +2086,16 @@ module cxlha_tb;
   // read on. A read whose address phase is sampled after rst_n fell cannot
   // reach the clk domain before its reset, so it must end with ERROR. A later
   // one may still complete, and then carries CTRL's value.
+  // rst_n falls 0 to 13 clk edges after the read's address phase, so that
+  // some reads are cut before the clk domain takes them and some after.
+  localparam int RESET_CUT_STEPS = 14;
+
   task automatic reset_under_access();
     int errors;
     int completed;
     errors    = 0;
     completed = 0;
-    for (int step = 0; step < 10; step++) begin
+    for (int step = 0; step < RESET_CUT_STEPS; step++) begin
       logic [31:0] data;
       bit          error;
       realtime     t_address;
@@ -2115,7 +2127,8 @@ module cxlha_tb;
       wait_for_credits(400);
       expect_reg(REG_CTRL, 32'h3, "CTRL after a reset under an access");
     end
-    $display("NOTE reset_clk: of ten reads cut by rst_n, %0d ended with ERROR and %0d completed", errors, completed);
+    $display("NOTE reset_clk: of %0d reads cut by rst_n, %0d ended with ERROR and %0d completed", RESET_CUT_STEPS,
+             errors, completed);
     if (errors == 0 || completed == 0)
       fail("reset_clk", $sformatf("reset under an access: %0d reads ended with ERROR and %0d completed, both expected",
                                   errors, completed));
