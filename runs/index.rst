@@ -474,6 +474,36 @@ r30, r31, r32, r34 and r36 reached detailed routing, and the DRC column gives th
      - not run
      - not read
 
+   * - r37a
+     - fd53f0d
+     - trial to global route: ``scan_en`` timed in shift, reset-pin hold in
+       the flow, slew repair at the tree stage (flow of c77d928)
+     - -79.0 (global route, after repair)
+     - -1.2
+     - 3.9 (SS), -3.5 (FF) at global route
+     - 2 edges, 0 after repair
+     - not run
+     - 20,894 at global route
+   * - r37b
+     - fd53f0d
+     - trial to global route: r37a with the keep-out in the CAM's exit gap
+     - -26.6 (global route, after repair)
+     - -0.1
+     - 10.6 (SS), 1.9 (FF) at global route
+     - 2 edges, 0 after repair
+     - not run
+     - 20,924 at global route
+   * - r37
+     - d560803
+     - ``make signoff`` from an empty build folder of the repaired RTL,
+       started and not finished when recorded
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run. ``runs/signoff.csv`` is written by
 ``signoff run --record`` and holds the figures of the last recorded run
@@ -510,4 +540,5 @@ estimated without the clock wires (r32, section 4).
 - `r32, the route run to its tenth pass, an ECO trial, and the tree stage's clock parasitics <r32_route_passes.rst>`_
 - `r34 and r35, a whole make signoff, the routed ECO, and split clock gates <r34_r35_full_run_and_eco.rst>`_
 - `r36, make signoff with split clock gates and the ECO on extracted references <r36_split_gates_full_run.rst>`_
+- `r37a, r37b and r37, the repaired RTL and the CAM exit gap <r37_repaired_rtl.rst>`_
 - `Project state up to run r21 <history.rst>`_

@@ -9,13 +9,20 @@ has an AHB-Lite register slave on its own 400 MHz clock. It is written in
 SystemVerilog and implemented on ASAP7 at 900 MHz with the project's own
 Yosys and OpenROAD stages under make.
 
-**The design is not signed off.** The latest sign-off run, r36 (`make
-signoff` from an empty build folder with the flow of commit 1b5af36; its
-record row is commit dee664b), ended SIGNOFF FAIL with 22 checks passed. Its
-clock checks all pass and hold is met in func at every corner, but its
-route leaves 154 violations in one spot east of the snoop CAM, setup misses
-by 117.9 ps at SS, and slew by 3,473 pins. Every miss is listed in
-`signoff/pending` and below.
+**The design is not signed off.** The RTL was repaired at commit d560803
+(a snoop-cap deadlock, requests starved by snoops of their line, the reset
+synchronizers' late assertion and the AHB bridge's release, a fab_srsp code
+for RspVFwdV, filter updates sent with their port event), and the shift
+constraints now time `scan_en`. That RTL has not yet been laid out to the
+end: its run r37 (`make signoff` from an empty build folder at d560803) was
+started and had not finished when this README was written. The layout
+figures below are therefore those of r36, the run of the RTL before the
+repairs (`make signoff` with the flow of commit 1b5af36, record row in
+commit dee664b), which ended SIGNOFF FAIL with 22 checks passed. Its clock
+checks pass and hold is met in func at every corner, but its route leaves
+154 violations in one spot east of the snoop CAM, setup misses by 117.9 ps
+at SS, and slew by 3,473 pins. Every miss is listed in `signoff/pending`
+and below.
 
 ![Routed layout, r34's route](doc/images/cxlha_routed.png)
 
@@ -28,7 +35,8 @@ of centre.
 ## Targets and results
 
 The table holds the requirements' targets against run r36 (flow of 1b5af36,
-from an empty build folder) unless a row names another run. The runs are
+from an empty build folder, RTL before the repairs of d560803) unless a row
+names another run. No row is yet a figure of the repaired RTL. The runs are
 described in [runs/](runs/index.rst).
 
 | Target | Requirement | Result | Run |
@@ -85,6 +93,21 @@ Open, each with its figure in `signoff/pending`:
 - Utilization 50.6% of the fixed core against 52% (a listed miss in CI).
 - Review finding 17 stays open: a faulty device's bogus RspIFwdM data leaves
   the fabric waiting; `test=snoop_hit` now checks the frozen behaviour.
+- The repaired RTL (d560803) has passed the bench's 17 runs from zeros and
+  from ones (a Verilator build at -O0), the four-state check on the RTL and
+  the synthesized netlist, the SDC check and both protocol models, and global
+  route in two trials of this flow on the RTL before the repairs (r37a,
+  r37b). Its layout, sign-off, mutants, coverage, trace comparison and scan
+  shift have not run yet; run r37 is to give them.
+- `scan_en` is timed in shift from d560803 on; whether it meets its budget
+  of 30% of the shift period is not yet known (r37).
+- Found while repairing, not mended: a read that the clk domain has taken can
+  still end with ERROR when `rst_n` cuts it, which the interface document's
+  section 12 does not allow; a read's granted way state reaches the filter a
+  few cycles after its GO and data, so an allocation of the same set in
+  those cycles still sees the way reserved; and `filter_update` reproduces
+  the late snoop update only through its snoop storm, not on the schedule
+  that issue gave.
 
 ## Building and testing
 
