@@ -74,12 +74,7 @@
       "+test=regs",
       "+test=mixed",
       "+test=random +seed=1",
-      "+test=contracts",
-      "+test=snoop_cap",
-      "+test=request_wait",
-      "+test=ahb_reset_edges",
-      "+test=snoop_current",
-      "+test=filter_update"
+      "+test=contracts"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1788,7 +1788,8 @@ the other two change nothing at the ports. The survivors are listed below.
    * - 99, 107
      - ``host_write_onehot[j]`` held at 0 where a host snoop taking snoop
        tracker entry j clears ``update_pend[j]`` (99, j = 17) or
-       ``response_pend[j]`` (107, j = 6)
+       ``response_pend[j]`` (107, j = 6). The draw on the RTL of d560803
+       numbers the second 108.
      - Equivalent at the ports, as argued below.
 
 The counts of the check are given below, before and after the added checks,

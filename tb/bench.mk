@@ -9,7 +9,7 @@ SIM_RTL     := rtl/cxlha_pkg.sv $(filter-out rtl/cxlha_pkg.sv,$(sort $(wildcard 
 SIM_BENCH   := tb/cxlha_tb_pkg.sv model/cxlha_ref.sv tb/cxlha_tb_device.sv tb/cxlha_tb_fabric.sv \
                tb/cxlha_tb_ahb.sv tb/cxlha_tb.sv
 SIM_RUNS    := workload snoop_miss snoop_hit conflict victim_full ordering reset_clk reset_hclk regs \
-               mixed random contracts snoop_cap request_wait ahb_reset_edges snoop_current filter_update
+               mixed random contracts
 SIM_PERIOD  := 1.111
 SIM_BIN     := $(SIM_DIR)/Vcxlha_tb
 SIM_FLAGS   := --binary --timing -j 4 --top-module cxlha_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

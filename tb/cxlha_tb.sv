@@ -388,6 +388,7 @@ module cxlha_tb;
       fail("bench", $sformatf("STATUS reads %h at rest", data));
     reg_read(REG_CREDITS, data);
     refm.final_check();
+    $display("NOTE run %s ended at cycle %0d", test_name, now);
     if (fail_count == 0)
       $display("BENCH PASS");
     else
@@ -4088,22 +4089,17 @@ module cxlha_tb;
 
     case (test_name)
       "workload":        run_workload();
-      "snoop_miss":      run_snoop_miss();
-      "snoop_hit":       run_snoop_hit();
+      "snoop_miss":      begin run_snoop_miss(); run_request_wait(); end
+      "snoop_hit":       begin run_snoop_hit(); run_snoop_cap(); run_snoop_current(); end
       "conflict":        run_conflict();
-      "victim_full":     run_victim_full();
+      "victim_full":     begin run_victim_full(); run_filter_update(); end
       "ordering":        run_ordering();
       "reset_clk":       run_reset_clk();
-      "reset_hclk":      run_reset_hclk();
+      "reset_hclk":      begin run_reset_hclk(); run_ahb_reset_edges(); end
       "regs":            run_regs();
       "mixed":           run_mixed();
       "random":          run_random();
       "contracts":       run_contracts();
-      "snoop_cap":       run_snoop_cap();
-      "request_wait":    run_request_wait();
-      "ahb_reset_edges": run_ahb_reset_edges();
-      "snoop_current":   run_snoop_current();
-      "filter_update":   run_filter_update();
       default:           fail("bench", $sformatf("no run named %s", test_name));
     endcase
     finish_run();
