@@ -125,11 +125,13 @@ the early sign-off check of the placed database, the SDC, shape, floorplan
 and bump feed-point checks and their selftests, and ends with a line `N
 passed, N listed misses, N failed`. A step listed in `tests/ci_misses.tsv`
 counts as a listed miss only while it fails with exactly its listed item.
-A clean-clone `.ci/run` of fb4e1fa with an empty HOME took 11 minutes and
+A clean-clone `.ci/run` of a50652e with an empty HOME took 25 minutes and
 ended with 14 steps passed, 0 failed, and the floorplan check (utilization
-50.61%) as its one listed miss. Later commits change only the routed ECO,
-views and documents, which CI does not run; no clean-clone run was made of
-them.
+50.45%) as its one listed miss. Its sign-off function check passed the
+bench, coverage and mutants (the two equivalent survivors of the plan's
+section 17.3), but noted that the twelve runs took 49 s against the 40 s
+that design.json gives them, which slows the netlist simulation and the
+mutants.
 
 `make signoff` builds every stage to GDS and the views from a clean
 checkout, including the routed ECO, runs the project's scan shift,
