@@ -496,13 +496,13 @@ r30, r31, r32, r34 and r36 reached detailed routing, and the DRC column gives th
    * - r37
      - d560803
      - ``make signoff`` from an empty build folder of the repaired RTL,
-       started and not finished when recorded
+       detailed route started and not finished when recorded
+     - -50.6 (global route, after repair)
+     - -0.4
+     - 15.5 (SS), 4.4 (FF) at global route
+     - 2 edges, 0 after repair
      - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - 20,946 at global route
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run. ``runs/signoff.csv`` is written by

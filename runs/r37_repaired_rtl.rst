@@ -75,6 +75,43 @@ spot. It kept overflow and timing no worse, so r37 carries it.
 ----------
 
 ``make signoff THREADS=8 DROUTE_THREADS=12`` from an empty build folder at
-d560803 started in a worktree at 03:27 UTC. It had not finished when this
-record was written. Its figures go into this record, the run table and the
-README when it ends.
+d560803 started in a worktree at 03:27 UTC. Commits up to 89b30e4, which
+change only the bench's grouping of runs, documents and records, were
+checked out in that worktree while its layout stages ran. The repaired RTL
+synthesized to 73,971 cells. To global route it gave the figures below, and
+detailed routing started at 04:53 UTC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - r37
+   * - Placement, slow WNS / TNS
+     - -2.2 ps / -13.9 ps
+   * - Clock gates after the split, tree cells, gate delay buffers
+     - 882, 3,267, 573
+   * - Tree stage, slew repair
+     - 269 buffers on 106 nets
+   * - Tree stage after repair, slow WNS
+     - -18.6 ps
+   * - Hold buffers at the tree stage
+     - 3,231
+   * - Global route, overflowed edges before / after repair
+     - 2 / 0
+   * - Global route, slow WNS before / after repair
+     - -155.2 ps / -50.6 ps (TNS -0.432 ns)
+   * - Global route after repair, hold SS / FF
+     - 15.5 ps / 4.4 ps
+   * - Gap window at global route, cells and pins per um2
+     - 128 cells, 3.3 (east of the keep-out)
+   * - Design area at global route
+     - 20,946 um2
+
+The worst path at global route starts at ``fab_snp_addr[16]`` (555 ps of
+input budget) and ends at ``request_snoop_conflict_reg``, through the compare
+of a snoop at the port with the request being decided and the new terms
+that leave late snoops out of a priority request's search (item 2 of the
+repairs). The capture register's clock arrives 72 ps before the mean that
+the budget counts from. Detailed routing, the ECO, the sign-off run and the
+project's checks of r37 had not finished when this record was written.
