@@ -90,7 +90,11 @@ the typical-only SRAM models are marked as estimates.
 Run r36 is the ``make signoff`` of the flow of commit 1b5af36 from an empty
 build folder, and the views handed over are r36's. Its three timing models
 are committed under ``views/``, and its abstract is the same as the committed
-one.
+one. r36 laid out the RTL before the repairs of commit d560803, which keep
+every port but change the behaviour that the interface document gives in
+sections 7, 10, 13 and tables 4.3 and 4.5. Views of the repaired RTL come
+with its layout, run r37, which had not finished when these notes were
+written.
 
 2. Hand-off views
 -----------------
