@@ -115,3 +115,9 @@ that leave late snoops out of a priority request's search (item 2 of the
 repairs). The capture register's clock arrives 72 ps before the mean that
 the budget counts from. Detailed routing, the ECO, the sign-off run and the
 project's checks of r37 had not finished when this record was written.
+
+The first routing pass had reached 90% with 59,343 violations after 1 h 36
+min on 12 threads (40.1 GB in use), where r36's first pass took about an
+hour. At that pace the detailed route alone takes five hours or more, so
+``make signoff`` of the repaired RTL does not fit the six hours of a session
+even when it starts from the saved global route.
