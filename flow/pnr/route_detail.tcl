@@ -1,12 +1,25 @@
 # -----------------------------------------------------------------------------
-# route_detail.tcl : detailed route of the globally routed design
+# route_detail.tcl : detailed route, full passes or repair passes
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source [file join $flow_dir route_settings.tcl]
 source [file join $flow_dir droute_settings.tcl]
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
-open_stage [file join $pnr_dir 5_1_groute.odb]
+
+# DROUTE_STAGE names the stage: full (from the global route) or repair (from
+# the full passes' wires).
+set stage $::env(DROUTE_STAGE)
+if {$stage eq "full"} {
+  set input 5_1_groute
+  set output 5_2_1_full
+} elseif {$stage eq "repair"} {
+  set input 5_2_1_full
+  set output 5_2_route
+} else {
+  error "route: DROUTE_STAGE is '$stage', not full or repair"
+}
+open_stage [file join $pnr_dir $input.odb]
 set reports [file join $pnr_dir reports]
 file mkdir $reports
 
@@ -15,33 +28,73 @@ if {![grt::have_routes]} {
 }
 route_layers
 
-# ---------------------------------------------------------------- detailed route
-set drc_report [file join $reports route_drc.rpt]
-if {$droute_snapshots ne ""} {
-  set snapshot_dir [file join $pnr_dir $droute_snapshots]
-  file delete -force $snapshot_dir
-  file mkdir $snapshot_dir
-  detailed_route_debug -snapshot_dir $snapshot_dir
-  set_debug_level DRT snapshot 1
+# Signal nets with two or more pins and no wires.
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr count }
+  }
+  return $count
 }
-detailed_route -output_drc $drc_report -droute_end_iter $droute_end_iteration -drc_report_iter_step 1 -verbose 1
 
-set antennas [check_antennas -report_file [file join $reports route_antennas_detail.rpt]]
+# The repair stage must start from wires on every net, or its first passes
+# would route those nets from nothing.
+if {$stage eq "repair"} {
+  set missing [unrouted_nets]
+  if {$missing > 0} {
+    error "route: $missing nets of $input have no wires"
+  }
+}
+
+# ---------------------------------------------------------------- detailed route
+# The full stage runs the router's own schedule up to its last full pass and
+# keeps a snapshot of each pass. The repair stage steps the router one pass at
+# a time: detailed_route -single_step_dr prepares pin access and tracks, then
+# each detailed_route_step_drt call runs one pass (rip-up mode 3 is
+# incremental, 0 repairs the clips with violations), and step_end writes the
+# wires to the database.
+set drc_report [file join $reports [expr {$stage eq "full" ? "route_full_drc.rpt" : "route_drc.rpt"}]]
+if {$stage eq "full"} {
+  if {$droute_snapshots} {
+    set snapshot_dir [file join $pnr_dir ${output}_snapshots]
+    file delete -force $snapshot_dir
+    file mkdir $snapshot_dir
+    detailed_route_debug -snapshot_dir $snapshot_dir
+    set_debug_level DRT snapshot 1
+  }
+  detailed_route -output_drc $drc_report -droute_end_iter $droute_full_end_iteration \
+    -drc_report_iter_step 1 -verbose 1
+} else {
+  detailed_route -output_drc $drc_report -single_step_dr -verbose 1
+  set start [clock seconds]
+  drt::detailed_route_step_drt {*}$droute_incremental_pass 3 1
+  set violations [detailed_route_num_drvs]
+  puts "route: repair: incremental pass, $violations violations, [expr {[clock seconds] - $start}] s"
+  set pass 0
+  foreach settings $droute_repair_passes {
+    if {$violations == 0} break
+    set start [clock seconds]
+    drt::detailed_route_step_drt {*}$settings 0 0
+    set violations [detailed_route_num_drvs]
+    puts "route: repair: pass $pass, $violations violations, [expr {[clock seconds] - $start}] s"
+    incr pass
+  }
+  drt::step_end
+}
+
+set antennas [check_antennas -report_file [file join $reports ${output}_antennas.rpt]]
 
 # ---------------------------------------------------------------- results
 # The report keeps at most 10,000 markers of each type, so the count is the
 # router's own.
 set violations [detailed_route_num_drvs]
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} { incr unrouted }
-}
-puts "route: $violations router violations, $antennas antenna violations, $unrouted unrouted nets"
+set unrouted [unrouted_nets]
+puts "route: $stage: $violations router violations, $antennas antenna violations, $unrouted unrouted nets"
 report_design_area
 
-save_stage 5_2_route
+save_stage $output
 if {$unrouted > 0} {
   error "route: $unrouted nets have no wires"
 }
