@@ -7,17 +7,25 @@ source [file join $flow_dir route_settings.tcl]
 source [file join $flow_dir droute_settings.tcl]
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 
-# DROUTE_STAGE names the stage: full (from the global route) or repair (from
-# the full passes' wires).
+# DROUTE_STAGE names the stage: full (from the global route), repair (the
+# first repair passes on the full passes' wires) or finish (the other repair
+# passes).
 set stage $::env(DROUTE_STAGE)
 if {$stage eq "full"} {
   set input 5_1_groute
   set output 5_2_1_full
 } elseif {$stage eq "repair"} {
   set input 5_2_1_full
+  set output 5_2_2_repair
+  set passes [lrange $droute_repair_passes 0 [expr {$droute_first_repair_passes - 1}]]
+  set first_pass 0
+} elseif {$stage eq "finish"} {
+  set input 5_2_2_repair
   set output 5_2_route
+  set passes [lrange $droute_repair_passes $droute_first_repair_passes end]
+  set first_pass $droute_first_repair_passes
 } else {
-  error "route: DROUTE_STAGE is '$stage', not full or repair"
+  error "route: DROUTE_STAGE is '$stage', not full, repair or finish"
 }
 open_stage [file join $pnr_dir $input.odb]
 set reports [file join $pnr_dir reports]
@@ -39,9 +47,9 @@ proc unrouted_nets {} {
   return $count
 }
 
-# The repair stage must start from wires on every net, or its first passes
-# would route those nets from nothing.
-if {$stage eq "repair"} {
+# A repair stage must start from wires on every net, or its first pass would
+# route those nets from nothing.
+if {$stage ne "full"} {
   set missing [unrouted_nets]
   if {$missing > 0} {
     error "route: $missing nets of $input have no wires"
@@ -50,12 +58,12 @@ if {$stage eq "repair"} {
 
 # ---------------------------------------------------------------- detailed route
 # The full stage runs the router's own schedule up to its last full pass and
-# keeps a snapshot of each pass. The repair stage steps the router one pass at
+# keeps a snapshot of each pass. A repair stage steps the router one pass at
 # a time: detailed_route -single_step_dr prepares pin access and tracks, then
 # each detailed_route_step_drt call runs one pass (rip-up mode 3 is
 # incremental, 0 repairs the clips with violations), and step_end writes the
 # wires to the database.
-set drc_report [file join $reports [expr {$stage eq "full" ? "route_full_drc.rpt" : "route_drc.rpt"}]]
+set drc_report [file join $reports ${output}_drc.rpt]
 if {$stage eq "full"} {
   if {$droute_snapshots} {
     set snapshot_dir [file join $pnr_dir ${output}_snapshots]
@@ -71,14 +79,14 @@ if {$stage eq "full"} {
   set start [clock seconds]
   drt::detailed_route_step_drt {*}$droute_incremental_pass 3 1
   set violations [detailed_route_num_drvs]
-  puts "route: repair: incremental pass, $violations violations, [expr {[clock seconds] - $start}] s"
-  set pass 0
-  foreach settings $droute_repair_passes {
+  puts "route: $stage: incremental pass, $violations violations, [expr {[clock seconds] - $start}] s"
+  set pass $first_pass
+  foreach settings $passes {
     if {$violations == 0} break
     set start [clock seconds]
     drt::detailed_route_step_drt {*}$settings 0 0
     set violations [detailed_route_num_drvs]
-    puts "route: repair: pass $pass, $violations violations, [expr {[clock seconds] - $start}] s"
+    puts "route: $stage: repair pass $pass, $violations violations, [expr {[clock seconds] - $start}] s"
     incr pass
   }
   drt::step_end
