@@ -496,7 +496,8 @@ r30, r31, r32, r34 and r36 reached detailed routing, and the DRC column gives th
    * - r37
      - d560803
      - ``make signoff`` from an empty build folder of the repaired RTL,
-       detailed route started and not finished when recorded
+       resumed with the staged detailed route of a9eabb3; 29,033 violations
+       after the two full passes, repair passes running when recorded
      - -50.6 (global route, after repair)
      - -0.4
      - 15.5 (SS), 4.4 (FF) at global route

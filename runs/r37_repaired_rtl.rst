@@ -116,8 +116,68 @@ repairs). The capture register's clock arrives 72 ps before the mean that
 the budget counts from. Detailed routing, the ECO, the sign-off run and the
 project's checks of r37 had not finished when this record was written.
 
-The first routing pass had reached 90% with 59,343 violations after 1 h 36
-min on 12 threads (40.1 GB in use), where r36's first pass took about an
-hour. At that pace the detailed route alone takes five hours or more, so
-``make signoff`` of the repaired RTL does not fit the six hours of a session
-even when it starts from the saved global route.
+The route's first pass had reached 90% with 59,343 violations after 1 h 36
+min on 12 threads (40.1 GB in use) when the session that started r37 ended,
+and the run was stopped there. The saved global route was kept.
+
+4. The detailed route on this machine
+-------------------------------------
+
+The machine was replaced before r37. Every stage of r37 took 2.5 to 3.8
+times as long as r36's on the old machine (placement 561 s against 224 s,
+the tree stage's repair 1,591 s against 415 s, global route 1,522 s against
+540 s), and the clean-clone CI took 25 minutes against 9.5 to 13.5 before.
+
+The route stage was started again from r37's saved global route at 06:50 UTC
+(``make signoff THREADS=8 DROUTE_THREADS=14`` in the same worktree, flow of
+a50652e):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Pass
+     - r36, after the pass (old machine, 12 threads)
+     - r37, after the pass (14 threads)
+     - r37 time (min)
+   * - 0
+     - 78,894 (37.3 min)
+     - 81,685
+     - 79.6
+   * - 1
+     - 26,725 (60.5 min)
+     - 29,033
+     - 120.5
+
+Scaled by r36's passes, the ten passes of the stock schedule would take
+about nine hours here, more than a session's eight. A route that is stopped
+keeps its snapshots but not its stage, so ``make`` would start it again from
+pass 0 in each session. The violations after pass 1 are spread over the die:
+in the router's report no 20 um square holds more than 4.2% of them (the
+densest at x 60 to 80 um, y 40 to 60 um), and the most common are end-of-line
+keep-out on M2 (4,672), spacing on M3 (4,363) and end-of-line keep-out on M4
+(2,976).
+
+The route therefore runs as three saved stages from a9eabb3
+(``flow/pnr/droute_settings.tcl``): the two full passes (``5_2_1_full``),
+then two stages of repair passes (``5_2_2_repair`` with the router's passes
+3 to 5, ``5_2_route`` with passes 6 to 9), each stepped one pass at a time
+(``detailed_route -single_step_dr`` and ``detailed_route_step_drt``) and
+opened by one incremental pass, which routes only nets without wires and
+finds the violations of the loaded wires again. The third full pass is left
+out: in r36 it took 61 minutes and removed 10% of the violations, where the
+first repair pass after it removed 89%.
+
+The stages were tried on OpenROAD-flow-scripts' gcd example on ASAP7 (two
+threads): the full passes ended with 9 violations, the first repair stage
+found 13 in the reloaded wires and ended with 0, and the second found 3 in
+its reloaded wires and ended with 0. A route reloaded from its database thus
+shows a few violations that the router did not count before writing it.
+Given a global route as its input, a repair stage stops with ``route: 431
+nets of 5_2_1_full have no wires``.
+
+At 10:12 UTC the route of r37 had ended pass 1 and was stopped at the start
+of pass 2. Its snapshot after pass 1 was copied into the build folder as
+``5_2_1_full.odb``, the output of the full stage, whose passes 0 and 1 are
+the same computation, and ``make signoff`` of a9eabb3 went on from there
+with the build folder of r37.

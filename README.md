@@ -14,15 +14,16 @@ Yosys and OpenROAD stages under make.
 synchronizers' late assertion and the AHB bridge's release, a fab_srsp code
 for RspVFwdV, filter updates sent with their port event), and the shift
 constraints now time `scan_en`. That RTL has not yet been laid out to the
-end: its run r37 (`make signoff` from an empty build folder at d560803) was
-started and had not finished when this README was written. The layout
-figures below are therefore those of r36, the run of the RTL before the
-repairs (`make signoff` with the flow of commit 1b5af36, record row in
-commit dee664b), which ended SIGNOFF FAIL with 22 checks passed. Its clock
-checks pass and hold is met in func at every corner, but its route leaves
-154 violations in one spot east of the snoop CAM, setup misses by 117.9 ps
-at SS, and slew by 3,473 pins. Every miss is listed in `signoff/pending`
-and below.
+end. Its run r37 (`make signoff` from an empty build folder at d560803,
+resumed with the staged detailed route of a9eabb3) had reached the repair
+passes of the detailed route, with 29,033 violations after the two full
+passes, when this README was written. The layout figures below are
+therefore those of r36, the run of the RTL before the repairs (`make
+signoff` with the flow of commit 1b5af36, record row in commit dee664b),
+which ended SIGNOFF FAIL with 22 checks passed. Its clock checks pass and
+hold is met in func at every corner, but its route leaves 154 violations in
+one spot east of the snoop CAM, setup misses by 117.9 ps at SS, and slew by
+3,473 pins. Every miss is listed in `signoff/pending` and below.
 
 ![Routed layout, r34's route](doc/images/cxlha_routed.png)
 
@@ -90,15 +91,21 @@ Open, each with its figure in `signoff/pending`:
   cannot give.
 - `make signoff` from an empty build folder took 6 h 31 min in r36 (4 h 29
   min of detailed route), over the six hours that a session can give it.
+  The machine that replaced the old one before r37 takes 2.5 to 3.8 times as
+  long a stage, and r37's first two routing passes took 80 and 121 minutes
+  on 14 threads. From a9eabb3 the detailed route runs as three saved stages
+  (full passes, two stages of repair passes), so that a stopped `make
+  signoff` resumes at the next stage; it still needs more than one session.
 - Utilization 50.6% of the fixed core against 52% (a listed miss in CI).
 - Review finding 17 stays open: a faulty device's bogus RspIFwdM data leaves
   the fabric waiting; `test=snoop_hit` now checks the frozen behaviour.
-- The repaired RTL (d560803) has passed the bench's 17 runs from zeros and
-  from ones (a Verilator build at -O0), the four-state check on the RTL and
-  the synthesized netlist, the SDC check and both protocol models, and global
-  route in two trials of this flow on the RTL before the repairs (r37a,
-  r37b). Its layout, sign-off, mutants, coverage, trace comparison and scan
-  shift have not run yet; run r37 is to give them.
+- The repaired RTL (d560803) has passed the bench's twelve runs, which hold
+  the five directed tests, from zeros and from ones (a Verilator build at
+  -O0), the four-state check on the RTL and the synthesized netlist, the SDC
+  check, both protocol models, and in the clean-clone CI of a50652e the
+  sign-off function check (bench, coverage, mutants). Its layout, sign-off,
+  trace comparison and scan shift have not ended yet; run r37 is to give
+  them.
 - `scan_en` is timed in shift from d560803 on; whether it meets its budget
   of 30% of the shift period is not yet known (r37).
 - Found while repairing, not mended: a read that the clk domain has taken can
@@ -138,10 +145,15 @@ checkout, including the routed ECO, runs the project's scan shift,
 four-state and SLVT checks, the bump feed-point check and the two required
 results (trace comparison and shape check), and then `signoff run
 signoff/cxlha.toml --record`. From an empty build folder it took 6 hours 31
-minutes in r36 (4 hours 31 minutes in r34): 26 minutes to global route,
-4 hours 29 minutes of detailed route on 12 threads (46.3 GB peak of the
-machine's 47), 20 minutes of ECO, final stages and views, and about 80
-minutes of checks, trace comparison and sign-off. No other large job can run beside the detailed route.
+minutes in r36 on the old machine (4 hours 31 minutes in r34): 26 minutes to
+global route, 4 hours 29 minutes of detailed route on 12 threads (46.3 GB
+peak of the machine's 47), 20 minutes of ECO, final stages and views, and
+about 80 minutes of checks, trace comparison and sign-off. On the present
+machine r37 took 80 minutes to global route and 3 hours 22 minutes for the
+two full routing passes (47.1 GB peak). The detailed route runs as three
+saved stages (`5_2_1_full`, `5_2_2_repair`, `5_2_route`), each of which a
+stopped run resumes at. No other large job can run beside the detailed
+route.
 `make help` lists every target, among them `make sim`, `make model`,
 `make synth`, `make place`, `make cts`, `make global-route`,
 `make detailed-route`, `make eco`, `make final`, `make gds`, `make views`,
