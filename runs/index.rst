@@ -497,7 +497,7 @@ r30, r31, r32, r34 and r36 reached detailed routing, and the DRC column gives th
      - d560803
      - ``make signoff`` from an empty build folder of the repaired RTL,
        resumed with the staged detailed route of a9eabb3; 29,033 violations
-       after the two full passes, repair passes running when recorded
+       after the two full passes, first repair stage stopped unfinished
      - -50.6 (global route, after repair)
      - -0.4
      - 15.5 (SS), 4.4 (FF) at global route

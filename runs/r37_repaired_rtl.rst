@@ -181,3 +181,11 @@ of pass 2. Its snapshot after pass 1 was copied into the build folder as
 ``5_2_1_full.odb``, the output of the full stage, whose passes 0 and 1 are
 the same computation, and ``make signoff`` of a9eabb3 went on from there
 with the build folder of r37.
+
+Stage ``5_2_2_repair`` started at 10:13 UTC. After three minutes of pin
+access and track assignment, its incremental pass was half done after 38
+minutes, with 44.3 GB in use. It costs about as much as a full pass here,
+so the two repair stages pay about 80 minutes each before their first repair
+pass. The stage had not ended when the session stopped and ended with it.
+The build folder keeps every stage up to ``5_2_1_full.odb``, and the next
+session resumes at ``5_2_2_repair``.

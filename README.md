@@ -15,9 +15,9 @@ synchronizers' late assertion and the AHB bridge's release, a fab_srsp code
 for RspVFwdV, filter updates sent with their port event), and the shift
 constraints now time `scan_en`. That RTL has not yet been laid out to the
 end. Its run r37 (`make signoff` from an empty build folder at d560803,
-resumed with the staged detailed route of a9eabb3) had reached the repair
-passes of the detailed route, with 29,033 violations after the two full
-passes, when this README was written. The layout figures below are
+resumed with the staged detailed route of a9eabb3) has saved the two full
+passes of the detailed route (29,033 violations). Its first repair stage was
+stopped unfinished when the session ended. The layout figures below are
 therefore those of r36, the run of the RTL before the repairs (`make
 signoff` with the flow of commit 1b5af36, record row in commit dee664b),
 which ended SIGNOFF FAIL with 22 checks passed. Its clock checks pass and
