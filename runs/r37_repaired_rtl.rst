@@ -183,9 +183,10 @@ the same computation, and ``make signoff`` of a9eabb3 went on from there
 with the build folder of r37.
 
 Stage ``5_2_2_repair`` started at 10:13 UTC. After three minutes of pin
-access and track assignment, its incremental pass was half done after 38
-minutes, with 44.3 GB in use. It costs about as much as a full pass here,
-so the two repair stages pay about 80 minutes each before their first repair
-pass. The stage had not ended when the session stopped and ended with it.
-The build folder keeps every stage up to ``5_2_1_full.odb``, and the next
+access and track assignment, its incremental pass took 82 minutes (4,928 s,
+46.5 GB in use) and found 32,115 violations in the reloaded wires, where the
+router had counted 29,033 before writing them. It costs about as much as a
+full pass here, so each repair stage pays about 80 minutes before its first
+repair pass. The stage had not ended when the session stopped and ended with
+it. The build folder keeps every stage up to ``5_2_1_full.odb``, and the next
 session resumes at ``5_2_2_repair``.
