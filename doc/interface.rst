@@ -1396,10 +1396,9 @@ so reads and writes both take wait states. The responses are the following.
      - Zero-wait OKAY.
    * - Any access while the clk domain is in reset
      - ERROR.
-   * - Access in flight, not yet taken by the clk domain when it enters reset
-     - ERROR.
-   * - Access in flight, already taken by the clk domain when it enters reset
-     - OKAY, with a read's data as the register held it.
+   * - Access in flight when the clk domain enters reset
+     - ERROR or OKAY. A read that ends OKAY returns the value that the
+       register held.
 
 ERROR is the standard two-cycle response. In the first cycle ``ahb_hresp`` is
 high and ``ahb_hreadyout`` low, and in the second both are high.
@@ -1458,8 +1457,9 @@ block drove before the reset, so a neighbour ignores the returns that it
 samples at the first three edges at which it sees ``rst_n`` high.
 
 The AHB bridge sees the clk domain's reset through a synchronized status flag.
-While it sees the reset, every access ends with ERROR, and an access caught in
-flight also ends with ERROR. An access that starts 8 or more hclk cycles after
+While it sees the reset, every access ends with ERROR. An access in flight
+when the clk domain enters reset ends with ERROR or OKAY, and a read that ends
+OKAY returns the value that the register held. An access that starts 8 or more hclk cycles after
 ``rst_n`` rises completes normally. One that starts earlier may end with
 ERROR or complete normally. An access that starts 8 or more hclk cycles after
 ``rst_n`` falls, while it is still low, ends with ERROR.
