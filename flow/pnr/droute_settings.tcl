@@ -8,12 +8,13 @@
 # 0 to 2 reroute every net of each clip; from pass 3 on, only the clips that
 # hold violations are routed again.
 #
-# The route runs as three stages, each saved, so that a session that stops
-# between them resumes at the next:
-#   5_2_1_full     passes 0 and 1, which reroute every net of each clip
-#   5_2_2_repair   one incremental pass, which routes only nets without wires
-#                  and finds the violations again, then repair passes 0 to 2
-#   5_2_route      one incremental pass, then repair passes 3 to 6
+# The route runs as two stages, each saved, so that a session that stops
+# between them resumes at the second:
+#   5_2_1_full   passes 0 and 1, which reroute every net of each clip
+#   5_2_route    one incremental pass, which routes only nets without wires
+#                and finds the violations again, then the repair passes
+# The incremental pass costs about as much as a full pass (82 minutes in
+# r37), so the repair passes are not split further.
 # The repair passes take the router's own settings of its passes 3 to 9, one
 # line each: clip size in global-route cells, clip offset, maze iterations,
 # costs of a violation, of a marker and of a fixed shape, marker decay. The
@@ -31,7 +32,6 @@ set droute_repair_passes {
   {7 -5 8 8 32 16 0.95}
   {7 -6 8 8 32 16 0.95}
 }
-set droute_first_repair_passes 3
 
 # The full passes write the database after each pass into a folder of the
 # build folder named after the stage (drt_iterN.odb, about 200 MB each), so

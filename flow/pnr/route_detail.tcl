@@ -7,25 +7,17 @@ source [file join $flow_dir route_settings.tcl]
 source [file join $flow_dir droute_settings.tcl]
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 
-# DROUTE_STAGE names the stage: full (from the global route), repair (the
-# first repair passes on the full passes' wires) or finish (the other repair
-# passes).
+# DROUTE_STAGE names the stage: full (from the global route) or repair (the
+# repair passes on the full passes' wires).
 set stage $::env(DROUTE_STAGE)
 if {$stage eq "full"} {
   set input 5_1_groute
   set output 5_2_1_full
 } elseif {$stage eq "repair"} {
   set input 5_2_1_full
-  set output 5_2_2_repair
-  set passes [lrange $droute_repair_passes 0 [expr {$droute_first_repair_passes - 1}]]
-  set first_pass 0
-} elseif {$stage eq "finish"} {
-  set input 5_2_2_repair
   set output 5_2_route
-  set passes [lrange $droute_repair_passes $droute_first_repair_passes end]
-  set first_pass $droute_first_repair_passes
 } else {
-  error "route: DROUTE_STAGE is '$stage', not full, repair or finish"
+  error "route: DROUTE_STAGE is '$stage', not full or repair"
 }
 open_stage [file join $pnr_dir $input.odb]
 set reports [file join $pnr_dir reports]
@@ -47,7 +39,7 @@ proc unrouted_nets {} {
   return $count
 }
 
-# A repair stage must start from wires on every net, or its first pass would
+# The repair stage must start from wires on every net, or its first pass would
 # route those nets from nothing.
 if {$stage ne "full"} {
   set missing [unrouted_nets]
@@ -58,7 +50,7 @@ if {$stage ne "full"} {
 
 # ---------------------------------------------------------------- detailed route
 # The full stage runs the router's own schedule up to its last full pass and
-# keeps a snapshot of each pass. A repair stage steps the router one pass at
+# keeps a snapshot of each pass. The repair stage steps the router one pass at
 # a time: detailed_route -single_step_dr prepares pin access and tracks, then
 # each detailed_route_step_drt call runs one pass (rip-up mode 3 is
 # incremental, 0 repairs the clips with violations), and step_end writes the
@@ -80,8 +72,8 @@ if {$stage eq "full"} {
   drt::detailed_route_step_drt {*}$droute_incremental_pass 3 1
   set violations [detailed_route_num_drvs]
   puts "route: $stage: incremental pass, $violations violations, [expr {[clock seconds] - $start}] s"
-  set pass $first_pass
-  foreach settings $passes {
+  set pass 0
+  foreach settings $droute_repair_passes {
     if {$violations == 0} break
     set start [clock seconds]
     drt::detailed_route_step_drt {*}$settings 0 0

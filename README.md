@@ -93,9 +93,9 @@ Open, each with its figure in `signoff/pending`:
   min of detailed route), over the six hours that a session can give it.
   The machine that replaced the old one before r37 takes 2.5 to 3.8 times as
   long a stage, and r37's first two routing passes took 80 and 121 minutes
-  on 14 threads. From a9eabb3 the detailed route runs as three saved stages
-  (full passes, two stages of repair passes), so that a stopped `make
-  signoff` resumes at the next stage; it still needs more than one session.
+  on 14 threads. The detailed route runs as two saved stages (full passes,
+  then repair passes), so that a stopped `make signoff` resumes at the
+  second; it still needs more than one session.
 - Utilization 50.6% of the fixed core against 52% (a listed miss in CI).
 - Review finding 17 stays open: a faulty device's bogus RspIFwdM data leaves
   the fabric waiting; `test=snoop_hit` now checks the frozen behaviour.
@@ -148,9 +148,9 @@ global route, 4 hours 29 minutes of detailed route on 12 threads (46.3 GB
 peak of the machine's 47), 20 minutes of ECO, final stages and views, and
 about 80 minutes of checks, trace comparison and sign-off. On the present
 machine r37 took 80 minutes to global route and 3 hours 22 minutes for the
-two full routing passes (47.1 GB peak). The detailed route runs as three
-saved stages (`5_2_1_full`, `5_2_2_repair`, `5_2_route`), each of which a
-stopped run resumes at. No other large job can run beside the detailed
+two full routing passes (47.1 GB peak). The detailed route runs as two
+saved stages (`5_2_1_full`, `5_2_route`), each of which a stopped run
+resumes at. No other large job can run beside the detailed
 route.
 `make help` lists every target, among them `make sim`, `make model`,
 `make synth`, `make place`, `make cts`, `make global-route`,
