@@ -687,11 +687,14 @@ module cxlha_req_tracker
   logic [N-1:0]           job_go;
   logic [N-1:0]           job_filter;
   logic [N-1:0]           service_request;
+  logic [N-1:0]           filter_request;
   logic [N-1:0]           in_service;
   logic                   grant_held;
   logic [5:0]             grant_index;
   logic                   service_found;
   logic [5:0]             service_pick;
+  logic                   filter_found;
+  logic [5:0]             filter_pick;
 
   logic                   work_valid;
   logic [5:0]             work_index;
@@ -705,47 +708,66 @@ module cxlha_req_tracker
   for (genvar i = 0; i < N; i++) begin : g_jobs
     assign job_alloc[i]  = busy[i] && is_read[i] && alloc_pend[i];
     assign job_fabreq[i] = busy[i] && fabreq_pend[i] && fab_req_credit;
-    assign job_go[i]     = busy[i] && go_pend[i] && !victim_pend[i] && !own_pend[i] && h2d_rsp_credit;
-    assign job_filter[i] = busy[i] && !filter_done[i] && go_sent[i] && is_read[i] && data_done[i];
+    assign job_go[i]     = busy[i] && go_pend[i] && !victim_pend[i] && !own_pend[i] && h2d_rsp_credit &&
+                           (!is_evict[i] || filter_done[i]);
+    assign job_filter[i] = busy[i] && !filter_done[i] && ((is_read[i] && go_sent[i] && data_done[i]) || is_evict[i]);
     assign in_service[i] = (read_valid && read_index == 6'(i)) || (work_valid && work_index == 6'(i)) ||
                            (grant_held && grant_index == 6'(i));
 
-    assign service_request[i] = (job_alloc[i] || job_fabreq[i] || job_go[i] || job_filter[i]) &&
-                                !in_service[i] && !retire_onehot[i];
+    assign service_request[i] = (job_alloc[i] || job_fabreq[i] || job_go[i]) && !in_service[i] && !retire_onehot[i];
+    assign filter_request[i]  = job_filter[i] && !grant_held && !in_service[i] && !retire_onehot[i];
   end
 
   cxlha_pick_round #(.WIDTH(N)) u_service_pick (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (service_request),
-    .advance (!fab_cmp_valid && !writeback_read && !read_hold),
+    .advance (!filter_found && !fab_cmp_valid && !writeback_read && !read_hold),
     .found   (service_found),
     .index   (service_pick)
   );
 
-  // A completion at the port takes the next service cycle, so that a read whose
-  // GO and data both leave from the completion cycle sends its grant one cycle
-  // later. The write data path borrows the next cycle's CAM read for a
-  // write-back address. An allocation writes the payload macro first, so a
-  // service read in that cycle waits in the read stage and tries again.
-  logic       prefetch_armed;
+  // Grants and eviction updates have a pick of their own and take the read
+  // stage ahead of completions, so that a way leaves R a fixed few cycles
+  // after the read's GO and data whatever the completion rate.
+  cxlha_pick_round #(.WIDTH(N)) u_filter_pick (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (filter_request),
+    .advance (1'b1),
+    .found   (filter_found),
+    .index   (filter_pick)
+  );
 
-  assign read_hold         = read_valid && !read_prefetch && !read_for_data && commit && (read_job != JOB_FILTER);
-  assign writeback_grant = writeback_read && !fab_cmp_valid;
+  // A completion at the port takes the next service cycle unless a grant does,
+  // so that a read whose GO and data both leave from the completion cycle
+  // sends its grant one cycle later. The write data path borrows the next
+  // cycle's CAM read for a write-back address. An allocation writes the
+  // payload macro first, so a service read in that cycle waits in the read
+  // stage and tries again.
+  logic       prefetch_armed;
+  logic       completion_read;
+  logic       read_for_filter;
+
+  assign completion_read = fab_cmp_valid && !filter_found;
+  assign read_hold       = read_valid && !read_prefetch && !read_for_data && commit && (read_job != JOB_FILTER);
+  assign writeback_grant = writeback_read && !fab_cmp_valid && !filter_found;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid    <= 1'b0;
-      read_prefetch <= 1'b0;
-      read_for_data  <= 1'b0;
-      read_index    <= '0;
-      read_select   <= '0;
-    end else if (fab_cmp_valid || writeback_read || !read_hold) begin
-      read_valid    <= service_found || fab_cmp_valid || writeback_read;
-      read_prefetch <= fab_cmp_valid;
-      read_for_data  <= writeback_grant;
-      read_index    <= read_index_next;
-      read_select   <= read_select_next;
+      read_valid      <= 1'b0;
+      read_prefetch   <= 1'b0;
+      read_for_filter <= 1'b0;
+      read_for_data   <= 1'b0;
+      read_index      <= '0;
+      read_select     <= '0;
+    end else if (filter_found || fab_cmp_valid || writeback_read || !read_hold) begin
+      read_valid      <= filter_found || service_found || fab_cmp_valid || writeback_read;
+      read_prefetch   <= completion_read;
+      read_for_filter <= filter_found;
+      read_for_data   <= writeback_grant;
+      read_index      <= read_index_next;
+      read_select     <= read_select_next;
     end
   end
 
@@ -754,16 +776,20 @@ module cxlha_req_tracker
   logic [N-1:0]           completion_select;
   logic [N-1:0]           writeback_select;
   logic [N-1:0]           pick_select;
+  logic [N-1:0]           filter_select;
 
   for (genvar i = 0; i < N; i++) begin : g_read_select
     assign completion_select[i] = (fab_cmp_tag == 6'(i));
     assign writeback_select[i]  = (writeback_index == 6'(i));
     assign pick_select[i]       = (service_pick == 6'(i));
+    assign filter_select[i]     = (filter_pick == 6'(i));
   end
 
   always_comb begin
-    if (fab_cmp_valid) begin
+    if (completion_read) begin
       read_select_next = completion_select;
+    end else if (filter_found) begin
+      read_select_next = filter_select;
     end else if (writeback_read) begin
       read_select_next = writeback_select;
     end else begin
@@ -772,8 +798,10 @@ module cxlha_req_tracker
   end
 
   always_comb begin
-    if (fab_cmp_valid) begin
+    if (completion_read) begin
       read_index_next = fab_cmp_tag;
+    end else if (filter_found) begin
+      read_index_next = filter_pick;
     end else if (writeback_read) begin
       read_index_next = writeback_index;
     end else begin
@@ -793,7 +821,7 @@ module cxlha_req_tracker
   assign writeback_addr = read_line;
 
   always_comb begin
-    if (read_prefetch || read_for_data) begin
+    if (read_prefetch || read_for_data || read_for_filter) begin
       read_job = JOB_FILTER;
     end else if (alloc_pend[read_index] && is_read[read_index]) begin
       read_job = JOB_ALLOC;
@@ -844,8 +872,11 @@ module cxlha_req_tracker
   logic                 held_alloc_done;
   logic                 service_alloc_done;
   logic                 direct_alloc_done;
+  logic                 service_alloc_park;
+  logic                 commit_alloc_park;
   logic                 alloc_park;
   logic                 alloc_held;
+  logic                 retry_waiting;
   logic [5:0]           held_index;
   logic [LINE_BITS-1:0]   held_addr;
   logic [ID_BITS-1:0]     held_cqid;
@@ -854,7 +885,10 @@ module cxlha_req_tracker
   logic [4:0]           alloc_opcode;
 
   // The held allocation goes first, then the service pipeline, so a retry is
-  // never starved by new requests.
+  // never starved by new requests. Any allocation that the bank refuses is
+  // parked and offered every cycle. A service allocation that finds the
+  // holding register taken keeps it from the next commits until a service
+  // allocation has used it.
   assign direct_alloc = commit && (decide_kind == KIND_READ) && !alloc_held && !work_alloc;
 
   always_comb begin
@@ -884,8 +918,10 @@ module cxlha_req_tracker
   assign held_alloc_done    = alloc_take && alloc_held;
   assign service_alloc_done = alloc_take && !alloc_held && work_alloc;
   assign direct_alloc_done  = alloc_take && !alloc_held && !work_alloc;
-  assign alloc_park         = commit && (decide_kind == KIND_READ) && !direct_alloc_done &&
-                              (!alloc_held || held_alloc_done);
+  assign service_alloc_park = work_alloc && !service_alloc_done && (!alloc_held || held_alloc_done);
+  assign commit_alloc_park  = commit && (decide_kind == KIND_READ) && !direct_alloc_done && !work_alloc &&
+                              !retry_waiting && (!alloc_held || held_alloc_done);
+  assign alloc_park         = service_alloc_park || commit_alloc_park;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -897,6 +933,14 @@ module cxlha_req_tracker
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_waiting <= 1'b0;
+    end else if (work_alloc) begin
+      retry_waiting <= !service_alloc_done && !service_alloc_park;
+    end
+  end
+
   // The holding register takes the decide contents whenever it is free or
   // emptied now, so its wide load waits neither for the commit nor for the park.
   logic held_open;
@@ -905,10 +949,17 @@ module cxlha_req_tracker
 
   always_ff @(posedge clk) begin
     if (held_open) begin
-      held_index  <= commit_index;
-      held_addr   <= decide_addr;
-      held_cqid   <= decide_cqid;
-      held_opcode <= decide_opcode;
+      if (work_alloc) begin
+        held_index  <= work_index;
+        held_addr   <= work_addr;
+        held_cqid   <= payload_cqid;
+        held_opcode <= payload_opcode;
+      end else begin
+        held_index  <= commit_index;
+        held_addr   <= decide_addr;
+        held_cqid   <= decide_cqid;
+        held_opcode <= decide_opcode;
+      end
     end
   end
 
@@ -1013,14 +1064,10 @@ module cxlha_req_tracker
   logic [ID_BITS-1:0]     service_go_data;
   logic                 service_go_error;
 
-  // An eviction's GO leaves only in a cycle in which the filter takes its
-  // update to I, so that a later lookup or allocation finds the way free.
-  logic evict_go;
-  logic evict_update_taken;
-
-  assign evict_go        = work_go && (work_kind == KIND_EVICT);
+  // An eviction's GO is served only once the filter has taken its update to
+  // I, so that a later lookup or allocation finds the way free.
   assign fast_go_sent    = fast_go_eligible && h2d_rsp_credit;
-  assign service_go_sent = work_go && h2d_rsp_credit && !fast_go_eligible && (!evict_go || evict_update_taken);
+  assign service_go_sent = work_go && h2d_rsp_credit && !fast_go_eligible;
 
   always_comb begin
     service_go_opcode = H2D_GO;
@@ -1076,9 +1123,9 @@ module cxlha_req_tracker
                           (data_done[completion_tag] || (data_sent_valid && data_sent_tag == completion_tag));
 
   // ---------------------------------------------------------------- filter port 2
-  // A grant that the bank refuses waits in a holding register and is offered
-  // again every cycle. An eviction's update is offered with its GO and tried
-  // again with the GO. Tracker and snoop updates alternate when both wait.
+  // A grant or eviction update that the bank refuses waits in a holding
+  // register and is offered again every cycle. Tracker and snoop updates
+  // alternate when both wait.
   logic                 tracker_turn;
   logic                 tracker_valid;
   logic                 tracker_update;
@@ -1108,7 +1155,7 @@ module cxlha_req_tracker
     end
   end
 
-  assign tracker_valid  = grant_held || work_filter || evict_go;
+  assign tracker_valid  = grant_held || work_filter;
   assign tracker_update = tracker_valid && (!snoop_update_valid || tracker_turn);
 
   assign update_valid       = tracker_valid || snoop_update_valid;
@@ -1120,7 +1167,6 @@ module cxlha_req_tracker
   assign snoop_update_ready = update_ready && !tracker_update;
 
   assign service_filter_done = update_take && tracker_update;
-  assign evict_update_taken  = service_filter_done && !grant_held;
   assign grant_retire        = service_filter_done && filter_read;
   assign grant_park          = work_filter && !grant_held && !service_filter_done;
 
@@ -1230,7 +1276,7 @@ module cxlha_req_tracker
         // allocation
         if (commit_onehot[i]) begin
           busy[i]        <= 1'b1;
-          alloc_pend[i]  <= (decide_kind == KIND_READ) && !direct_alloc_done && !alloc_park;
+          alloc_pend[i]  <= (decide_kind == KIND_READ) && !direct_alloc_done && !commit_alloc_park;
           fabreq_pend[i] <= (decide_kind == KIND_RDCURR);
           cmp_arrived[i] <= 1'b0;
           error[i]       <= 1'b0;
@@ -1247,7 +1293,7 @@ module cxlha_req_tracker
         end
 
         // filter allocation
-        if (work_alloc && work_index == 6'(i) && service_alloc_done) begin
+        if (work_alloc && work_index == 6'(i) && (service_alloc_done || service_alloc_park)) begin
           alloc_pend[i] <= 1'b0;
         end
         if (alloc_res_valid && alloc_res_id == 7'(i)) begin
