@@ -217,9 +217,14 @@ module cxlha_snoop_engine
   logic [6:0]             room;
   logic                   victim_promised;
   logic                   priority_hold;
+  logic                   payload_wanted;
 
+  // A response that found the payload macro busy with a new host snoop's row
+  // keeps the next fresh snoop back for one cycle, so that snoops at one a
+  // cycle cannot keep every response from reading its host tag.
   assign room         = 7'(free_count) - 7'(victim_promised);
-  assign fresh_gate   = !room[6] && (room >= 7'd1) && (host_count < 5'(SNOOP_HOST_MAX)) && !priority_hold;
+  assign fresh_gate   = !room[6] && (room >= 7'd1) && (host_count < 5'(SNOOP_HOST_MAX)) && !priority_hold &&
+                        !payload_wanted;
   assign victim_ready = !room[6] && (room >= 7'd1 + 7'(fresh_offer));
 
   always_ff @(posedge clk) begin
@@ -621,6 +626,8 @@ module cxlha_snoop_engine
   logic                   result_hit;
   logic                   result_fresh;
   logic                   direct_miss;
+  logic                   service_read;
+  logic                   work_response;
 
   assign result_conflict_any = slot_conflict_any[result_slot] || slot_victim_match[result_slot];
   assign result_hold         = slot_hold_next[result_slot];
@@ -628,9 +635,12 @@ module cxlha_snoop_engine
   assign result_fresh        = result && !slot_replay[result_slot];
 
   // A snoop that was held looked up the filter before the grant, so its result
-  // is stale and it looks up again.
+  // is stale and it looks up again. A response in the service read or work
+  // stage goes to fab_srsp ahead of a miss, which is then answered through
+  // the service pipeline, so that misses at a steady rate cannot hold a
+  // response back.
   assign direct_miss = result_fresh && !result_conflict_any && !result_hold && !slot_held[result_slot] &&
-                       !result_hit && fab_srsp_credit;
+                       !result_hit && fab_srsp_credit && !service_read && !work_response;
   assign host_alloc  = issue && !issue_replay;
 
   logic                   settle_valid;
@@ -795,7 +805,6 @@ module cxlha_snoop_engine
   // verilator lint_off UNUSEDSIGNAL
   logic [27:0]            payload_rdata;
   // verilator lint_on UNUSEDSIGNAL
-  logic                   service_read;
   logic                   service_read_ok;
 
   logic                   read_valid;
@@ -830,6 +839,14 @@ module cxlha_snoop_engine
   assign htag_read_grant = htag_read_valid && !payload_write;
   assign service_read    = read_valid && !read_for_data && (read_job == JOB_RESPONSE);
   assign service_read_ok = service_read && !payload_write && !htag_read_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      payload_wanted <= 1'b0;
+    end else begin
+      payload_wanted <= service_read && payload_write;
+    end
+  end
 
   assign payload_we    = payload_write;
   assign payload_ce    = payload_write || htag_read_valid || service_read;
@@ -912,16 +929,33 @@ module cxlha_snoop_engine
     end
   end
 
+  // A response whose update the filter refuses stays in the work stage and
+  // offers the update again every cycle, since the bank arbiter favours a
+  // port only in the cycle after refusing it. The host tag read from the
+  // payload macro is kept for the stay.
+  logic                   response_stall;
+  logic                   response_stalled;
+  logic [HTAG_BITS-1:0]   work_htag;
+  logic [HTAG_BITS-1:0]   work_htag_held;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      work_valid <= 1'b0;
+      work_valid       <= 1'b0;
+      response_stalled <= 1'b0;
     end else begin
-      work_valid <= read_valid && !read_for_data && (!service_read || service_read_ok);
+      work_valid       <= response_stall || (read_valid && !read_for_data && (!service_read || service_read_ok));
+      response_stalled <= response_stall;
     end
   end
 
+  assign work_htag = response_stalled ? work_htag_held : payload_rdata[27:18];
+
   always_ff @(posedge clk) begin
-    if (read_valid) begin
+    work_htag_held <= work_htag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid && !response_stall) begin
       work_index       <= read_index;
       work_job         <= read_job;
       work_host        <= host[read_index];
@@ -935,7 +969,6 @@ module cxlha_snoop_engine
 
   logic work_replay;
   logic work_send;
-  logic work_response;
 
   assign work_replay   = work_valid && (work_job == JOB_REPLAY);
   assign work_send     = work_valid && (work_job == JOB_SEND);
@@ -977,7 +1010,8 @@ module cxlha_snoop_engine
   // follows the fab_srsp then reads the updated way.
   logic response_done;
 
-  assign response_done = work_response && fab_srsp_credit && !direct_miss && (!work_update_pend || update_ready);
+  assign response_done  = work_response && fab_srsp_credit && (!work_update_pend || update_ready);
+  assign response_stall = work_response && fab_srsp_credit && work_update_pend && !update_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -993,7 +1027,7 @@ module cxlha_snoop_engine
       fab_srsp_htag   <= slot_htag[result_slot];
     end else if (response_done) begin
       fab_srsp_opcode <= work_response_op;
-      fab_srsp_htag   <= payload_rdata[27:18];
+      fab_srsp_htag   <= work_htag;
     end
   end
 
