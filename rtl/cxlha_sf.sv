@@ -121,10 +121,22 @@ module cxlha_sf
   assign init_next_row = init_row + 8'd1;
 
   // ---------------------------------------------------------------- bank arbitration
+  // Lookups go first unless the bank refused an allocation or update in its
+  // last open cycle. Updates go ahead of allocations unless an update was last
+  // taken over a waiting allocation. Both flags are flops, so the lookup
+  // port's ready never waits for the other ports' requests. A refused
+  // allocation or update is offered again in the next cycle, so every port
+  // gets its bank within four open cycles, and a grant lands ahead of a new
+  // allocation that reaches the bank with it or after it.
   logic [BANKS-1:0] bank_avail;
   logic [BANKS-1:0] bank_open;
   logic [PORTS-1:0] bank_request [BANKS];
+  logic [PORTS-1:0] bank_ready   [BANKS];
   logic [PORTS-1:0] bank_grant   [BANKS];
+  logic [BANKS-1:0] lookup_yield;
+  logic [BANKS-1:0] alloc_first;
+  logic [BANKS-1:0] lookup_yield_next;
+  logic [BANKS-1:0] alloc_first_next;
 
   assign bank_open = {BANKS{init_done_q}} & bank_avail;
 
@@ -133,17 +145,48 @@ module cxlha_sf
       for (int p = 0; p < PORTS; p++) begin
         bank_request[b][p] = port_valid[p] && (port_addr[p][1:0] == 2'(b));
       end
-      bank_grant[b] = {PORTS{bank_open[b]}} & bank_request[b] & (~bank_request[b] + PORTS'(1));
+      bank_ready[b][0] = bank_open[b] && !lookup_yield[b];
+      bank_ready[b][1] = bank_open[b] && !(bank_request[b][0] && !lookup_yield[b]) &&
+                         !(bank_request[b][2] && !alloc_first[b]);
+      bank_ready[b][2] = bank_open[b] && !(bank_request[b][0] && !lookup_yield[b]) &&
+                         !(bank_request[b][1] && alloc_first[b]);
+      bank_grant[b]    = bank_request[b] & bank_ready[b];
     end
   end
 
-  // A port waits only for its own bank and for lower ports asking that bank.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      lookup_yield_next[b] = lookup_yield[b];
+      alloc_first_next[b]  = alloc_first[b];
+      if (bank_open[b]) begin
+        lookup_yield_next[b] = !lookup_yield[b] &&
+                               ((bank_request[b][1] && !bank_grant[b][1]) ||
+                                (bank_request[b][2] && !bank_grant[b][2]));
+        if (bank_grant[b][1]) begin
+          alloc_first_next[b] = 1'b0;
+        end else if (bank_grant[b][2] && bank_request[b][1]) begin
+          alloc_first_next[b] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_yield <= '0;
+      alloc_first  <= '0;
+    end else begin
+      lookup_yield <= lookup_yield_next;
+      alloc_first  <= alloc_first_next;
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      port_ready[p] = bank_open[port_addr[p][1:0]];
-      for (int q = 0; q < p; q++) begin
-        if (port_valid[q] && (port_addr[q][1:0] == port_addr[p][1:0])) begin
-          port_ready[p] = 1'b0;
+      port_ready[p] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (port_addr[p][1:0] == 2'(b)) begin
+          port_ready[p] = bank_ready[b][p];
         end
       end
     end
