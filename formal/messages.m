@@ -37,7 +37,7 @@ type
   FabricRsp     : enum { RspI, RspS, FabRspIFwdM, FabRspSFwdM };
   WayState      : enum { WayI, WayS, WayE, WayR };
   CmpPhase      : enum { CmpNone, CmpRegister, CmpArrived };
-  RequestPhase  : enum { ReqAlloc, ReqFabric, ReqWait, ReqEvict, ReqPull };
+  RequestPhase  : enum { ReqAlloc, ReqFabric, ReqWait, ReqEvict, ReqEvictGo, ReqPull };
   HostPhase     : enum { HostNone, HostQueued, HostLookup, HostHeldRequest,
                          HostHeldEvict, HostHeldVictim, HostIssue, HostSent, HostData };
   VictimPhase   : enum { VictimNone, VictimWait, VictimIssue, VictimSent, VictimData };
@@ -730,8 +730,20 @@ ruleset l : Line do
     ClearRequest(l);
   end;
 
-  rule "agent sends an eviction GO"
+  rule "filter takes an eviction's update"
     req[l].valid & req[l].phase = ReqEvict
+  ==>
+  begin
+    if WayHolds(l) then
+      assert way.state != WayR "eviction of a reserved way";
+      way.state := WayI;
+      undefine way.tag;
+    end;
+    req[l].phase := ReqEvictGo;
+  end;
+
+  rule "agent sends an eviction GO"
+    req[l].valid & req[l].phase = ReqEvictGo
   ==>
   begin
     switch req[l].op
@@ -739,12 +751,6 @@ ruleset l : Line do
       SendGo(l, GoWritePullDrop);
     else
       SendGo(l, GoWritePull);
-    end;
-
-    if WayHolds(l) then
-      assert way.state != WayR "eviction of a reserved way";
-      way.state := WayI;
-      undefine way.tag;
     end;
 
     if req[l].op = DirtyEvict then

@@ -487,7 +487,8 @@ module cxlha_ref
   endfunction
 
   // An optional update leaves both outcomes possible for good.
-  function automatic void add_update(logic [39:0] line, int kind, logic [1:0] state, bit optional = 0);
+  function automatic void add_update(logic [39:0] line, int kind, logic [1:0] state, bit optional = 0,
+                                     bit in_order = 1);
     way_update_t update;
     set_state_t  next [$];
     int          set;
@@ -495,7 +496,8 @@ module cxlha_ref
     ensure_set(set);
 
     // Updates of one line land in the order of their causes.
-    force_line_updates(line);
+    if (in_order)
+      force_line_updates(line);
 
     update.set      = set;
     update.tag      = tag_of(line);
@@ -1661,6 +1663,11 @@ module cxlha_ref
       D2H_CLEANEVICTNODATA:                                entry.kind = K_CEVICTND;
       default:                                             entry.kind = K_UNSUP;
     endcase
+    // An eviction's update to I may land at any time from its allocation on,
+    // which the ports do not show, and it has landed by its h2d_rsp. The
+    // earlier updates of the line are still left open.
+    if (entry.kind == K_CEVICT || entry.kind == K_DEVICT || entry.kind == K_CEVICTND)
+      add_update(d2h_req_addr, UPDATE_GRANT, SF_I, 1, 0);
     if (entry.kind == K_READ) begin
       entry.alloc = A_UNDECIDED;
       if (!undecided_set.exists(set_of(d2h_req_addr)))
