@@ -892,13 +892,31 @@ data. It then takes S for a grant of S, E for a grant of E or M, and I for a
 grant of I. After a failed read (GO Error) the way returns to the state it had
 before the allocation. That is I when the allocation missed, and S or E when it
 hit, so a device that still holds a shared copy after a failed RdOwn or
-RdOwnNoData stays in the filter. An eviction sets its way to I. Its ``h2d_rsp``
-(GO, GO_WritePull or GO_WritePull_Drop) is sent only in a cycle in which the
-filter takes that update, so a lookup or allocation that reaches the filter
-after the ``h2d_rsp`` sees the I. A host snoop that was sent to the device
-updates its way from the device's response, to I for SnpInv and to S for
-SnpData, and leaves it unchanged for SnpCur (section 7.2). A way in R is never
-changed by a snoop response.
+RdOwnNoData stays in the filter. The state is written ahead of the allocation
+of a caching read sampled on ``d2h_req`` two cycles or more after the later of
+the GO and the data, however many completions arrive meanwhile. Other grants
+and eviction updates waiting at the same time can each delay it by one cycle.
+
+An eviction sets its way to I. The update is offered to the filter once the
+eviction has its tracker entry, and its ``h2d_rsp`` (GO, GO_WritePull or
+GO_WritePull_Drop) is sent only after the filter has taken it, so a lookup or
+allocation that reaches the filter after the ``h2d_rsp`` sees the I. An
+allocation of another line of the set may take the way before the
+``h2d_rsp``. A host snoop of the evicted line waits in the eviction's entry
+either way (section 10).
+
+A host snoop that was sent to the device updates its way from the device's
+response, to I for SnpInv and to S for SnpData, and leaves it unchanged for
+SnpCur (section 7.2). A way in R is never changed by a snoop response.
+
+Each filter bank takes one lookup, allocation or update a cycle. Host snoop
+lookups go first, except in the cycle after the bank refused an allocation or
+an update, and an update goes ahead of an allocation unless the bank last
+took an update over a waiting allocation. A refused allocation or update is
+offered again in every cycle, so each waits at most three cycles in which its
+bank could take an operation. A bank cannot take one in a cycle in which it
+writes a row, and each write follows an allocation or update that changed a
+row.
 
 6. Request flows
 ----------------
@@ -1000,17 +1018,18 @@ changes no way.
 ~~~~~~~~~~~~~~~~~
 
 The request tracker serves the pending steps of its entries (allocation,
-``fab_req``, GO and the filter grant) one entry a cycle, in a rotating order of
-the entry numbers that ``fab_req_tag`` shows. A priority position moves up by
-one entry each cycle, whichever entry is served, and wraps from
-``TRACKER_DEPTH`` - 1 to 0. A cycle in which a completion is sampled on
-``fab_cmp``, or in which a write-back reads its line address from the tracker,
-serves that completion or write-back instead, and the position stands still in
-it. The position may also stand still in a cycle in which a request is
-allocated. In every other cycle the lowest-numbered entry at or above the
-position whose step can proceed is served, or, if there is none, the
-lowest-numbered such entry below it. A served step reaches its port a fixed
-number of cycles later.
+``fab_req`` and GO) one entry a cycle, in a rotating order of the entry numbers
+that ``fab_req_tag`` shows. A priority position moves up by one entry each
+cycle, whichever entry is served, and wraps from ``TRACKER_DEPTH`` - 1 to 0. A
+cycle in which a filter grant or an eviction's update is served, a completion
+is sampled on ``fab_cmp``, or a write-back reads its line address from the
+tracker, serves that instead, and the position stands still in it. Filter
+grants and eviction updates are served one a cycle, in a rotating order of
+their own, ahead of completions and write-backs. The position may also stand
+still in a cycle in which a request is allocated. In every other cycle the
+lowest-numbered entry at or above the position whose step can proceed is
+served, or, if there is none, the lowest-numbered such entry below it. A served
+step reaches its port a fixed number of cycles later.
 
 When every entry holds a read that waits only for a ``fab_req`` credit, and no
 completion, request or write-back arrives, the order is therefore fixed. The
@@ -1027,13 +1046,16 @@ queue, whether it will hit or miss, and holds it until its response and any
 data have left. Host snoops hold at most 24 of the 32 entries. A snoop that
 finds 24 held, or finds every entry in use or promised to a victim, waits in
 the ``fab_snp`` queue, and the snoops behind it wait too. At least 8 entries
-are thus left for back-snoops. A snoop also waits in the queue for a few
-cycles while its filter bank writes a row, while four snoop lookups are in
-flight, behind released snoops that look the filter up again, and behind a
-held snoop of the line of a request with priority until that request takes its
-entry (section 10). A held snoop that its entry releases looks the filter up
-ahead of a new snoop that cannot issue, and the new snoop then returns ahead of
-the queue. Held snoops therefore always finish.
+are thus left for back-snoops. A snoop also waits in the queue for a few cycles
+while its filter bank writes a row, while four snoop lookups are in flight,
+behind released snoops that look the filter up again, and behind a held snoop
+of the line of a request with priority until that request takes its entry
+(section 10). It also waits one cycle after its bank refused an allocation or
+update (section 5.3), and one cycle after a snoop response found the snoop
+tracker's payload memory taken by a new snoop's write. A held snoop that its
+entry releases looks the filter up ahead of a new snoop that cannot issue, and
+the new snoop then returns ahead of the queue. Held snoops therefore always
+finish.
 
 7.1 Snoop miss
 ~~~~~~~~~~~~~~
@@ -1056,10 +1078,12 @@ UQID. The response leaves as ``fab_srsp`` with the snoop's host tag, mapped as
 in table 4.3. The data leaves as ``fab_wdat`` kind 1 with the host tag. Poison
 passes with the data, and bogus data is dropped. ``fab_srsp`` and ``fab_wdat``
 of one snoop may leave in either order. Where the response updates the way
-(section 5.3), ``fab_srsp`` is sent only in a cycle in which the filter takes
-the update, so a lookup or allocation that reaches the filter after the
-``fab_srsp`` sees the updated way. The entry frees when the response and any
-data have left.
+(section 5.3), ``fab_srsp`` is sent only once the filter has taken the update,
+so a lookup or allocation that reaches the filter after the ``fab_srsp`` sees
+the updated way. A response that reaches the service pipeline goes to
+``fab_srsp`` ahead of a miss answered from the filter in that cycle, and the
+miss is then answered through the service pipeline. The entry frees when the
+response and any data have left.
 
 A faulty device may answer RspIFwdM with its data marked bogus. The block then
 sends ``fab_srsp`` RspIFwdM and nothing on ``fab_wdat``, updates the way as
@@ -1270,7 +1294,11 @@ says the order is free, a testbench must accept either order.
      - Either order. The block accepts the data before or after the response.
    * - Responses to different snoops
      - The order of their ``fab_srsp`` and ``fab_wdat`` transfers is free. Each
-       is named by its host tag.
+       is named by its host tag. Misses answered from the filter never hold a
+       device's answer back for longer than the service pipeline takes to
+       serve each waiting snoop tracker entry once, with the update's wait at
+       its bank (section 5.3). The answer goes to ``fab_srsp`` ahead of a miss
+       in the cycle in which it is served.
    * - Two host snoops to one line
      - Excluded by the fabric contract (section 9.1, obligation 3).
    * - Outbound channel without credit
@@ -1573,7 +1601,8 @@ which is 98% of the depth over a 128-cycle round trip, or 367.5 lines per
 
 Evictions share the request tracker with reads. For a mix in which every read
 is followed by a DirtyEvict of another line, and the device returns write-pull
-data 24 cycles after its GO_WritePull, an eviction holds an entry about 34
-cycles. The rate is then about 48 x 1,000 / (128 + 34), or 296 reads and 296
-evictions per 1,000 cycles at the depth of 48. The mixed run reports its rate
-against this figure, and it is not a sign-off goal.
+data 24 cycles after its GO_WritePull, an eviction holds an entry about 37
+cycles, since its GO follows its filter update. The rate is then about
+48 x 1,000 / (128 + 37), or 291 reads and 291 evictions per 1,000 cycles at the
+depth of 48. The mixed run reports its rate against this figure, and it is not
+a sign-off goal.

@@ -51,7 +51,9 @@ agent does not use are undefined, so that idle states collapse.
      - The filter (one set of one way), a request tracker entry for each line
        with its phase, completion register, granted state, GO and data flags
        and victim, the host snoop of each line with its phase, the back-snoop
-       of each line, the ``d2h_req`` queue and the ``fab_snp`` queue.
+       of each line, the ``d2h_req`` queue and the ``fab_snp`` queue. An
+       eviction sets the way to I and sends its GO in two steps, so the way
+       can take the other line in between.
    * - Fabric
      - Memory and whether it holds the newest value, one host core with its
        state I, S, E or M, the fabric's view of what the agent may hold, the
@@ -255,14 +257,14 @@ threads.
      - Time
      - Result
    * - messages
-     - 11,800,494
-     - 51,278,459
-     - 108 s
+     - 12,962,284
+     - 56,359,910
+     - 98 s
      - no error
    * - bank_pipeline
      - 19,167,644
      - 107,873,120
-     - 169 s
+     - 139 s
      - no error
 
 Each of the 14 rule constants of section 5 gives its counterexample within a

@@ -105,7 +105,12 @@ prefix ``cxlha_``. The units and their size drivers are the following.
 ~~~~~~~~~~~~~~~
 
 Each bank pipeline has three stages behind the arbiter. The arbiter grants one
-operation a bank a cycle, with host snoops ahead of requests at a bank.
+operation a bank a cycle. Host snoop lookups go first, except in the cycle
+after the bank refused an allocation or an update, and updates go ahead of
+allocations unless the bank last took an update over a waiting allocation.
+Both choices come from flops, so the snoop issue path sees only registered
+state. Every refused allocation or update is offered again in each following
+cycle, so each port waits at most three cycles in which its bank is open.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +280,10 @@ as a victim. The rules are the following.
    the device's shared copy in place. After a miss that took a victim the state
    written is I, not the victim's state that the allocation result reports.
    Until the write the way stays R, so a line whose data is still in flight is
-   never a victim.
+   never a victim. Grants have a service pick of their own and take the
+   tracker's read stage ahead of completions, so a grant is offered to its
+   bank a fixed few cycles after the later of GO and data leaves, whatever
+   the completion rate, and a read of the set that follows sees it.
 5. A victim line stays visible in the snoop tracker's CAM until its back-snoop
    has its response and any write-back has left. A host snoop whose filter
    lookup misses is answered RspI only if neither a back-snoop nor an eviction
@@ -290,14 +298,17 @@ as a victim. The rules are the following.
    back-snoop back, and it then waits for the back-snoop by rule 5.
 7. A snoop response updates the way (SnpInv to I, SnpData to S, SnpCur
    unchanged) unless the way is R, which it leaves alone.
-8. An eviction sets its way to I. Its GO_WritePull, GO_WritePull_Drop or GO
-   is sent only in a cycle in which the filter takes that update, and the
-   entry retires once the GO is sent and any data is done. A host snoop's
-   ``fab_srsp`` is sent only in a cycle in which the filter takes its update
-   by rule 7, where it has one. A lookup or allocation that reaches the filter
-   after either message therefore sees the update. DirtyEvict data leaves as
-   a write-back on ``fab_wdat``. Data marked bogus is dropped, and the
-   eviction retires without a write-back.
+8. An eviction sets its way to I through the grant pick of rule 4 as soon as
+   it has its entry. Its GO_WritePull, GO_WritePull_Drop or GO is sent only
+   after the filter has taken that update, and the entry retires once the GO
+   is sent and any data is done. A host snoop's ``fab_srsp`` is sent only
+   once the filter has taken its update by rule 7, where it has one. A lookup
+   or allocation that reaches the filter after either message therefore sees
+   the update. A refused grant or update waits in a holding register, and a
+   snoop response whose update is refused stays in the snoop service stage,
+   so each is offered again every cycle. DirtyEvict data leaves as a
+   write-back on ``fab_wdat``. Data marked bogus is dropped, and the eviction
+   retires without a write-back.
 
 The victim pointer starts at 0 after reset, and after each victim it moves to
 the way after the victim.
@@ -439,10 +450,11 @@ held in the snoop tracker.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Evictions take request tracker entries like reads. A DirtyEvict holds its entry
-for the write-pull round trip, about 34 cycles when the device returns the data
-24 cycles after GO_WritePull. With every read followed by one such eviction an
-entry serves 128 + 34 cycles a line, and 64 entries give 64 x 1,000 / 162 =
-395 reads per 1,000 cycles and as many evictions, or 296 at 48 entries. The
+for its filter update and the write-pull round trip, about 37 cycles when the
+device returns the data 24 cycles after GO_WritePull. With every read followed
+by one such eviction an entry serves 128 + 37 cycles a line, and 64 entries
+give 64 x 1,000 / 165 = 388 reads per 1,000 cycles and as many evictions, or
+291 at 48 entries. The
 throughput goal is therefore measured on reads alone, and the mixed run
 reports its own rate.
 

@@ -110,11 +110,8 @@ Open, each with its figure in `signoff/pending`:
   of 30% of the shift period is not yet known (r37).
 - Found while repairing, not mended: a read that the clk domain has taken can
   still end with ERROR when `rst_n` cuts it, which the interface document's
-  section 12 does not allow; a read's granted way state reaches the filter a
-  few cycles after its GO and data, so an allocation of the same set in
-  those cycles still sees the way reserved; and `filter_update` reproduces
-  the late snoop update only through its snoop storm, not on the schedule
-  that issue gave.
+  section 12 does not allow; and `filter_update` reproduces the late snoop
+  update only through its snoop storm, not on the schedule that issue gave.
 
 ## Building and testing
 
