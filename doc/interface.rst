@@ -897,11 +897,12 @@ of a caching read sampled on ``d2h_req`` two cycles or more after the later of
 the GO and the data, however many completions arrive meanwhile. Other grants
 and eviction updates waiting at the same time can each delay it by one cycle.
 
-An eviction sets its way to I. The update is offered to the filter once the
-eviction has its tracker entry, and its ``h2d_rsp`` (GO, GO_WritePull or
-GO_WritePull_Drop) is sent only after the filter has taken it, so a lookup or
-allocation that reaches the filter after the ``h2d_rsp`` sees the I. An
-allocation of another line of the set may take the way before the
+An eviction sets its way to I. Its ``h2d_rsp`` (GO, GO_WritePull or
+GO_WritePull_Drop) is sent in the cycle in which the filter takes that update
+or later, so a lookup or allocation that reaches the filter after the
+``h2d_rsp`` sees the I. When the bank refuses the update, the update is
+offered again on its own and the ``h2d_rsp`` follows once it has been taken.
+An allocation of another line of the set may then take the way before the
 ``h2d_rsp``. A host snoop of the evicted line waits in the eviction's entry
 either way (section 10).
 
@@ -1024,8 +1025,8 @@ cycle, whichever entry is served, and wraps from ``TRACKER_DEPTH`` - 1 to 0. A
 cycle in which a filter grant or an eviction's update is served, a completion
 is sampled on ``fab_cmp``, or a write-back reads its line address from the
 tracker, serves that instead, and the position stands still in it. Filter
-grants and eviction updates are served one a cycle, in a rotating order of
-their own, ahead of completions and write-backs. The position may also stand
+grants, and eviction updates that their bank refused, are served one a cycle,
+in a rotating order of their own, ahead of completions and write-backs. The position may also stand
 still in a cycle in which a request is allocated. In every other cycle the
 lowest-numbered entry at or above the position whose step can proceed is
 served, or, if there is none, the lowest-numbered such entry below it. A served
@@ -1601,8 +1602,7 @@ which is 98% of the depth over a 128-cycle round trip, or 367.5 lines per
 
 Evictions share the request tracker with reads. For a mix in which every read
 is followed by a DirtyEvict of another line, and the device returns write-pull
-data 24 cycles after its GO_WritePull, an eviction holds an entry about 37
-cycles, since its GO follows its filter update. The rate is then about
-48 x 1,000 / (128 + 37), or 291 reads and 291 evictions per 1,000 cycles at the
-depth of 48. The mixed run reports its rate against this figure, and it is not
+data 24 cycles after its GO_WritePull, an eviction holds an entry about 34
+cycles. The rate is then about 48 x 1,000 / (128 + 34), or 296 reads and 296
+evictions per 1,000 cycles at the depth of 48. The mixed run reports its rate against this figure, and it is not
 a sign-off goal.

@@ -298,17 +298,18 @@ as a victim. The rules are the following.
    back-snoop back, and it then waits for the back-snoop by rule 5.
 7. A snoop response updates the way (SnpInv to I, SnpData to S, SnpCur
    unchanged) unless the way is R, which it leaves alone.
-8. An eviction sets its way to I through the grant pick of rule 4 as soon as
-   it has its entry. Its GO_WritePull, GO_WritePull_Drop or GO is sent only
-   after the filter has taken that update, and the entry retires once the GO
-   is sent and any data is done. A host snoop's ``fab_srsp`` is sent only
-   once the filter has taken its update by rule 7, where it has one. A lookup
-   or allocation that reaches the filter after either message therefore sees
-   the update. A refused grant or update waits in a holding register, and a
-   snoop response whose update is refused stays in the snoop service stage,
-   so each is offered again every cycle. DirtyEvict data leaves as a
-   write-back on ``fab_wdat``. Data marked bogus is dropped, and the eviction
-   retires without a write-back.
+8. An eviction sets its way to I. The update is offered with its GO_WritePull,
+   GO_WritePull_Drop or GO, which is sent in the cycle in which the filter
+   takes the update or, when the bank refused it, once the update has been
+   taken through the holding register or the grant pick of rule 4. The entry
+   retires once the GO is sent and any data is done. A host snoop's
+   ``fab_srsp`` is sent only once the filter has taken its update by rule 7,
+   where it has one. A lookup or allocation that reaches the filter after
+   either message therefore sees the update. A refused grant or eviction update
+   waits in a holding register and is offered every cycle. A snoop response
+   whose update is refused stays in the snoop service stage and offers it every
+   cycle. DirtyEvict data leaves as a write-back on ``fab_wdat``. Data marked
+   bogus is dropped, and the eviction retires without a write-back.
 
 The victim pointer starts at 0 after reset, and after each victim it moves to
 the way after the victim.
@@ -450,11 +451,10 @@ held in the snoop tracker.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Evictions take request tracker entries like reads. A DirtyEvict holds its entry
-for its filter update and the write-pull round trip, about 37 cycles when the
-device returns the data 24 cycles after GO_WritePull. With every read followed
-by one such eviction an entry serves 128 + 37 cycles a line, and 64 entries
-give 64 x 1,000 / 165 = 388 reads per 1,000 cycles and as many evictions, or
-291 at 48 entries. The
+for the write-pull round trip, about 34 cycles when the device returns the data
+24 cycles after GO_WritePull. With every read followed by one such eviction an
+entry serves 128 + 34 cycles a line, and 64 entries give 64 x 1,000 / 162 =
+395 reads per 1,000 cycles and as many evictions, or 296 at 48 entries. The
 throughput goal is therefore measured on reads alone, and the mixed run
 reports its own rate.
 

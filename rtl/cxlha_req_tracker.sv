@@ -202,6 +202,7 @@ module cxlha_req_tracker
   logic [N-1:0]           go_sent;
   logic [N-1:0]           data_done;
   logic [N-1:0]           filter_done;
+  logic [N-1:0]           evict_retry;
   logic [N-1:0][LINE_BITS-1:0] cam;
 
   logic [N-1:0]          is_read;
@@ -702,15 +703,16 @@ module cxlha_req_tracker
   logic [1:0]             work_kind;
   logic [LINE_BITS-1:0]   work_addr;
   logic [1:0]             work_grant;
+  logic                   work_filter_done;
   logic                   work_error;
   logic [1:0]             work_prior;
 
   for (genvar i = 0; i < N; i++) begin : g_jobs
     assign job_alloc[i]  = busy[i] && is_read[i] && alloc_pend[i];
     assign job_fabreq[i] = busy[i] && fabreq_pend[i] && fab_req_credit;
-    assign job_go[i]     = busy[i] && go_pend[i] && !victim_pend[i] && !own_pend[i] && h2d_rsp_credit &&
-                           (!is_evict[i] || filter_done[i]);
-    assign job_filter[i] = busy[i] && !filter_done[i] && ((is_read[i] && go_sent[i] && data_done[i]) || is_evict[i]);
+    assign job_go[i]     = busy[i] && go_pend[i] && !victim_pend[i] && !own_pend[i] && h2d_rsp_credit;
+    assign job_filter[i] = busy[i] && !filter_done[i] &&
+                           ((is_read[i] && go_sent[i] && data_done[i]) || (is_evict[i] && evict_retry[i]));
     assign in_service[i] = (read_valid && read_index == 6'(i)) || (work_valid && work_index == 6'(i)) ||
                            (grant_held && grant_index == 6'(i));
 
@@ -727,9 +729,10 @@ module cxlha_req_tracker
     .index   (service_pick)
   );
 
-  // Grants and eviction updates have a pick of their own and take the read
-  // stage ahead of completions, so that a way leaves R a fixed few cycles
-  // after the read's GO and data whatever the completion rate.
+  // Grants, and eviction updates that the bank refused with their GO, have a
+  // pick of their own and take the read stage ahead of completions, so that a
+  // way leaves R a fixed few cycles after the read's GO and data whatever the
+  // completion rate.
   cxlha_pick_round #(.WIDTH(N)) u_filter_pick (
     .clk     (clk),
     .rst_n   (rst_n),
@@ -849,6 +852,7 @@ module cxlha_req_tracker
       work_kind  <= kind[read_index];
       work_addr  <= read_line;
       work_grant <= read_prefetch ? completion_state : grant[read_index];
+      work_filter_done <= filter_done[read_index];
       work_error <= read_prefetch ? completion_error : error[read_index];
       work_prior <= prior[read_index];
     end
@@ -1064,10 +1068,15 @@ module cxlha_req_tracker
   logic [ID_BITS-1:0]     service_go_data;
   logic                 service_go_error;
 
-  // An eviction's GO is served only once the filter has taken its update to
-  // I, so that a later lookup or allocation finds the way free.
+  // An eviction's GO leaves only in a cycle in which the filter takes its
+  // update to I, or once it has taken it, so that a later lookup or
+  // allocation finds the way free.
+  logic evict_go;
+  logic evict_update_taken;
+
+  assign evict_go        = work_go && (work_kind == KIND_EVICT) && !work_filter_done;
   assign fast_go_sent    = fast_go_eligible && h2d_rsp_credit;
-  assign service_go_sent = work_go && h2d_rsp_credit && !fast_go_eligible;
+  assign service_go_sent = work_go && h2d_rsp_credit && !fast_go_eligible && (!evict_go || evict_update_taken);
 
   always_comb begin
     service_go_opcode = H2D_GO;
@@ -1124,8 +1133,10 @@ module cxlha_req_tracker
 
   // ---------------------------------------------------------------- filter port 2
   // A grant or eviction update that the bank refuses waits in a holding
-  // register and is offered again every cycle. Tracker and snoop updates
-  // alternate when both wait.
+  // register and is offered again every cycle. An eviction's GO then waits
+  // for the held update and is served again, and an eviction update that
+  // finds the register taken goes to the grant pick. Tracker and snoop
+  // updates alternate when both wait.
   logic                 tracker_turn;
   logic                 tracker_valid;
   logic                 tracker_update;
@@ -1155,7 +1166,7 @@ module cxlha_req_tracker
     end
   end
 
-  assign tracker_valid  = grant_held || work_filter;
+  assign tracker_valid  = grant_held || work_filter || evict_go;
   assign tracker_update = tracker_valid && (!snoop_update_valid || tracker_turn);
 
   assign update_valid       = tracker_valid || snoop_update_valid;
@@ -1167,8 +1178,9 @@ module cxlha_req_tracker
   assign snoop_update_ready = update_ready && !tracker_update;
 
   assign service_filter_done = update_take && tracker_update;
+  assign evict_update_taken  = service_filter_done && !grant_held;
   assign grant_retire        = service_filter_done && filter_read;
-  assign grant_park          = work_filter && !grant_held && !service_filter_done;
+  assign grant_park          = (work_filter || evict_go) && !grant_held && !service_filter_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1270,6 +1282,7 @@ module cxlha_req_tracker
       go_sent     <= '0;
       data_done   <= '0;
       filter_done <= '0;
+      evict_retry <= '0;
     end else begin
       for (int i = 0; i < N; i++) begin
 
@@ -1285,6 +1298,7 @@ module cxlha_req_tracker
           go_pend[i]     <= (decide_kind == KIND_EVICT) || (decide_kind == KIND_BADOP);
           go_sent[i]     <= 1'b0;
           filter_done[i] <= 1'b0;
+          evict_retry[i] <= 1'b0;
           data_done[i]   <= (decide_kind == KIND_BADOP) ||
                             ((decide_kind == KIND_EVICT) && (decide_opcode != D2H_DIRTYEVICT)) ||
                             (decide_opcode == D2H_RDOWNNODATA);
@@ -1345,6 +1359,9 @@ module cxlha_req_tracker
         // filter grant or update
         if (service_filter_done && filter_index == 6'(i)) begin
           filter_done[i] <= 1'b1;
+        end
+        if (evict_go && work_index == 6'(i) && !evict_update_taken) begin
+          evict_retry[i] <= 1'b1;
         end
       end
     end
