@@ -1020,17 +1020,18 @@ changes no way.
 
 The request tracker serves the pending steps of its entries (allocation,
 ``fab_req`` and GO) one entry a cycle, in a rotating order of the entry numbers
-that ``fab_req_tag`` shows. A priority position moves up by one entry each
-cycle, whichever entry is served, and wraps from ``TRACKER_DEPTH`` - 1 to 0. A
-cycle in which a filter grant or an eviction's update is served, a completion
-is sampled on ``fab_cmp``, or a write-back reads its line address from the
-tracker, serves that instead, and the position stands still in it. Filter
-grants, and eviction updates that their bank refused, are served one a cycle,
-in a rotating order of their own, ahead of completions and write-backs. The position may also stand
-still in a cycle in which a request is allocated. In every other cycle the
-lowest-numbered entry at or above the position whose step can proceed is
-served, or, if there is none, the lowest-numbered such entry below it. A served
-step reaches its port a fixed number of cycles later.
+that ``fab_req_tag`` shows. The following take a cycle instead, in this order:
+a filter grant or a refused eviction update, a completion sampled on
+``fab_cmp``, and a write-back that reads its line address from the tracker. A
+step that could proceed in a cycle taken by a completion or write-back is
+served in the next cycle ahead of both. Filter grants, and eviction updates
+that their bank refused, are served one a cycle in a rotating order of their
+own. A priority position moves up by one entry in every cycle not taken by one
+of these, whichever entry is served, and wraps from ``TRACKER_DEPTH`` - 1 to 0.
+The position may also stand still in a cycle in which a request is allocated.
+In every other cycle the lowest-numbered entry at or above the position whose
+step can proceed is served, or, if there is none, the lowest-numbered such
+entry below it. A served step reaches its port a fixed number of cycles later.
 
 When every entry holds a read that waits only for a ``fab_req`` credit, and no
 completion, request or write-back arrives, the order is therefore fixed. The

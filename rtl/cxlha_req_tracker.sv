@@ -696,6 +696,7 @@ module cxlha_req_tracker
   logic [5:0]             service_pick;
   logic                   filter_found;
   logic [5:0]             filter_pick;
+  logic                   service_read;
 
   logic                   work_valid;
   logic [5:0]             work_index;
@@ -724,7 +725,7 @@ module cxlha_req_tracker
     .clk     (clk),
     .rst_n   (rst_n),
     .request (service_request),
-    .advance (!filter_found && !fab_cmp_valid && !writeback_read && !read_hold),
+    .advance (service_read),
     .found   (service_found),
     .index   (service_pick)
   );
@@ -745,16 +746,28 @@ module cxlha_req_tracker
   // A completion at the port takes the next service cycle unless a grant does,
   // so that a read whose GO and data both leave from the completion cycle
   // sends its grant one cycle later. The write data path borrows the next
-  // cycle's CAM read for a write-back address. An allocation writes the
-  // payload macro first, so a service read in that cycle waits in the read
-  // stage and tries again.
+  // cycle's CAM read for a write-back address. A service pick that loses the
+  // cycle to either goes ahead of both in the next one, so completions or
+  // write-backs at one a cycle cannot hold the other steps back. An
+  // allocation writes the payload macro first, so a service read in that
+  // cycle waits in the read stage and tries again.
   logic       prefetch_armed;
   logic       completion_read;
   logic       read_for_filter;
+  logic       service_turn;
 
-  assign completion_read = fab_cmp_valid && !filter_found;
+  assign completion_read = fab_cmp_valid && !filter_found && !service_turn;
   assign read_hold       = read_valid && !read_prefetch && !read_for_data && commit && (read_job != JOB_FILTER);
-  assign writeback_grant = writeback_read && !fab_cmp_valid && !filter_found;
+  assign writeback_grant = writeback_read && !completion_read && !filter_found && !service_turn;
+  assign service_read    = !filter_found && !completion_read && !writeback_grant && !read_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      service_turn <= 1'b0;
+    end else begin
+      service_turn <= service_found && !filter_found && (completion_read || writeback_grant);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -765,7 +778,7 @@ module cxlha_req_tracker
       read_index      <= '0;
       read_select     <= '0;
     end else if (filter_found || fab_cmp_valid || writeback_read || !read_hold) begin
-      read_valid      <= filter_found || service_found || fab_cmp_valid || writeback_read;
+      read_valid      <= filter_found || service_found || completion_read || writeback_grant;
       read_prefetch   <= completion_read;
       read_for_filter <= filter_found;
       read_for_data   <= writeback_grant;
@@ -793,7 +806,7 @@ module cxlha_req_tracker
       read_select_next = completion_select;
     end else if (filter_found) begin
       read_select_next = filter_select;
-    end else if (writeback_read) begin
+    end else if (writeback_grant) begin
       read_select_next = writeback_select;
     end else begin
       read_select_next = pick_select;
@@ -805,7 +818,7 @@ module cxlha_req_tracker
       read_index_next = fab_cmp_tag;
     end else if (filter_found) begin
       read_index_next = filter_pick;
-    end else if (writeback_read) begin
+    end else if (writeback_grant) begin
       read_index_next = writeback_index;
     end else begin
       read_index_next = service_pick;
