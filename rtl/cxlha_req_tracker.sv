@@ -202,6 +202,7 @@ module cxlha_req_tracker
   logic [N-1:0]           go_sent;
   logic [N-1:0]           data_done;
   logic [N-1:0]           filter_done;
+  logic [N-1:0]           evict_retry;
   logic [N-1:0][LINE_BITS-1:0] cam;
 
   logic [N-1:0]          is_read;
@@ -687,11 +688,15 @@ module cxlha_req_tracker
   logic [N-1:0]           job_go;
   logic [N-1:0]           job_filter;
   logic [N-1:0]           service_request;
+  logic [N-1:0]           filter_request;
   logic [N-1:0]           in_service;
   logic                   grant_held;
   logic [5:0]             grant_index;
   logic                   service_found;
   logic [5:0]             service_pick;
+  logic                   filter_found;
+  logic [5:0]             filter_pick;
+  logic                   service_read;
 
   logic                   work_valid;
   logic [5:0]             work_index;
@@ -699,6 +704,7 @@ module cxlha_req_tracker
   logic [1:0]             work_kind;
   logic [LINE_BITS-1:0]   work_addr;
   logic [1:0]             work_grant;
+  logic                   work_filter_done;
   logic                   work_error;
   logic [1:0]             work_prior;
 
@@ -706,46 +712,78 @@ module cxlha_req_tracker
     assign job_alloc[i]  = busy[i] && is_read[i] && alloc_pend[i];
     assign job_fabreq[i] = busy[i] && fabreq_pend[i] && fab_req_credit;
     assign job_go[i]     = busy[i] && go_pend[i] && !victim_pend[i] && !own_pend[i] && h2d_rsp_credit;
-    assign job_filter[i] = busy[i] && !filter_done[i] && go_sent[i] && is_read[i] && data_done[i];
+    assign job_filter[i] = busy[i] && !filter_done[i] &&
+                           ((is_read[i] && go_sent[i] && data_done[i]) || (is_evict[i] && evict_retry[i]));
     assign in_service[i] = (read_valid && read_index == 6'(i)) || (work_valid && work_index == 6'(i)) ||
                            (grant_held && grant_index == 6'(i));
 
-    assign service_request[i] = (job_alloc[i] || job_fabreq[i] || job_go[i] || job_filter[i]) &&
-                                !in_service[i] && !retire_onehot[i];
+    assign service_request[i] = (job_alloc[i] || job_fabreq[i] || job_go[i]) && !in_service[i] && !retire_onehot[i];
+    assign filter_request[i]  = job_filter[i] && !grant_held && !in_service[i] && !retire_onehot[i];
   end
 
   cxlha_pick_round #(.WIDTH(N)) u_service_pick (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (service_request),
-    .advance (!fab_cmp_valid && !writeback_read && !read_hold),
+    .advance (service_read),
     .found   (service_found),
     .index   (service_pick)
   );
 
-  // A completion at the port takes the next service cycle, so that a read whose
-  // GO and data both leave from the completion cycle sends its grant one cycle
-  // later. The write data path borrows the next cycle's CAM read for a
-  // write-back address. An allocation writes the payload macro first, so a
-  // service read in that cycle waits in the read stage and tries again.
-  logic       prefetch_armed;
+  // Grants, and eviction updates that the bank refused with their GO, have a
+  // pick of their own and take the read stage ahead of completions, so that a
+  // way leaves R a fixed few cycles after the read's GO and data whatever the
+  // completion rate.
+  cxlha_pick_round #(.WIDTH(N)) u_filter_pick (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (filter_request),
+    .advance (1'b1),
+    .found   (filter_found),
+    .index   (filter_pick)
+  );
 
-  assign read_hold         = read_valid && !read_prefetch && !read_for_data && commit && (read_job != JOB_FILTER);
-  assign writeback_grant = writeback_read && !fab_cmp_valid;
+  // A completion at the port takes the next service cycle unless a grant does,
+  // so that a read whose GO and data both leave from the completion cycle
+  // sends its grant one cycle later. The write data path borrows the next
+  // cycle's CAM read for a write-back address. A service pick that loses the
+  // cycle to either goes ahead of both in the next one, so completions or
+  // write-backs at one a cycle cannot hold the other steps back. An
+  // allocation writes the payload macro first, so a service read in that
+  // cycle waits in the read stage and tries again.
+  logic       prefetch_armed;
+  logic       completion_read;
+  logic       read_for_filter;
+  logic       service_turn;
+
+  assign completion_read = fab_cmp_valid && !filter_found && !service_turn;
+  assign read_hold       = read_valid && !read_prefetch && !read_for_data && commit && (read_job != JOB_FILTER);
+  assign writeback_grant = writeback_read && !completion_read && !filter_found && !service_turn;
+  assign service_read    = !filter_found && !completion_read && !writeback_grant && !read_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid    <= 1'b0;
-      read_prefetch <= 1'b0;
-      read_for_data  <= 1'b0;
-      read_index    <= '0;
-      read_select   <= '0;
-    end else if (fab_cmp_valid || writeback_read || !read_hold) begin
-      read_valid    <= service_found || fab_cmp_valid || writeback_read;
-      read_prefetch <= fab_cmp_valid;
-      read_for_data  <= writeback_grant;
-      read_index    <= read_index_next;
-      read_select   <= read_select_next;
+      service_turn <= 1'b0;
+    end else begin
+      service_turn <= service_found && !filter_found && (completion_read || writeback_grant);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid      <= 1'b0;
+      read_prefetch   <= 1'b0;
+      read_for_filter <= 1'b0;
+      read_for_data   <= 1'b0;
+      read_index      <= '0;
+      read_select     <= '0;
+    end else if (filter_found || fab_cmp_valid || writeback_read || !read_hold) begin
+      read_valid      <= filter_found || service_found || completion_read || writeback_grant;
+      read_prefetch   <= completion_read;
+      read_for_filter <= filter_found;
+      read_for_data   <= writeback_grant;
+      read_index      <= read_index_next;
+      read_select     <= read_select_next;
     end
   end
 
@@ -754,17 +792,21 @@ module cxlha_req_tracker
   logic [N-1:0]           completion_select;
   logic [N-1:0]           writeback_select;
   logic [N-1:0]           pick_select;
+  logic [N-1:0]           filter_select;
 
   for (genvar i = 0; i < N; i++) begin : g_read_select
     assign completion_select[i] = (fab_cmp_tag == 6'(i));
     assign writeback_select[i]  = (writeback_index == 6'(i));
     assign pick_select[i]       = (service_pick == 6'(i));
+    assign filter_select[i]     = (filter_pick == 6'(i));
   end
 
   always_comb begin
-    if (fab_cmp_valid) begin
+    if (completion_read) begin
       read_select_next = completion_select;
-    end else if (writeback_read) begin
+    end else if (filter_found) begin
+      read_select_next = filter_select;
+    end else if (writeback_grant) begin
       read_select_next = writeback_select;
     end else begin
       read_select_next = pick_select;
@@ -772,9 +814,11 @@ module cxlha_req_tracker
   end
 
   always_comb begin
-    if (fab_cmp_valid) begin
+    if (completion_read) begin
       read_index_next = fab_cmp_tag;
-    end else if (writeback_read) begin
+    end else if (filter_found) begin
+      read_index_next = filter_pick;
+    end else if (writeback_grant) begin
       read_index_next = writeback_index;
     end else begin
       read_index_next = service_pick;
@@ -793,7 +837,7 @@ module cxlha_req_tracker
   assign writeback_addr = read_line;
 
   always_comb begin
-    if (read_prefetch || read_for_data) begin
+    if (read_prefetch || read_for_data || read_for_filter) begin
       read_job = JOB_FILTER;
     end else if (alloc_pend[read_index] && is_read[read_index]) begin
       read_job = JOB_ALLOC;
@@ -821,6 +865,7 @@ module cxlha_req_tracker
       work_kind  <= kind[read_index];
       work_addr  <= read_line;
       work_grant <= read_prefetch ? completion_state : grant[read_index];
+      work_filter_done <= filter_done[read_index];
       work_error <= read_prefetch ? completion_error : error[read_index];
       work_prior <= prior[read_index];
     end
@@ -844,8 +889,11 @@ module cxlha_req_tracker
   logic                 held_alloc_done;
   logic                 service_alloc_done;
   logic                 direct_alloc_done;
+  logic                 service_alloc_park;
+  logic                 commit_alloc_park;
   logic                 alloc_park;
   logic                 alloc_held;
+  logic                 retry_waiting;
   logic [5:0]           held_index;
   logic [LINE_BITS-1:0]   held_addr;
   logic [ID_BITS-1:0]     held_cqid;
@@ -854,7 +902,10 @@ module cxlha_req_tracker
   logic [4:0]           alloc_opcode;
 
   // The held allocation goes first, then the service pipeline, so a retry is
-  // never starved by new requests.
+  // never starved by new requests. Any allocation that the bank refuses is
+  // parked and offered every cycle. A service allocation that finds the
+  // holding register taken keeps it from the next commits until a service
+  // allocation has used it.
   assign direct_alloc = commit && (decide_kind == KIND_READ) && !alloc_held && !work_alloc;
 
   always_comb begin
@@ -884,8 +935,10 @@ module cxlha_req_tracker
   assign held_alloc_done    = alloc_take && alloc_held;
   assign service_alloc_done = alloc_take && !alloc_held && work_alloc;
   assign direct_alloc_done  = alloc_take && !alloc_held && !work_alloc;
-  assign alloc_park         = commit && (decide_kind == KIND_READ) && !direct_alloc_done &&
-                              (!alloc_held || held_alloc_done);
+  assign service_alloc_park = work_alloc && !service_alloc_done && (!alloc_held || held_alloc_done);
+  assign commit_alloc_park  = commit && (decide_kind == KIND_READ) && !direct_alloc_done && !work_alloc &&
+                              !retry_waiting && (!alloc_held || held_alloc_done);
+  assign alloc_park         = service_alloc_park || commit_alloc_park;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -897,6 +950,14 @@ module cxlha_req_tracker
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_waiting <= 1'b0;
+    end else if (work_alloc) begin
+      retry_waiting <= !service_alloc_done && !service_alloc_park;
+    end
+  end
+
   // The holding register takes the decide contents whenever it is free or
   // emptied now, so its wide load waits neither for the commit nor for the park.
   logic held_open;
@@ -905,10 +966,17 @@ module cxlha_req_tracker
 
   always_ff @(posedge clk) begin
     if (held_open) begin
-      held_index  <= commit_index;
-      held_addr   <= decide_addr;
-      held_cqid   <= decide_cqid;
-      held_opcode <= decide_opcode;
+      if (work_alloc) begin
+        held_index  <= work_index;
+        held_addr   <= work_addr;
+        held_cqid   <= payload_cqid;
+        held_opcode <= payload_opcode;
+      end else begin
+        held_index  <= commit_index;
+        held_addr   <= decide_addr;
+        held_cqid   <= decide_cqid;
+        held_opcode <= decide_opcode;
+      end
     end
   end
 
@@ -1014,11 +1082,12 @@ module cxlha_req_tracker
   logic                 service_go_error;
 
   // An eviction's GO leaves only in a cycle in which the filter takes its
-  // update to I, so that a later lookup or allocation finds the way free.
+  // update to I, or once it has taken it, so that a later lookup or
+  // allocation finds the way free.
   logic evict_go;
   logic evict_update_taken;
 
-  assign evict_go        = work_go && (work_kind == KIND_EVICT);
+  assign evict_go        = work_go && (work_kind == KIND_EVICT) && !work_filter_done;
   assign fast_go_sent    = fast_go_eligible && h2d_rsp_credit;
   assign service_go_sent = work_go && h2d_rsp_credit && !fast_go_eligible && (!evict_go || evict_update_taken);
 
@@ -1076,9 +1145,11 @@ module cxlha_req_tracker
                           (data_done[completion_tag] || (data_sent_valid && data_sent_tag == completion_tag));
 
   // ---------------------------------------------------------------- filter port 2
-  // A grant that the bank refuses waits in a holding register and is offered
-  // again every cycle. An eviction's update is offered with its GO and tried
-  // again with the GO. Tracker and snoop updates alternate when both wait.
+  // A grant or eviction update that the bank refuses waits in a holding
+  // register and is offered again every cycle. An eviction's GO then waits
+  // for the held update and is served again, and an eviction update that
+  // finds the register taken goes to the grant pick. Tracker and snoop
+  // updates alternate when both wait.
   logic                 tracker_turn;
   logic                 tracker_valid;
   logic                 tracker_update;
@@ -1122,7 +1193,7 @@ module cxlha_req_tracker
   assign service_filter_done = update_take && tracker_update;
   assign evict_update_taken  = service_filter_done && !grant_held;
   assign grant_retire        = service_filter_done && filter_read;
-  assign grant_park          = work_filter && !grant_held && !service_filter_done;
+  assign grant_park          = (work_filter || evict_go) && !grant_held && !service_filter_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1224,13 +1295,14 @@ module cxlha_req_tracker
       go_sent     <= '0;
       data_done   <= '0;
       filter_done <= '0;
+      evict_retry <= '0;
     end else begin
       for (int i = 0; i < N; i++) begin
 
         // allocation
         if (commit_onehot[i]) begin
           busy[i]        <= 1'b1;
-          alloc_pend[i]  <= (decide_kind == KIND_READ) && !direct_alloc_done && !alloc_park;
+          alloc_pend[i]  <= (decide_kind == KIND_READ) && !direct_alloc_done && !commit_alloc_park;
           fabreq_pend[i] <= (decide_kind == KIND_RDCURR);
           cmp_arrived[i] <= 1'b0;
           error[i]       <= 1'b0;
@@ -1239,6 +1311,7 @@ module cxlha_req_tracker
           go_pend[i]     <= (decide_kind == KIND_EVICT) || (decide_kind == KIND_BADOP);
           go_sent[i]     <= 1'b0;
           filter_done[i] <= 1'b0;
+          evict_retry[i] <= 1'b0;
           data_done[i]   <= (decide_kind == KIND_BADOP) ||
                             ((decide_kind == KIND_EVICT) && (decide_opcode != D2H_DIRTYEVICT)) ||
                             (decide_opcode == D2H_RDOWNNODATA);
@@ -1247,7 +1320,7 @@ module cxlha_req_tracker
         end
 
         // filter allocation
-        if (work_alloc && work_index == 6'(i) && service_alloc_done) begin
+        if (work_alloc && work_index == 6'(i) && (service_alloc_done || service_alloc_park)) begin
           alloc_pend[i] <= 1'b0;
         end
         if (alloc_res_valid && alloc_res_id == 7'(i)) begin
@@ -1299,6 +1372,9 @@ module cxlha_req_tracker
         // filter grant or update
         if (service_filter_done && filter_index == 6'(i)) begin
           filter_done[i] <= 1'b1;
+        end
+        if (evict_go && work_index == 6'(i) && !evict_update_taken) begin
+          evict_retry[i] <= 1'b1;
         end
       end
     end
