@@ -4076,6 +4076,323 @@ module cxlha_tb;
                                     refm.snps[refm.reqs[rid].victim_snoop].addr, refm.snps[refm.reqs[rid].victim_snoop].t_fwd));
   endtask
 
+  // ================================================================ run: eviction_stream
+  // Line A held exclusive, SnpData misses of other rows of A's bank sampled
+  // at every edge from edge 0, and an eviction of A sampled at edge 10. The
+  // bank then has a lookup in every cycle, and the eviction's h2d_rsp must
+  // still leave within the bound while the stream goes on. The bound is a few
+  // times the uncontended latency and well short of the stream, so that only
+  // a wait for the end of the stream fails.
+  localparam int STREAM_EVICT_SETS   = 400;
+  localparam int STREAM_EVICT_SNOOPS = 100;
+  localparam int STREAM_EVICT_LEAD   = 10;
+  localparam int STREAM_EVICT_BOUND  = 32;
+
+  int stream_wait_max;
+
+  task automatic run_eviction_stream();
+    logic [4:0] evictions [3] = '{D2H_CLEANEVICT, D2H_DIRTYEVICT, D2H_CLEANEVICTNODATA};
+    power_up();
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 1;
+    fabric.read_latency    = 5;
+    stream_wait_max = 0;
+    foreach (evictions[e])
+      eviction_stream_trial(e, evictions[e]);
+    $display("NOTE eviction_stream: h2d_rsp of the eviction at most %0d cycles after the request (bound %0d)",
+             stream_wait_max, STREAM_EVICT_BOUND);
+    device.snoop_delay_max = 40;
+  endtask
+
+  task automatic eviction_stream_trial(int trial, logic [4:0] opcode);
+    logic [39:0] line;
+    int          set;
+    longint      start;
+    longint      last_snoop;
+    int          eid;
+    int          answered;
+    string       what;
+
+    set  = STREAM_EVICT_SETS + trial;
+    line = line_at(set, 30);
+    request_line(D2H_RDOWN, line);
+    if (opcode == D2H_DIRTYEVICT)
+      device.make_dirty(line);
+    wait_idle(2000);
+    what = $sformatf("%s of line %h (bank %0d) sampled at edge +%0d, SnpData misses of other rows of its bank sampled at every edge from +0, %0d in all",
+                     d2h_req_name(opcode), line, set % 4, STREAM_EVICT_LEAD, STREAM_EVICT_SNOOPS);
+
+    // misses from edge 0, the eviction at edge 10
+    @(negedge clk);
+    start = now + 1;
+    for (int k = 0; k < STREAM_EVICT_SNOOPS; k++)
+      fabric.send_snoop(FAB_SNPDATA, line_at((set + 4 * (k + 1)) % 1024, 90 + trial), k);
+    device.push_request(opcode, line, STREAM_EVICT_LEAD);
+
+    eid = -1;
+    for (int waited = 0; waited < STREAM_EVICT_SNOOPS * 4 + 400; waited++) begin
+      @(negedge clk);
+      eid = refm.find_request(line);
+      if (eid >= 0 && refm.reqs[eid].opcode == opcode && refm.reqs[eid].go_seen)
+        break;
+    end
+    `TB_WAIT(fabric.idle() && device.idle(), STREAM_EVICT_SNOOPS * 4 + 2000, what)
+    wait_idle(2000);
+    if (eid < 0 || refm.reqs[eid].opcode != opcode || !refm.reqs[eid].go_seen) begin
+      fail("eviction_stream", {what, ": no h2d_rsp for the eviction"});
+      return;
+    end
+
+    // misses answered while the eviction waited, and the end of the stream
+    answered   = 0;
+    last_snoop = start;
+    foreach (refm.snps[s])
+      if (refm.snps[s].host && refm.snps[s].t_arrive >= start && refm.snps[s].addr != line) begin
+        if (refm.snps[s].srsp_seen && refm.snps[s].t_srsp > refm.reqs[eid].t_arrive &&
+            refm.snps[s].t_srsp < refm.reqs[eid].t_go)
+          answered++;
+        if (refm.snps[s].t_arrive > last_snoop)
+          last_snoop = refm.snps[s].t_arrive;
+      end
+    if (refm.reqs[eid].t_arrive != start + STREAM_EVICT_LEAD)
+      note("eviction_stream", $sformatf("%s: eviction sampled at edge %s", what,
+                                        signed_text(refm.reqs[eid].t_arrive - start)));
+    if (last_snoop <= refm.reqs[eid].t_arrive + STREAM_EVICT_BOUND)
+      fail("bench", $sformatf("%s: the last miss was sampled at edge %s, before the bound ran out, so the stream tests nothing",
+                              what, signed_text(last_snoop - start)));
+    if (refm.reqs[eid].t_go - refm.reqs[eid].t_arrive > stream_wait_max)
+      stream_wait_max = refm.reqs[eid].t_go - refm.reqs[eid].t_arrive;
+    if (refm.reqs[eid].t_go - refm.reqs[eid].t_arrive > STREAM_EVICT_BOUND)
+      fail("eviction_stream", $sformatf("%s: the eviction's %s was sampled at edge %s, %0d cycles after the request, with %0d misses of the bank answered in between and the last miss sampled at edge %s; expected within %0d cycles: the bank takes one lookup or update a cycle, and the h2d_rsp, which leaves only with the filter's update to I, must not wait for the snoop lookups for as long as they come (interface document, section 5.3)",
+                                        what, text_if(opcode == D2H_CLEANEVICT, "GO_WritePull_Drop",
+                                                      text_if(opcode == D2H_DIRTYEVICT, "GO_WritePull", "GO")),
+                                        signed_text(refm.reqs[eid].t_go - start),
+                                        refm.reqs[eid].t_go - refm.reqs[eid].t_arrive, answered,
+                                        signed_text(last_snoop - start), STREAM_EVICT_BOUND));
+  endtask
+
+  // ================================================================ run: hit_stream
+  // Line A held exclusive and snooped at edge 0, then SnpData misses sampled
+  // every rate edges from edge 1, in A's bank or in the other three. The hit's
+  // fab_srsp must leave within the bound of the device's response while the
+  // misses go on. The bound is chosen as for eviction_stream.
+  localparam int HIT_STREAM_SETS  = 480;
+  localparam int HIT_STREAM_EDGES = 100;
+  localparam int HIT_STREAM_BOUND = 32;
+
+  task automatic run_hit_stream();
+    logic [1:0] opcodes [2] = '{FAB_SNPINV, FAB_SNPDATA};
+    int         trial;
+    power_up();
+    fabric.read_latency = 5;
+    stream_wait_max     = 0;
+    trial = 0;
+
+    // Whether a returning response meets a miss answer depends on the phase
+    // of the device's answer against the misses, so the slower streams are
+    // run at three answer delays.
+    foreach (opcodes[o])
+      for (int rate = 1; rate <= 3; rate++)
+        for (int other = 0; other < 2; other++)
+          for (int delay = rate == 1 ? 3 : 1; delay <= 3; delay++) begin
+            hit_stream_trial(trial, opcodes[o], rate, other, delay);
+            trial++;
+          end
+    $display("NOTE hit_stream: %0d trials, fab_srsp of the hit at most %0d cycles after the device's response (bound %0d)",
+             trial, stream_wait_max, HIT_STREAM_BOUND);
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 40;
+  endtask
+
+  task automatic hit_stream_trial(int trial, logic [1:0] opcode, int rate, bit other, int delay);
+    logic [39:0] line;
+    int          set;
+    int          count;
+    longint      start;
+    longint      last_miss;
+    int          sid;
+    int          answered;
+    string       what;
+
+    set   = HIT_STREAM_SETS + 5 * trial;
+    line  = line_at(set, 31);
+    count = HIT_STREAM_EDGES / rate;
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 1;
+    request_line(D2H_RDOWN, line);
+    wait_idle(2000);
+    device.snoop_delay_min = delay;
+    device.snoop_delay_max = delay;
+    what = $sformatf("%s of line %h held exclusive sampled at edge +0, device answer delay %0d, SnpData misses %s sampled every %0d edges from +1, %0d in all",
+                     fab_snoop_name(opcode), line, delay, text_if(other, "of the other three banks", "of other rows of its bank"),
+                     rate, count);
+
+    // the hit, then the misses
+    @(negedge clk);
+    start = now + 1;
+    fabric.send_snoop(opcode, line);
+    for (int k = 0; k < count; k++) begin
+      int miss_set;
+      miss_set = other ? (set + 1 + k % 3 + 4 * (k / 3 + 1)) % 1024 : (set + 4 * (k + 1)) % 1024;
+      fabric.send_snoop(FAB_SNPDATA, line_at(miss_set, 100 + trial), 1 + k * rate);
+    end
+    `TB_WAIT(fabric.idle() && device.idle(), HIT_STREAM_EDGES * 4 + 2000, what)
+    wait_idle(2000);
+
+    sid = refm.find_host_snoop(line);
+    if (sid < 0 || refm.snps[sid].t_arrive < start || !refm.snps[sid].fwd || !refm.snps[sid].rsp_seen ||
+        !refm.snps[sid].srsp_seen) begin
+      fail("hit_stream", {what, ": the hit was not sent to the device, answered by it, or answered on fab_srsp"});
+      return;
+    end
+
+    // misses answered while the hit's response waited, and the end of the stream
+    answered  = 0;
+    last_miss = start;
+    foreach (refm.snps[s])
+      if (refm.snps[s].host && refm.snps[s].t_arrive > start && refm.snps[s].addr != line) begin
+        if (refm.snps[s].srsp_seen && refm.snps[s].t_srsp > refm.snps[sid].t_rsp &&
+            refm.snps[s].t_srsp < refm.snps[sid].t_srsp)
+          answered++;
+        if (refm.snps[s].t_arrive > last_miss)
+          last_miss = refm.snps[s].t_arrive;
+      end
+    if (last_miss <= refm.snps[sid].t_rsp + HIT_STREAM_BOUND)
+      fail("bench", $sformatf("%s: the last miss was sampled at edge %s, before the bound ran out, so the stream tests nothing",
+                              what, signed_text(last_miss - start)));
+    if (refm.snps[sid].t_srsp - refm.snps[sid].t_rsp > stream_wait_max)
+      stream_wait_max = refm.snps[sid].t_srsp - refm.snps[sid].t_rsp;
+    if (refm.snps[sid].t_srsp - refm.snps[sid].t_rsp > HIT_STREAM_BOUND)
+      fail("hit_stream", $sformatf("%s: h2d_req at edge %s, device response at edge %s, fab_srsp at edge %s, %0d cycles after the response, with %0d miss answers sent on fab_srsp in between and the last miss sampled at edge %s; expected within %0d cycles: the order of responses to different snoops is free, but a response must not wait for as long as misses keep coming (interface document, section 10)",
+                                   what, signed_text(refm.snps[sid].t_fwd - start), signed_text(refm.snps[sid].t_rsp - start),
+                                   signed_text(refm.snps[sid].t_srsp - start), refm.snps[sid].t_srsp - refm.snps[sid].t_rsp,
+                                   answered, signed_text(last_miss - start), HIT_STREAM_BOUND));
+  endtask
+
+  // ================================================================ run: grant_update
+  // Three lines of a set held exclusive and its fourth way I. A RdShared of a
+  // fourth line X of the set completes granted I, or with fab_cmp_error, at
+  // edge 0 with its data at edge 4, and 30 RdCurr of other sets complete one
+  // an edge from edge 1. A RdShared of a fifth line Y of the set, sampled lag
+  // edges after the later of X's GO and data, must take the way that X left I
+  // and send no back-snoop.
+  localparam int GRANT_SETS         = 600;
+  localparam int GRANT_CURRENT_SETS = 900;
+  localparam int GRANT_CURRENT      = 30;
+  localparam int GRANT_DATA_LAG     = 4;
+  localparam int GRANT_LAG_MIN      = 2;
+  localparam int GRANT_LAG_MAX      = 25;
+
+  int grant_victims;
+
+  task automatic run_grant_update();
+    int trial;
+    power_up();
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 1;
+    fabric.read_latency    = 5;
+    grant_victims          = 0;
+    trial = 0;
+    for (int error = 0; error < 2; error++)
+      for (int lag = GRANT_LAG_MIN; lag <= GRANT_LAG_MAX; lag++) begin
+        grant_update_trial(trial, error, lag);
+        trial++;
+      end
+    $display("NOTE grant_update: %0d of %0d second reads took a victim", grant_victims, trial);
+    device.snoop_delay_max = 40;
+  endtask
+
+  task automatic grant_update_trial(int trial, bit error, int lag);
+    logic [39:0] held [3];
+    logic [39:0] current [GRANT_CURRENT];
+    logic [39:0] first;
+    logic [39:0] fifth;
+    int          set;
+    int          xid;
+    int          rid;
+    int          behind;
+    longint      later;
+    longint      lead;
+    string       what;
+
+    set = GRANT_SETS + trial;
+    foreach (held[k]) begin
+      held[k] = line_at(set, 60 + k);
+      device.push_request(D2H_RDOWN, held[k]);
+    end
+    `TB_WAIT(device.idle(), 2000, "three reads of one set")
+    wait_idle(2000);
+    first = line_at(set, 63);
+    fifth = line_at(set, 64);
+    foreach (current[k])
+      current[k] = line_at(GRANT_CURRENT_SETS + k, 50 + trial);
+    what = $sformatf("RdShared of line %h (set %0d) %s, RdShared of line %h sampled %0d edges after the later of its GO and data",
+                     first, set, text_if(error, "completed with fab_cmp_error", "granted I"), fifth, lag);
+
+    // X and the RdCurr held at the fabric, then completed one an edge, X first
+    if (error)
+      fabric.error_line[first] = 1;
+    else
+      fabric.invalid_grant_line[first] = 1;
+    fabric.hold_all = 1;
+    fabric.data_lag = GRANT_DATA_LAG;
+    device.push_request(D2H_RDSHARED, first);
+    foreach (current[k])
+      device.push_request(D2H_RDCURR, current[k]);
+    `TB_WAIT(fabric.reads_open() == GRANT_CURRENT + 1, 400, {what, ": the reads at the fabric"})
+    @(negedge clk);
+    fabric.release_line(first);
+    @(negedge clk);
+    fabric.release_all();
+
+    // Y, lag edges after the later of X's GO and data
+    xid = -1;
+    for (int waited = 0; waited < 400; waited++) begin
+      @(negedge clk);
+      xid = refm.find_request(first);
+      if (xid >= 0 && refm.reqs[xid].go_seen && refm.reqs[xid].data_seen)
+        break;
+    end
+    if (xid < 0 || !refm.reqs[xid].go_seen || !refm.reqs[xid].data_seen) begin
+      fail("grant_update", {what, ": no GO or no data for the first read"});
+    end else begin
+      later = refm.reqs[xid].t_go > refm.reqs[xid].t_data ? refm.reqs[xid].t_go : refm.reqs[xid].t_data;
+      lead  = later + lag - now - 1;
+      device.push_request(D2H_RDSHARED, fifth, lead < 0 ? 0 : lead);
+    end
+    `TB_WAIT(fabric.idle() && device.idle(), 2000, what)
+    wait_idle(2000);
+    fabric.data_lag = 0;
+    fabric.error_line.delete(first);
+    fabric.invalid_grant_line.delete(first);
+    if (xid < 0 || !refm.reqs[xid].go_seen || !refm.reqs[xid].data_seen)
+      return;
+
+    rid = refm.find_request(fifth);
+    if (rid < 0) begin
+      fail("bench", {what, ": second read not seen"});
+      return;
+    end
+    behind = 0;
+    foreach (current[k]) begin
+      int cid;
+      cid = refm.find_request(current[k]);
+      if (cid >= 0 && refm.reqs[cid].cmp_seen && refm.reqs[cid].t_cmp > refm.reqs[xid].t_cmp &&
+          refm.reqs[cid].t_cmp <= refm.reqs[rid].t_arrive)
+        behind++;
+    end
+    if (refm.reqs[rid].t_arrive != later + lag)
+      note("grant_update", $sformatf("%s: second read sampled at edge %0d, GO at edge %0d, data at edge %0d", what,
+                                     refm.reqs[rid].t_arrive, refm.reqs[xid].t_go, refm.reqs[xid].t_data));
+    if (refm.reqs[rid].has_victim)
+      grant_victims++;
+    if (refm.reqs[rid].has_victim)
+      fail("grant_update", $sformatf("%s: first read completed at edge %0d, GO at edge %0d, data at edge %0d, %0d RdCurr completions sampled from then to the second read; the second read sampled at edge %0d took line %h as its victim, back-snoop h2d_req at edge %0d; expected the way that the first read left I, with no back-snoop: the way takes I once GO and data are sent, and a miss takes an invalid way first (interface document, sections 5.2 and 5.3)",
+                                     what, refm.reqs[xid].t_cmp, refm.reqs[xid].t_go, refm.reqs[xid].t_data, behind,
+                                     refm.reqs[rid].t_arrive, refm.snps[refm.reqs[rid].victim_snoop].addr,
+                                     refm.snps[refm.reqs[rid].victim_snoop].t_fwd));
+  endtask
+
   // ================================================================ test selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -4090,9 +4407,9 @@ module cxlha_tb;
     case (test_name)
       "workload":        run_workload();
       "snoop_miss":      begin run_snoop_miss(); run_request_wait(); end
-      "snoop_hit":       begin run_snoop_hit(); run_snoop_cap(); run_snoop_current(); end
+      "snoop_hit":       begin run_snoop_hit(); run_snoop_cap(); run_snoop_current(); run_hit_stream(); end
       "conflict":        run_conflict();
-      "victim_full":     begin run_victim_full(); run_filter_update(); end
+      "victim_full":     begin run_victim_full(); run_filter_update(); run_eviction_stream(); run_grant_update(); end
       "ordering":        run_ordering();
       "reset_clk":       run_reset_clk();
       "reset_hclk":      begin run_reset_hclk(); run_ahb_reset_edges(); end

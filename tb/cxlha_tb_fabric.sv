@@ -99,6 +99,7 @@ module cxlha_tb_fabric
   bit          hold_all              = 0;
   bit          hold_line  [logic [39:0]];
   bit          error_line [logic [39:0]];
+  bit          invalid_grant_line [logic [39:0]];
   bit          poison_line [logic [39:0]];
   bit          own_grants_m          = 0;
   bit          any_grants_s          = 0;
@@ -319,7 +320,7 @@ module cxlha_tb_fabric
       FAB_RDOWNNODATA: entry.grant = FAB_GRANT_E;
       default:         entry.grant = FAB_GRANT_I;
     endcase
-    if (entry.error)
+    if (entry.error || invalid_grant_line.exists(addr))
       entry.grant = FAB_GRANT_I;
     entry.data = entry.error ? line_pattern(addr, 32'hEEEE) : memory_line(addr);
     reads[tag] = entry;
