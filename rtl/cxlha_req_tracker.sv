@@ -747,25 +747,28 @@ module cxlha_req_tracker
   // so that a read whose GO and data both leave from the completion cycle
   // sends its grant one cycle later. The write data path borrows the next
   // cycle's CAM read for a write-back address. A service pick that loses the
-  // cycle to either goes ahead of both in the next one, so completions or
-  // write-backs at one a cycle cannot hold the other steps back. An
-  // allocation writes the payload macro first, so a service read in that
-  // cycle waits in the read stage and tries again.
+  // cycle to a grant, completion or write-back goes ahead of all three in the
+  // next one, since a grant that displaces a completion's prefetch makes
+  // another grant, and completions at one a cycle would otherwise hold the
+  // other steps back. An allocation writes the payload macro first, so a
+  // service read in that cycle waits in the read stage and tries again.
   logic       prefetch_armed;
   logic       completion_read;
   logic       read_for_filter;
   logic       service_turn;
+  logic       filter_take;
 
+  assign filter_take     = filter_found && !service_turn;
   assign completion_read = fab_cmp_valid && !filter_found && !service_turn;
   assign read_hold       = read_valid && !read_prefetch && !read_for_data && commit && (read_job != JOB_FILTER);
   assign writeback_grant = writeback_read && !completion_read && !filter_found && !service_turn;
-  assign service_read    = !filter_found && !completion_read && !writeback_grant && !read_hold;
+  assign service_read    = !filter_take && !completion_read && !writeback_grant && !read_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       service_turn <= 1'b0;
     end else begin
-      service_turn <= service_found && !filter_found && (completion_read || writeback_grant);
+      service_turn <= service_found && (filter_take || completion_read || writeback_grant);
     end
   end
 
@@ -777,10 +780,10 @@ module cxlha_req_tracker
       read_for_data   <= 1'b0;
       read_index      <= '0;
       read_select     <= '0;
-    end else if (filter_found || fab_cmp_valid || writeback_read || !read_hold) begin
-      read_valid      <= filter_found || service_found || completion_read || writeback_grant;
+    end else if (filter_take || fab_cmp_valid || writeback_read || !read_hold) begin
+      read_valid      <= filter_take || service_found || completion_read || writeback_grant;
       read_prefetch   <= completion_read;
-      read_for_filter <= filter_found;
+      read_for_filter <= filter_take;
       read_for_data   <= writeback_grant;
       read_index      <= read_index_next;
       read_select     <= read_select_next;
@@ -804,7 +807,7 @@ module cxlha_req_tracker
   always_comb begin
     if (completion_read) begin
       read_select_next = completion_select;
-    end else if (filter_found) begin
+    end else if (filter_take) begin
       read_select_next = filter_select;
     end else if (writeback_grant) begin
       read_select_next = writeback_select;
@@ -816,7 +819,7 @@ module cxlha_req_tracker
   always_comb begin
     if (completion_read) begin
       read_index_next = fab_cmp_tag;
-    end else if (filter_found) begin
+    end else if (filter_take) begin
       read_index_next = filter_pick;
     end else if (writeback_grant) begin
       read_index_next = writeback_index;
@@ -1087,9 +1090,35 @@ module cxlha_req_tracker
   logic evict_go;
   logic evict_update_taken;
 
+  // A service GO that loses the register to a GO from a completion marks its
+  // entry, and a completion's GO gives way when that entry's GO is next
+  // served, so completions at one a cycle cannot hold a service GO back. A
+  // completion that gives way leaves its GO to the service pick. The mark is
+  // a flop, so the completion's path sees no new input.
+  logic       go_turn;
+  logic [5:0] go_turn_index;
+  logic       go_yield;
+
+  assign go_yield        = go_turn && work_go && (work_index == go_turn_index);
   assign evict_go        = work_go && (work_kind == KIND_EVICT) && !work_filter_done;
-  assign fast_go_sent    = fast_go_eligible && h2d_rsp_credit;
-  assign service_go_sent = work_go && h2d_rsp_credit && !fast_go_eligible && (!evict_go || evict_update_taken);
+  assign fast_go_sent    = fast_go_eligible && h2d_rsp_credit && !go_yield;
+  assign service_go_sent = work_go && h2d_rsp_credit && !fast_go_sent && (!evict_go || evict_update_taken);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      go_turn <= 1'b0;
+    end else if (!go_turn && work_go && fast_go_sent) begin
+      go_turn <= 1'b1;
+    end else if (go_yield && service_go_sent) begin
+      go_turn <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!go_turn) begin
+      go_turn_index <= work_index;
+    end
+  end
 
   always_comb begin
     service_go_opcode = H2D_GO;
