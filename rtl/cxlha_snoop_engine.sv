@@ -220,8 +220,8 @@ module cxlha_snoop_engine
   logic                   payload_wanted;
 
   // A response that found the payload macro busy with a new host snoop's row
-  // keeps the next fresh snoop back for one cycle, so that snoops at one a
-  // cycle cannot keep every response from reading its host tag.
+  // keeps fresh snoops back until a response has read its host tag, so that
+  // snoops at a steady rate cannot meet every return of the response.
   assign room         = 7'(free_count) - 7'(victim_promised);
   assign fresh_gate   = !room[6] && (room >= 7'd1) && (host_count < 5'(SNOOP_HOST_MAX)) && !priority_hold &&
                         !payload_wanted;
@@ -628,6 +628,7 @@ module cxlha_snoop_engine
   logic                   direct_miss;
   logic                   service_read;
   logic                   work_response;
+  logic                   response_turn;
 
   assign result_conflict_any = slot_conflict_any[result_slot] || slot_victim_match[result_slot];
   assign result_hold         = slot_hold_next[result_slot];
@@ -640,7 +641,7 @@ module cxlha_snoop_engine
   // the service pipeline, so that misses at a steady rate cannot hold a
   // response back.
   assign direct_miss = result_fresh && !result_conflict_any && !result_hold && !slot_held[result_slot] &&
-                       !result_hit && fab_srsp_credit && !service_read && !work_response;
+                       !result_hit && fab_srsp_credit && !service_read && !work_response && !response_turn;
   assign host_alloc  = issue && !issue_replay;
 
   logic                   settle_valid;
@@ -844,7 +845,7 @@ module cxlha_snoop_engine
     if (!rst_n) begin
       payload_wanted <= 1'b0;
     end else begin
-      payload_wanted <= service_read && payload_write;
+      payload_wanted <= (service_read && payload_write) || (payload_wanted && !service_read_ok);
     end
   end
 
@@ -888,6 +889,7 @@ module cxlha_snoop_engine
   logic [2:0]             work_response_op;
   logic [1:0]             work_update_to;
   logic                   work_update_pend;
+  logic [SNOOP_BITS-1:0]  response_turn_index;
 
   for (genvar j = 0; j < M; j++) begin : g_jobs
     assign in_service[j] = (read_valid && read_index == SNOOP_BITS'(j)) || (work_valid && work_index == SNOOP_BITS'(j));
@@ -895,7 +897,8 @@ module cxlha_snoop_engine
     assign service_request[j] = busy[j] && !in_service[j] && !free_now[j] &&
                                 (in_state_replay[j] ||
                                  (in_state_send[j] && h2d_req_credit) ||
-                                 (response_pend[j] && fab_srsp_credit && !(update_pend[j] && crossed[j])));
+                                 (response_pend[j] && fab_srsp_credit && !(update_pend[j] && crossed[j]) &&
+                                  !(response_turn && response_turn_index != SNOOP_BITS'(j))));
   end
 
   cxlha_pick_round #(.WIDTH(M)) u_service_pick (
@@ -1012,6 +1015,26 @@ module cxlha_snoop_engine
 
   assign response_done  = work_response && fab_srsp_credit && (!work_update_pend || update_ready);
   assign response_stall = work_response && fab_srsp_credit && work_update_pend && !update_ready;
+
+  // A response that reaches the work stage without a fab_srsp credit marks
+  // its entry. Until that response leaves, misses are answered through the
+  // service pipeline and no other response is picked, so the next credit is
+  // its own. The mark is a flop, so the lookup result path sees no new input.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_turn <= 1'b0;
+    end else if (!response_turn && work_response && !fab_srsp_credit) begin
+      response_turn <= 1'b1;
+    end else if (response_done && work_index == response_turn_index) begin
+      response_turn <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!response_turn) begin
+      response_turn_index <= work_index;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
