@@ -895,7 +895,8 @@ hit, so a device that still holds a shared copy after a failed RdOwn or
 RdOwnNoData stays in the filter. The state is written ahead of the allocation
 of a caching read sampled on ``d2h_req`` two cycles or more after the later of
 the GO and the data, however many completions arrive meanwhile. Other grants
-and eviction updates waiting at the same time can each delay it by one cycle.
+and eviction updates waiting at the same time can each delay it by one cycle,
+and so can a tracker step that lost the cycle before (section 6.1).
 
 An eviction sets its way to I. Its ``h2d_rsp`` (GO, GO_WritePull or
 GO_WritePull_Drop) is sent in the cycle in which the filter takes that update
@@ -1023,15 +1024,20 @@ The request tracker serves the pending steps of its entries (allocation,
 that ``fab_req_tag`` shows. The following take a cycle instead, in this order:
 a filter grant or a refused eviction update, a completion sampled on
 ``fab_cmp``, and a write-back that reads its line address from the tracker. A
-step that could proceed in a cycle taken by a completion or write-back is
-served in the next cycle ahead of both. Filter grants, and eviction updates
-that their bank refused, are served one a cycle in a rotating order of their
-own. A priority position moves up by one entry in every cycle not taken by one
-of these, whichever entry is served, and wraps from ``TRACKER_DEPTH`` - 1 to 0.
+step that could proceed in a cycle taken by one of these is served in the next
+cycle ahead of all three. Filter grants, and eviction updates that their bank
+refused, are served one a cycle in a rotating order of their own. A priority
+position moves up by one entry in every cycle not taken by one of these,
+whichever entry is served, and wraps from ``TRACKER_DEPTH`` - 1 to 0.
 The position may also stand still in a cycle in which a request is allocated.
 In every other cycle the lowest-numbered entry at or above the position whose
 step can proceed is served, or, if there is none, the lowest-numbered such
 entry below it. A served step reaches its port a fixed number of cycles later.
+
+A read's GO normally leaves from its completion and goes ahead of a served GO.
+A served GO that loses ``h2d_rsp`` in this way marks its entry, and when that
+entry's GO is next served, a GO from a completion in the same cycle gives way
+and is served in the rotating order instead.
 
 When every entry holds a read that waits only for a ``fab_req`` credit, and no
 completion, request or write-back arrives, the order is therefore fixed. The
@@ -1053,11 +1059,11 @@ while its filter bank writes a row, while four snoop lookups are in flight,
 behind released snoops that look the filter up again, and behind a held snoop
 of the line of a request with priority until that request takes its entry
 (section 10). It also waits one cycle after its bank refused an allocation or
-update (section 5.3), and one cycle after a snoop response found the snoop
-tracker's payload memory taken by a new snoop's write. A held snoop that its
-entry releases looks the filter up ahead of a new snoop that cannot issue, and
-the new snoop then returns ahead of the queue. Held snoops therefore always
-finish.
+update (section 5.3). After a snoop response found the snoop tracker's payload
+memory taken by a new snoop's write, new snoops wait until a response has read
+it. A held snoop that its entry releases looks the filter up ahead of a new
+snoop that cannot issue, and the new snoop then returns ahead of the queue.
+Held snoops therefore always finish.
 
 7.1 Snoop miss
 ~~~~~~~~~~~~~~
@@ -1084,8 +1090,10 @@ of one snoop may leave in either order. Where the response updates the way
 so a lookup or allocation that reaches the filter after the ``fab_srsp`` sees
 the updated way. A response that reaches the service pipeline goes to
 ``fab_srsp`` ahead of a miss answered from the filter in that cycle, and the
-miss is then answered through the service pipeline. The entry frees when the
-response and any data have left.
+miss is then answered through the service pipeline. A response that reaches
+that point without a ``fab_srsp`` credit takes the next credit. Until it
+leaves, misses are answered through the service pipeline and no other response
+is served. The entry frees when the response and any data have left.
 
 A faulty device may answer RspIFwdM with its data marked bogus. The block then
 sends ``fab_srsp`` RspIFwdM and nothing on ``fab_wdat``, updates the way as
@@ -1299,8 +1307,9 @@ says the order is free, a testbench must accept either order.
        is named by its host tag. Misses answered from the filter never hold a
        device's answer back for longer than the service pipeline takes to
        serve each waiting snoop tracker entry once, with the update's wait at
-       its bank (section 5.3). The answer goes to ``fab_srsp`` ahead of a miss
-       in the cycle in which it is served.
+       its bank (section 5.3) and the wait for one ``fab_srsp`` credit. The
+       answer goes to ``fab_srsp`` ahead of a miss in the cycle in which it is
+       served.
    * - Two host snoops to one line
      - Excluded by the fabric contract (section 9.1, obligation 3).
    * - Outbound channel without credit
