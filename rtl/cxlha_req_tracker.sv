@@ -804,29 +804,26 @@ module cxlha_req_tracker
     assign filter_select[i]     = (filter_pick == 6'(i));
   end
 
+  // The other sources are chosen without the completion valid, which then
+  // drives only the last select, since it arrives late from the fabric port.
+  logic [N-1:0]           other_select;
+  logic [5:0]             other_index;
+
   always_comb begin
-    if (completion_read) begin
-      read_select_next = completion_select;
-    end else if (filter_take) begin
-      read_select_next = filter_select;
-    end else if (writeback_grant) begin
-      read_select_next = writeback_select;
+    if (filter_take) begin
+      other_select = filter_select;
+      other_index  = filter_pick;
+    end else if (writeback_read && !filter_found && !service_turn) begin
+      other_select = writeback_select;
+      other_index  = writeback_index;
     end else begin
-      read_select_next = pick_select;
+      other_select = pick_select;
+      other_index  = service_pick;
     end
   end
 
-  always_comb begin
-    if (completion_read) begin
-      read_index_next = fab_cmp_tag;
-    end else if (filter_take) begin
-      read_index_next = filter_pick;
-    end else if (writeback_grant) begin
-      read_index_next = writeback_index;
-    end else begin
-      read_index_next = service_pick;
-    end
-  end
+  assign read_select_next = completion_read ? completion_select : other_select;
+  assign read_index_next  = completion_read ? fab_cmp_tag : other_index;
 
   // The CAM row leaves for the write-back address in this cycle, so it is
   // picked by a one-hot copy of the index rather than a wide index mux.
