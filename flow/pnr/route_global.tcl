@@ -97,8 +97,11 @@ proc slack_line {stage} {
 }
 slack_line "route: global route"
 
+# The incremental route inside the repair needs the same overflow allowance,
+# or it stops the stage with GRT-0232 while the overflow is still being
+# resolved (r38's first global route of 7244802, 14 overflowed edges).
 if {$route_repair_timing} {
-  global_route -start_incremental
+  global_route -start_incremental {*}$options
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
