@@ -1614,5 +1614,5 @@ Evictions share the request tracker with reads. For a mix in which every read
 is followed by a DirtyEvict of another line, and the device returns write-pull
 data 24 cycles after its GO_WritePull, an eviction holds an entry about 34
 cycles. The rate is then about 48 x 1,000 / (128 + 34), or 296 reads and 296
-evictions per 1,000 cycles at the depth of 48. The mixed run reports its rate against this figure, and it is not
-a sign-off goal.
+evictions per 1,000 cycles at the depth of 48. The mixed run reports its rate
+against this figure, and it is not a sign-off goal.
