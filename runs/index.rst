@@ -497,13 +497,44 @@ r30, r31, r32, r34 and r36 reached detailed routing, and the DRC column gives th
      - d560803
      - ``make signoff`` from an empty build folder of the repaired RTL,
        resumed with the staged detailed route of a9eabb3; 29,033 violations
-       after the two full passes, first repair stage stopped unfinished
+       after the two full passes, first repair stage stopped unfinished,
+       build folder lost with the machine
      - -50.6 (global route, after repair)
      - -0.4
      - 15.5 (SS), 4.4 (FF) at global route
      - 2 edges, 0 after repair
-     - not yet
+     - 29,033 after the full passes
      - 20,946 at global route
+   * - r38a
+     - d560803
+     - trial to global route on a new machine, for its stage times (flow of
+       db41e79)
+     - -56.5 (global route, after repair)
+     - -3.3
+     - 14.3 (SS), 9.2 (FF) at global route
+     - 4 edges, 0 after repair
+     - not run
+     - 20,944 at global route
+   * - r38b
+     - 7244802
+     - ``make signoff`` of the first RTL of issue 30; the global route's
+       timing repair stopped with GRT-0232
+     - -213.9 (global route, before repair)
+     - -69.3
+     - -21.4 (SS), -27.5 (FF) at global route, before repair
+     - 14 edges
+     - not run
+     - not read
+   * - r38
+     - 6b52930
+     - ``make signoff`` from an empty build folder of the RTL of issue 30
+       (flow of 10b7d28); not ended when this table was last written
+     - -20.1 (placement)
+     - -0.02
+     - not yet
+     - not yet
+     - not yet
+     - not yet
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run. ``runs/signoff.csv`` is written by
@@ -542,4 +573,5 @@ estimated without the clock wires (r32, section 4).
 - `r34 and r35, a whole make signoff, the routed ECO, and split clock gates <r34_r35_full_run_and_eco.rst>`_
 - `r36, make signoff with split clock gates and the ECO on extracted references <r36_split_gates_full_run.rst>`_
 - `r37a, r37b and r37, the repaired RTL and the CAM exit gap <r37_repaired_rtl.rst>`_
+- `r38a, r38b and r38, the RTL of issue 30 and a new machine <r38_issue30_rtl.rst>`_
 - `Project state up to run r21 <history.rst>`_

@@ -1,0 +1,106 @@
+=====================================================================
+r38a, r38b and r38: the RTL of issue 30 and a new machine
+=====================================================================
+
+1. Cause
+--------
+
+The RTL was repaired again for issue 30 (filter bank arbitration, snoop
+responses held back by miss answers, read grants reaching the filter late),
+and in the same work for two further cases of the same cause: a GO served by
+the request tracker losing ``h2d_rsp`` to GOs sent from completions, and a
+snoop response losing each ``fab_srsp`` credit to miss answers. These changes
+go into the layout that r37 had started for d560803, so the layout starts
+again from synthesis.
+
+The machine was replaced once more before this session, and the build folder
+of r37 went with it. Nothing of r37's saved stages could be reused.
+
+2. Stage times on this machine (r38a)
+-------------------------------------
+
+Run r38a took the RTL of d560803 (main at db41e79) through global route with
+8 threads, to measure the new machine against the figures of r36 and r37:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Stage
+     - r36, old machine (s)
+     - r37, previous machine (s)
+     - r38a (s)
+   * - Placement (``3_3_place``)
+     - 224
+     - 561
+     - 412
+   * - Tree stage repair (``4_4_repair``)
+     - 415
+     - 1,591
+     - 1,032
+   * - Global route (``5_1_groute``)
+     - 540
+     - 1,522
+     - 1,405
+
+Synthesis and the floorplan took about 4 minutes. At global route r38a
+matched r37: 4 overflowed edges before repair and 0 after, setup -56.5 ps at
+SS (TNS -3.3 ns) after repair, hold 14.3 ps (SS) and 9.2 ps (FF). Its worst
+path ran from ``fab_cmp_valid`` into ``u_tracker.read_select[44]``.
+
+3. The first layout of the new RTL (r38b)
+-----------------------------------------
+
+Run r38b was ``make signoff`` of the RTL as it stood at 7244802, before the
+last two cases were mended, started so that the layout would not wait for
+them. Synthesis gave 76,301 standard cells (73,961 for d560803). Placement
+ended at -60.1 ps, all ten worst paths from ``fab_cmp_valid`` into
+``u_tracker.read_select``::
+
+   555.00  555.00 ^ input external delay
+    55.49  610.49 ^ fab_cmp_valid (in)
+   ...     (NOR2, AND5, AOI211, OA21, AOI22, NAND2, OAI22, AND2)
+    0.46 1117.22 v u_tracker.read_select[8]_reg/D (SDFHx1_ASAP7_75t_L)
+   -60.09   slack (VIOLATED)
+
+The new grant pick had put the completion valid at the head of a four-way
+priority chain (completion, grant, write-back, service pick) that chooses the
+tracker's read row, so the late input passed through every level of it. At
+global route r38b had 14 overflowed edges and setup -213.9 ps at SS (TNS
+-69.3 ns), hold -21.4 ps (SS) and -27.5 ps (FF). The timing repair then
+stopped the stage::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Error: route_global.tcl, 109 GRT-0232
+
+The first route is run with ``-allow_congestion``, but the incremental route
+that the repair opens was not, so the repair's own rerouting stopped on the
+overflow that it was still removing.
+
+Two changes followed:
+
+- 6b52930: the other sources of the read row are chosen without the
+  completion valid, which then drives only the last two-way select. The
+  logic is the same, and the bench passed unchanged.
+- 10b7d28: ``global_route -start_incremental`` gets the same overflow
+  allowance as the first route. The stage still reports the overflowed edges
+  after the repair, and the detailed route needs none.
+
+4. The layout of the repaired RTL (r38)
+---------------------------------------
+
+Run r38 is ``make signoff`` from an empty build folder of the integration
+branch (RTL of 6b52930, flow of 10b7d28), 8 threads, detailed route on 14.
+Synthesis gave 76,306 standard cells. Placement ended at -20.1 ps
+(``u_sf.g_bank[2].u_bank.s1_row[7]`` into ``alloc_res_victim_addr[9]``), and
+no path from ``fab_cmp_valid`` is among the ten worst.
+
+The detailed route now runs as two saved stages (e45b8d4): the two full
+passes, then one incremental pass and all seven repair passes. r37's second
+repair stage would have paid a second incremental pass of about 80 minutes.
+On OpenROAD-flow-scripts' gcd example on ASAP7 the two stages ended with 9
+and 0 router violations, the incremental pass found 13 in the reloaded wires,
+and a stage name of the old three-stage flow stops with an error. OpenROAD's
+stand-alone checker (``drt::check_drc``) found 2 M2 corner-spacing markers in
+gcd's final route where the router counted 0. That difference was not
+followed up.

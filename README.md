@@ -12,13 +12,16 @@ Yosys and OpenROAD stages under make.
 **The design is not signed off.** The RTL was repaired at commit d560803
 (a snoop-cap deadlock, requests starved by snoops of their line, the reset
 synchronizers' late assertion and the AHB bridge's release, a fab_srsp code
-for RspVFwdV, filter updates sent with their port event), and the shift
+for RspVFwdV, filter updates sent with their port event) and again on the
+integration branch of issue 30 (fair filter bank arbitration, snoop
+responses ahead of miss answers, read grants in a pick of their own, turns
+for steps that lose the tracker's read stage or `h2d_rsp`), and the shift
 constraints now time `scan_en`. That RTL has not yet been laid out to the
-end. Its run r37 (`make signoff` from an empty build folder at d560803,
-resumed with the staged detailed route of a9eabb3) has saved the two full
-passes of the detailed route (29,033 violations). Its first repair stage was
-stopped unfinished when the session ended. The layout figures below are
-therefore those of r36, the run of the RTL before the repairs (`make
+end. Run r37 of d560803 was stopped in its detailed route, and the machine
+that ran it was replaced with its build folder. Run r38 (`make signoff` from
+an empty build folder of the repaired RTL, flow of 10b7d28) was started and
+had not ended when this README was last written. The layout figures below
+are therefore those of r36, the run of the RTL before the repairs (`make
 signoff` with the flow of commit 1b5af36, record row in commit dee664b),
 which ended SIGNOFF FAIL with 22 checks passed. Its clock checks pass and
 hold is met in func at every corner, but its route leaves 154 violations in
@@ -91,26 +94,37 @@ Open, each with its figure in `signoff/pending`:
   cannot give.
 - `make signoff` from an empty build folder took 6 h 31 min in r36 (4 h 29
   min of detailed route), over the six hours that a session can give it.
-  The machine that replaced the old one before r37 takes 2.5 to 3.8 times as
-  long a stage, and r37's first two routing passes took 80 and 121 minutes
-  on 14 threads. The detailed route runs as two saved stages (full passes,
-  then repair passes), so that a stopped `make signoff` resumes at the
-  second; it still needs more than one session.
+  The machine of r38 takes 1.8 to 2.6 times as long a stage as r36's
+  (placement 412 s, tree-stage repair 1,032 s, global route 1,405 s in run
+  r38a). The detailed route runs as two saved stages (full passes, then
+  repair passes), so that a stopped `make signoff` resumes at the second,
+  but a replaced machine loses the build folder and the stages with it.
 - Utilization 50.6% of the fixed core against 52% (a listed miss in CI).
 - Review finding 17 stays open: a faulty device's bogus RspIFwdM data leaves
   the fabric waiting; `test=snoop_hit` now checks the frozen behaviour.
-- The repaired RTL (d560803) has passed the bench's twelve runs, which hold
-  the five directed tests, from zeros and from ones (a Verilator build at
-  -O0), the four-state check on the RTL and the synthesized netlist, the SDC
-  check, both protocol models, and in the clean-clone CI of a50652e the
-  sign-off function check (bench, coverage, mutants). Its layout, sign-off,
-  trace comparison and scan shift have not ended yet; run r37 is to give
-  them.
+- The repaired RTL of the integration branch of issue 30 has passed the
+  bench's twelve runs, which hold the eight directed tests of issues 25 and
+  30, and the sign-off function check (lock not applicable in a worktree;
+  design, bench, coverage and mutants passed, 717 s). The three new directed
+  tests failed on the RTL before the repairs. Mutant 21 (the hold of a
+  parked filter grant removed) now survives, as the RTL engineer expected,
+  because a dropped grant is served again within a few cycles; the
+  `test=snoop_hit` check that caught it no longer does. Both protocol models
+  pass (`make model`). Its layout, sign-off, trace comparison, four-state
+  check and scan shift are for run r38.
 - `scan_en` is timed in shift from d560803 on; whether it meets its budget
-  of 30% of the shift period is not yet known (r37).
+  of 30% of the shift period is not yet known (r38).
 - Found while repairing, not mended: `filter_update` reproduces the late
   snoop update only through its snoop storm, not on the schedule that issue
-  gave.
+  gave. A write-back's address read still loses the tracker's read stage to
+  any completion, grant or turn in the same cycle (14 to 15 cycles after the
+  GO under a completion stream in a scratch stimulus, never held back there).
+  After 800 back-to-back reads the grants back up, and three entries still
+  waited for theirs about 75 cycles after the last port transfer. The two
+  turns added last (a served GO that lost `h2d_rsp` to a completion's GO, and
+  a snoop response that found no `fab_srsp` credit) have no directed test;
+  scratch stimuli showed waits of up to 474 and 895 cycles before them and
+  18 to 69 and 5 to 21 cycles after.
 
 ## Building and testing
 
@@ -144,12 +158,12 @@ signoff/cxlha.toml --record`. From an empty build folder it took 6 hours 31
 minutes in r36 on the old machine (4 hours 31 minutes in r34): 26 minutes to
 global route, 4 hours 29 minutes of detailed route on 12 threads (46.3 GB
 peak of the machine's 47), 20 minutes of ECO, final stages and views, and
-about 80 minutes of checks, trace comparison and sign-off. On the present
-machine r37 took 80 minutes to global route and 3 hours 22 minutes for the
-two full routing passes (47.1 GB peak). The detailed route runs as two
-saved stages (`5_2_1_full`, `5_2_route`), each of which a stopped run
-resumes at. No other large job can run beside the detailed
-route.
+about 80 minutes of checks, trace comparison and sign-off. On the machine
+of r37 the stages to global route took 80 minutes and the two full routing
+passes 3 hours 22 minutes (47.1 GB peak), and on the present one r38a took
+about an hour to global route. The detailed route runs as two saved
+stages (`5_2_1_full`, `5_2_route`), each of which a stopped run resumes at.
+No other large job can run beside the detailed route.
 `make help` lists every target, among them `make sim`, `make model`,
 `make synth`, `make place`, `make cts`, `make global-route`,
 `make detailed-route`, `make eco`, `make final`, `make gds`, `make views`,
