@@ -4283,7 +4283,27 @@ module cxlha_tb;
   localparam int GRANT_LAG_MIN      = 2;
   localparam int GRANT_LAG_MAX      = 25;
 
+  // The same with the set full before X, so that X takes a victim, two reads
+  // of other rows of the bank completed one an edge ahead of X, X's data some
+  // edges after its GO, and SnpData misses of other rows of the bank at every
+  // edge. X's grant then meets the row writes of the grants ahead and the
+  // lookups at its bank, and is refused and offered again while Y's
+  // allocation waits there too. Y is sampled at the bound of two cycles with
+  // one more for each grant ahead and one for a tracker step.
+  localparam int GRANT_STREAM_SETS   = 701;
+  localparam int GRANT_STREAM_AHEAD  = 2;
+  localparam int GRANT_STREAM_SNOOPS = 40;
+  localparam int GRANT_STREAM_PHASES = 4;
+  localparam int GRANT_STREAM_LAG    = GRANT_LAG_MIN + GRANT_STREAM_AHEAD + 1;
+
   int grant_victims;
+
+  bit     back_snoop_watch [logic [39:0]];
+  longint back_snoop_edge  [logic [39:0]];
+
+  always @(posedge clk)
+    if (h2d_req_valid && back_snoop_watch.exists(h2d_req_addr))
+      back_snoop_edge[h2d_req_addr] = now;
 
   task automatic run_grant_update();
     int trial;
@@ -4296,6 +4316,11 @@ module cxlha_tb;
     for (int error = 0; error < 2; error++)
       for (int lag = GRANT_LAG_MIN; lag <= GRANT_LAG_MAX; lag++) begin
         grant_update_trial(trial, error, lag);
+        trial++;
+      end
+    for (int data_lag = 3; data_lag <= 7; data_lag += 2)
+      for (int phase = 0; phase < GRANT_STREAM_PHASES; phase++) begin
+        grant_stream_trial(trial, (data_lag - 3) * 2 + phase, phase, data_lag);
         trial++;
       end
     $display("NOTE grant_update: %0d of %0d second reads took a victim", grant_victims, trial);
@@ -4391,6 +4416,113 @@ module cxlha_tb;
                                      what, refm.reqs[xid].t_cmp, refm.reqs[xid].t_go, refm.reqs[xid].t_data, behind,
                                      refm.reqs[rid].t_arrive, refm.snps[refm.reqs[rid].victim_snoop].addr,
                                      refm.snps[refm.reqs[rid].victim_snoop].t_fwd));
+  endtask
+
+  task automatic grant_stream_trial(int trial, int index, int phase, int data_lag);
+    logic [39:0] held [4];
+    logic [39:0] ahead [GRANT_STREAM_AHEAD];
+    logic [39:0] misses [GRANT_STREAM_SNOOPS];
+    logic [39:0] first;
+    logic [39:0] fifth;
+    int          set;
+    int          xid;
+    int          rid;
+    int          last_sid;
+    longint      later;
+    longint      lead;
+    string       what;
+    string       seen;
+
+    set = GRANT_STREAM_SETS + 12 * index;
+    foreach (held[k]) begin
+      held[k] = line_at(set, 70 + k + 10 * trial);
+      device.push_request(k == 3 ? D2H_RDSHARED : D2H_RDOWN, held[k]);
+    end
+    `TB_WAIT(device.idle(), 2000, "four reads of one set")
+    wait_idle(2000);
+    first = line_at(set, 73 + 10 * trial);
+    fifth = line_at(set, 74 + 10 * trial);
+    foreach (ahead[k])
+      ahead[k] = line_at((set + 4 * (k + 1)) % 1024, 75 + 10 * trial);
+    foreach (misses[k])
+      misses[k] = line_at((set + 4 * (k + 20)) % 1024, 76 + 10 * trial);
+    what = $sformatf("RdShared of line %h (set %0d, full) granted I with its data %0d edges after its completion, completed one edge after RdShared of %0d lines of other rows of its bank, SnpData misses of other rows of the bank sampled every edge, RdShared of line %h sampled %0d edges after the later of its GO and data",
+                     first, set, data_lag, GRANT_STREAM_AHEAD, fifth, GRANT_STREAM_LAG);
+
+    // the reads held at the fabric, the misses, then the completions one an edge
+    fabric.invalid_grant_line[first] = 1;
+    fabric.hold_all = 1;
+    foreach (ahead[k])
+      device.push_request(D2H_RDSHARED, ahead[k]);
+    device.push_request(D2H_RDSHARED, first);
+    `TB_WAIT(fabric.reads_open() == GRANT_STREAM_AHEAD + 1, 400, {what, ": the reads at the fabric"})
+    foreach (held[k])
+      back_snoop_watch[held[k]] = 1;
+    @(negedge clk);
+    foreach (misses[k])
+      fabric.send_snoop(FAB_SNPDATA, misses[k], phase + k);
+    foreach (ahead[k]) begin
+      @(negedge clk);
+      fabric.release_line(ahead[k]);
+    end
+    @(negedge clk);
+    fabric.data_lag = data_lag;
+    fabric.release_all();
+    @(negedge clk);
+    fabric.data_lag = 0;
+
+    // Y at the bound after the later of X's GO and data
+    xid = -1;
+    for (int waited = 0; waited < 400; waited++) begin
+      @(negedge clk);
+      xid = refm.find_request(first);
+      if (xid >= 0 && refm.reqs[xid].go_seen && refm.reqs[xid].data_seen)
+        break;
+    end
+    if (xid < 0 || !refm.reqs[xid].go_seen || !refm.reqs[xid].data_seen) begin
+      fail("grant_update", {what, ": no GO or no data for the first read"});
+    end else begin
+      later = refm.reqs[xid].t_go > refm.reqs[xid].t_data ? refm.reqs[xid].t_go : refm.reqs[xid].t_data;
+      lead  = later + GRANT_STREAM_LAG - now - 1;
+      device.push_request(D2H_RDSHARED, fifth, lead < 0 ? 0 : lead);
+    end
+    `TB_WAIT(fabric.idle() && device.idle(), 2000, what)
+    wait_idle(2000);
+    fabric.invalid_grant_line.delete(first);
+    back_snoop_watch.delete();
+    if (xid < 0 || !refm.reqs[xid].go_seen || !refm.reqs[xid].data_seen) begin
+      back_snoop_edge.delete();
+      return;
+    end
+
+    rid      = refm.find_request(fifth);
+    last_sid = refm.find_host_snoop(misses[GRANT_STREAM_SNOOPS - 1]);
+    if (rid < 0 || last_sid < 0) begin
+      fail("bench", {what, ": second read or last miss not seen"});
+      back_snoop_edge.delete();
+      return;
+    end
+    if (refm.reqs[rid].t_arrive != later + GRANT_STREAM_LAG)
+      note("grant_update", $sformatf("%s: second read sampled at edge %0d, GO at edge %0d, data at edge %0d", what,
+                                     refm.reqs[rid].t_arrive, refm.reqs[xid].t_go, refm.reqs[xid].t_data));
+    if (refm.snps[last_sid].t_arrive < refm.reqs[rid].t_arrive + 8)
+      fail("bench", $sformatf("%s: the last miss was sampled at edge %0d, before the second read's allocation, so the stream tests nothing",
+                              what, refm.snps[last_sid].t_arrive));
+
+    // Y takes X's way with no back-snoop
+    seen = "";
+    foreach (held[k])
+      if (back_snoop_edge.exists(held[k]) && back_snoop_edge[held[k]] >= refm.reqs[rid].t_arrive)
+        seen = {seen, $sformatf(" %h at edge %0d", held[k], back_snoop_edge[held[k]])};
+    back_snoop_edge.delete();
+    if (refm.reqs[rid].has_victim || seen != "")
+      grant_victims++;
+    if (refm.reqs[rid].has_victim || seen != "")
+      fail("grant_update", $sformatf("%s: first completion at edge %0d, first miss at edge %0d, first read completed at edge %0d, GO at edge %0d, data at edge %0d; the second read sampled at edge %0d took a victim, back-snoop h2d_req of%s; expected the way that the first read left I, with no back-snoop: the way takes I once GO and data are sent, ahead of an allocation sampled two cycles later with one more for each grant waiting with it and one for a tracker step, a refused grant is offered again in every cycle and goes ahead of a waiting allocation, and a miss takes an invalid way first (interface document, sections 5.2, 5.3 and 6.1)",
+                                     what, refm.reqs[refm.find_request(ahead[0])].t_cmp,
+                                     refm.snps[refm.find_host_snoop(misses[0])].t_arrive, refm.reqs[xid].t_cmp,
+                                     refm.reqs[xid].t_go, refm.reqs[xid].t_data, refm.reqs[rid].t_arrive,
+                                     seen == "" ? " none" : seen));
   endtask
 
   // ================================================================ test selection
