@@ -1788,10 +1788,12 @@ the other two change nothing at the ports. The survivors are listed below.
    * - 21
      - The hold of ``grant_held`` removed, so a parked filter grant is
        offered once more and then dropped
-     - Caught by ``test=snoop_hit``. The dropped grant is served again from
-       the tracker, and the snoop held in the read's entry leaves 19 cycles
-       after the read's data, with two snoops of its bank in between, where
-       section 14.1 of the interface document allows 17.
+     - Caught by ``test=victim_full``. A read's grant that its bank refused
+       while snoop lookups fill the bank is dropped after one retry, so a
+       read of the same set sampled 5 cycles after the first read's GO and
+       data still finds the way in R and takes a victim (interface document,
+       sections 5.2 and 5.3). The catch rests on a window of a few cycles,
+       and 6 of the 12 stream trials see it.
    * - 103
      - ``access`` inverted as the load condition of ``regs_rdata``
      - Caught by ``test=regs``. A CREDITS read returns the count of a
@@ -1801,7 +1803,8 @@ the other two change nothing at the ports. The survivors are listed below.
      - ``host_write_onehot[j]`` held at 0 where a host snoop taking snoop
        tracker entry j clears ``update_pend[j]`` (99, j = 17) or
        ``response_pend[j]`` (107, j = 6). The draw on the RTL of d560803
-       numbers the second 108.
+       numbers the second 108, and the draw on the RTL of issue 30 numbers
+       them 100 and 109.
      - Equivalent at the ports, as argued below.
 
 The counts of the check are given below, before and after the added checks,

@@ -104,3 +104,40 @@ and a stage name of the old three-stage flow stops with an error. OpenROAD's
 stand-alone checker (``drt::check_drc``) found 2 M2 corner-spacing markers in
 gcd's final route where the router counted 0. That difference was not
 followed up.
+
+The tree stage's repair took 1,425 s and left -37.9 ps at SS (into
+``request_snoop_conflict_reg``), and its hold pass left -17.2 ps (SS) and
+-22.0 ps (FF) on 14 inserted buffers. The global route took 2,877 s, with
+the sign-off function check running beside it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Global route
+     - r37 (d560803)
+     - r38a (d560803)
+     - r38
+   * - Overflowed edges, before and after repair
+     - 2, 0
+     - 4, 0
+     - 6, 0
+   * - Setup at SS after repair (ps)
+     - -50.6
+     - -56.5
+     - -62.6 (TNS -2.2 ns)
+   * - Hold at SS and FF after repair (ps)
+     - 15.5, 4.4
+     - 14.3, 9.2
+     - 3.7, 3.0
+   * - Cell area (um2)
+     - 20,946
+     - 20,944
+     - 20,834
+
+The worst path at global route runs again from ``fab_cmp_valid`` into
+``u_tracker.read_select[35]`` (-62.6 ps), whose completion valid now drives
+only the last select but still fans out to 48 rows within the 556 ps that the
+input budget leaves. The detailed route's full stage started at about 20:33
+UTC on 14 threads.
+

@@ -104,14 +104,17 @@ Open, each with its figure in `signoff/pending`:
   the fabric waiting; `test=snoop_hit` now checks the frozen behaviour.
 - The repaired RTL of the integration branch of issue 30 has passed the
   bench's twelve runs, which hold the eight directed tests of issues 25 and
-  30, and the sign-off function check (lock not applicable in a worktree;
-  design, bench, coverage and mutants passed, 717 s). The three new directed
+  30, and the sign-off function check in a worktree (lock not applicable
+  there; design, bench, coverage and mutants passed). The three new directed
   tests failed on the RTL before the repairs. Mutant 21 (the hold of a
-  parked filter grant removed) now survives, as the RTL engineer expected,
-  because a dropped grant is served again within a few cycles; the
-  `test=snoop_hit` check that caught it no longer does. Both protocol models
-  pass (`make model`). Its layout, sign-off, trace comparison, four-state
-  check and scan shift are for run r38.
+  parked filter grant removed) survived the first check, because a dropped
+  grant is now served again within a few cycles. `test=victim_full` now
+  catches it with a read grant refused at a bank full of snoop lookups, in 6
+  of 12 trials and within a window of a few cycles. The mutant check then
+  caught 30 of 30 and 18 of 20, the survivors being the equivalent pair
+  argued in the plan. Both protocol models pass (`make model`). Layout,
+  sign-off, trace comparison, four-state check and scan shift are for run
+  r38.
 - `scan_en` is timed in shift from d560803 on; whether it meets its budget
   of 30% of the shift period is not yet known (r38).
 - Found while repairing, not mended: `filter_update` reproduces the late
