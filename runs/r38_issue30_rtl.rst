@@ -139,5 +139,9 @@ The worst path at global route runs again from ``fab_cmp_valid`` into
 ``u_tracker.read_select[35]`` (-62.6 ps), whose completion valid now drives
 only the last select but still fans out to 48 rows within the 556 ps that the
 input budget leaves. The detailed route's full stage started at about 20:33
-UTC on 14 threads.
+UTC on 14 threads. Its pass 0 was half done after 28 minutes (32.4 GB in
+use), against about 40 minutes for the same point in r37, so the two full
+passes take about 2 to 2.5 hours here. The stage had not ended when this
+record was last written, and the session's end may stop it. Each finished
+pass leaves its snapshot in ``5_2_1_full_snapshots`` of the build folder.
 
