@@ -87,21 +87,24 @@ ci: ## continuous integration: sign-off function checks, flow through placement,
 	@python3 scripts/ci_report.py $(CI_DIR) $(CI_STEPS) --misses $(CI_MISSES)
 
 # A listed miss passes CI only while its step fails with exactly the listed
-# items. Each case below is a floorplan check log that must fail the report.
-CI_SELFTEST_DIR := $(BUILD)/ci_selftest
+# items. Each case below is a floorplan check log that the report judges
+# against the selftest's own list of one miss: the listed case passes, every
+# other must fail the report.
+CI_SELFTEST_DIR    := $(BUILD)/ci_selftest
+CI_SELFTEST_MISSES := tests/cases/ci_misses_case.tsv
 LISTED_ITEM     := check_floorplan: FAIL outline: utilization 50.80% outside 52 +- 1%
 
 define ci_report_case
 	@rm -rf $(CI_SELFTEST_DIR)/$(1); mkdir -p $(CI_SELFTEST_DIR)/$(1)
 	@echo $(2) > $(CI_SELFTEST_DIR)/$(1)/floorplan-check.status
 	@printf '%s\n' $(3) > $(CI_SELFTEST_DIR)/$(1)/floorplan-check.log
-	@if python3 scripts/ci_report.py $(CI_SELFTEST_DIR)/$(1) floorplan-check --misses $(CI_MISSES) \
+	@if python3 scripts/ci_report.py $(CI_SELFTEST_DIR)/$(1) floorplan-check --misses $(CI_SELFTEST_MISSES) \
 	    > $(CI_SELFTEST_DIR)/$(1).log 2>&1; [ $$? -eq $(4) ]; then \
 	  echo "ci-report-selftest: $(1) gave exit $(4) as it should"; \
 	else cat $(CI_SELFTEST_DIR)/$(1).log; echo "ci-report-selftest: $(1) did not give exit $(4)"; exit 1; fi
 endef
 
-ci-report-selftest: $(CI_MISSES) scripts/ci_report.py  ## the CI report fails a listed step that fails otherwise than listed
+ci-report-selftest: $(CI_SELFTEST_MISSES) scripts/ci_report.py  ## the CI report fails a listed step that fails otherwise than listed
 	$(call ci_report_case,listed,fail,"$(LISTED_ITEM)" "check_floorplan: FAIL$(,) 10 checks passed$(,) 1 failed",0)
 	$(call ci_report_case,extra_item,fail,"$(LISTED_ITEM)" "check_floorplan: FAIL outline: aspect ratio 1.600" \
 	  "check_floorplan: FAIL$(,) 10 checks passed$(,) 2 failed",1)

@@ -1592,12 +1592,11 @@ and 1.51. Clock tree and hold buffers come on top of this area and are not
 part of the outline.
 
 The one-round synthesis of run r22 took about 8,600 cells out after the
-outline was fixed. The padded placement uses 50.60% of the core (CI run at
-6a618a9), against 50.20% in r27 and 50.8% in r24, and the floorplan check,
-which holds it to 52 +- 1%, fails. The core is left as frozen for now,
-because narrowing it by about 5 um to restore 52% would take tracks from a
-design whose route is short of them. The miss is listed in
-``signoff/pending``.
+outline was fixed, and the padded placement then used 50.2% to 50.8% of the
+core (runs r24 to r36), under the band of 52 +- 1% that the floorplan check
+holds. The repaired RTL of issue 30 brought cells back: run r38 (76,306
+cells after synthesis) placed at 51.25%, and the floorplan check passes on
+it. The core stays as frozen.
 
 17. Verification plan
 ---------------------

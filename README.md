@@ -54,7 +54,7 @@ described in [runs/](runs/index.rst).
 | Clock slew, port skew | 60 ps at TT; sign-off port skew 55.6 ps | clock slew 58.3 ps; port skew 44.3 ps at SS (pass) | r36 |
 | Static IR drop | at most 3% each rail | 2.396% (VDD), 2.211% (VSS) | r36 |
 | RTL comparison | final netlist equals the RTL | pass | r36 |
-| Outline | 1.5:1, fixed at freeze (38,300 to 39,100 um2, aspect 1.49 to 1.51) | 240.894 x 160.596 um (38,687 um2, 1.50); 50.6% of the core used at placement against 52 +- 1% | r36 |
+| Outline | 1.5:1, fixed at freeze (38,300 to 39,100 um2, aspect 1.49 to 1.51) | 240.894 x 160.596 um (38,687 um2, 1.50); 51.25% of the core used at placement, within 52 +- 1% (r38; r36: 50.6%) | r38, r36 |
 | Size | planned about 50,000 placed cells; sign-off ceiling 100,000 | 73,937 synthesized; r34 placed 90,009 before the tree | r36, r34 |
 | Power | reported | 76.85 mW on the workload at TT | r36 |
 | Throughput | 98% of depth over 128 cycles | 375 lines per 1,000 cycles (100%) | r36 |
@@ -72,7 +72,7 @@ Closed: specification, interface, design review and integration notes; the
 protocol model check; RTL, reference model and a self-checking bench with
 full line and branch coverage; the filter rebanked onto 256x64 macros with
 the trace comparison and the shape check; synthesis that keeps every RTL
-register; the fixed outline; scan with the project's scan shift, four-state
+register; the fixed outline and its utilization (51.25% in r38); scan with the project's scan shift, four-state
 and SLVT checks; hand-off views; global-route overflow; static IR drop; the
 sign-off clocks check (clock slew and port skew, r36); hold in func mode;
 clock skew within 80 ps at SS and FF (r36).
@@ -99,7 +99,6 @@ Open, each with its figure in `signoff/pending`:
   r38a). The detailed route runs as two saved stages (full passes, then
   repair passes), so that a stopped `make signoff` resumes at the second,
   but a replaced machine loses the build folder and the stages with it.
-- Utilization 50.6% of the fixed core against 52% (a listed miss in CI).
 - Review finding 17 stays open: a faulty device's bogus RspIFwdM data leaves
   the fabric waiting; `test=snoop_hit` now checks the frozen behaviour.
 - The repaired RTL of the integration branch of issue 30 has passed the
@@ -145,13 +144,11 @@ the early sign-off check of the placed database, the SDC, shape, floorplan
 and bump feed-point checks and their selftests, and ends with a line `N
 passed, N listed misses, N failed`. A step listed in `tests/ci_misses.tsv`
 counts as a listed miss only while it fails with exactly its listed item.
-A clean-clone `.ci/run` of a50652e with an empty HOME took 25 minutes and
-ended with 14 steps passed, 0 failed, and the floorplan check (utilization
-50.45%) as its one listed miss. Its sign-off function check passed the
-bench, coverage and mutants (the two equivalent survivors of the plan's
-section 17.3), but noted that the twelve runs took 49 s against the 40 s
-that design.json gives them, which slows the netlist simulation and the
-mutants.
+No step is listed at present. The CI of 4750086 (the repaired RTL of
+issue 30) failed only because its floorplan check, then listed as a miss at
+50.45%, passed; run r38's placement of the same RTL uses 51.25% of the core,
+within 52 +- 1%. The list was emptied at the next commit, and the report's
+selftest keeps a listed case of its own (`tests/cases/ci_misses_case.tsv`).
 
 `make signoff` builds every stage to GDS and the views from a clean
 checkout, including the routed ECO, runs the project's scan shift,
