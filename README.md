@@ -72,10 +72,11 @@ Closed: specification, interface, design review and integration notes; the
 protocol model check; RTL, reference model and a self-checking bench with
 full line and branch coverage; the filter rebanked onto 256x64 macros with
 the trace comparison and the shape check; synthesis that keeps every RTL
-register; the fixed outline and its utilization (51.25% in r38); scan with the project's scan shift, four-state
-and SLVT checks; hand-off views; global-route overflow; static IR drop; the
-sign-off clocks check (clock slew and port skew, r36); hold in func mode;
-clock skew within 80 ps at SS and FF (r36).
+register; the fixed outline and its utilization (51.25% in r38); scan with
+the project's scan shift, four-state and SLVT checks; hand-off views;
+global-route overflow; static IR drop; the sign-off clocks check (clock slew
+and port skew, r36); hold in func mode; clock skew within 80 ps at SS and FF
+(r36).
 
 Open, each with its figure in `signoff/pending`:
 
