@@ -4525,6 +4525,258 @@ module cxlha_tb;
                                      seen == "" ? " none" : seen));
   endtask
 
+  // ================================================================ run: completion_stream
+  // Reads of new lines held at the fabric, then completed one an edge with
+  // their data, so that a GO leaves from a completion in every cycle while
+  // the stream lasts. A request whose GO the tracker serves, an eviction of
+  // a line held exclusive or an unsupported opcode, is sampled lead edges
+  // after the first completion. Its h2d_rsp may lose the port once to a GO
+  // from a completion, and the completion gives way when that GO is next
+  // served, so the h2d_rsp must leave within the bound of its request while
+  // the completions go on. The bound is four uncontended latencies and ends
+  // well before the stream.
+  localparam int COMPLETION_SETS      = 200;
+  localparam int COMPLETION_READS     = TRACKER_DEPTH - 4;
+  localparam int COMPLETION_BOUND     = 24;
+  localparam int COMPLETION_LEADS [3] = '{0, 2, 4};
+
+  int completion_wait_max;
+  int completion_alone_max;
+
+  task automatic run_completion_stream();
+    logic [4:0] opcodes [4] = '{D2H_CLEANEVICT, D2H_DIRTYEVICT, D2H_CLEANEVICTNODATA, 5'h1E};
+    int         trial;
+    power_up();
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 1;
+    fabric.read_latency    = 5;
+    completion_wait_max    = 0;
+    completion_alone_max   = 0;
+
+    // each request alone
+    foreach (opcodes[o]) begin
+      logic [39:0] line;
+      int          rid;
+      line = line_at(1020 + o, 39);
+      if (opcodes[o] != 5'h1E)
+        request_line(D2H_RDOWN, line);
+      wait_idle(2000);
+      request_line(opcodes[o], line);
+      wait_idle(2000);
+      rid = refm.find_request(line);
+      if (rid >= 0 && refm.reqs[rid].go_seen && refm.reqs[rid].t_go - refm.reqs[rid].t_arrive > completion_alone_max)
+        completion_alone_max = refm.reqs[rid].t_go - refm.reqs[rid].t_arrive;
+    end
+
+    trial = 0;
+    foreach (opcodes[o])
+      foreach (COMPLETION_LEADS[l]) begin
+        completion_stream_trial(trial, opcodes[o], COMPLETION_LEADS[l]);
+        trial++;
+      end
+    $display("NOTE completion_stream: %0d trials, h2d_rsp of the served GO at most %0d cycles after the request, %0d alone (bound %0d)",
+             trial, completion_wait_max, completion_alone_max, COMPLETION_BOUND);
+    device.snoop_delay_max = 40;
+  endtask
+
+  task automatic completion_stream_trial(int trial, logic [4:0] opcode, int lead);
+    logic [39:0] reads [COMPLETION_READS];
+    logic [39:0] line;
+    longint      first_cmp;
+    longint      last_cmp;
+    int          vid;
+    int          completions;
+    string       what;
+
+    line = line_at(1000 + trial, 40);
+    if (opcode != 5'h1E)
+      request_line(D2H_RDOWN, line);
+    if (opcode == D2H_DIRTYEVICT)
+      device.make_dirty(line);
+    wait_idle(2000);
+    foreach (reads[k])
+      reads[k] = line_at(COMPLETION_SETS + COMPLETION_READS * trial + k, 40 + trial);
+    what = $sformatf("%s of line %h sampled %0d edges after the first of %0d RdShared completions one an edge",
+                     d2h_req_name(opcode), line, lead, COMPLETION_READS);
+
+    // the reads held at the fabric, then completed from the request's lead on
+    fabric.hold_all = 1;
+    foreach (reads[k])
+      device.push_request(D2H_RDSHARED, reads[k]);
+    `TB_WAIT(fabric.reads_open() == COMPLETION_READS, 400, {what, ": the reads at the fabric"})
+    wait_cycles(4);
+    @(negedge clk);
+    fabric.release_all();
+    device.push_request(opcode, line, lead);
+    `TB_WAIT(fabric.idle() && device.idle(), 2000, what)
+    wait_idle(2000);
+
+    // the stream's extent and the served GO
+    first_cmp = -1;
+    last_cmp  = -1;
+    foreach (reads[k]) begin
+      int rid;
+      rid = refm.find_request(reads[k]);
+      if (rid < 0 || !refm.reqs[rid].cmp_seen) begin
+        fail("bench", $sformatf("%s: read of %h not completed", what, reads[k]));
+        return;
+      end
+      if (first_cmp < 0 || refm.reqs[rid].t_cmp < first_cmp)
+        first_cmp = refm.reqs[rid].t_cmp;
+      if (refm.reqs[rid].t_cmp > last_cmp)
+        last_cmp = refm.reqs[rid].t_cmp;
+    end
+    vid = refm.find_request(line);
+    if (vid < 0 || refm.reqs[vid].opcode != opcode || !refm.reqs[vid].go_seen) begin
+      fail("completion_stream", {what, ": no h2d_rsp for the request"});
+      return;
+    end
+    completions = 0;
+    foreach (reads[k]) begin
+      int rid;
+      rid = refm.find_request(reads[k]);
+      if (refm.reqs[rid].go_seen && refm.reqs[rid].t_go > refm.reqs[vid].t_arrive &&
+          refm.reqs[rid].t_go < refm.reqs[vid].t_go)
+        completions++;
+    end
+    if (refm.reqs[vid].t_arrive != first_cmp + lead)
+      note("completion_stream", $sformatf("%s: request sampled at edge %s", what,
+                                          signed_text(refm.reqs[vid].t_arrive - first_cmp)));
+    if (last_cmp <= refm.reqs[vid].t_arrive + COMPLETION_BOUND)
+      fail("bench", $sformatf("%s: the last completion was sampled at edge %s, before the bound ran out, so the stream tests nothing",
+                              what, signed_text(last_cmp - first_cmp)));
+    if (refm.reqs[vid].t_go - refm.reqs[vid].t_arrive > completion_wait_max)
+      completion_wait_max = refm.reqs[vid].t_go - refm.reqs[vid].t_arrive;
+    if (refm.reqs[vid].t_go - refm.reqs[vid].t_arrive > COMPLETION_BOUND)
+      fail("completion_stream", $sformatf("%s: request sampled at edge %s, h2d_rsp at edge %s, %0d cycles after the request (at most %0d for a request alone), with %0d GOs from completions sent in between and the last completion sampled at edge %s; expected within %0d cycles: a GO from a completion goes ahead of a served GO once, and gives way when that GO is next served (interface document, section 6.1)",
+                                          what, signed_text(refm.reqs[vid].t_arrive - first_cmp),
+                                          signed_text(refm.reqs[vid].t_go - first_cmp),
+                                          refm.reqs[vid].t_go - refm.reqs[vid].t_arrive, completion_alone_max, completions,
+                                          signed_text(last_cmp - first_cmp), COMPLETION_BOUND));
+  endtask
+
+  // ================================================================ run: response_credit
+  // Line A held exclusive. The block's fab_srsp credits are spent, and the
+  // fabric then returns one credit every gap edges. A SnpData or SnpInv of A
+  // is sampled at edge 0, and SnpData misses of lines in the other three
+  // banks are sampled every gap edges from edge 1, so that each returned
+  // credit can meet a miss answered from the filter. The phase of the
+  // credits is swept across the gap, since only the phase in which a credit
+  // and a miss's filter result meet holds the response back. Once the hit's
+  // response has reached the service pipeline it takes the next credit, so
+  // its fab_srsp must leave within the bound of its device response while
+  // the misses go on. The bound is the hit_stream one.
+  localparam int CREDIT_STREAM_SETS  = 300;
+  localparam int CREDIT_STREAM_EDGES = 120;
+  localparam int CREDIT_STREAM_GAP   = 4;
+  localparam int CREDIT_STREAM_BOUND = 32;
+  localparam int CREDIT_STREAM_DELAY = 6;
+
+  int     srsp_credit_gap   = 0;
+  longint srsp_credit_start = 0;
+
+  // One fab_srsp credit return let through every srsp_credit_gap edges
+  always @(negedge clk)
+    if (srsp_credit_gap > 0)
+      fabric.credit_hold[1] = now < srsp_credit_start || (now - srsp_credit_start) % srsp_credit_gap != 0;
+
+  task automatic run_response_credit();
+    logic [1:0] opcodes [2] = '{FAB_SNPDATA, FAB_SNPINV};
+    int         trial;
+    power_up();
+    fabric.read_latency = 5;
+    stream_wait_max     = 0;
+    trial = 0;
+    foreach (opcodes[o])
+      for (int gap = CREDIT_STREAM_GAP; gap <= CREDIT_STREAM_GAP + 1; gap++)
+        for (int phase = 0; phase < gap; phase++) begin
+          response_credit_trial(trial, opcodes[o], gap, phase);
+          trial++;
+        end
+    $display("NOTE response_credit: %0d trials, fab_srsp of the hit at most %0d cycles after the device's response (bound %0d)",
+             trial, stream_wait_max, CREDIT_STREAM_BOUND);
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 40;
+  endtask
+
+  task automatic response_credit_trial(int trial, logic [1:0] opcode, int gap, int phase);
+    logic [39:0] line;
+    int          set;
+    int          count;
+    int          spent;
+    longint      start;
+    longint      last_miss;
+    int          sid;
+    int          answered;
+    string       what;
+
+    set   = CREDIT_STREAM_SETS + 4 * trial;
+    line  = line_at(set, 32);
+    count = CREDIT_STREAM_EDGES / gap;
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 1;
+    request_line(D2H_RDOWN, line);
+    wait_idle(2000);
+    device.snoop_delay_min = 3;
+    device.snoop_delay_max = 3;
+    what = $sformatf("%s of line %h held exclusive sampled at edge +0, SnpData misses of the other three banks sampled every %0d edges from +1, %0d in all, one fab_srsp credit returned every %0d edges at phase %0d",
+                     fab_snoop_name(opcode), line, gap, count, gap, phase);
+
+    // the block's fab_srsp credits spent on misses, their returns held
+    fabric.credit_hold[1] = 1;
+    spent = refm.outbound_credit(4);
+    for (int k = 0; k < spent; k++)
+      fabric.send_snoop(FAB_SNPCUR, line_at((set + 1 + k % 3 + 4 * (k / 3 + 1)) % 1024, 300 + trial));
+    `TB_WAIT(fabric.idle() && refm.outbound_credit(4) == 0, 400, {what, ": the credits spent"})
+    wait_cycles(4);
+
+    // The credit returns start near the first miss's filter result. Credits
+    // returned earlier would wait unspent, and a response that finds a spare
+    // credit is never held back.
+    @(negedge clk);
+    start             = now + 1;
+    srsp_credit_start = now + CREDIT_STREAM_DELAY + phase;
+    srsp_credit_gap   = gap;
+    fabric.send_snoop(opcode, line);
+    for (int k = 0; k < count; k++)
+      fabric.send_snoop(FAB_SNPDATA, line_at((set + 1 + k % 3 + 4 * (k / 3 + 1)) % 1024, 400 + trial), 1 + k * gap);
+    `TB_WAIT(fabric.snoop_queue.size() == 0, CREDIT_STREAM_EDGES * 4 + 400, {what, ": the stream sent"})
+    @(negedge clk);
+    srsp_credit_gap       = 0;
+    fabric.credit_hold[1] = 0;
+    `TB_WAIT(fabric.idle() && device.idle(), 2000, what)
+    wait_idle(2000);
+
+    sid = refm.find_host_snoop(line);
+    if (sid < 0 || refm.snps[sid].t_arrive < start || !refm.snps[sid].fwd || !refm.snps[sid].rsp_seen ||
+        !refm.snps[sid].srsp_seen) begin
+      fail("response_credit", {what, ": the hit was not sent to the device, answered by it, or answered on fab_srsp"});
+      return;
+    end
+
+    // misses answered while the hit's response waited, and the end of the stream
+    answered  = 0;
+    last_miss = start;
+    foreach (refm.snps[s])
+      if (refm.snps[s].host && refm.snps[s].t_arrive > start && refm.snps[s].addr != line) begin
+        if (refm.snps[s].srsp_seen && refm.snps[s].t_srsp > refm.snps[sid].t_rsp &&
+            refm.snps[s].t_srsp < refm.snps[sid].t_srsp)
+          answered++;
+        if (refm.snps[s].t_arrive > last_miss)
+          last_miss = refm.snps[s].t_arrive;
+      end
+    if (last_miss <= refm.snps[sid].t_rsp + CREDIT_STREAM_BOUND)
+      fail("bench", $sformatf("%s: the last miss was sampled at edge %s, before the bound ran out, so the stream tests nothing",
+                              what, signed_text(last_miss - start)));
+    if (refm.snps[sid].t_srsp - refm.snps[sid].t_rsp > stream_wait_max)
+      stream_wait_max = refm.snps[sid].t_srsp - refm.snps[sid].t_rsp;
+    if (refm.snps[sid].t_srsp - refm.snps[sid].t_rsp > CREDIT_STREAM_BOUND)
+      fail("response_credit", $sformatf("%s: h2d_req at edge %s, device response at edge %s, fab_srsp at edge %s, %0d cycles after the response, with %0d miss answers sent on fab_srsp in between and the last miss sampled at edge %s; expected within %0d cycles: a response that reaches the service pipeline without a fab_srsp credit takes the next credit, and until it leaves no miss is answered from the filter (interface document, section 7.2)",
+                                        what, signed_text(refm.snps[sid].t_fwd - start), signed_text(refm.snps[sid].t_rsp - start),
+                                        signed_text(refm.snps[sid].t_srsp - start), refm.snps[sid].t_srsp - refm.snps[sid].t_rsp,
+                                        answered, signed_text(last_miss - start), CREDIT_STREAM_BOUND));
+  endtask
+
   // ================================================================ test selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -4539,10 +4791,10 @@ module cxlha_tb;
     case (test_name)
       "workload":        run_workload();
       "snoop_miss":      begin run_snoop_miss(); run_request_wait(); end
-      "snoop_hit":       begin run_snoop_hit(); run_snoop_cap(); run_snoop_current(); run_hit_stream(); end
+      "snoop_hit":       begin run_snoop_hit(); run_snoop_cap(); run_snoop_current(); run_hit_stream(); run_response_credit(); end
       "conflict":        run_conflict();
       "victim_full":     begin run_victim_full(); run_filter_update(); run_eviction_stream(); run_grant_update(); end
-      "ordering":        run_ordering();
+      "ordering":        begin run_ordering(); run_completion_stream(); end
       "reset_clk":       run_reset_clk();
       "reset_hclk":      begin run_reset_hclk(); run_ahb_reset_edges(); end
       "regs":            run_regs();
