@@ -121,13 +121,22 @@ Open, each with its figure in `signoff/pending`:
   snoop update only through its snoop storm, not on the schedule that issue
   gave. A write-back's address read still loses the tracker's read stage to
   any completion, grant or turn in the same cycle (14 to 15 cycles after the
-  GO under a completion stream in a scratch stimulus, never held back there).
-  After 800 back-to-back reads the grants back up, and three entries still
-  waited for theirs about 75 cycles after the last port transfer. The two
-  turns added last (a served GO that lost `h2d_rsp` to a completion's GO, and
-  a snoop response that found no `fab_srsp` credit) have no directed test;
-  scratch stimuli showed waits of up to 474 and 895 cycles before them and
-  18 to 69 and 5 to 21 cycles after.
+  GO under a completion stream in a scratch stimulus, never held back
+  there). After 800 back-to-back reads the grants back up, and three entries
+  still waited for theirs about 75 cycles after the last port transfer. The
+  two turns added last now have directed tests (commit 4e3616c):
+  `completion_stream` in `test=ordering` holds a served GO to 24 cycles from
+  its request while a GO leaves from a completion every cycle (11 to 15
+  cycles measured, 6 alone), and `response_credit` in `test=snoop_hit` holds
+  a hit's `fab_srsp` to 32 cycles from its device response while misses take
+  the returned credits (5 to 19 cycles). With the turn switched off in a
+  scratch copy of the RTL, the first failed 12 of 12 trials (42 to 48
+  cycles) and the second 4 of 18 (109 to 110 cycles): the second catches
+  only where a returned credit and a miss's filter result meet in one cycle,
+  at credit gaps of 4 and 5, and its bounds, like the first's, are measured
+  latencies rather than figures of the interface document. The twelve runs
+  passed with both tests in an unoptimized build; the sign-off function
+  check (optimized bench, coverage, mutants) has not yet been run on them.
 
 ## Building and testing
 
