@@ -4296,7 +4296,22 @@ module cxlha_tb;
   localparam int GRANT_STREAM_PHASES = 4;
   localparam int GRANT_STREAM_LAG    = GRANT_LAG_MIN + GRANT_STREAM_AHEAD + 1;
 
+  // Grants in pairs. Two full sets of one bank, in adjacent rows, take
+  // RdShared reads of new lines X0 and X1, which take victims. X0 and X1
+  // complete one edge apart, granted I, or X1 with fab_cmp_error, with data
+  // lags that put the later of their GO and data gap edges apart, while
+  // SnpData misses of other rows of the bank are sampled every edge. One
+  // grant then meets the row write that follows the other and the lookups,
+  // so it is refused and offered again. A RdShared of a sixth line of each
+  // set, sampled at the bound with one more cycle for the other grant, or
+  // late edges after it, must take the way left I and send no back-snoop.
+  localparam int GRANT_PAIR_SNOOPS   = 40;
+  localparam int GRANT_PAIR_LAG      = GRANT_LAG_MIN + 1 + 1;
+  localparam int GRANT_PAIR_GAPS [6] = '{-1, 1, 3, 3, 4, 4};
+  localparam int GRANT_PAIR_LATE [6] = '{0, 0, 1, 2, 0, 2};
+
   int grant_victims;
+  int grant_reads;
 
   bit     back_snoop_watch [logic [39:0]];
   longint back_snoop_edge  [logic [39:0]];
@@ -4312,6 +4327,7 @@ module cxlha_tb;
     device.snoop_delay_max = 1;
     fabric.read_latency    = 5;
     grant_victims          = 0;
+    grant_reads            = 0;
     trial = 0;
     for (int error = 0; error < 2; error++)
       for (int lag = GRANT_LAG_MIN; lag <= GRANT_LAG_MAX; lag++) begin
@@ -4323,7 +4339,14 @@ module cxlha_tb;
         grant_stream_trial(trial, (data_lag - 3) * 2 + phase, phase, data_lag);
         trial++;
       end
-    $display("NOTE grant_update: %0d of %0d second reads took a victim", grant_victims, trial);
+    for (int bank = 0; bank < 4; bank++)
+      foreach (GRANT_PAIR_GAPS[g]) begin
+        grant_pair_trial(bank * 6 + g, bank, GRANT_PAIR_GAPS[g], GRANT_PAIR_LATE[g], (bank + g) % 2 == 1 ? 6 : 3,
+                         g % 2 == 1, (bank + g) % 4);
+        trial++;
+      end
+    $display("NOTE grant_update: %0d of %0d reads sampled after a grant of their set took a victim", grant_victims,
+             grant_reads);
     device.snoop_delay_max = 40;
   endtask
 
@@ -4409,6 +4432,7 @@ module cxlha_tb;
     if (refm.reqs[rid].t_arrive != later + lag)
       note("grant_update", $sformatf("%s: second read sampled at edge %0d, GO at edge %0d, data at edge %0d", what,
                                      refm.reqs[rid].t_arrive, refm.reqs[xid].t_go, refm.reqs[xid].t_data));
+    grant_reads++;
     if (refm.reqs[rid].has_victim)
       grant_victims++;
     if (refm.reqs[rid].has_victim)
@@ -4515,6 +4539,7 @@ module cxlha_tb;
       if (back_snoop_edge.exists(held[k]) && back_snoop_edge[held[k]] >= refm.reqs[rid].t_arrive)
         seen = {seen, $sformatf(" %h at edge %0d", held[k], back_snoop_edge[held[k]])};
     back_snoop_edge.delete();
+    grant_reads++;
     if (refm.reqs[rid].has_victim || seen != "")
       grant_victims++;
     if (refm.reqs[rid].has_victim || seen != "")
@@ -4523,6 +4548,146 @@ module cxlha_tb;
                                      refm.snps[refm.find_host_snoop(misses[0])].t_arrive, refm.reqs[xid].t_cmp,
                                      refm.reqs[xid].t_go, refm.reqs[xid].t_data, refm.reqs[rid].t_arrive,
                                      seen == "" ? " none" : seen));
+  endtask
+
+  task automatic grant_pair_trial(int pair, int bank, int gap, int late, int data_lag, bit error, int phase);
+    logic [39:0] held [2][4];
+    logic [39:0] first [2];
+    logic [39:0] sixth [2];
+    logic [39:0] misses [GRANT_PAIR_SNOOPS];
+    int          lags [2];
+    int          sets [2];
+    int          xid [2];
+    bit          sampled [2];
+    int          last_sid;
+    longint      later [2];
+    longint      lead;
+    longint      last_read;
+    string       what;
+
+    foreach (sets[i]) begin
+      sets[i] = (2 * pair + i) * 4 + bank;
+      foreach (held[i][k]) begin
+        held[i][k] = line_at(sets[i], 200 + k);
+        device.push_request(k == 3 ? D2H_RDSHARED : D2H_RDOWN, held[i][k]);
+      end
+      first[i] = line_at(sets[i], 204);
+      sixth[i] = line_at(sets[i], 205);
+    end
+    `TB_WAIT(device.idle(), 2000, "eight reads of two sets")
+    wait_idle(2000);
+    foreach (misses[k])
+      misses[k] = line_at((64 + k) * 4 + bank, 300 + pair);
+    lags[0] = data_lag;
+    lags[1] = data_lag + gap - 1;
+    what = $sformatf("RdShared of lines %h and %h (sets %0d and %0d, full, bank %0d) %s, completed one edge apart with data lags %0d and %0d, SnpData misses of other rows of the bank sampled every edge, RdShared of lines %h and %h sampled %0d edges after the later of GO and data of the read of their set, %0d after the bound",
+                     first[0], first[1], sets[0], sets[1], bank,
+                     text_if(error, "granted I and completed with fab_cmp_error", "granted I"), lags[0], lags[1],
+                     sixth[0], sixth[1], GRANT_PAIR_LAG + late, late);
+
+    // X0 and X1 held at the fabric, the misses, then X0 and X1 one an edge
+    fabric.invalid_grant_line[first[0]] = 1;
+    if (error)
+      fabric.error_line[first[1]] = 1;
+    else
+      fabric.invalid_grant_line[first[1]] = 1;
+    fabric.hold_all = 1;
+    foreach (first[i])
+      device.push_request(D2H_RDSHARED, first[i]);
+    `TB_WAIT(fabric.reads_open() == 2, 400, {what, ": the reads at the fabric"})
+    wait_cycles(fabric.read_latency);
+    fabric.hold_all = 0;
+    foreach (sixth[i]) begin
+      fabric.hold_line[sixth[i]] = 1;
+      foreach (held[i][k])
+        back_snoop_watch[held[i][k]] = 1;
+    end
+    @(negedge clk);
+    foreach (misses[k])
+      fabric.send_snoop(FAB_SNPDATA, misses[k], phase + k);
+    foreach (first[i]) begin
+      @(negedge clk);
+      fabric.data_lag = lags[i];
+      fabric.release_line(first[i]);
+    end
+    @(negedge clk);
+    fabric.data_lag = 0;
+
+    // sixth lines at the bound
+    sampled = '{0, 0};
+    for (int waited = 0; waited < 400 && !(sampled[0] && sampled[1]); waited++) begin
+      @(negedge clk);
+      foreach (first[i]) begin
+        xid[i] = refm.find_request(first[i]);
+        if (!sampled[i] && xid[i] >= 0 && refm.reqs[xid[i]].go_seen && refm.reqs[xid[i]].data_seen) begin
+          later[i] = refm.reqs[xid[i]].t_go > refm.reqs[xid[i]].t_data ? refm.reqs[xid[i]].t_go
+                                                                       : refm.reqs[xid[i]].t_data;
+          lead = later[i] + GRANT_PAIR_LAG + late - now - 1;
+          device.push_request(D2H_RDSHARED, sixth[i], lead < 0 ? 0 : lead);
+          sampled[i] = 1;
+        end
+      end
+    end
+    if (!(sampled[0] && sampled[1]))
+      fail("grant_update", {what, ": no GO or no data for one of the first reads"});
+    `TB_WAIT(device.queued() == 0 && fabric.read_received(sixth[0]) && fabric.read_received(sixth[1]), 400,
+             {what, ": the sixth lines at the fabric"})
+    foreach (sixth[i])
+      fabric.release_line(sixth[i]);
+    `TB_WAIT(fabric.idle() && device.idle(), 2000, what)
+    wait_idle(2000);
+    fabric.invalid_grant_line.delete(first[0]);
+    fabric.invalid_grant_line.delete(first[1]);
+    fabric.error_line.delete(first[1]);
+    back_snoop_watch.delete();
+    if (!(sampled[0] && sampled[1])) begin
+      back_snoop_edge.delete();
+      return;
+    end
+
+    // the misses cover both allocations
+    last_read = 0;
+    foreach (sixth[i]) begin
+      int rid;
+      rid = refm.find_request(sixth[i]);
+      if (rid < 0) begin
+        fail("bench", {what, ": a sixth line's read not seen"});
+        back_snoop_edge.delete();
+        return;
+      end
+      if (refm.reqs[rid].t_arrive > last_read)
+        last_read = refm.reqs[rid].t_arrive;
+      if (refm.reqs[rid].t_arrive != later[i] + GRANT_PAIR_LAG + late)
+        note("grant_update", $sformatf("%s: read of %h sampled at edge %0d, GO at edge %0d, data at edge %0d", what,
+                                       sixth[i], refm.reqs[rid].t_arrive, refm.reqs[xid[i]].t_go,
+                                       refm.reqs[xid[i]].t_data));
+    end
+    if (later[1] - later[0] != gap)
+      note("grant_update", $sformatf("%s: the later of GO and data %0d edges apart", what, later[1] - later[0]));
+    last_sid = refm.find_host_snoop(misses[GRANT_PAIR_SNOOPS - 1]);
+    if (last_sid < 0 || refm.snps[last_sid].t_arrive < last_read + 8)
+      fail("bench", {what, ": the misses ended before the allocations of the sixth lines, so the pair tests nothing"});
+
+    // each sixth line takes the way of its set's first read with no back-snoop
+    foreach (sixth[i]) begin
+      int    rid;
+      string seen;
+      rid  = refm.find_request(sixth[i]);
+      seen = "";
+      foreach (held[i][k])
+        if (back_snoop_edge.exists(held[i][k]) && back_snoop_edge[held[i][k]] >= refm.reqs[rid].t_arrive)
+          seen = {seen, $sformatf(" %h at edge %0d", held[i][k], back_snoop_edge[held[i][k]])};
+      grant_reads++;
+      if (refm.reqs[rid].has_victim || seen != "") begin
+        grant_victims++;
+        fail("grant_update", $sformatf("%s: first miss at edge %0d, read of %h completed at edge %0d, GO at edge %0d, data at edge %0d, the other first read's later of GO and data at edge %0d; the read of %h sampled at edge %0d took a victim, back-snoop h2d_req of%s; expected the way that the first read left I, with no back-snoop: the way takes I once GO and data are sent, ahead of an allocation sampled two cycles or more later with one more for the other grant waiting and one for a tracker step, a refused grant is offered again in every cycle, and a miss takes an invalid way first (interface document, sections 5.2, 5.3 and 6.1)",
+                                       what, refm.snps[refm.find_host_snoop(misses[0])].t_arrive, first[i],
+                                       refm.reqs[xid[i]].t_cmp, refm.reqs[xid[i]].t_go,
+                                       refm.reqs[xid[i]].t_data, later[1 - i], sixth[i], refm.reqs[rid].t_arrive,
+                                       seen == "" ? " none" : seen));
+      end
+    end
+    back_snoop_edge.delete();
   endtask
 
   // ================================================================ run: completion_stream
