@@ -1791,8 +1791,11 @@ the other two change nothing at the ports. The survivors are listed below.
        while snoop lookups fill the bank is dropped after one retry, so a
        read of the same set sampled 5 cycles after the first read's GO and
        data still finds the way in R and takes a victim (interface document,
-       sections 5.2 and 5.3). The catch rests on a window of a few cycles,
-       and 6 of the 12 stream trials see it.
+       sections 5.2 and 5.3). The 24 grant pair trials see it in every
+       trial (two grants of one bank, all four banks, several data lags and
+       gaps), and 6 of the 12 stream trials. Each pair trial samples its
+       check read at one point, at the bound or up to two cycles after it,
+       and a single grant is not caught.
    * - 103
      - ``access`` inverted as the load condition of ``regs_rdata``
      - Caught by ``test=regs``. A CREDITS read returns the count of a

@@ -4310,6 +4310,16 @@ module cxlha_tb;
   localparam int GRANT_PAIR_GAPS [6] = '{-1, 1, 3, 3, 4, 4};
   localparam int GRANT_PAIR_LATE [6] = '{0, 0, 1, 2, 0, 2};
 
+  // Grants in a train. Six full sets of one bank take RdShared reads of new
+  // lines, which take victims and complete one an edge, granted I, with one
+  // data lag, while SnpData misses of other rows of the bank are sampled
+  // every edge. A RdShared of a sixth line of each set, sampled at the bound
+  // with one more cycle for each of the five other grants, must take the way
+  // left I and send no back-snoop.
+  localparam int GRANT_TRAIN_READS  = 6;
+  localparam int GRANT_TRAIN_SNOOPS = 60;
+  localparam int GRANT_TRAIN_LAG    = GRANT_LAG_MIN + GRANT_TRAIN_READS - 1 + 1;
+
   int grant_victims;
   int grant_reads;
 
@@ -4690,6 +4700,153 @@ module cxlha_tb;
     back_snoop_edge.delete();
   endtask
 
+  // A run of its own outside the twelve: the RTL misses this bound today
+  // (listed in the README), and the run stays in to show it.
+  task automatic run_grant_train();
+    power_up();
+    fabric.read_latency    = 5;
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 1;
+    grant_victims          = 0;
+    grant_reads            = 0;
+    for (int bank = 0; bank < 4; bank++)
+      grant_train_trial(bank, bank, 1 + bank);
+    $display("NOTE grant_train: %0d of %0d reads sampled after a grant of their set took a victim", grant_victims,
+             grant_reads);
+    device.snoop_delay_max = 40;
+  endtask
+
+  task automatic grant_train_trial(int train, int bank, int data_lag);
+    logic [39:0] held [GRANT_TRAIN_READS][4];
+    logic [39:0] first [GRANT_TRAIN_READS];
+    logic [39:0] sixth [GRANT_TRAIN_READS];
+    logic [39:0] misses [GRANT_TRAIN_SNOOPS];
+    int          sets [GRANT_TRAIN_READS];
+    int          xid [GRANT_TRAIN_READS];
+    bit          sampled [GRANT_TRAIN_READS];
+    longint      later [GRANT_TRAIN_READS];
+    int          left;
+    int          last_sid;
+    longint      lead;
+    longint      last_read;
+    string       what;
+
+    foreach (sets[i]) begin
+      sets[i] = (100 + GRANT_TRAIN_READS * train + i) * 4 + bank;
+      foreach (held[i][k]) begin
+        held[i][k] = line_at(sets[i], 200 + k);
+        device.push_request(k == 3 ? D2H_RDSHARED : D2H_RDOWN, held[i][k]);
+      end
+      first[i] = line_at(sets[i], 204);
+      sixth[i] = line_at(sets[i], 205);
+    end
+    `TB_WAIT(device.idle(), 4000, "reads of six sets")
+    wait_idle(2000);
+    foreach (misses[k])
+      misses[k] = line_at((64 + k) * 4 + bank, 400 + train);
+    what = $sformatf("RdShared of %0d new lines of full sets %0d to %0d of bank %0d granted I, completed one an edge with data lag %0d, SnpData misses of other rows of the bank sampled every edge, a RdShared of a sixth line of each set sampled %0d edges after the later of GO and data of the read of its set",
+                     GRANT_TRAIN_READS, sets[0], sets[GRANT_TRAIN_READS - 1], bank, data_lag, GRANT_TRAIN_LAG);
+
+    // the reads held at the fabric, the misses, then the completions one an edge
+    fabric.hold_all = 1;
+    foreach (first[i]) begin
+      fabric.invalid_grant_line[first[i]] = 1;
+      device.push_request(D2H_RDSHARED, first[i]);
+    end
+    `TB_WAIT(fabric.reads_open() == GRANT_TRAIN_READS, 400, {what, ": the reads at the fabric"})
+    wait_cycles(fabric.read_latency);
+    fabric.hold_all = 0;
+    foreach (sixth[i]) begin
+      fabric.hold_line[sixth[i]] = 1;
+      foreach (held[i][k])
+        back_snoop_watch[held[i][k]] = 1;
+    end
+    @(negedge clk);
+    foreach (misses[k])
+      fabric.send_snoop(FAB_SNPDATA, misses[k], k);
+    fabric.data_lag = data_lag;
+    foreach (first[i]) begin
+      @(negedge clk);
+      fabric.release_line(first[i]);
+    end
+    @(negedge clk);
+    fabric.data_lag = 0;
+
+    // sixth lines at the bound
+    sampled = '{default: 0};
+    left    = GRANT_TRAIN_READS;
+    for (int waited = 0; waited < 400 && left > 0; waited++) begin
+      @(negedge clk);
+      foreach (first[i]) begin
+        xid[i] = refm.find_request(first[i]);
+        if (!sampled[i] && xid[i] >= 0 && refm.reqs[xid[i]].go_seen && refm.reqs[xid[i]].data_seen) begin
+          later[i] = refm.reqs[xid[i]].t_go > refm.reqs[xid[i]].t_data ? refm.reqs[xid[i]].t_go
+                                                                       : refm.reqs[xid[i]].t_data;
+          lead = later[i] + GRANT_TRAIN_LAG - now - 1;
+          device.push_request(D2H_RDSHARED, sixth[i], lead < 0 ? 0 : lead);
+          sampled[i] = 1;
+          left--;
+        end
+      end
+    end
+    if (left > 0)
+      fail("grant_train", {what, ": no GO or no data for one of the first reads"});
+    `TB_WAIT(device.queued() == 0, 400, {what, ": the sixth lines sampled"})
+    foreach (sixth[i])
+      `TB_WAIT(fabric.read_received(sixth[i]), 400, {what, ": the sixth lines at the fabric"})
+    foreach (sixth[i])
+      fabric.release_line(sixth[i]);
+    `TB_WAIT(fabric.idle() && device.idle(), 2000, what)
+    wait_idle(2000);
+    fabric.invalid_grant_line.delete();
+    back_snoop_watch.delete();
+    if (left > 0) begin
+      back_snoop_edge.delete();
+      return;
+    end
+
+    // the misses cover every allocation
+    last_read = 0;
+    foreach (sixth[i]) begin
+      int rid;
+      rid = refm.find_request(sixth[i]);
+      if (rid < 0) begin
+        fail("bench", {what, ": a sixth line's read not seen"});
+        back_snoop_edge.delete();
+        return;
+      end
+      if (refm.reqs[rid].t_arrive > last_read)
+        last_read = refm.reqs[rid].t_arrive;
+      if (refm.reqs[rid].t_arrive != later[i] + GRANT_TRAIN_LAG)
+        note("grant_train", $sformatf("%s: read of %h sampled at edge %0d, GO at edge %0d, data at edge %0d", what,
+                                       sixth[i], refm.reqs[rid].t_arrive, refm.reqs[xid[i]].t_go,
+                                       refm.reqs[xid[i]].t_data));
+    end
+    last_sid = refm.find_host_snoop(misses[GRANT_TRAIN_SNOOPS - 1]);
+    if (last_sid < 0 || refm.snps[last_sid].t_arrive < last_read + 8)
+      fail("bench", {what, ": the misses ended before the allocations of the sixth lines, so the train tests nothing"});
+
+    // each sixth line takes the way of its set's first read with no back-snoop
+    foreach (sixth[i]) begin
+      int    rid;
+      string seen;
+      rid  = refm.find_request(sixth[i]);
+      seen = "";
+      foreach (held[i][k])
+        if (back_snoop_edge.exists(held[i][k]) && back_snoop_edge[held[i][k]] >= refm.reqs[rid].t_arrive)
+          seen = {seen, $sformatf(" %h at edge %0d", held[i][k], back_snoop_edge[held[i][k]])};
+      grant_reads++;
+      if (refm.reqs[rid].has_victim || seen != "") begin
+        grant_victims++;
+        fail("grant_train", $sformatf("%s: first miss at edge %0d, read of %h completed at edge %0d, GO at edge %0d, data at edge %0d; the read of %h sampled at edge %0d took a victim, back-snoop h2d_req of%s; expected the way that the first read left I, with no back-snoop: the way takes I once GO and data are sent, ahead of an allocation sampled two cycles later with one more for each other grant waiting and one for a tracker step (interface document, sections 5.2 and 5.3)",
+                                       what, refm.snps[refm.find_host_snoop(misses[0])].t_arrive, first[i],
+                                       refm.reqs[xid[i]].t_cmp, refm.reqs[xid[i]].t_go, refm.reqs[xid[i]].t_data,
+                                       sixth[i], refm.reqs[rid].t_arrive, seen == "" ? " none" : seen));
+      end
+    end
+    back_snoop_edge.delete();
+  endtask
+
   // ================================================================ run: completion_stream
   // Reads of new lines held at the fabric, then completed one an edge with
   // their data, so that a GO leaves from a completion in every cycle while
@@ -4960,6 +5117,7 @@ module cxlha_tb;
       "conflict":        run_conflict();
       "victim_full":     begin run_victim_full(); run_filter_update(); run_eviction_stream(); run_grant_update(); end
       "ordering":        begin run_ordering(); run_completion_stream(); end
+      "grant_train":     run_grant_train();
       "reset_clk":       run_reset_clk();
       "reset_hclk":      begin run_reset_hclk(); run_ahb_reset_edges(); end
       "regs":            run_regs();

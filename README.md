@@ -109,12 +109,26 @@ Open, each with its figure in `signoff/pending`:
   tests failed on the RTL before the repairs. Mutant 21 (the hold of a
   parked filter grant removed) survived the first check, because a dropped
   grant is now served again within a few cycles. `test=victim_full` now
-  catches it with a read grant refused at a bank full of snoop lookups, in 6
-  of 12 trials and within a window of a few cycles. The mutant check then
-  caught 30 of 30 and 18 of 20, the survivors being the equivalent pair
-  argued in the plan. Both protocol models pass (`make model`). Layout,
+  catches it in all 24 of its grant pair trials (two grants refused at one
+  bank full of snoop lookups, every bank, several gaps and data lags) and in
+  6 of 12 stream trials, each at one sampling point; a single grant is not
+  caught. With the stream trials alone, the mutant check caught 30 of 30 and
+  18 of 20, the survivors being the equivalent pair argued in the plan. Both protocol models pass (`make model`). Layout,
   sign-off, trace comparison, four-state check and scan shift are for run
   r38.
+- A listed miss of the RTL of issue 30: when six read grants of one bank
+  queue while snoop lookups fill the bank, a read of a grant's set sampled
+  at the bound of the interface document's section 5.3 (two cycles after
+  the later of GO and data, plus one for each of the five other grants and
+  one for a tracker step) can still find the way in R and take a victim.
+  `make sim TEST=grant_train`, a run outside the twelve, fails on this in 4
+  of 4 trials (one a bank). The bank's arbitration lets an allocation pass
+  a waiting grant after the bank took an update over a waiting allocation,
+  and held grants take the one holding register for several cycles each.
+  In 3 of 192 scratch trials a snoop response's update did the same to a
+  grant pair. Item 3 of issue 30 is therefore not mended in every case, and
+  the mend needs an RTL change and a new layout; r38 lays out the RTL with
+  this miss.
 - `scan_en` is timed in shift from d560803 on; whether it meets its budget
   of 30% of the shift period is not yet known (r38).
 - Found while repairing, not mended: `filter_update` reproduces the late
