@@ -528,13 +528,13 @@ r30, r31, r32, r34 and r36 reached detailed routing, and the DRC column gives th
    * - r38
      - 6b52930
      - ``make signoff`` from an empty build folder of the RTL of issue 30
-       (flow of 10b7d28); detailed route running when this table was last
-       written (-20.1 ps at placement)
+       (flow of 10b7d28); the detailed route's repair stage running when
+       this table was last written (-20.1 ps at placement)
      - -62.6 (global route, after repair)
      - -2.2
      - 3.7 (SS), 3.0 (FF) at global route
      - 6 edges, 0 after repair
-     - not yet
+     - 38,410 after the two full passes
      - 20,834 at global route
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause

@@ -145,3 +145,38 @@ passes take about 2 to 2.5 hours here. The stage had not ended when this
 record was last written, and the session's end may stop it. Each finished
 pass leaves its snapshot in ``5_2_1_full_snapshots`` of the build folder.
 
+5. The detailed route's full passes (r38, second session)
+---------------------------------------------------------
+
+The first start of the full stage ended at about 21:00 UTC on 24 December,
+with pass 0 half done: the stage's process was killed (make reported
+``Killed`` and went on living), and the log holds no error of its own. The
+cause was not recorded. The kernel's out-of-memory kill is the likely one,
+since the router held 32.4 GB with the function check's builds beside it on
+a machine of 47 GB. The stage was started again from ``5_1_groute.odb`` at
+21:37 UTC, with no other large job beside it, and a 16 GB swap file in
+place. It ended at 01:42 UTC on 25 December:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Full stage (14 threads)
+     - Pass 0
+     - Pass 1
+   * - Router violations after the pass
+     - 97,868
+     - 38,410
+   * - Elapsed
+     - 1 h 33 min
+     - 2 h 29 min (4 h 02 min in all)
+   * - Peak memory
+     - 42.4 GB
+     - 45.8 GB
+
+The stage time in all was 14,685 s, and the database has 0 unrouted nets
+and 0 antenna violations. The count after pass 0 is close to r27's
+(97,955). In pass 1 the machine had 43 to 48 GB in use, the router 44.9 GB
+of it, and up to 3.4 GB went to swap while one-core bench builds ran
+beside the route. The repair stage (one incremental pass and up to seven
+repair passes on the saved wires) began at 01:46 UTC.
