@@ -9,8 +9,8 @@ has an AHB-Lite register slave on its own 400 MHz clock. It is written in
 SystemVerilog and implemented on ASAP7 at 900 MHz with the project's own
 Yosys and OpenROAD stages under make.
 
-**The design is not signed off.** The RTL was repaired at commit d560803
-(a snoop-cap deadlock, requests starved by snoops of their line, the reset
+**The design is not signed off.** The RTL was repaired at commit d560803 (a
+snoop-cap deadlock, requests starved by snoops of their line, the reset
 synchronizers' late assertion and the AHB bridge's release, a fab_srsp code
 for RspVFwdV, filter updates sent with their port event) and again on the
 integration branch of issue 30 (fair filter bank arbitration, snoop
@@ -19,14 +19,17 @@ for steps that lose the tracker's read stage or `h2d_rsp`), and the shift
 constraints now time `scan_en`. That RTL has not yet been laid out to the
 end. Run r37 of d560803 was stopped in its detailed route, and the machine
 that ran it was replaced with its build folder. Run r38 (`make signoff` from
-an empty build folder of the repaired RTL, flow of 10b7d28) was started and
-had not ended when this README was last written. The layout figures below
-are therefore those of r36, the run of the RTL before the repairs (`make
-signoff` with the flow of commit 1b5af36, record row in commit dee664b),
-which ended SIGNOFF FAIL with 22 checks passed. Its clock checks pass and
-hold is met in func at every corner, but its route leaves 154 violations in
-one spot east of the snoop CAM, setup misses by 117.9 ps at SS, and slew by
-3,473 pins. Every miss is listed in `signoff/pending` and below.
+an empty build folder of the repaired RTL, flow of 10b7d28) had ended its
+detailed route's two full passes (38,410 router violations) and was in the
+repair passes when this README was last written. That RTL still misses one
+case of issue 30 (six queued grants of one bank, listed below), whose mend
+will need a new layout. The layout figures below are therefore those of r36,
+the run of the RTL before the repairs (`make signoff` with the flow of
+commit 1b5af36, record row in commit dee664b), which ended SIGNOFF FAIL with
+22 checks passed. Its clock checks pass and hold is met in func at every
+corner, but its route leaves 154 violations in one spot east of the snoop
+CAM, setup misses by 117.9 ps at SS, and slew by 3,473 pins. Every miss is
+listed in `signoff/pending` and below.
 
 ![Routed layout, r34's route](doc/images/cxlha_routed.png)
 
