@@ -115,8 +115,13 @@ Open, each with its figure in `signoff/pending`:
   catches it in all 24 of its grant pair trials (two grants refused at one
   bank full of snoop lookups, every bank, several gaps and data lags) and in
   6 of 12 stream trials, each at one sampling point; a single grant is not
-  caught. With the stream trials alone, the mutant check caught 30 of 30 and
-  18 of 20, the survivors being the equivalent pair argued in the plan. Both protocol models pass (`make model`). Layout,
+  caught. The sign-off function check of 08026a2 (bench with the grant pair
+  trials and the two turn tests), run in a worktree with the lock not
+  applicable there, passed design (14 of 14), bench (16 of 16, the twelve
+  runs in 40 s, the limit that design.json gives them), coverage (4 of 4)
+  and mutants (30 of 30, and 18 of 20 in control, mutant 102 by a hang in
+  `test=reset_hclk`); the two survivors are the equivalent pair argued in
+  the plan. Both protocol models pass (`make model`). Layout,
   sign-off, trace comparison, four-state check and scan shift are for run
   r38.
 - A listed miss of the RTL of issue 30: when six read grants of one bank
@@ -151,9 +156,7 @@ Open, each with its figure in `signoff/pending`:
   cycles) and the second 4 of 18 (109 to 110 cycles): the second catches
   only where a returned credit and a miss's filter result meet in one cycle,
   at credit gaps of 4 and 5, and its bounds, like the first's, are measured
-  latencies rather than figures of the interface document. The twelve runs
-  passed with both tests in an unoptimized build; the sign-off function
-  check (optimized bench, coverage, mutants) has not yet been run on them.
+  latencies rather than figures of the interface document.
 
 ## Building and testing
 
