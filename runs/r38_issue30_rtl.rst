@@ -179,4 +179,8 @@ and 0 antenna violations. The count after pass 0 is close to r27's
 (97,955). In pass 1 the machine had 43 to 48 GB in use, the router 44.9 GB
 of it, and up to 3.4 GB went to swap while one-core bench builds ran
 beside the route. The repair stage (one incremental pass and up to seven
-repair passes on the saved wires) began at 01:46 UTC.
+repair passes on the saved wires) began at 01:46 UTC. Its incremental
+pass was 90% done at 03:13 UTC, with 34,067 violations counted at 80%, and
+the stage had not ended when this record was last written. The stage saves
+nothing until its end, so a stop before then restarts it from
+``5_2_1_full.odb``.
