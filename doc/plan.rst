@@ -1594,9 +1594,10 @@ part of the outline.
 The one-round synthesis of run r22 took about 8,600 cells out after the
 outline was fixed, and the padded placement then used 50.2% to 50.8% of the
 core (runs r24 to r36), under the band of 52 +- 1% that the floorplan check
-holds. The repaired RTL of issue 30 brought cells back: run r38 (76,306
-cells after synthesis) placed at 51.25%, and the floorplan check passes on
-it. The core stays as frozen.
+holds. The RTL of 6b52930 (fair filter bank arbitration, snoop responses
+ahead of miss answers, a pick of their own for read grants) brought cells
+back: run r38 (76,306 cells after synthesis) placed at 51.25%, and the
+floorplan check passes on it. The core stays as frozen.
 
 17. Verification plan
 ---------------------
@@ -1805,7 +1806,7 @@ the other two change nothing at the ports. The survivors are listed below.
      - ``host_write_onehot[j]`` held at 0 where a host snoop taking snoop
        tracker entry j clears ``update_pend[j]`` (99, j = 17) or
        ``response_pend[j]`` (107, j = 6). The draw on the RTL of d560803
-       numbers the second 108, and the draw on the RTL of issue 30 numbers
+       numbers the second 108, and the draw on the RTL of 6b52930 numbers
        them 100 and 109.
      - Equivalent at the ports, as argued below.
 

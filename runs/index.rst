@@ -517,7 +517,7 @@ r30, r31, r32, r34 and r36 reached detailed routing, and the DRC column gives th
      - 20,944 at global route
    * - r38b
      - 7244802
-     - ``make signoff`` of the first RTL of issue 30; the global route's
+     - ``make signoff`` of the first RTL with fair bank arbitration; the global route's
        timing repair stopped with GRT-0232
      - -213.9 (global route, before repair)
      - -69.3
@@ -527,7 +527,7 @@ r30, r31, r32, r34 and r36 reached detailed routing, and the DRC column gives th
      - not read
    * - r38
      - 6b52930
-     - ``make signoff`` from an empty build folder of the RTL of issue 30
+     - ``make signoff`` from an empty build folder of the RTL of 6b52930
        (flow of 10b7d28); the detailed route's repair stage running when
        this table was last written (-20.1 ps at placement)
      - -62.6 (global route, after repair)
@@ -574,5 +574,5 @@ estimated without the clock wires (r32, section 4).
 - `r34 and r35, a whole make signoff, the routed ECO, and split clock gates <r34_r35_full_run_and_eco.rst>`_
 - `r36, make signoff with split clock gates and the ECO on extracted references <r36_split_gates_full_run.rst>`_
 - `r37a, r37b and r37, the repaired RTL and the CAM exit gap <r37_repaired_rtl.rst>`_
-- `r38a, r38b and r38, the RTL of issue 30 and a new machine <r38_issue30_rtl.rst>`_
+- `r38a, r38b and r38, fair bank arbitration RTL and a new machine <r38_bank_arbitration_rtl.rst>`_
 - `Project state up to run r21 <history.rst>`_

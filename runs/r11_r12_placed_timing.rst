@@ -63,7 +63,7 @@ the selected index into 48 rows after the port's mux::
 
 Commit 99c22ab decodes the completion tag, the write-back index and the
 service pick each on its own, so the port's valid only selects among decoded
-rows. r12 meets the issue's bound of -56 ps with 55 ps to spare.
+rows. r12 meets the bound of -56 ps set for this step with 55 ps to spare.
 
 3. Trials not kept
 ------------------

@@ -145,7 +145,7 @@ The committed routing settings give the band x = 34 to 86 um no reserve on
 M2 to M4 and the rest of the core a reserve, set from r18's congestion. In
 r23 the overflow has moved into the reserved part, and the router's region
 adjustments again inflate M3's reported capacity (8,724,868 derated against
-1,463,102 original resources), which the issue rules out for the final route.
+1,463,102 original resources), which is ruled out for the final route.
 
 5. Worst path at global route
 -----------------------------

@@ -1,17 +1,17 @@
 =====================================================================
-r38a, r38b and r38: the RTL of issue 30 and a new machine
+r38a, r38b and r38: fair bank arbitration RTL and a new machine
 =====================================================================
 
 1. Cause
 --------
 
-The RTL was repaired again for issue 30 (filter bank arbitration, snoop
-responses held back by miss answers, read grants reaching the filter late),
-and in the same work for two further cases of the same cause: a GO served by
-the request tracker losing ``h2d_rsp`` to GOs sent from completions, and a
-snoop response losing each ``fab_srsp`` credit to miss answers. These changes
-go into the layout that r37 had started for d560803, so the layout starts
-again from synthesis.
+The RTL was repaired again (fair filter bank arbitration, snoop responses
+ahead of miss answers, a pick of their own for read grants, which reached the
+filter late), and in the same work for two further cases of the same cause: a
+GO served by the request tracker losing ``h2d_rsp`` to GOs sent from
+completions, and a snoop response losing each ``fab_srsp`` credit to miss
+answers. These changes go into the layout that r37 had started for d560803, so
+the layout starts again from synthesis.
 
 The machine was replaced once more before this session, and the build folder
 of r37 went with it. Nothing of r37's saved stages could be reused.
@@ -184,3 +184,34 @@ pass was 90% done at 03:13 UTC, with 34,067 violations counted at 80%, and
 the stage had not ended when this record was last written. The stage saves
 nothing until its end, so a stop before then restarts it from
 ``5_2_1_full.odb``.
+
+The session stopped before the repair stage ended, and the machine was
+replaced before the next one, so r38's build folder and its saved stages
+are gone. r38 reached the detailed route's full passes and no further.
+
+6. Function check of the same RTL
+---------------------------------
+
+``signoff run signoff/cxlha.toml --only design,bench,mutants,coverage -j 4``
+was run on 08026a2 (the RTL of 6b52930 with the bench's grant pair trials
+and the two turn tests) in a detached worktree, where the lock check does
+not apply, and took 1,032 s:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Group
+     - Result
+   * - design
+     - 14 of 14
+   * - bench
+     - 16 of 16, the twelve runs in 40 s together
+   * - coverage
+     - 4 of 4
+   * - mutants
+     - 30 of 30; 18 of 20 in control (mutant 17 caught, mutant 102 by a
+       hang in ``test=reset_hclk``, survivors 100 and 109, the equivalent
+       pair of the plan)
+
+Mutant 21 is caught by the grant pair trials of ``test=victim_full``.

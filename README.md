@@ -9,27 +9,22 @@ has an AHB-Lite register slave on its own 400 MHz clock. It is written in
 SystemVerilog and implemented on ASAP7 at 900 MHz with the project's own
 Yosys and OpenROAD stages under make.
 
-**The design is not signed off.** The RTL was repaired at commit d560803 (a
-snoop-cap deadlock, requests starved by snoops of their line, the reset
-synchronizers' late assertion and the AHB bridge's release, a fab_srsp code
-for RspVFwdV, filter updates sent with their port event) and again on the
-integration branch of issue 30 (fair filter bank arbitration, snoop
-responses ahead of miss answers, read grants in a pick of their own, turns
-for steps that lose the tracker's read stage or `h2d_rsp`), and the shift
-constraints now time `scan_en`. That RTL has not yet been laid out to the
-end. Run r37 of d560803 was stopped in its detailed route, and the machine
-that ran it was replaced with its build folder. Run r38 (`make signoff` from
-an empty build folder of the repaired RTL, flow of 10b7d28) had ended its
-detailed route's two full passes (38,410 router violations) and was in the
-repair passes when this README was last written. That RTL still misses one
-case of issue 30 (six queued grants of one bank, listed below), whose mend
-will need a new layout. The layout figures below are therefore those of r36,
-the run of the RTL before the repairs (`make signoff` with the flow of
-commit 1b5af36, record row in commit dee664b), which ended SIGNOFF FAIL with
-22 checks passed. Its clock checks pass and hold is met in func at every
-corner, but its route leaves 154 violations in one spot east of the snoop
-CAM, setup misses by 117.9 ps at SS, and slew by 3,473 pins. Every miss is
-listed in `signoff/pending` and below.
+**The design is not signed off.** The RTL on main carries repairs that have
+not been laid out to the end: a snoop-cap deadlock, requests starved by
+snoops of their line, the reset synchronizers' late assertion and the AHB
+bridge's release, a fab_srsp code for RspVFwdV, filter updates sent with
+their port event (all from d560803), fair filter bank arbitration, snoop
+responses ahead of miss answers, a pick of their own for read grants, and
+turns for steps that lose the tracker's read stage or `h2d_rsp` (from
+6b52930). The shift constraints time `scan_en`. One case of late read
+grants is still missed (listed below), and its mend will need a new layout.
+The layout figures below are therefore those of r36, the run of the RTL
+before the repairs (`make signoff` with the flow of commit 1b5af36, record
+row in commit dee664b), which ended SIGNOFF FAIL with 22 checks passed. Its
+clock checks pass and hold is met in func at every corner, but its route
+leaves 154 violations in one spot east of the snoop CAM, setup misses by
+117.9 ps at SS, and slew by 3,473 pins. Every miss is listed in
+`signoff/pending` and below.
 
 ![Routed layout, r34's route](doc/images/cxlha_routed.png)
 
@@ -105,58 +100,39 @@ Open, each with its figure in `signoff/pending`:
   but a replaced machine loses the build folder and the stages with it.
 - Review finding 17 stays open: a faulty device's bogus RspIFwdM data leaves
   the fabric waiting; `test=snoop_hit` now checks the frozen behaviour.
-- The repaired RTL of the integration branch of issue 30 has passed the
-  bench's twelve runs, which hold the eight directed tests of issues 25 and
-  30, and the sign-off function check in a worktree (lock not applicable
-  there; design, bench, coverage and mutants passed). The three new directed
-  tests failed on the RTL before the repairs. Mutant 21 (the hold of a
-  parked filter grant removed) survived the first check, because a dropped
-  grant is now served again within a few cycles. `test=victim_full` now
-  catches it in all 24 of its grant pair trials (two grants refused at one
-  bank full of snoop lookups, every bank, several gaps and data lags) and in
-  6 of 12 stream trials, each at one sampling point; a single grant is not
-  caught. The sign-off function check of 08026a2 (bench with the grant pair
-  trials and the two turn tests), run in a worktree with the lock not
-  applicable there, passed design (14 of 14), bench (16 of 16, the twelve
-  runs in 40 s, the limit that design.json gives them), coverage (4 of 4)
-  and mutants (30 of 30, and 18 of 20 in control, mutant 102 by a hang in
-  `test=reset_hclk`); the two survivors are the equivalent pair argued in
-  the plan. Both protocol models pass (`make model`). Layout,
-  sign-off, trace comparison, four-state check and scan shift are for run
-  r38.
-- A listed miss of the RTL of issue 30: when six read grants of one bank
-  queue while snoop lookups fill the bank, a read of a grant's set sampled
-  at the bound of the interface document's section 5.3 (two cycles after
-  the later of GO and data, plus one for each of the five other grants and
-  one for a tracker step) can still find the way in R and take a victim.
-  `make sim TEST=grant_train`, a run outside the twelve, fails on this in 4
-  of 4 trials (one a bank). The bank's arbitration lets an allocation pass
-  a waiting grant after the bank took an update over a waiting allocation,
-  and held grants take the one holding register for several cycles each.
-  In 3 of 192 scratch trials a snoop response's update did the same to a
-  grant pair. Item 3 of issue 30 is therefore not mended in every case, and
-  the mend needs an RTL change and a new layout; r38 lays out the RTL with
-  this miss.
-- `scan_en` is timed in shift from d560803 on; whether it meets its budget
-  of 30% of the shift period is not yet known (r38).
-- Found while repairing, not mended: `filter_update` reproduces the late
-  snoop update only through its snoop storm, not on the schedule that issue
-  gave. A write-back's address read still loses the tracker's read stage to
-  any completion, grant or turn in the same cycle (14 to 15 cycles after the
-  GO under a completion stream in a scratch stimulus, never held back
-  there). After 800 back-to-back reads the grants back up, and three entries
-  still waited for theirs about 75 cycles after the last port transfer. The
-  two turns added last now have directed tests (commit 4e3616c):
-  `completion_stream` in `test=ordering` holds a served GO to 24 cycles from
-  its request while a GO leaves from a completion every cycle (11 to 15
-  cycles measured, 6 alone), and `response_credit` in `test=snoop_hit` holds
-  a hit's `fab_srsp` to 32 cycles from its device response while misses take
-  the returned credits (5 to 19 cycles). With the turn switched off in a
-  scratch copy of the RTL, the first failed 12 of 12 trials (42 to 48
-  cycles) and the second 4 of 18 (109 to 110 cycles): the second catches
-  only where a returned credit and a miss's filter result meet in one cycle,
-  at credit gaps of 4 and 5, and its bounds, like the first's, are measured
-  latencies rather than figures of the interface document.
+- Late read grants: when grants of one filter bank queue, a read's granted
+  state can reach the filter after the allocation of a later read of its
+  set sampled at the bound of the interface document's section 5.3, and
+  that read takes a victim. `make sim TEST=grant_train`, a run outside the
+  twelve, fails on this with six grants of one bank while snoop lookups fill
+  the bank. Held grants take the one holding register and stop every other
+  grant, the bank refuses operations in its row-write cycles, and the bank's
+  arbitration lets an allocation pass a waiting grant.
+- The sign-off function checks pass on the RTL of 08026a2 (`signoff run
+  --only design,bench,mutants,coverage`): design 14 of 14, bench 16 of 16
+  with the twelve runs in 40 s, the limit that design.json gives them,
+  coverage 4 of 4, and mutants 30 of 30 and 18 of 20 in control, where the
+  two survivors are the equivalent pair argued in the plan. Both protocol
+  models pass (`make model`). Layout, sign-off, trace comparison, four-state
+  check and scan shift of that RTL have not run to the end.
+- `scan_en` is timed in shift; whether it meets its budget of 30% of the
+  shift period is not known until a layout of the repaired RTL ends.
+- Weaknesses, not mended:
+  - `filter_update` reproduces a late snoop update only through its snoop
+    storm, not on a fixed schedule.
+  - A write-back's address read loses the tracker's read stage to any
+    completion, grant or turn in the same cycle (14 to 15 cycles after the
+    GO under a completion stream).
+  - After 800 back-to-back reads the grants back up, and three entries still
+    wait for theirs about 75 cycles after the last port transfer.
+  - `completion_stream` in `test=ordering` holds a served GO to 24 cycles
+    from its request while a GO leaves from a completion every cycle (11 to
+    15 cycles measured, 6 alone), and `response_credit` in `test=snoop_hit`
+    holds a hit's `fab_srsp` to 32 cycles from its device response while
+    misses take the returned credits (5 to 19 cycles). Both bounds are
+    measured latencies rather than figures of the interface document. The
+    second test catches its fault only where a returned credit and a miss's
+    filter result meet in one cycle (4 of 18 trials with the turn removed).
 
 ## Building and testing
 
@@ -174,11 +150,8 @@ the early sign-off check of the placed database, the SDC, shape, floorplan
 and bump feed-point checks and their selftests, and ends with a line `N
 passed, N listed misses, N failed`. A step listed in `tests/ci_misses.tsv`
 counts as a listed miss only while it fails with exactly its listed item.
-No step is listed at present. The CI of 4750086 (the repaired RTL of
-issue 30) failed only because its floorplan check, then listed as a miss at
-50.45%, passed; run r38's placement of the same RTL uses 51.25% of the core,
-within 52 +- 1%. The list was emptied at the next commit, and the report's
-selftest keeps a listed case of its own (`tests/cases/ci_misses_case.tsv`).
+No step is listed at present, and the report's selftest keeps a listed case
+of its own (`tests/cases/ci_misses_case.tsv`).
 
 `make signoff` builds every stage to GDS and the views from a clean
 checkout, including the routed ECO, runs the project's scan shift,
