@@ -210,8 +210,8 @@ not apply, and took 1,032 s:
    * - coverage
      - 4 of 4
    * - mutants
-     - 30 of 30; 18 of 20 in control (mutant 17 caught, mutant 102 by a
-       hang in ``test=reset_hclk``, survivors 100 and 109, the equivalent
-       pair of the plan)
+     - 30 of 30; 18 of 20 in control (17 by a failing run, mutant 102 by
+       a hang in ``test=reset_hclk``; survivors 100 and 109, the
+       equivalent pair of the plan)
 
 Mutant 21 is caught by the grant pair trials of ``test=victim_full``.
