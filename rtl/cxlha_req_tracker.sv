@@ -140,6 +140,7 @@ module cxlha_req_tracker
   localparam logic [1:0] JOB_FILTER = 2'd3;
 
   localparam int REQ_FIELDS  = 5 + LINE_BITS + ID_BITS + 1;
+  localparam int SET_BITS    = 10;
   localparam int TABLE_SLOTS = 8;
 
   // ---------------------------------------------------------------- opcode decode
@@ -396,13 +397,30 @@ module cxlha_req_tracker
     assign read_now[i] = snoop_match[i] && busy[i] && is_read[i] && !retire_onehot[i];
   end
 
+  // A caching read waits while a read of its filter set has sent GO and data
+  // and its bank has not yet taken the grant, so that the granted state is
+  // written ahead of the new allocation. The compare is registered and shares
+  // the search cycle with the line compare.
+  logic [N-1:0]           set_match;
+  logic                   search_read;
+  logic                   set_wait;
+
+  for (genvar i = 0; i < N; i++) begin : g_set
+    assign set_match[i] = busy[i] && is_read[i] && go_sent[i] && data_done[i] && !filter_done[i] &&
+                          (cam[i][SET_BITS-1:0] == search_addr[SET_BITS-1:0]);
+  end
+
+  assign search_read = (kind_of(search_decide ? decide_opcode : head_opcode) == KIND_READ);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_match_any <= 1'b0;
+      set_wait          <= 1'b0;
       hold_match            <= '0;
       read_match            <= '0;
     end else begin
       request_match_any <= |request_match;
+      set_wait          <= search_read && |set_match;
       hold_match            <= hold_now;
       read_match            <= read_now;
     end
@@ -506,7 +524,7 @@ module cxlha_req_tracker
   assign last_match  = last_commit_valid && last_same_line;
   assign decide_kind     = kind_of(decide_opcode);
   assign commit     = decide_valid && decide_fresh && free_ok &&
-                      !request_match_any && !last_match && !request_snoop_conflict;
+                      !request_match_any && !last_match && !request_snoop_conflict && !set_wait;
   assign event_req  = commit;
 
   assign blocked_next = decide_valid && !commit && !free_ok;
