@@ -893,10 +893,10 @@ grant of I. After a failed read (GO Error) the way returns to the state it had
 before the allocation. That is I when the allocation missed, and S or E when it
 hit, so a device that still holds a shared copy after a failed RdOwn or
 RdOwnNoData stays in the filter. The state is written ahead of the allocation
-of a caching read sampled on ``d2h_req`` two cycles or more after the later of
-the GO and the data, however many completions arrive meanwhile. Other grants
-and eviction updates waiting at the same time can each delay it by one cycle,
-and so can a tracker step that lost the cycle before (section 6.1).
+of a caching read of the same set sampled on ``d2h_req`` two cycles or more
+after the later of the GO and the data, however many grants, updates, lookups
+or completions wait at the same time. Such a read waits at the head of the
+request queue until the filter has taken the grant (section 10).
 
 An eviction sets its way to I. Its ``h2d_rsp`` (GO, GO_WritePull or
 GO_WritePull_Drop) is sent in the cycle in which the filter takes that update
@@ -1193,8 +1193,9 @@ says the order is free, a testbench must accept either order.
        ``d2h_rsp`` if it went to the device.
 
        The request gains priority at the edge after a decision that fails
-       only on host snoops or back-snoops of its line, with a tracker entry
-       free and no earlier request of the line outstanding. It loses priority
+       only on host snoops or back-snoops of its line or on a grant of its
+       set (row on a waiting grant below), with a tracker entry free and no
+       earlier request of the line outstanding. It loses priority
        when it takes its entry, or at a decision that fails for want of an
        entry or behind an earlier request of its line, because the fabric may
        hold that request's completion for a snoop queued behind the held one
@@ -1212,6 +1213,17 @@ says the order is free, a testbench must accept either order.
        issue stage, whatever its line.
    * - Request with every tracker entry in use
      - The request waits at the head of the queue for a free entry.
+   * - Caching read of a set in which a read has sent its GO and data and the
+       filter has not yet taken that read's grant
+     - The read waits at the head of the request queue, and every later
+       request waits behind it, until the filter has taken the grant, or
+       after a failed read the way's return to its earlier state. The read's
+       allocation then finds the granted state (section 5.3). RdCurr,
+       evictions and unsupported opcodes do not wait for grants. A request
+       takes its entry at the first decision at which none of the waits of
+       the rows above holds, whichever ends last. A decision that fails on a
+       grant counts as one that fails on host snoops for the priority of the
+       second row, because the grant needs neither a snoop nor a completion.
    * - Requests to different lines
      - The order of their ``fab_req`` transfers and of their responses is free,
        apart from the case of section 6.1, in which every entry holds a read
@@ -1558,8 +1570,8 @@ filter grant (section 6.1).
 The latencies below hold without contention. That means the needed outbound
 credit is held, the block has no other work in its queues or in the line's
 filter bank, a tracker entry is free, fewer than 24 host snoops are held and
-a snoop tracker entry is free, the line meets no other request or snoop, and
-no allocation retries.
+a snoop tracker entry is free, the line meets no other request or snoop, no
+read of its set waits for its grant, and no allocation retries.
 
 .. list-table::
    :header-rows: 1
@@ -1585,6 +1597,14 @@ no allocation retries.
    * - AHB data phase
      - at most 12 hclk
      - clk domain running.
+
+A caching read that meets a grant of its set waiting to be taken (section 10)
+takes its tracker entry two or three cycles after the filter takes the grant,
+when nothing else holds it, and every request behind it in the queue waits as
+well. The wait follows the grant through the tracker's grant pick and its
+filter bank, so it grows with the other grants, updates and host snoop lookups
+of that bank. Reads of other sets are delayed only while they queue behind
+such a read.
 
 14.2 Sustained workload
 ~~~~~~~~~~~~~~~~~~~~~~~

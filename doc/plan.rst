@@ -281,9 +281,13 @@ as a victim. The rules are the following.
    written is I, not the victim's state that the allocation result reports.
    Until the write the way stays R, so a line whose data is still in flight is
    never a victim. Grants have a service pick of their own and take the
-   tracker's read stage ahead of completions, so a grant is offered to its
-   bank a fixed few cycles after the later of GO and data leaves, whatever
-   the completion rate, and a read of the set that follows sees it.
+   tracker's read stage ahead of completions, so the completion rate does not
+   delay them. Other grants of the bank do. A grant that its bank refuses
+   holds the one grant register, no other grant is picked meanwhile, and the
+   bank refuses every operation in a cycle in which it writes a row, so grants
+   queued in one bank drain at one every three to five cycles. A caching read
+   of the set therefore does not rely on the grant's latency. It waits at the
+   queue head until the grant has been taken (section 6, rule 6).
 5. A victim line stays visible in the snoop tracker's CAM until its back-snoop
    has its response and any write-back has left. A host snoop whose filter
    lookup misses is answered RspI only if neither a back-snoop nor an eviction
@@ -348,8 +352,10 @@ tracker CAM is searched by the D2H request, the host snoop and the victim.
    outstanding snoop or back-snoop in the snoop tracker, waits at the head of
    the request queue until that entry retires (for a snoop, until its response
    and any write-back have left). A request whose decision fails only on
-   snoops or back-snoops of its line, with an entry free and no earlier request
-   of the line, gains priority at the next edge. It keeps it until it takes
+   snoops or back-snoops of its line or on the set wait of rule 6, with an
+   entry free and no earlier request of the line, gains priority at the next
+   edge. The set wait counts with the snoops because the grant it waits for
+   needs neither a snoop nor a completion. It keeps it until it takes
    its entry, or until a decision fails for want of an entry or on an earlier
    request of its line, because the fabric may hold that request's completion
    for a snoop queued behind the held one. A host snoop of the line sampled
@@ -376,6 +382,67 @@ tracker CAM is searched by the D2H request, the host snoop and the victim.
    The plan put the request tracker CAM in the centre band beside the filter
    arbiter for it. The CAM is not fenced, and the placer puts it north of the
    snoop tracker CAM's region, west of the north macro row (section 9.1.1).
+6. A caching read at the queue head waits while a read of its filter set
+   (line address bits 9:0, bank and row) has sent GO and data and the filter
+   has not yet taken its grant, or after a failure its return to the earlier
+   state. In the search cycle every entry compares bits 9:0 of its CAM row
+   with the search address, qualified by ``busy``, read, ``go_sent``,
+   ``data_done`` and not ``filter_done`` (the grant condition of the grant
+   pick). The OR of the 48 results, qualified by the searched request being a
+   caching read, is registered as ``set_wait``, and ``set_wait`` blocks the
+   commit. The compare thus ends in a flop and adds one flop input to the
+   commit, away from the completion's path into the read stage.
+
+The argument for rule 6 runs cycle by cycle. Let M be the cycle in which the
+later of GO and data is valid at its port, and u the cycle in which the bank
+takes the grant. ``go_sent`` and ``data_done`` are set at the edge that loads
+the port registers, so the grant condition holds from cycle M until the edge
+after u, when ``filter_done`` is set and the entry is freed. The entry's CAM
+row cannot change while it is busy.
+
+* The search address register holds in every cycle the line of the request
+  that is decided in the next cycle. While the decide register searches again
+  (after a failed decision or while no entry is free) it holds the decide
+  register's line, and the decide register is not loaded. Otherwise it holds
+  the head's line, and a head that moves to the decide register moves at the
+  same edge. A decision counts (``decide_fresh``) only in the cycle after
+  such a search. ``set_wait`` therefore belongs to the request being decided,
+  whether the head was popped, loaded straight from ``d2h_req`` or kept in the
+  search cycle, exactly as ``request_match_any`` does.
+* A decision in cycle k uses the search of cycle k - 1. For M + 1 <= k <= u + 1
+  that search falls inside the condition's window, so a caching read of the
+  set cannot commit. A read sampled on ``d2h_req`` in cycle s is in the head
+  register at s + 1 at the earliest, searched there and decided at s + 2. A
+  read sampled at s >= M - 1 thus commits at u + 2 or later, and its
+  allocation, offered in the commit cycle or later from the holding register
+  or the service pick, reaches the bank after the grant. The bank keeps its
+  operations in order and bypasses the row that S2 writes, so the allocation
+  reads the granted state. The interface document promises this from
+  s = M + 2, which leaves three cycles spare.
+* An entry whose GO or data is set at the edge into cycle k is missed by the
+  search of cycle k - 1, and a decision in cycle k passes. Then k <= M, and
+  the read decided at k was sampled at k - 2 <= M - 2 or earlier, outside the
+  rule.
+* After the take at u the search of u + 1 no longer sees the entry. The head
+  retries every second cycle, or every cycle while no entry is free, so it
+  commits at u + 2 or u + 3 when nothing else holds it.
+
+The wait cannot deadlock. A read that holds the head back has sent GO and
+data, so its one remaining step is the grant, through the grant pick, the
+tracker's read and work stages and filter port 2. None of these waits for the
+request queue. A commit holds the read stage only for allocation, ``fab_req``
+and GO steps, which share the payload macro, and never for a grant. The grant
+pick takes the read stage ahead of completions and write-backs, and loses it
+only in a cycle that the service pick won back after losing it. Tracker and
+snoop updates alternate on port 2, and a bank takes a refused update within
+four of its open cycles, since lookups yield after a refusal and allocations
+and updates alternate. The grant register holds one grant, which drains the
+same way before the next grant is picked. While the head waits no new
+allocation is made, and the allocations that still reach the bank belong to
+entries already taken. Holding host snoops of the head's line at the issue
+stage (rule 3) cannot stop the grant, because the waiting read's completion
+has already arrived, and a read whose completion has not arrived never sets
+the wait.
 
 Each CAM compares against a search address register of its own. The request
 tracker registers the request's line twice, once for its own CAM and once
@@ -1787,15 +1854,12 @@ the other two change nothing at the ports. The survivors are listed below.
    * - 21
      - The hold of ``grant_held`` removed, so a parked filter grant is
        offered once more and then dropped
-     - Caught by ``test=victim_full``. A read's grant that its bank refused
-       while snoop lookups fill the bank is dropped after one retry, so a
-       read of the same set sampled 5 cycles after the first read's GO and
-       data still finds the way in R and takes a victim (interface document,
-       sections 5.2 and 5.3). The 24 grant pair trials see it in every
-       trial (two grants of one bank, all four banks, several data lags and
-       gaps), and 6 of the 12 stream trials. Each pair trial samples its
-       check read at one point, at the bound or up to two cycles after it,
-       and a single grant is not caught.
+     - Open point, expected to survive the present bench. The dropped grant
+       keeps its grant condition and is picked again, and a read of its set
+       waits at the queue head until the grant is taken (section 6, rule 6),
+       so the check reads of ``test=victim_full`` find the granted state. The
+       drop only delays the grant and the reads of its set. It needs a test
+       that bounds that delay or counts the grant's offers.
    * - 103
      - ``access`` inverted as the load condition of ``regs_rdata``
      - Caught by ``test=regs``. A CREDITS read returns the count of a
@@ -1827,6 +1891,10 @@ their runs, and the command counts them as caught as before.
    * - Control logic
      - 17 of 20 caught
      - 18 of 20 caught
+
+Both columns were counted on the RTL without the set wait of section 6, rule 6.
+With the set wait, mutant 21 is expected to survive (table above), which
+leaves 17 of 20 caught in control logic until the test that it needs is added.
 
 Mutants 99 and 107 remove a clear that never changes a value. Both bits are 0
 in every entry whose ``busy`` is 0, in every state that the block can reach,
