@@ -4313,15 +4313,18 @@ module cxlha_tb;
   // Grants in a train. Six full sets of one bank take RdShared reads of new
   // lines, which take victims and complete one an edge, granted I, with one
   // data lag, while SnpData misses of other rows of the bank are sampled
-  // every edge. A RdShared of a sixth line of each set, sampled at the bound
-  // with one more cycle for each of the five other grants, must take the way
+  // every edge. A RdShared of a sixth line of each set, sampled two edges
+  // after the later of GO and data of the read of its set, must take the way
   // left I and send no back-snoop.
   localparam int GRANT_TRAIN_READS  = 6;
   localparam int GRANT_TRAIN_SNOOPS = 60;
-  localparam int GRANT_TRAIN_LAG    = GRANT_LAG_MIN + GRANT_TRAIN_READS - 1 + 1;
+  localparam int GRANT_TRAIN_LAG    = GRANT_LAG_MIN;
 
   int grant_victims;
   int grant_reads;
+  int grant_case_victims [3];
+  int grant_case_reads   [3];
+  int grant_late_samples;
 
   bit     back_snoop_watch [logic [39:0]];
   longint back_snoop_edge  [logic [39:0]];
@@ -4700,21 +4703,29 @@ module cxlha_tb;
     back_snoop_edge.delete();
   endtask
 
-  // A run of its own outside the twelve: the RTL misses this bound today
-  // (listed in the README), and the run stays in to show it.
   task automatic run_grant_train();
     power_up();
     fabric.read_latency    = 5;
     device.snoop_delay_min = 1;
     device.snoop_delay_max = 1;
-    grant_victims          = 0;
-    grant_reads            = 0;
+    grant_case_victims     = '{0, 0, 0};
+    grant_case_reads       = '{0, 0, 0};
+    grant_late_samples     = 0;
     for (int bank = 0; bank < 4; bank++)
       grant_train_trial(bank, bank, 1 + bank);
-    $display("NOTE grant_train: %0d of %0d reads sampled after a grant of their set took a victim", grant_victims,
-             grant_reads);
-    device.snoop_delay_max = 40;
+    run_grant_queues("grant_train", 2, 2, 0, 4);
+    grant_queue_notes("grant_train");
   endtask
+
+  function automatic void grant_queue_notes(string who);
+    string names [3];
+    names = '{"grants without snoops", "grants with snoop lookups", "grants of full sets with snoop lookups"};
+    foreach (names[c])
+      if (grant_case_reads[c] > 0)
+        $display("NOTE %s: %s, %0d of %0d reads sampled after a grant of their set took a victim", who, names[c],
+                 grant_case_victims[c], grant_case_reads[c]);
+    $display("NOTE %s: %0d reads sampled after the bound", who, grant_late_samples);
+  endfunction
 
   task automatic grant_train_trial(int train, int bank, int data_lag);
     logic [39:0] held [GRANT_TRAIN_READS][4];
@@ -4764,31 +4775,34 @@ module cxlha_tb;
     @(negedge clk);
     foreach (misses[k])
       fabric.send_snoop(FAB_SNPDATA, misses[k], k);
-    fabric.data_lag = data_lag;
-    foreach (first[i]) begin
-      @(negedge clk);
-      fabric.release_line(first[i]);
-    end
-    @(negedge clk);
-    fabric.data_lag = 0;
-
-    // sixth lines at the bound
+    // sixth lines at the bound, watched from the first release on
     sampled = '{default: 0};
     left    = GRANT_TRAIN_READS;
-    for (int waited = 0; waited < 400 && left > 0; waited++) begin
-      @(negedge clk);
-      foreach (first[i]) begin
-        xid[i] = refm.find_request(first[i]);
-        if (!sampled[i] && xid[i] >= 0 && refm.reqs[xid[i]].go_seen && refm.reqs[xid[i]].data_seen) begin
-          later[i] = refm.reqs[xid[i]].t_go > refm.reqs[xid[i]].t_data ? refm.reqs[xid[i]].t_go
-                                                                       : refm.reqs[xid[i]].t_data;
-          lead = later[i] + GRANT_TRAIN_LAG - now - 1;
-          device.push_request(D2H_RDSHARED, sixth[i], lead < 0 ? 0 : lead);
-          sampled[i] = 1;
-          left--;
+    fabric.data_lag = data_lag;
+    fork
+      begin
+        foreach (first[i]) begin
+          @(negedge clk);
+          fabric.release_line(first[i]);
+        end
+        @(negedge clk);
+        fabric.data_lag = 0;
+      end
+      for (int waited = 0; waited < 400 && left > 0; waited++) begin
+        @(negedge clk);
+        foreach (first[i]) begin
+          xid[i] = refm.find_request(first[i]);
+          if (!sampled[i] && xid[i] >= 0 && refm.reqs[xid[i]].go_seen && refm.reqs[xid[i]].data_seen) begin
+            later[i] = refm.reqs[xid[i]].t_go > refm.reqs[xid[i]].t_data ? refm.reqs[xid[i]].t_go
+                                                                         : refm.reqs[xid[i]].t_data;
+            lead = later[i] + GRANT_TRAIN_LAG - now - 1;
+            device.push_request(D2H_RDSHARED, sixth[i], lead < 0 ? 0 : lead);
+            sampled[i] = 1;
+            left--;
+          end
         end
       end
-    end
+    join
     if (left > 0)
       fail("grant_train", {what, ": no GO or no data for one of the first reads"});
     `TB_WAIT(device.queued() == 0, 400, {what, ": the sixth lines sampled"})
@@ -4835,16 +4849,200 @@ module cxlha_tb;
       foreach (held[i][k])
         if (back_snoop_edge.exists(held[i][k]) && back_snoop_edge[held[i][k]] >= refm.reqs[rid].t_arrive)
           seen = {seen, $sformatf(" %h at edge %0d", held[i][k], back_snoop_edge[held[i][k]])};
-      grant_reads++;
+      grant_case_reads[2]++;
       if (refm.reqs[rid].has_victim || seen != "") begin
-        grant_victims++;
-        fail("grant_train", $sformatf("%s: first miss at edge %0d, read of %h completed at edge %0d, GO at edge %0d, data at edge %0d; the read of %h sampled at edge %0d took a victim, back-snoop h2d_req of%s; expected the way that the first read left I, with no back-snoop: the way takes I once GO and data are sent, ahead of an allocation sampled two cycles later with one more for each other grant waiting and one for a tracker step (interface document, sections 5.2 and 5.3)",
+        grant_case_victims[2]++;
+        fail("grant_train", $sformatf("%s: first miss at edge %0d, read of %h completed at edge %0d, GO at edge %0d, data at edge %0d; the read of %h sampled at edge %0d took a victim, back-snoop h2d_req of%s; expected the way that the first read left I, with no back-snoop: the way takes I once GO and data are sent, ahead of an allocation of the set sampled two cycles or more later however many grants wait, and a miss takes an invalid way first (interface document, sections 5.2 and 5.3)",
                                        what, refm.snps[refm.find_host_snoop(misses[0])].t_arrive, first[i],
                                        refm.reqs[xid[i]].t_cmp, refm.reqs[xid[i]].t_go, refm.reqs[xid[i]].t_data,
                                        sixth[i], refm.reqs[rid].t_arrive, seen == "" ? " none" : seen));
       end
     end
     back_snoop_edge.delete();
+  endtask
+
+  // Grants queued in one bank. Sets of one bank hold three lines E and
+  // one way I. A RdShared of a new line of each set takes the I way, the
+  // fabric holds every one of them and then completes them one an edge,
+  // granted I, each with its data lag edges after its completion, with or
+  // without SnpData misses of other rows of the bank sampled every edge. A
+  // RdShared of a fifth line of each set, sampled two edges after the later
+  // of GO and data of the read of its set, must take the way left I and
+  // send no back-snoop, however many grants wait with it.
+  localparam int GRANT_QUEUE_MAX     = 20;
+  localparam int GRANT_QUEUE_QUIET   = 12;
+  localparam int GRANT_QUEUE_BUSY    = 20;
+  localparam int GRANT_QUEUE_SNOOPS  = 3 * GRANT_QUEUE_MAX;
+  localparam int GRANT_QUEUE_LAG     = 2;
+  localparam int GRANT_QUEUE_STEPS [3] = '{1, 7, 11};
+
+  // One seed a power-up, so that every trial finds its sets as it filled them.
+  task automatic run_grant_queues(string who, int seeds, int lags, int first_bank, int banks);
+    int trial;
+    trial = 0;
+    for (int seed = 0; seed < seeds; seed++) begin
+      power_up();
+      fabric.read_latency    = 5;
+      device.snoop_delay_min = 1;
+      device.snoop_delay_max = 1;
+      for (int bank = first_bank; bank < first_bank + banks; bank++)
+        for (int lag = 0; lag < lags; lag++) begin
+          grant_queue_trial(who, trial, bank % 4, GRANT_QUEUE_QUIET, 0, 3 * lag, seed, 64 + 32 * lag);
+          trial++;
+          grant_queue_trial(who, trial, bank % 4, GRANT_QUEUE_BUSY, 1, 3 * lag, seed, 76 + 32 * lag);
+          trial++;
+        end
+    end
+    device.snoop_delay_max = 40;
+  endtask
+
+  task automatic grant_queue_trial(string who, int trial, int bank, int reads, bit snoops, int data_lag, int seed,
+                                   int first_row);
+    logic [39:0] held [GRANT_QUEUE_MAX][3];
+    logic [39:0] first [GRANT_QUEUE_MAX];
+    logic [39:0] fifth [GRANT_QUEUE_MAX];
+    logic [39:0] misses [GRANT_QUEUE_SNOOPS];
+    int          sets [GRANT_QUEUE_MAX];
+    int          order [GRANT_QUEUE_MAX];
+    int          xid [GRANT_QUEUE_MAX];
+    bit          sampled [GRANT_QUEUE_MAX];
+    longint      later [GRANT_QUEUE_MAX];
+    int          kind;
+    int          left;
+    int          step;
+    int          victims;
+    int          last_sid;
+    longint      lead;
+    longint      last_read;
+    string       what;
+
+    // three lines held E in each set, the fourth way I
+    kind = snoops ? 1 : 0;
+    step = GRANT_QUEUE_STEPS[seed % 3];
+    for (int i = 0; i < reads; i++) begin
+      sets[i]  = (first_row + i) * 4 + bank;
+      order[i] = (i * step + 5 * seed) % reads;
+      foreach (held[i][k]) begin
+        held[i][k] = line_at(sets[i], 10 + k);
+        device.push_request(D2H_RDOWN, held[i][k]);
+      end
+      first[i] = line_at(sets[i], 13);
+      fifth[i] = line_at(sets[i], 14);
+    end
+    `TB_WAIT(device.idle(), 4000, "reads of the grant sets")
+    wait_idle(2000);
+    foreach (misses[k])
+      misses[k] = line_at((k % 60) * 4 + bank, 600 + trial);
+    what = $sformatf("RdShared of %0d new lines of sets %0d to %0d of bank %0d (three ways E, one I) granted I, completed one an edge in seed %0d's order with data lag %0d, %s, a RdShared of a fifth line of each set sampled %0d edges after the later of GO and data of the read of its set",
+                     reads, sets[0], sets[reads - 1], bank, seed, data_lag,
+                     text_if(snoops, "SnpData misses of other rows of the bank sampled every edge", "no host snoops"),
+                     GRANT_QUEUE_LAG);
+
+    // the first reads held at the fabric, then completed one an edge
+    fabric.hold_all = 1;
+    for (int i = 0; i < reads; i++) begin
+      fabric.invalid_grant_line[first[i]] = 1;
+      device.push_request(D2H_RDSHARED, first[i]);
+    end
+    `TB_WAIT(fabric.reads_open() == reads, 400, {what, ": the reads at the fabric"})
+    wait_cycles(fabric.read_latency);
+    fabric.hold_all = 0;
+    for (int i = 0; i < reads; i++) begin
+      fabric.hold_line[fifth[i]] = 1;
+      foreach (held[i][k])
+        back_snoop_watch[held[i][k]] = 1;
+    end
+    @(negedge clk);
+    if (snoops)
+      for (int k = 0; k < 2 * reads + 20; k++)
+        fabric.send_snoop(FAB_SNPDATA, misses[k], seed + k);
+    // fifth lines at the bound, watched from the first release on
+    sampled = '{default: 0};
+    left    = reads;
+    fabric.data_lag = data_lag;
+    fork
+      for (int i = 0; i < reads; i++) begin
+        @(negedge clk);
+        fabric.release_line(first[order[i]]);
+      end
+      for (int waited = 0; waited < 400 && left > 0; waited++) begin
+        @(negedge clk);
+        for (int i = 0; i < reads; i++) begin
+          xid[i] = refm.find_request(first[i]);
+          if (!sampled[i] && xid[i] >= 0 && refm.reqs[xid[i]].go_seen && refm.reqs[xid[i]].data_seen) begin
+            later[i] = refm.reqs[xid[i]].t_go > refm.reqs[xid[i]].t_data ? refm.reqs[xid[i]].t_go
+                                                                         : refm.reqs[xid[i]].t_data;
+            lead = later[i] + GRANT_QUEUE_LAG - now - 1;
+            device.push_request(D2H_RDSHARED, fifth[i], lead < 0 ? 0 : lead);
+            sampled[i] = 1;
+            left--;
+          end
+        end
+      end
+    join
+    fabric.data_lag = 0;
+    if (left > 0)
+      fail(who, {what, ": no GO or no data for one of the first reads"});
+    `TB_WAIT(device.queued() == 0, 400, {what, ": the fifth lines sampled"})
+    for (int i = 0; i < reads; i++)
+      `TB_WAIT(fabric.read_received(fifth[i]), 400, {what, ": the fifth lines at the fabric"})
+    for (int i = 0; i < reads; i++)
+      fabric.release_line(fifth[i]);
+    `TB_WAIT(fabric.idle() && device.idle(), 2000, what)
+    wait_idle(2000);
+    fabric.invalid_grant_line.delete();
+    back_snoop_watch.delete();
+    if (left > 0) begin
+      back_snoop_edge.delete();
+      return;
+    end
+
+    // the samples, and the misses over every allocation
+    last_read = 0;
+    for (int i = 0; i < reads; i++) begin
+      int rid;
+      rid = refm.find_request(fifth[i]);
+      if (rid < 0) begin
+        fail("bench", {what, ": a fifth line's read not seen"});
+        back_snoop_edge.delete();
+        return;
+      end
+      if (refm.reqs[rid].t_arrive > last_read)
+        last_read = refm.reqs[rid].t_arrive;
+      if (refm.reqs[rid].t_arrive != later[i] + GRANT_QUEUE_LAG) begin
+        grant_late_samples++;
+        note(who, $sformatf("%s: read of %h sampled at edge %0d, GO at edge %0d, data at edge %0d", what, fifth[i],
+                            refm.reqs[rid].t_arrive, refm.reqs[xid[i]].t_go, refm.reqs[xid[i]].t_data));
+      end
+    end
+    if (snoops) begin
+      last_sid = refm.find_host_snoop(misses[2 * reads + 19]);
+      if (last_sid < 0 || refm.snps[last_sid].t_arrive < last_read + 8)
+        fail("bench", {what, ": the misses ended before the allocations of the fifth lines, so the trial tests nothing"});
+    end
+
+    // each fifth line takes the way of its set's first read with no back-snoop
+    victims = 0;
+    for (int i = 0; i < reads; i++) begin
+      int    rid;
+      string seen;
+      rid  = refm.find_request(fifth[i]);
+      seen = "";
+      foreach (held[i][k])
+        if (back_snoop_edge.exists(held[i][k]) && back_snoop_edge[held[i][k]] >= refm.reqs[rid].t_arrive)
+          seen = {seen, $sformatf(" %h at edge %0d", held[i][k], back_snoop_edge[held[i][k]])};
+      grant_case_reads[kind]++;
+      if (refm.reqs[rid].has_victim || seen != "") begin
+        grant_case_victims[kind]++;
+        victims++;
+        fail(who, $sformatf("%s: read of %h completed at edge %0d, GO at edge %0d, data at edge %0d; the read of %h sampled at edge %0d took a victim, back-snoop h2d_req of%s; expected the way that the first read left I, with no back-snoop: the way takes I once GO and data are sent, ahead of an allocation of the set sampled two cycles or more later however many grants wait, and a miss takes an invalid way first (interface document, sections 5.2 and 5.3)",
+                            what, first[i], refm.reqs[xid[i]].t_cmp, refm.reqs[xid[i]].t_go, refm.reqs[xid[i]].t_data,
+                            fifth[i], refm.reqs[rid].t_arrive, seen == "" ? " none" : seen));
+      end
+    end
+    back_snoop_edge.delete();
+    $display("NOTE %s: trial %0d, bank %0d, %0d grants %s, data lag %0d, seed %0d: %0d victims", who, trial, bank,
+             reads, text_if(snoops, "with snoop lookups", "without snoops"), data_lag, seed, victims);
   endtask
 
   // ================================================================ run: completion_stream
