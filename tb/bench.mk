@@ -10,8 +10,6 @@ SIM_BENCH   := tb/cxlha_tb_pkg.sv model/cxlha_ref.sv tb/cxlha_tb_device.sv tb/cx
                tb/cxlha_tb_ahb.sv tb/cxlha_tb.sv
 SIM_RUNS    := workload snoop_miss snoop_hit conflict victim_full ordering reset_clk reset_hclk regs \
                mixed random contracts
-# One run stands outside the twelve: grant_train, which fails on the present
-# RTL, a miss that the README lists (make sim TEST=grant_train).
 SIM_PERIOD  := 1.111
 SIM_BIN     := $(SIM_DIR)/Vcxlha_tb
 SIM_FLAGS   := --binary --timing -j 4 --top-module cxlha_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

@@ -4712,9 +4712,25 @@ module cxlha_tb;
     grant_case_reads       = '{0, 0, 0};
     grant_late_samples     = 0;
     for (int bank = 0; bank < 4; bank++)
-      grant_train_trial(bank, bank, 1 + bank);
+      grant_train_trial("grant_train", bank, bank, 1 + bank);
     run_grant_queues("grant_train", 2, 2, 0, 4);
     grant_queue_notes("grant_train");
+  endtask
+
+  // One trial of each kind, for the sign-off runs
+  task automatic run_grant_checks();
+    power_up();
+    fabric.read_latency    = 5;
+    device.snoop_delay_min = 1;
+    device.snoop_delay_max = 1;
+    grant_case_victims     = '{0, 0, 0};
+    grant_case_reads       = '{0, 0, 0};
+    grant_late_samples     = 0;
+    grant_queue_trial("victim_full", 0, 3, GRANT_QUEUE_QUIET, 0, 3, 0, 96);
+    grant_queue_trial("victim_full", 1, 2, GRANT_QUEUE_BUSY, 1, 0, 0, 76);
+    grant_train_trial("victim_full", 3, 3, 4);
+    grant_queue_notes("victim_full");
+    device.snoop_delay_max = 40;
   endtask
 
   function automatic void grant_queue_notes(string who);
@@ -4727,7 +4743,7 @@ module cxlha_tb;
     $display("NOTE %s: %0d reads sampled after the bound", who, grant_late_samples);
   endfunction
 
-  task automatic grant_train_trial(int train, int bank, int data_lag);
+  task automatic grant_train_trial(string who, int train, int bank, int data_lag);
     logic [39:0] held [GRANT_TRAIN_READS][4];
     logic [39:0] first [GRANT_TRAIN_READS];
     logic [39:0] sixth [GRANT_TRAIN_READS];
@@ -4804,7 +4820,7 @@ module cxlha_tb;
       end
     join
     if (left > 0)
-      fail("grant_train", {what, ": no GO or no data for one of the first reads"});
+      fail(who, {what, ": no GO or no data for one of the first reads"});
     `TB_WAIT(device.queued() == 0, 400, {what, ": the sixth lines sampled"})
     foreach (sixth[i])
       `TB_WAIT(fabric.read_received(sixth[i]), 400, {what, ": the sixth lines at the fabric"})
@@ -4852,7 +4868,7 @@ module cxlha_tb;
       grant_case_reads[2]++;
       if (refm.reqs[rid].has_victim || seen != "") begin
         grant_case_victims[2]++;
-        fail("grant_train", $sformatf("%s: first miss at edge %0d, read of %h completed at edge %0d, GO at edge %0d, data at edge %0d; the read of %h sampled at edge %0d took a victim, back-snoop h2d_req of%s; expected the way that the first read left I, with no back-snoop: the way takes I once GO and data are sent, ahead of an allocation of the set sampled two cycles or more later however many grants wait, and a miss takes an invalid way first (interface document, sections 5.2 and 5.3)",
+        fail(who, $sformatf("%s: first miss at edge %0d, read of %h completed at edge %0d, GO at edge %0d, data at edge %0d; the read of %h sampled at edge %0d took a victim, back-snoop h2d_req of%s; expected the way that the first read left I, with no back-snoop: the way takes I once GO and data are sent, ahead of an allocation of the set sampled two cycles or more later however many grants wait, and a miss takes an invalid way first (interface document, sections 5.2 and 5.3)",
                                        what, refm.snps[refm.find_host_snoop(misses[0])].t_arrive, first[i],
                                        refm.reqs[xid[i]].t_cmp, refm.reqs[xid[i]].t_go, refm.reqs[xid[i]].t_data,
                                        sixth[i], refm.reqs[rid].t_arrive, seen == "" ? " none" : seen));
@@ -5313,7 +5329,7 @@ module cxlha_tb;
       "snoop_miss":      begin run_snoop_miss(); run_request_wait(); end
       "snoop_hit":       begin run_snoop_hit(); run_snoop_cap(); run_snoop_current(); run_hit_stream(); run_response_credit(); end
       "conflict":        run_conflict();
-      "victim_full":     begin run_victim_full(); run_filter_update(); run_eviction_stream(); run_grant_update(); end
+      "victim_full":     begin run_victim_full(); run_filter_update(); run_eviction_stream(); run_grant_update(); run_grant_checks(); end
       "ordering":        begin run_ordering(); run_completion_stream(); end
       "grant_train":     run_grant_train();
       "reset_clk":       run_reset_clk();
