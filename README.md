@@ -16,9 +16,10 @@ bridge's release, a fab_srsp code for RspVFwdV, filter updates sent with
 their port event (all from d560803), fair filter bank arbitration, snoop
 responses ahead of miss answers, a pick of their own for read grants, and
 turns for steps that lose the tracker's read stage or `h2d_rsp` (from
-6b52930). The shift constraints time `scan_en`. One case of late read
-grants is still missed (listed below), and its mend will need a new layout.
-The layout figures below are therefore those of r36, the run of the RTL
+6b52930), and a wait at the request queue's head for a read whose set has
+a grant not yet written (from 7d7e811). The shift constraints time
+`scan_en`. Run r39 lays out the RTL of 7d7e811 and has not ended. The
+layout figures below are therefore those of r36, the run of the RTL
 before the repairs (`make signoff` with the flow of commit 1b5af36, record
 row in commit dee664b), which ended SIGNOFF FAIL with 22 checks passed. Its
 clock checks pass and hold is met in func at every corner, but its route
@@ -100,21 +101,27 @@ Open, each with its figure in `signoff/pending`:
   but a replaced machine loses the build folder and the stages with it.
 - Review finding 17 stays open: a faulty device's bogus RspIFwdM data leaves
   the fabric waiting; `test=snoop_hit` now checks the frozen behaviour.
-- Late read grants: when grants of one filter bank queue, a read's granted
-  state can reach the filter after the allocation of a later read of its
-  set sampled at the bound of the interface document's section 5.3, and
-  that read takes a victim. `make sim TEST=grant_train`, a run outside the
-  twelve, fails on this with six grants of one bank while snoop lookups fill
-  the bank. Held grants take the one holding register and stop every other
-  grant, the bank refuses operations in its row-write cycles, and the bank's
-  arbitration lets an allocation pass a waiting grant.
+- Late read grants are mended in the RTL of 7d7e811, which has not been
+  laid out to the end. A caching read of a filter set waits at the head of
+  the request queue while a read of that set has sent GO and data and the
+  filter has not yet taken its grant (interface document, sections 5.3 and
+  10). `test=victim_full` holds one trial each of twelve grants of one bank,
+  twenty grants with a host snoop lookup of the bank every cycle, and six
+  grants with snoop lookups, each check read sampled two cycles after the
+  later of GO and data; on the RTL before the wait they take 3, 9 and 2
+  victims. `make sim TEST=grant_train` runs all four banks, both data lags
+  and two seeds of the same cases (0 of 536 check reads take a victim; 160
+  of 536 before the wait). Grants of one bank still drain at one every
+  three to five cycles, and while a read waits for one every request behind
+  it waits too.
 - The sign-off function checks pass on the RTL of 08026a2 (`signoff run
   --only design,bench,mutants,coverage`): design 14 of 14, bench 16 of 16
   with the twelve runs in 40 s, the limit that design.json gives them,
   coverage 4 of 4, and mutants 30 of 30 and 18 of 20 in control, where the
   two survivors are the equivalent pair argued in the plan. Both protocol
-  models pass (`make model`). Layout, sign-off, trace comparison, four-state
-  check and scan shift of that RTL have not run to the end.
+  models pass (`make model`). The same checks of the RTL with the set wait
+  have not run yet. Layout, sign-off, trace comparison, four-state check and
+  scan shift of the repaired RTL have not run to the end.
 - `scan_en` is timed in shift; whether it meets its budget of 30% of the
   shift period is not known until a layout of the repaired RTL ends.
 - Weaknesses, not mended:
