@@ -528,14 +528,26 @@ r30, r31, r32, r34 and r36 reached detailed routing, and the DRC column gives th
    * - r38
      - 6b52930
      - ``make signoff`` from an empty build folder of the RTL of 6b52930
-       (flow of 10b7d28); the detailed route's repair stage running when
-       this table was last written (-20.1 ps at placement)
+       (flow of 10b7d28); stopped in the detailed route's repair stage when
+       the session ended, and its build folder went with the machine (-20.1
+       ps at placement)
      - -62.6 (global route, after repair)
      - -2.2
      - 3.7 (SS), 3.0 (FF) at global route
      - 6 edges, 0 after repair
      - 38,410 after the two full passes
      - 20,834 at global route
+   * - r39
+     - 7d7e811
+     - ``make signoff`` from an empty build folder of the RTL with the set
+       wait (flow of 10b7d28); in the detailed route's full passes when this
+       table was last written (-6.2 ps at placement)
+     - -47.4 (global route, after repair)
+     - -0.60
+     - 15.7 (SS), 5.8 (FF) at global route
+     - 10 edges, 0 after repair
+     - not read
+     - 20,797 at global route
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run. ``runs/signoff.csv`` is written by
@@ -575,4 +587,5 @@ estimated without the clock wires (r32, section 4).
 - `r36, make signoff with split clock gates and the ECO on extracted references <r36_split_gates_full_run.rst>`_
 - `r37a, r37b and r37, the repaired RTL and the CAM exit gap <r37_repaired_rtl.rst>`_
 - `r38a, r38b and r38, fair bank arbitration RTL and a new machine <r38_bank_arbitration_rtl.rst>`_
+- `r39, the set wait RTL on a slower machine <r39_set_wait_rtl.rst>`_
 - `Project state up to run r21 <history.rst>`_

@@ -1,0 +1,98 @@
+===========================================
+r39: the set wait RTL on a slower machine
+===========================================
+
+1. Cause
+--------
+
+Grants queued in one filter bank drained at one every three to five cycles,
+so a read of a grant's set sampled at the bound of the interface document's
+section 5.3 could still allocate ahead of the grant and take a victim. With
+twelve grants of one bank and no snoops, 29 of 192 check reads of the bench's
+``grant_train`` did, and with twenty grants and a host snoop lookup of the
+bank every cycle 126 of 320. The RTL of 7d7e811 holds a caching read at the
+head of the request queue while a read of its set has sent GO and data and
+the filter has not yet taken its grant (plan, section 6, rule 6), and section
+5.3 became an ordering rule. The change reaches the ports, so the layout
+starts again from synthesis. The flow is that of 10b7d28, as in r38.
+
+The machine was replaced before this session, and r38's build folder went
+with it, so r39 began from an empty build folder (``make signoff THREADS=8``
+in a detached worktree at 7d7e811, from 05:24 UTC on 25 December).
+
+2. Stage times
+--------------
+
+A probe of main before the change (2935d5a, the RTL of r38) ran to the tree
+stage first, and r39 then ran the same stages. This machine is slower than
+r38's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Stage (s)
+     - r36, old machine
+     - r38a
+     - probe
+     - r39
+   * - Placement (``3_3_place``)
+     - 224
+     - 412
+     - 610
+     - 722
+   * - Tree stage repair (``4_4_repair``)
+     - 415
+     - 1,032
+     - 1,683
+     - 1,504
+   * - Global route (``5_1_groute``)
+     - 540
+     - 1,405
+     - not run
+     - 2,436
+
+The probe's placement and r39's tree stage ran beside one-core bench builds
+and a sign-off function check. Scaled by r38's full passes (4 h 02 min) and
+r36's repair passes (108 minutes on the old machine, 2.5 to 2.7 times as
+fast as r38's), the detailed route alone would take about 12 to 14 hours
+here, so ``make signoff`` from an empty build folder cannot end within one
+session on this machine, and its stages survive between sessions only if
+the machine is kept.
+
+3. Synthesis to global route
+----------------------------
+
+Synthesis gave 75,955 standard cells (15,495 flops, one more than r38 for
+``set_wait``) and placement ended at -6.2 ps (r38: -20.1 ps). The tree
+stage's fresh hold was 18.2 ps (SS) and 6.3 ps (FF). At global route::
+
+   route: 10 overflowed edges at global route
+   route: global route: slow setup -161.9 ps (TNS -40849.3), hold 1.3 ps (TNS 0.0); fast setup 154.9 ps (TNS 0.0), hold -29.5 ps (TNS -721.5)
+   route: 0 overflowed edges after repair
+   route: after repair: slow setup -47.4 ps (TNS -598.0), hold 15.7 ps (TNS 0.0); fast setup 166.4 ps (TNS 0.0), hold 5.8 ps (TNS 0.0)
+   route: 0 antenna violations at global route
+
+The worst path after repair runs from ``fab_snp_addr[26]`` through the
+request queue's line compare into ``request_snoop_conflict_reg`` (-47.4 ps),
+with the capturing register's clock 85 ps earlier than the input's reference.
+The report gives the five worst paths of ``clk``: that one, the snoop
+engine's search address, a filter bank's row into ``alloc_res_victim_addr``,
+and two from a tracker entry's ``row_kind`` into ``u_tracker.read_select``.
+The completion port's path into ``read_select``, r38's worst, is not among
+them, and none of the five passes through ``set_wait``.
+
+4. Detailed route
+-----------------
+
+The full stage (passes 0 and 1 on 14 threads) started at 07:01 UTC.
+
+Before the run, the detailed route's resume was tried on
+OpenROAD-flow-scripts' gcd example on ASAP7 (two threads): one full pass
+left 63 violations, which the database keeps as 63 markers of category DRC.
+Reloaded, a repair pass (``detailed_route_step_drt`` with rip-up of marked
+clips only) reported 0 violations and changed nothing, because the router
+does not read the stored markers. An incremental pass over the same
+database counted 49. A repair stage must therefore open with the
+incremental pass, as ``5_2_route`` does, and a count from a repair pass run
+straight after a reload is not a result.
