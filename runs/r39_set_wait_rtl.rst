@@ -53,10 +53,11 @@ r38's:
      - 2,436
 
 The probe's placement and r39's tree stage ran beside one-core bench builds
-and a sign-off function check. Scaled by r38's full passes (4 h 02 min) and
-r36's repair passes (108 minutes on the old machine, 2.5 to 2.7 times as
-fast as r38's), the detailed route alone would take about 12 to 14 hours
-here, so ``make signoff`` from an empty build folder cannot end within one
+and a sign-off function check. Its stages take 1.5 to 1.8 times as long as
+r38a's. Scaled from r38's full passes (4 h 02 min), its incremental pass
+(over 90 minutes) and r36's repair passes (108 minutes on the old machine,
+about 2.5 times as fast as r38's), the detailed route alone would take
+about 14 to 16 hours here, so ``make signoff`` from an empty build folder cannot end within one
 session on this machine, and its stages survive between sessions only if
 the machine is kept.
 
