@@ -92,13 +92,14 @@ Open, each with its figure in `signoff/pending`:
   branches.
 - Slew: 3,473 pins at SS need sizes or buffers, which the flavour-only ECO
   cannot give.
-- `make signoff` from an empty build folder took 6 h 31 min in r36 (4 h 29
-  min of detailed route), over the six hours that a session can give it.
-  The machine of r38 takes 1.8 to 2.6 times as long a stage as r36's
-  (placement 412 s, tree-stage repair 1,032 s, global route 1,405 s in run
-  r38a). The detailed route runs as two saved stages (full passes, then
-  repair passes), so that a stopped `make signoff` resumes at the second,
-  but a replaced machine loses the build folder and the stages with it.
+- `make signoff` from an empty build folder does not fit in a session on
+  the present machine. It took 6 h 31 min in r36 on the old machine (4 h 29
+  min of detailed route). The present machine takes 3 to 4 times as long a
+  stage (placement 722 s, tree-stage repair 1,504 s, global route 2,436 s in
+  r39), so the detailed route alone would take about 14 to 16 hours. The
+  detailed route runs as two saved stages (full passes, then repair
+  passes), so that a stopped `make signoff` resumes at the second, but a
+  replaced machine loses the build folder and the stages with it.
 - Review finding 17 stays open: a faulty device's bogus RspIFwdM data leaves
   the fabric waiting; `test=snoop_hit` now checks the frozen behaviour.
 - Late read grants are mended in the RTL of 7d7e811, which has not been
