@@ -171,8 +171,9 @@ global route, 4 hours 29 minutes of detailed route on 12 threads (46.3 GB
 peak of the machine's 47), 20 minutes of ECO, final stages and views, and
 about 80 minutes of checks, trace comparison and sign-off. On the machine
 of r37 the stages to global route took 80 minutes and the two full routing
-passes 3 hours 22 minutes (47.1 GB peak), and on the present one r38a took
-about an hour to global route. The detailed route runs as two saved
+passes 3 hours 22 minutes (47.1 GB peak), on the machine of r38 r38a took
+about an hour to global route, and on the present one r39 took 1 hour 37
+minutes. The detailed route runs as two saved
 stages (`5_2_1_full`, `5_2_route`), each of which a stopped run resumes at.
 No other large job can run beside the detailed route.
 `make help` lists every target, among them `make sim`, `make model`,
