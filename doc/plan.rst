@@ -1855,7 +1855,7 @@ the other two change nothing at the ports. The survivors are listed below.
    * - 21
      - The hold of ``grant_held`` removed, so a parked filter grant is
        offered once more and then dropped
-     - Open point, expected to survive the present bench. The dropped grant
+     - Survives the bench of 8957284, an open point. The dropped grant
        keeps its grant condition and is picked again, and a read of its set
        waits at the queue head until the grant is taken (section 6, rule 6),
        so the check reads of ``test=victim_full`` find the granted state. The
@@ -1894,8 +1894,9 @@ their runs, and the command counts them as caught as before.
      - 18 of 20 caught
 
 Both columns were counted on the RTL without the set wait of section 6, rule 6.
-With the set wait, mutant 21 is expected to survive (table above), which
-leaves 17 of 20 caught in control logic until the test that it needs is added.
+On the RTL with it (check of 8957284) the draw of all modules counts 29 of 30,
+because mutant 21 survives (table above), and control logic 18 of 20 as
+before.
 
 Mutants 99 and 107 remove a clear that never changes a value. Both bits are 0
 in every entry whose ``busy`` is 0, in every state that the block can reach,
