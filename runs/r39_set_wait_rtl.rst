@@ -97,3 +97,31 @@ does not read the stored markers. An incremental pass over the same
 database counted 49. A repair stage must therefore open with the
 incremental pass, as ``5_2_route`` does, and a count from a repair pass run
 straight after a reload is not a result.
+
+5. Function check of the RTL
+----------------------------
+
+``signoff run signoff/cxlha.toml --only design,bench,mutants,coverage -j 4``
+on 8957284 (the RTL of 7d7e811 with the bench's grant trials in
+``test=victim_full``), in a detached worktree where the lock check does not
+apply, took 1,183 s beside r39's tree stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Group
+     - Result
+   * - design
+     - 14 of 14
+   * - bench
+     - 16 of 16; the twelve runs took 41 s together, over the 40 s that the
+       command asks for
+   * - coverage
+     - 4 of 4
+   * - mutants
+     - 29 of 30 (survivor 21), 18 of 20 in control (survivors 100 and 109)
+
+The command describes survivor 21 as ``u_tracker.grant_held stuck at 0 in
+'grant_held <= 1'b0;'``. With the set wait a dropped grant is picked again,
+so it only delays the grant and the reads of its set.

@@ -115,14 +115,15 @@ Open, each with its figure in `signoff/pending`:
   of 536 before the wait). Grants of one bank still drain at one every
   three to five cycles, and while a read waits for one every request behind
   it waits too.
-- The sign-off function checks pass on the RTL of 08026a2 (`signoff run
-  --only design,bench,mutants,coverage`): design 14 of 14, bench 16 of 16
-  with the twelve runs in 40 s, the limit that design.json gives them,
-  coverage 4 of 4, and mutants 30 of 30 and 18 of 20 in control, where the
-  two survivors are the equivalent pair argued in the plan. Both protocol
-  models pass (`make model`). The same checks of the RTL with the set wait
-  have not run yet. Layout, sign-off, trace comparison, four-state check and
-  scan shift of the repaired RTL have not run to the end.
+- The sign-off function checks pass on 8957284, the RTL with the set wait
+  (`signoff run --only design,bench,mutants,coverage`): design 14 of 14,
+  bench 16 of 16, coverage 4 of 4, and mutants 29 of 30 and 18 of 20 in
+  control. The survivors are mutant 21 (a parked filter grant dropped after
+  one retry, which the set wait turns into a delay that no test bounds yet)
+  and the equivalent pair argued in the plan. The twelve bench runs took 41
+  s together, over the 40 s that the sign-off command asks for. Both protocol
+  models pass (`make model`). Layout, sign-off, trace comparison, four-state
+  check and scan shift of the repaired RTL have not run to the end.
 - `scan_en` is timed in shift; whether it meets its budget of 30% of the
   shift period is not known until a layout of the repaired RTL ends.
 - Weaknesses, not mended:
