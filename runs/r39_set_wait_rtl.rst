@@ -53,13 +53,14 @@ r38's:
      - 2,436
 
 The probe's placement and r39's tree stage ran beside one-core bench builds
-and a sign-off function check. Its stages take 1.5 to 1.8 times as long as
-r38a's. Scaled from r38's full passes (4 h 02 min), its incremental pass
-(over 90 minutes) and r36's repair passes (108 minutes on the old machine,
-about 2.5 times as fast as r38's), the detailed route alone would take
-about 14 to 16 hours here, so ``make signoff`` from an empty build folder cannot end within one
-session on this machine, and its stages survive between sessions only if
-the machine is kept.
+and a sign-off function check. Those stages take 1.5 to 1.8 times as long
+as r38a's, but the detailed router's first pass took 80 minutes against
+r38's 93 (section 4). Scaled from that pass, r38's second (2 h 29 min) and
+incremental (over 90 minutes) passes and r36's repair passes (108 minutes
+on the old machine, about 2.5 times as fast), the detailed route alone
+would take about 9 to 11 hours here, so ``make signoff`` from an empty
+build folder cannot end within one session on this machine, and its stages
+survive between sessions only if the machine is kept.
 
 3. Synthesis to global route
 ----------------------------
@@ -86,7 +87,15 @@ them, and none of the five passes through ``set_wait``.
 4. Detailed route
 -----------------
 
-The full stage (passes 0 and 1 on 14 threads) started at 07:01 UTC.
+The full stage (passes 0 and 1 on 14 threads) started at 07:01 UTC. Pin
+access, track assignment and data preparation took about 4 minutes, and
+pass 0 ended at 08:19::
+
+   [INFO DRT-0199]   Number of violations = 93102.
+   [INFO DRT-0267] cpu time = 17:32:32, elapsed time = 01:19:37, memory = 37951.43 (MB), peak = 41365.23 (MB)
+
+r38's pass 0 left 97,868 in 1 h 33 min. The machine had up to 46.4 GB in
+use during the pass, with no swap, while one bench build ran beside it.
 
 Before the run, the detailed route's resume was tried on
 OpenROAD-flow-scripts' gcd example on ASAP7 (two threads): one full pass

@@ -94,9 +94,11 @@ Open, each with its figure in `signoff/pending`:
   cannot give.
 - `make signoff` from an empty build folder does not fit in a session on
   the present machine. It took 6 h 31 min in r36 on the old machine (4 h 29
-  min of detailed route). The present machine takes 3 to 4 times as long a
-  stage (placement 722 s, tree-stage repair 1,504 s, global route 2,436 s in
-  r39), so the detailed route alone would take about 14 to 16 hours. The
+  min of detailed route). The present machine takes 3 to 4 times as long
+  for the stages up to global route (placement 722 s, tree-stage repair
+  1,504 s, global route 2,436 s in r39), and the detailed route's first
+  pass took 80 minutes, so the detailed route alone would take about 9 to
+  11 hours. The
   detailed route runs as two saved stages (full passes, then repair
   passes), so that a stopped `make signoff` resumes at the second, but a
   replaced machine loses the build folder and the stages with it.
