@@ -1858,9 +1858,15 @@ the other two change nothing at the ports. The survivors are listed below.
      - Survives the bench of 8957284, an open point. The dropped grant
        keeps its grant condition and is picked again, and a read of its set
        waits at the queue head until the grant is taken (section 6, rule 6),
-       so the check reads of ``test=victim_full`` find the granted state. The
-       drop only delays the grant and the reads of its set. It needs a test
-       that bounds that delay or counts the grant's offers.
+       so the check reads of ``test=victim_full`` find the granted state.
+       The mutant changes only latencies that the interface document does
+       not bound under contention: grants and eviction updates, and the
+       reads of their sets. Without contention a refused update's one retry
+       is taken, so nothing changes. Made by hand in a copy of the RTL, it
+       passed the twelve runs and ``grant_train``, and it shortened the
+       latencies: ``grant_train`` ended 234 cycles sooner, and the mean
+       eviction ``h2d_rsp`` latency of ``test=mixed`` fell from 64.6 to 50.8
+       cycles. No test can catch it from a bound that the document states.
    * - 103
      - ``access`` inverted as the load condition of ``regs_rdata``
      - Caught by ``test=regs``. A CREDITS read returns the count of a

@@ -129,6 +129,20 @@ Open, each with its figure in `signoff/pending`:
 - `scan_en` is timed in shift; whether it meets its budget of 30% of the
   shift period is not known until a layout of the repaired RTL ends.
 - Weaknesses, not mended:
+  - Mutant 21 (a parked filter grant dropped after one retry and picked
+    again) survives, and no bound of the interface document distinguishes
+    it. It makes grants and eviction responses faster (mean eviction
+    `h2d_rsp` latency 50.8 against 64.6 cycles in `test=mixed`), a sign that
+    the one holding register that stops every other grant costs latency.
+  - In `grant_train`'s twenty-grant case, 144 of 536 check reads reach
+    `d2h_req` 10 to 80 cycles after the bound, because a read that waits at
+    the queue head holds the `d2h_req` credits. Those reads test "two cycles
+    or more" but not the bound itself.
+  - A probe of 270 trials with snoop hits of the same bank sent a held snoop
+    17 and 19 cycles after its read's GO and data in 2 trials, while earlier
+    snoop hits of the bank were outstanding. Section 10 bounds that at 16
+    cycles only without contention, so this is no miss of a stated bound,
+    but the bound does not say how the outstanding hits extend it.
   - `filter_update` reproduces a late snoop update only through its snoop
     storm, not on a fixed schedule.
   - A write-back's address read loses the tracker's read stage to any
