@@ -546,7 +546,7 @@ r30, r31, r32, r34 and r36 reached detailed routing, and the DRC column gives th
      - -0.60
      - 15.7 (SS), 5.8 (FF) at global route
      - 10 edges, 0 after repair
-     - not read
+     - 93,102 after pass 0
      - 20,797 at global route
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
