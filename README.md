@@ -18,7 +18,8 @@ responses ahead of miss answers, a pick of their own for read grants, and
 turns for steps that lose the tracker's read stage or `h2d_rsp` (from
 6b52930), and a wait at the request queue's head for a read whose set has
 a grant not yet written (from 7d7e811). The shift constraints time
-`scan_en`. Run r39 lays out the RTL of 7d7e811 and has not ended. The
+`scan_en`. Run r39 lays out the RTL of 7d7e811; it was in the detailed
+route's second full pass when this README was last written. The
 layout figures below are therefore those of r36, the run of the RTL
 before the repairs (`make signoff` with the flow of commit 1b5af36, record
 row in commit dee664b), which ended SIGNOFF FAIL with 22 checks passed. Its
@@ -98,10 +99,9 @@ Open, each with its figure in `signoff/pending`:
   for the stages up to global route (placement 722 s, tree-stage repair
   1,504 s, global route 2,436 s in r39), and the detailed route's first
   pass took 80 minutes, so the detailed route alone would take about 9 to
-  11 hours. The
-  detailed route runs as two saved stages (full passes, then repair
-  passes), so that a stopped `make signoff` resumes at the second, but a
-  replaced machine loses the build folder and the stages with it.
+  11 hours. The detailed route runs as two saved stages (full passes, then
+  repair passes), so that a stopped `make signoff` resumes at the second,
+  but a replaced machine loses the build folder and the stages with it.
 - Review finding 17 stays open: a faulty device's bogus RspIFwdM data leaves
   the fabric waiting; `test=snoop_hit` now checks the frozen behaviour.
 - Late read grants are mended in the RTL of 7d7e811, which has not been
@@ -121,8 +121,7 @@ Open, each with its figure in `signoff/pending`:
   (`signoff run --only design,bench,mutants,coverage`): design 14 of 14,
   bench 16 of 16, coverage 4 of 4, and mutants 29 of 30 and 18 of 20 in
   control. The survivors are mutant 21 (a parked filter grant dropped after
-  one retry, which the set wait turns into a delay that no test bounds yet)
-  and the equivalent pair argued in the plan. The twelve bench runs took 41
+  one retry, listed below) and the equivalent pair argued in the plan. The twelve bench runs took 41
   s together, over the 40 s that the sign-off command asks for. Both protocol
   models pass (`make model`). Layout, sign-off, trace comparison, four-state
   check and scan shift of the repaired RTL have not run to the end.
