@@ -96,6 +96,11 @@ pass 0 ended at 08:19::
 
 r38's pass 0 left 97,868 in 1 h 33 min. The machine had up to 46.4 GB in
 use during the pass, with no swap, while one bench build ran beside it.
+Pass 1 started at 08:19 UTC and was 20% done at 08:52, when this record was
+last written. The snapshot after pass 0 (``5_2_1_full_snapshots/drt_iter0.odb``)
+is kept in the build folder. If the full stage ends and the machine is kept,
+``make signoff`` in the same worktree resumes at the repair stage
+(``5_2_route``).
 
 Before the run, the detailed route's resume was tried on
 OpenROAD-flow-scripts' gcd example on ASAP7 (two threads): one full pass
