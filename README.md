@@ -122,7 +122,9 @@ Open, each with its figure in `signoff/pending`:
   bench 16 of 16, coverage 4 of 4, and mutants 29 of 30 and 18 of 20 in
   control. The survivors are mutant 21 (a parked filter grant dropped after
   one retry, listed below) and the equivalent pair argued in the plan. The twelve bench runs took 41
-  s together, over the 40 s that the sign-off command asks for. Both protocol
+  s together in that check, which ran beside a layout run, over the 40 s
+  that the sign-off command asks for; `make sim` gave 26.8 to 34.3 s on
+  the same RTL under lighter load. Both protocol
   models pass (`make model`). Layout, sign-off, trace comparison, four-state
   check and scan shift of the repaired RTL have not run to the end.
 - `scan_en` is timed in shift; whether it meets its budget of 30% of the
