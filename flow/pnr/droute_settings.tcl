@@ -4,25 +4,32 @@
 # Only the detailed routing stages read this file, so a change here redoes the
 # detailed route and what follows, not the global route.
 
-# The router counts its passes from 0, and the last one named is run. Passes
-# 0 to 2 reroute every net of each clip; from pass 3 on, only the clips that
-# hold violations are routed again.
+# The router counts its passes from 0. Passes 0 to 2 reroute every net of
+# each clip; from pass 3 on, only the clips that hold violations are routed
+# again.
 #
 # The route runs as two stages, each saved, so that a session that stops
 # between them resumes at the second:
-#   5_2_1_full   passes 0 and 1, which reroute every net of each clip
-#   5_2_route    one incremental pass, which routes only nets without wires
-#                and finds the violations again, then the repair passes
-# The incremental pass costs about as much as a full pass (82 minutes in
-# r37), so the repair passes are not split further.
-# The repair passes take the router's own settings of its passes 3 to 9, one
-# line each: clip size in global-route cells, clip offset, maze iterations,
-# costs of a violation, of a marker and of a fixed shape, marker decay. The
-# third full pass is left out: in r36 it took 61 minutes and took the
-# violations from 26,725 to 24,003, where pass 3 took them to 2,746. On this
-# machine r37's pass 0 took 80 minutes on 14 threads (81,685 violations).
-set droute_full_end_iteration 1
-set droute_incremental_pass   {7 0 3 8 0 8 0.95}
+#   5_2_1_full   pass 0, which routes every net from the global route
+#   5_2_route    pass 1, which reroutes every net of each clip on the loaded
+#                wires, then the repair passes
+# Pass 1 opens the second stage because it needs no violation markers: the
+# router keeps them only in memory, and a stage that opened with repair passes
+# had first to find them again with an incremental pass, which cost as much
+# as a full pass (82 minutes in r37). The stepped router counts its passes
+# from 0 again in a new session, and at its pass 0 it sets clips up only for
+# offset 0, so that pass 1's offset of -2 stops it (seen on OpenROAD-flow-
+# scripts' gcd example on ASAP7). The stage therefore steps one repair-mode
+# pass first: with no markers loaded it routes nothing and takes no time, and
+# pass 1 then runs as the router's pass 1.
+# Each pass is one line of the router's own settings: clip size in
+# global-route cells, clip offset, maze iterations, costs of a violation, of a
+# marker and of a fixed shape, marker decay. The repair passes are its passes
+# 3 to 9. The third full pass is left out: in r36 it took 61 minutes and took
+# the violations from 26,725 to 24,003, where pass 3 took them to 2,746.
+set droute_full_end_iteration 0
+set droute_opening_pass       {7 0 8 8 32 16 0.95}
+set droute_second_full_pass   {7 -2 3 8 8 8 0.95}
 set droute_repair_passes {
   {7  0 8 8 32 16 0.95}
   {7 -1 8 8 32 16 0.95}
@@ -32,8 +39,3 @@ set droute_repair_passes {
   {7 -5 8 8 32 16 0.95}
   {7 -6 8 8 32 16 0.95}
 }
-
-# The full passes write the database after each pass into a folder of the
-# build folder named after the stage (drt_iterN.odb, about 200 MB each), so
-# that a route which is stopped keeps its passes.
-set droute_snapshots          1

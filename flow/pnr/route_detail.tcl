@@ -49,29 +49,22 @@ if {$stage ne "full"} {
 }
 
 # ---------------------------------------------------------------- detailed route
-# The full stage runs the router's own schedule up to its last full pass and
-# keeps a snapshot of each pass. The repair stage steps the router one pass at
-# a time: detailed_route -single_step_dr prepares pin access and tracks, then
-# each detailed_route_step_drt call runs one pass (rip-up mode 3 is
-# incremental, 0 repairs the clips with violations), and step_end writes the
-# wires to the database.
+# The full stage runs the router's pass 0. The repair stage steps the router
+# one pass at a time (droute_settings.tcl): detailed_route -single_step_dr
+# prepares pin access and tracks, each detailed_route_step_drt call runs one
+# pass (rip-up mode 1 reroutes every net of a clip, 0 only the clips with
+# violations), and step_end writes the wires to the database.
 set drc_report [file join $reports ${output}_drc.rpt]
 if {$stage eq "full"} {
-  if {$droute_snapshots} {
-    set snapshot_dir [file join $pnr_dir ${output}_snapshots]
-    file delete -force $snapshot_dir
-    file mkdir $snapshot_dir
-    detailed_route_debug -snapshot_dir $snapshot_dir
-    set_debug_level DRT snapshot 1
-  }
   detailed_route -output_drc $drc_report -droute_end_iter $droute_full_end_iteration \
     -drc_report_iter_step 1 -verbose 1
 } else {
   detailed_route -output_drc $drc_report -single_step_dr -verbose 1
+  drt::detailed_route_step_drt {*}$droute_opening_pass 0 0
   set start [clock seconds]
-  drt::detailed_route_step_drt {*}$droute_incremental_pass 3 1
+  drt::detailed_route_step_drt {*}$droute_second_full_pass 1 1
   set violations [detailed_route_num_drvs]
-  puts "route: $stage: incremental pass, $violations violations, [expr {[clock seconds] - $start}] s"
+  puts "route: $stage: full pass 1, $violations violations, [expr {[clock seconds] - $start}] s"
   set pass 0
   foreach settings $droute_repair_passes {
     if {$violations == 0} break
