@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# route_detail.tcl : detailed route, full passes or repair passes
+# route_detail.tcl : detailed route, pass 0 or pass 1 and the repair passes
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
@@ -7,8 +7,8 @@ source [file join $flow_dir route_settings.tcl]
 source [file join $flow_dir droute_settings.tcl]
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 
-# DROUTE_STAGE names the stage: full (from the global route) or repair (the
-# repair passes on the full passes' wires).
+# DROUTE_STAGE names the stage: full (pass 0, from the global route) or
+# repair (pass 1 and the repair passes, on pass 0's wires).
 set stage $::env(DROUTE_STAGE)
 if {$stage eq "full"} {
   set input 5_1_groute
