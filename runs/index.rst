@@ -540,13 +540,14 @@ r30, r31, r32, r34 and r36 reached detailed routing, and the DRC column gives th
    * - r39
      - 7d7e811
      - ``make signoff`` from an empty build folder of the RTL with the set
-       wait (flow of 10b7d28); in the detailed route's full passes when this
-       table was last written (-6.2 ps at placement)
+       wait (flow of 10b7d28 to global route); the route went on from pass
+       0 with the stages of ee3e841, and its repair stage stopped with
+       DRT-1231 in the first repair pass (-6.2 ps at placement)
      - -47.4 (global route, after repair)
      - -0.60
      - 15.7 (SS), 5.8 (FF) at global route
      - 10 edges, 0 after repair
-     - 93,102 after pass 0
+     - 93,102 after pass 0, 1,546 after pass 1 (not saved)
      - 20,797 at global route
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause

@@ -60,7 +60,9 @@ incremental (over 90 minutes) passes and r36's repair passes (108 minutes
 on the old machine, about 2.5 times as fast), the detailed route alone
 would take about 9 to 11 hours here, so ``make signoff`` from an empty
 build folder cannot end within one session on this machine, and its stages
-survive between sessions only if the machine is kept.
+survive between sessions only if the machine is kept. With the route's
+stages of ee3e841 (section 4) the incremental pass falls away and the
+stepped pass 1 took 2 h 5 min; the repair passes' time is not known.
 
 3. Synthesis to global route
 ----------------------------
@@ -87,30 +89,106 @@ them, and none of the five passes through ``set_wait``.
 4. Detailed route
 -----------------
 
-The full stage (passes 0 and 1 on 14 threads) started at 07:01 UTC. Pin
-access, track assignment and data preparation took about 4 minutes, and
-pass 0 ended at 08:19::
+The full stage (passes 0 and 1 on 14 threads, flow of 10b7d28) started at
+07:01 UTC. Pin access, track assignment and data preparation took about 4
+minutes, and pass 0 ended at 08:19::
 
    [INFO DRT-0199]   Number of violations = 93102.
    [INFO DRT-0267] cpu time = 17:32:32, elapsed time = 01:19:37, memory = 37951.43 (MB), peak = 41365.23 (MB)
 
 r38's pass 0 left 97,868 in 1 h 33 min. The machine had up to 46.4 GB in
 use during the pass, with no swap, while one bench build ran beside it.
-Pass 1 started at 08:19 UTC and was 20% done at 08:52, when this record was
-last written. The snapshot after pass 0 (``5_2_1_full_snapshots/drt_iter0.odb``)
-is kept in the build folder. If the full stage ends and the machine is kept,
-``make signoff`` in the same worktree resumes at the repair stage
-(``5_2_route``).
+Pass 1 was 20% done at 08:52 UTC when the session's stop ended the run.
+The router's snapshot after pass 0 (``5_2_1_full_snapshots/drt_iter0.odb``)
+was kept in the build folder, and the machine was kept for the next
+session.
 
-Before the run, the detailed route's resume was tried on
-OpenROAD-flow-scripts' gcd example on ASAP7 (two threads): one full pass
-left 63 violations, which the database keeps as 63 markers of category DRC.
-Reloaded, a repair pass (``detailed_route_step_drt`` with rip-up of marked
-clips only) reported 0 violations and changed nothing, because the router
-does not read the stored markers. An incremental pass over the same
-database counted 49. A repair stage must therefore open with the
-incremental pass, as ``5_2_route`` does, and a count from a repair pass run
-straight after a reload is not a result.
+The repair stage of that flow opened with an incremental pass, which only
+finds the violations of the loaded wires again (82 minutes in r37), because
+the router keeps its markers in memory only. Before the run, this was
+tried on OpenROAD-flow-scripts' gcd example on ASAP7 (two threads): one
+full pass left 63 violations, which the database keeps as 63 markers of
+category DRC. Reloaded, a repair pass reported 0 violations and changed
+nothing, because the router does not read the stored markers; an
+incremental pass over the same database counted 49.
+
+From ee3e841 the route's stages are split after pass 0 instead
+(``flow/pnr/droute_settings.tcl``): ``5_2_1_full`` runs pass 0, and
+``5_2_route`` loads its wires and runs pass 1, which reroutes every net of
+each clip and so needs no markers, and then the repair passes. On the gcd
+example (two threads), a stepped pass 1 with the router's offset of -2
+stopped the router with an assertion in ``initDR_mergeBoundaryPin``, since
+the first pass of a session sets up clips only for offset 0; run as the
+router's pass 0 offset it left 52 violations, no fewer than the reloaded
+wires held. With one repair-mode pass first, which with no markers routes
+nothing and took no measurable time, the stepped pass 1 ran with its own
+offset and left 6 violations, and one repair pass then left 0; passes 0 and
+1 in one run of the router had left 9.
+
+r39 went on with that flow (ee3e841; the worktree moved to 5715906, which
+changes comments only, while the stage ran; rtl/ equal to 7d7e811's, flow/
+up to global route equal to 10b7d28's). The snapshot after pass 0 was copied into
+the build folder as ``5_2_1_full.odb``, the output of the new full stage,
+whose pass 0 is the same computation, and ``make signoff THREADS=8`` went
+on in the same worktree from 09:24 UTC.
+
+The repair stage's pin access and track assignment took about 5 minutes,
+the opening repair-mode pass printed nothing and pass 1 began at once,
+as on the gcd example, and pass 1 ended after 7,522 s (2 h 5 min; the router's peak was 47,225 MB of
+the machine's 48,327 MB, with no swap) with 1,546 violations::
+
+   route: repair: full pass 1, 1546 violations, 7522 s
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0     26      0     10      0     18      0      6      0
+   EOL                  0     34      0      4      0      6      0      0      0      1      0      0
+   Metal Spacing       18     50      0    189      0     33      0      5      0    247      0      3
+   Recheck              2    293      0    105      0     12      0      0      0      0      0      0
+   Short                0     66      2     32      0     43      0      3      0     68      0      1
+   eolKeepOut           0    224      0     19      0     22      0      0      0      2      0      2
+
+r37's pass 1, run in one session with its pass 0, had left 29,033. The
+figure is the router's own count of that pass and was not checked in any
+other way: the stage wrote no database after the pass. The first repair
+pass (offset 0) then stopped the router 3 minutes in::
+
+   [ERROR DRT-1231] Pin u_snoop.response_op\[55\]_reg/D does not have access point
+   Error: route_detail.tcl, 78 DRT-1231
+
+The stage ended with an error at 11:39 UTC and wrote nothing, so pass 1's
+wires are lost; ``5_2_1_full.odb`` (pass 0) is still in the build folder.
+
+What was read after the stop, on the pass 0 database and in a session that
+ran only the router's pin access over it:
+
+* The pin is the D input of an ``SDFHx1_ASAP7_75t_L`` scan flop, whose
+  pin shape includes an M2 bar 152 nm long. The preferred access point
+  that the database stores for the pin is on M2, and the new session's pin
+  access left it unchanged.
+* Pass 0's wire of its net (``_020195_``, driven by ``_120984_/Y``) ends
+  on the pin with an M2 segment from x 55,845 to 55,881 nm (y 19,863 nm)
+  and an M2 to M3 via at x 55,881 nm. How these points lie against the
+  pin's access points was not worked out.
+* In OpenROAD's source (the detailed router's set-up of a clip's nets), the
+  router finds a net's pins in a clip at the ends of the net's wires and
+  vias inside the clip, and stops with DRT-1231 when such a pin has none of
+  its access points inside the clip. A wire end on a pin, in a clip whose
+  edge crosses the pin away from its access points, gives this error.
+  Which wire of pass 1 did so was not seen, since pass 1's wires were not
+  saved.
+
+Whether the same happens in a route that never reloads was not tried; the
+sign-off guide reports the same error in ECO routes on routed blocks. The
+violation markers live only in the router's memory, so a pass stopped in
+the repair stage cannot be taken up again from a saved database without
+another full pass. From 72caffe the repair stage therefore catches a
+stopped pass, reports it, and goes on with the next pass, whose clips are
+offset differently. That path was tried only with stand-ins for the
+router's commands; whether the router goes on cleanly after such a stop
+is not known.
+
+A third start of the repair stage (``make detailed-route`` at 72caffe in
+the same worktree; ``5_2_1_full.odb`` dated after the changed scripts by
+hand, since its pass 0 is unchanged) began at 12:00 UTC.
 
 5. Function check of the RTL
 ----------------------------

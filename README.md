@@ -18,8 +18,11 @@ responses ahead of miss answers, a pick of their own for read grants, and
 turns for steps that lose the tracker's read stage or `h2d_rsp` (from
 6b52930), and a wait at the request queue's head for a read whose set has
 a grant not yet written (from 7d7e811). The shift constraints time
-`scan_en`. Run r39 lays out the RTL of 7d7e811; it was in the detailed
-route's second full pass when this README was last written. The
+`scan_en`. Run r39 lays out the RTL of 7d7e811. Its detailed route's
+second stage stopped in its first repair pass with the router's DRT-1231
+(a pin without an access point in its clip) after 2 h 5 min of pass 1,
+and was started again with a stage that goes on past such a stop; see
+the open list. The
 layout figures below are therefore those of r36, the run of the RTL
 before the repairs (`make signoff` with the flow of commit 1b5af36, record
 row in commit dee664b), which ended SIGNOFF FAIL with 22 checks passed. Its
@@ -95,13 +98,19 @@ Open, each with its figure in `signoff/pending`:
   cannot give.
 - `make signoff` from an empty build folder does not fit in a session on
   the present machine. It took 6 h 31 min in r36 on the old machine (4 h 29
-  min of detailed route). The present machine takes 3 to 4 times as long
-  for the stages up to global route (placement 722 s, tree-stage repair
-  1,504 s, global route 2,436 s in r39), and the detailed route's first
-  pass took 80 minutes, so the detailed route alone would take about 9 to
-  11 hours. The detailed route runs as two saved stages (full passes, then
-  repair passes), so that a stopped `make signoff` resumes at the second,
-  but a replaced machine loses the build folder and the stages with it.
+  min of detailed route). Here r39 took 1 h 37 min to global route, the
+  detailed route's pass 0 80 minutes and its pass 1 2 h 5 min. The route
+  runs as two saved stages: pass 0 (`5_2_1_full`), then pass 1 and the
+  repair passes (`5_2_route`), so that a stopped `make signoff` resumes at
+  the second while the machine and its build folder are kept. The second
+  stage cannot be split further, since the router keeps its violation
+  markers only in memory.
+- The detailed route of the repaired RTL has not ended. In r39 the first
+  repair pass after pass 1 (1,546 violations by the router's count) stopped
+  the router with DRT-1231 on the D pin of a scan flop, whose pin includes
+  an M2 bar, and the stage wrote nothing. The repair stage now reports a
+  pass that the router stops and goes on with the next; whether the router
+  goes on cleanly after such a stop has not been seen (run r39, section 4).
 - Review finding 17 stays open: a faulty device's bogus RspIFwdM data leaves
   the fabric waiting; `test=snoop_hit` now checks the frozen behaviour.
 - Late read grants are mended in the RTL of 7d7e811, which has not been
@@ -191,8 +200,10 @@ about 80 minutes of checks, trace comparison and sign-off. On the machine
 of r37 the stages to global route took 80 minutes and the two full routing
 passes 3 hours 22 minutes (47.1 GB peak), on the machine of r38 r38a took
 about an hour to global route, and on the present one r39 took 1 hour 37
-minutes. The detailed route runs as two saved
-stages (`5_2_1_full`, `5_2_route`), each of which a stopped run resumes at.
+minutes, its route's pass 0 80 minutes and pass 1 2 hours 5 minutes. The
+detailed route runs as two saved stages (`5_2_1_full` with pass 0,
+`5_2_route` with pass 1 and the repair passes), each of which a stopped run
+resumes at.
 No other large job can run beside the detailed route.
 `make help` lists every target, among them `make sim`, `make model`,
 `make synth`, `make place`, `make cts`, `make global-route`,
