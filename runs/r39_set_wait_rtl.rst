@@ -217,3 +217,33 @@ apply, took 1,183 s beside r39's tree stage:
 The command describes survivor 21 as ``u_tracker.grant_held stuck at 0 in
 'grant_held <= 1'b0;'``. With the set wait a dropped grant is picked again,
 so it only delays the grant and the reads of its set.
+
+6. Project checks on the global-route database
+----------------------------------------------
+
+With the repair stage stopped, ``make checks
+CHECK_ODB=build/pnr/5_1_groute.odb CHECK_DIR=build/checks_groute`` ran the
+project's scan shift, four-state and SLVT checks on r39's global-route
+database (11:55 to 12:15 UTC, beside the third start of the route and the
+trace builds). They are the final database's checks run on an earlier
+stage: the tree, the hold buffers and the route's repairs are in it, the
+ECO's swaps and the fill are not::
+
+   scan_shift_sim: PASS, 16 chains, 15485 stages, 1313 cycles at 10 ns, 280 bits of pattern read back from every chain
+   xstate_sim: PASS rtl, 1079 clk and 478 hclk samples of 14 control outputs, 16 credit returns, 24 wait states
+   xstate_sim: PASS netlist build/synth/cxlha.v, 1081 clk and 478 hclk samples of 14 control outputs, 16 credit returns, 24 wait states
+   xstate_sim: PASS netlist build/checks_groute/5_1_groute.v, 1081 clk and 478 hclk samples of 14 control outputs, 16 credit returns, 24 wait states
+   slvt_share: 2672 SLVT of 93524 standard cells, 2.86% (2.10% of their area), 5043 taps, fillers and decaps not counted
+   checks: PASS, scan-shift xstate slvt-share
+
+The trace comparison's three Verilator builds (``make -j3 trace-compare
+trace-compare-selftest shape-check shape-check-selftest``) ran from 11:55
+UTC. At 12:36 the route's pass 1 had taken the machine to 231 MB of free
+memory and 5.7 GB of swap, and the builds were stopped and removed before
+they ended, so the trace comparison has not run on this RTL yet. The shape
+check then ran alone (``make shape-check shape-check-selftest``, and
+``scripts/shape_check.py`` on the global-route netlist): the synthesized
+netlist and the global-route netlist each hold 8 ``fakeram_256x64`` and 2
+``fakeram7_64x28`` (75,955 and 98,567 standard cells) and pass, and the
+256x128 case fails as it should. The check of the final netlist
+(``shape-check-final``) waits for the route.
