@@ -134,8 +134,12 @@ Open, each with its figure in `signoff/pending`:
   s together in that check, which ran beside a layout run, over the 40 s
   that the sign-off command asks for; `make sim` gave 26.8 to 34.3 s on
   the same RTL under lighter load. Both protocol
-  models pass (`make model`). Layout, sign-off, trace comparison, four-state
-  check and scan shift of the repaired RTL have not run to the end.
+  models pass (`make model`). On r39's global-route database the scan
+  shift (16 chains), four-state and SLVT checks pass (`make checks
+  CHECK_ODB=build/pnr/5_1_groute.odb`), and the shape check passes on its
+  synthesized and global-route netlists. Layout, sign-off, the trace
+  comparison and the checks of the final database have not run on the
+  repaired RTL.
 - `scan_en` is timed in shift; whether it meets its budget of 30% of the
   shift period is not known until a layout of the repaired RTL ends.
 - Weaknesses, not mended:
