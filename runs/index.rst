@@ -542,12 +542,15 @@ r30, r31, r32, r34 and r36 reached detailed routing, and the DRC column gives th
      - ``make signoff`` from an empty build folder of the RTL with the set
        wait (flow of 10b7d28 to global route); the route went on from pass
        0 with the stages of ee3e841, and its repair stage stopped with
-       DRT-1231 in the first repair pass (-6.2 ps at placement)
+       DRT-1231 in the first repair pass; a third start went on past that
+       pass and was ended by the session's stop before it wrote its
+       database (-6.2 ps at placement)
      - -47.4 (global route, after repair)
      - -0.60
      - 15.7 (SS), 5.8 (FF) at global route
      - 10 edges, 0 after repair
-     - 93,102 after pass 0, 1,546 after pass 1 (not saved)
+     - 93,102 after pass 0, 1,546 after pass 1, 619 after the third
+       repair pass (not saved)
      - 20,797 at global route
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause

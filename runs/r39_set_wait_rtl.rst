@@ -182,13 +182,30 @@ violation markers live only in the router's memory, so a pass stopped in
 the repair stage cannot be taken up again from a saved database without
 another full pass. From 72caffe the repair stage therefore catches a
 stopped pass, reports it, and goes on with the next pass, whose clips are
-offset differently. That path was tried only with stand-ins for the
-router's commands; whether the router goes on cleanly after such a stop
-is not known.
+offset differently. Before the third start below, that path was tried
+only with stand-ins for the router's commands.
 
 A third start of the repair stage (``make detailed-route`` at 72caffe in
 the same worktree; ``5_2_1_full.odb`` dated after the changed scripts by
-hand, since its pass 0 is unchanged) began at 12:00 UTC.
+hand, since its pass 0 is unchanged) began at 12:00 UTC. It repeated the
+second start's counts up to the stop: pass 1 left 1,546 violations again
+(7,893 s this time, beside the checks and builds of section 6 for its
+first 36 minutes), and
+the first repair pass stopped on the same pin. The stage then went on::
+
+   route: repair: full pass 1, 1546 violations, 7893 s
+   route: repair: repair pass 0 stopped after 312 s: DRT-1231
+   route: repair: repair pass 1, 875 violations, 1083 s
+   route: repair: repair pass 2, 619 violations, 949 s
+
+So the router goes on after a stopped pass, and the next passes, with
+their clips offset differently, lower the count. Whether the wires of the
+stopped pass's finished clips are sound is not known until the stage
+writes them. The stage had not ended when it was stopped with the session, at
+about 15:10 UTC; at 16 to 18 minutes a pass, its last four repair passes
+and the save would have taken about another hour. The build folder keeps
+every stage up to ``5_2_1_full.odb``, and a kept machine resumes at
+``5_2_route``, which takes about 4 hours from its start.
 
 5. Function check of the RTL
 ----------------------------

@@ -20,9 +20,10 @@ turns for steps that lose the tracker's read stage or `h2d_rsp` (from
 a grant not yet written (from 7d7e811). The shift constraints time
 `scan_en`. Run r39 lays out the RTL of 7d7e811. Its detailed route's
 second stage stopped in its first repair pass with the router's DRT-1231
-(a pin without an access point in its clip) after 2 h 5 min of pass 1,
-and was started again with a stage that goes on past such a stop; see
-the open list. The
+(a pin without an access point in its clip) after 2 h 5 min of pass 1.
+Started again with a stage that reports such a pass and goes on with the
+next, it was in its later repair passes when the session's stop ended it,
+before it wrote its database; see the open list. The
 layout figures below are therefore those of r36, the run of the RTL
 before the repairs (`make signoff` with the flow of commit 1b5af36, record
 row in commit dee664b), which ended SIGNOFF FAIL with 22 checks passed. Its
@@ -109,8 +110,11 @@ Open, each with its figure in `signoff/pending`:
   repair pass after pass 1 (1,546 violations by the router's count) stopped
   the router with DRT-1231 on the D pin of a scan flop, whose pin includes
   an M2 bar, and the stage wrote nothing. The repair stage now reports a
-  pass that the router stops and goes on with the next; whether the router
-  goes on cleanly after such a stop has not been seen (run r39, section 4).
+  pass that the router stops and goes on with the next. Started again, it
+  stopped on the same pin, went on, and its next repair passes took the
+  router's count to 875 and 619; the session's stop ended it before it wrote its
+  database, and whether the stopped pass's finished clips are sound is not
+  known (run r39, section 4).
 - Review finding 17 stays open: a faulty device's bogus RspIFwdM data leaves
   the fabric waiting; `test=snoop_hit` now checks the frozen behaviour.
 - Late read grants are mended in the RTL of 7d7e811, which has not been
