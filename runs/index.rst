@@ -549,7 +549,7 @@ r30, r31, r32, r34 and r36 reached detailed routing, and the DRC column gives th
      - -0.60
      - 15.7 (SS), 5.8 (FF) at global route
      - 10 edges, 0 after repair
-     - 93,102 after pass 0, 1,546 after pass 1, 619 after the third
+     - 93,102 after pass 0, 1,546 after pass 1, 528 after the fourth
        repair pass (not saved)
      - 20,797 at global route
 

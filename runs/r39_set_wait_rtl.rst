@@ -197,6 +197,7 @@ the first repair pass stopped on the same pin. The stage then went on::
    route: repair: repair pass 0 stopped after 312 s: DRT-1231
    route: repair: repair pass 1, 875 violations, 1083 s
    route: repair: repair pass 2, 619 violations, 949 s
+   route: repair: repair pass 3, 528 violations, 745 s
 
 So the router goes on after a stopped pass, and the next passes, with
 their clips offset differently, lower the count. Whether the wires of the

@@ -112,7 +112,7 @@ Open, each with its figure in `signoff/pending`:
   an M2 bar, and the stage wrote nothing. The repair stage now reports a
   pass that the router stops and goes on with the next. Started again, it
   stopped on the same pin, went on, and its next repair passes took the
-  router's count to 875 and 619; the session's stop ended it before it wrote its
+  router's count to 875, 619 and 528; the session's stop ended it before it wrote its
   database, and whether the stopped pass's finished clips are sound is not
   known (run r39, section 4).
 - Review finding 17 stays open: a faulty device's bogus RspIFwdM data leaves
