@@ -24,8 +24,11 @@ second stage stopped in its first repair pass with the router's DRT-1231
 Started again with a stage that reports such a pass and goes on with the
 next, it was in its later repair passes when the session's stop ended it,
 before it wrote its database; see the open list. The
-layout figures below are therefore those of r36, the run of the RTL
-before the repairs (`make signoff` with the flow of commit 1b5af36, record
+last finished layout, and the views in `views/`, are therefore those of
+r36, the run of the RTL before the repairs, and every fault that those
+repairs mend (the deadlock, the starved requests, the two AHB reset faults
+and the ambiguous RspV among them) is still in its GDS, netlist and views.
+The layout figures below are r36's (`make signoff` with the flow of commit 1b5af36, record
 row in commit dee664b), which ended SIGNOFF FAIL with 22 checks passed. Its
 clock checks pass and hold is met in func at every corner, but its route
 leaves 154 violations in one spot east of the snoop CAM, setup misses by
@@ -146,8 +149,11 @@ Open, each with its figure in `signoff/pending`:
   synthesized and global-route netlists. Layout, sign-off, the trace
   comparison and the checks of the final database have not run on the
   repaired RTL.
-- `scan_en` is timed in shift; whether it meets its budget of 30% of the
-  shift period is not known until a layout of the repaired RTL ends.
+- `scan_en` is unchecked against its budget of 30% of the period on the
+  delivered layout (r36): r36's constraints held it constant by case
+  analysis in func and in shift, so it was timed in no mode, while r36's
+  sign-off reports slews of up to 2.2 ns at scan-enable pins. The shift
+  constraints on main time it, but they have reached no finished layout.
 - Weaknesses, not mended:
   - Mutant 21 (a parked filter grant dropped after one retry and picked
     again) survives, and no bound of the interface document distinguishes
