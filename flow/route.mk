@@ -20,7 +20,7 @@ ECO_SETTINGS := flow/pnr/eco_settings.tcl
 
 cts: $(PNR_REPORTS)/cts.rpt                                  ## clock trees, SRAM clock pins on leaves, timing repair at both corners
 global-route: $(PNR_DIR)/5_1_groute.odb                      ## global route without overflow, antenna check, timing repair
-detailed-route: $(PNR_DIR)/5_2_route.odb                     ## detailed route: pass 0, pass 1, then the repair passes
+detailed-route: $(PNR_DIR)/5_2_route.odb                     ## detailed route: pass 0, then pass 1 and the repair passes
 eco: $(PNR_DIR)/5_3_eco.odb                                  ## setup and hold repair on the routed database by threshold-voltage swaps
 final: $(PNR_DIR)/6_final.odb                                ## fill, final database, netlist, SDC and SPEF of each corner
 gds: $(PNR_DIR)/6_final.gds                                  ## final layout merged with the cell layouts
@@ -71,15 +71,12 @@ overflow-map-selftest:                                       ## the overflow map
 	  echo "overflow-map-selftest: the garbled report passed"; exit 1; fi
 	@echo "overflow-map-selftest: the garbled report failed as it should"
 
-# Three stages, each saved (droute_settings.tcl): the router's pass 0, its
-# pass 1 on those wires, then the incremental pass and the repair passes.
+# Two stages, each saved (droute_settings.tcl): the router's pass 0, then its
+# pass 1 and the repair passes on those wires.
 $(PNR_DIR)/5_2_1_full.odb: flow/pnr/route_detail.tcl $(PNR_DIR)/5_1_groute.odb $(PNR_COMMON) $(ROUTE_SETTINGS) $(DROUTE_SETTINGS)
 	$(call route_step,5_2_1_full,DROUTE_STAGE=full THREADS=$(DROUTE_THREADS) $(PNR_OPENROAD) $<)
 
-$(PNR_DIR)/5_2_2_pass1.odb: flow/pnr/route_detail.tcl $(PNR_DIR)/5_2_1_full.odb $(PNR_COMMON) $(ROUTE_SETTINGS) $(DROUTE_SETTINGS)
-	$(call route_step,5_2_2_pass1,DROUTE_STAGE=pass1 THREADS=$(DROUTE_THREADS) $(PNR_OPENROAD) $<)
-
-$(PNR_DIR)/5_2_route.odb: flow/pnr/route_detail.tcl $(PNR_DIR)/5_2_2_pass1.odb $(PNR_COMMON) $(ROUTE_SETTINGS) $(DROUTE_SETTINGS)
+$(PNR_DIR)/5_2_route.odb: flow/pnr/route_detail.tcl $(PNR_DIR)/5_2_1_full.odb $(PNR_COMMON) $(ROUTE_SETTINGS) $(DROUTE_SETTINGS)
 	$(call route_step,5_2_route,DROUTE_STAGE=repair THREADS=$(DROUTE_THREADS) $(PNR_OPENROAD) $<)
 
 FINAL_FILES := $(addprefix $(PNR_DIR)/6_final,.def .v .sdc _slow.spef _fast.spef)

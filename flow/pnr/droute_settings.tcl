@@ -8,26 +8,20 @@
 # each clip; from pass 3 on, only the clips that hold violations are routed
 # again.
 #
-# The route runs as three stages, each saved, so that a session that stops
-# between them resumes at the next:
+# The route runs as two stages, each saved, so that a session that stops
+# between them resumes at the second:
 #   5_2_1_full   pass 0, which routes every net from the global route
-#   5_2_2_pass1  pass 1, which reroutes every net of each clip on the loaded
-#                wires
-#   5_2_route    one incremental pass, which routes only nets without wires
-#                and finds the violations of the loaded wires again, then the
-#                repair passes
-# Pass 1 opens a stage of its own because it needs no violation markers: the
-# router keeps them only in memory. The stepped router counts its passes
+#   5_2_route    pass 1, which reroutes every net of each clip on the loaded
+#                wires, then the repair passes
+# Pass 1 opens the second stage because it needs no violation markers: the
+# router keeps them only in memory, and a stage that opened with repair passes
+# had first to find them again with an incremental pass, which cost as much
+# as a full pass (82 minutes in r37). The stepped router counts its passes
 # from 0 again in a new session, and at its pass 0 it sets clips up only for
 # offset 0, so that pass 1's offset of -2 stops it (seen on OpenROAD-flow-
-# scripts' gcd example on ASAP7). The pass 1 stage therefore steps one
-# repair-mode pass first: with no markers loaded it routes nothing and takes
-# no time, and pass 1 then runs as the router's pass 1.
-# The repair passes need the markers, so their stage opens with the
-# incremental pass, which costs about as much as a full pass on many
-# violations (82 minutes on 32,115 in r37). Pass 1 and the repair passes
-# took about 4 hours in one stage on this machine in r39, too long to end with
-# the stages after it in one session, so pass 1 is saved on its own.
+# scripts' gcd example on ASAP7). The stage therefore steps one repair-mode
+# pass first: with no markers loaded it routes nothing and takes no time, and
+# pass 1 then runs as the router's pass 1.
 # Each pass is one line of the router's own settings: clip size in
 # global-route cells, clip offset, maze iterations, costs of a violation, of a
 # marker and of a fixed shape, marker decay. The repair passes are its passes
@@ -36,7 +30,6 @@
 set droute_full_end_iteration 0
 set droute_opening_pass       {7 0 8 8 32 16 0.95}
 set droute_second_full_pass   {7 -2 3 8 8 8 0.95}
-set droute_incremental_pass   {7 0 3 8 0 8 0.95}
 set droute_repair_passes {
   {7  0 8 8 32 16 0.95}
   {7 -1 8 8 32 16 0.95}

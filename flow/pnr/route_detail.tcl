@@ -7,21 +7,17 @@ source [file join $flow_dir route_settings.tcl]
 source [file join $flow_dir droute_settings.tcl]
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 
-# DROUTE_STAGE names the stage: full (pass 0, from the global route), pass1
-# (pass 1, on pass 0's wires) or repair (the incremental pass and the repair
-# passes, on pass 1's wires).
+# DROUTE_STAGE names the stage: full (pass 0, from the global route) or
+# repair (pass 1 and the repair passes, on pass 0's wires).
 set stage $::env(DROUTE_STAGE)
 if {$stage eq "full"} {
   set input 5_1_groute
   set output 5_2_1_full
-} elseif {$stage eq "pass1"} {
-  set input 5_2_1_full
-  set output 5_2_2_pass1
 } elseif {$stage eq "repair"} {
-  set input 5_2_2_pass1
+  set input 5_2_1_full
   set output 5_2_route
 } else {
-  error "route: DROUTE_STAGE is '$stage', not full, pass1 or repair"
+  error "route: DROUTE_STAGE is '$stage', not full or repair"
 }
 open_stage [file join $pnr_dir $input.odb]
 set reports [file join $pnr_dir reports]
@@ -53,30 +49,22 @@ if {$stage ne "full"} {
 }
 
 # ---------------------------------------------------------------- detailed route
-# The full stage runs the router's pass 0. The other stages step the router
+# The full stage runs the router's pass 0. The repair stage steps the router
 # one pass at a time (droute_settings.tcl): detailed_route -single_step_dr
 # prepares pin access and tracks, each detailed_route_step_drt call runs one
 # pass (rip-up mode 1 reroutes every net of a clip, 0 only the clips with
-# violations, 3 only the nets without wires), and step_end writes the wires
-# to the database.
+# violations), and step_end writes the wires to the database.
 set drc_report [file join $reports ${output}_drc.rpt]
 if {$stage eq "full"} {
   detailed_route -output_drc $drc_report -droute_end_iter $droute_full_end_iteration \
     -drc_report_iter_step 1 -verbose 1
-} elseif {$stage eq "pass1"} {
+} else {
   detailed_route -output_drc $drc_report -single_step_dr -verbose 1
   drt::detailed_route_step_drt {*}$droute_opening_pass 0 0
   set start [clock seconds]
   drt::detailed_route_step_drt {*}$droute_second_full_pass 1 1
   set violations [detailed_route_num_drvs]
   puts "route: $stage: full pass 1, $violations violations, [expr {[clock seconds] - $start}] s"
-  drt::step_end
-} else {
-  detailed_route -output_drc $drc_report -single_step_dr -verbose 1
-  set start [clock seconds]
-  drt::detailed_route_step_drt {*}$droute_incremental_pass 3 1
-  set violations [detailed_route_num_drvs]
-  puts "route: $stage: incremental pass, $violations violations, [expr {[clock seconds] - $start}] s"
   # A repair pass can stop the router with DRT-1231 on a pin whose wire
   # ends on its shape inside a clip while its access points lie outside the
   # clip. The violation markers of the session cannot be saved, so the

@@ -104,13 +104,11 @@ Open, each with its figure in `signoff/pending`:
   the present machine. It took 6 h 31 min in r36 on the old machine (4 h 29
   min of detailed route). Here r39 took 1 h 37 min to global route, the
   detailed route's pass 0 80 minutes and its pass 1 2 h 5 min. The route
-  runs as three saved stages: pass 0 (`5_2_1_full`), pass 1
-  (`5_2_2_pass1`), then one incremental pass, which finds the violations of
-  the loaded wires again, and the repair passes (`5_2_route`), so that a
-  stopped `make signoff` resumes at the next stage while the machine and its
-  build folder are kept. The repair passes cannot be split further without
-  another incremental pass, since the router keeps its violation markers
-  only in memory.
+  runs as two saved stages: pass 0 (`5_2_1_full`), then pass 1 and the
+  repair passes (`5_2_route`), so that a stopped `make signoff` resumes at
+  the second while the machine and its build folder are kept. The second
+  stage cannot be split further, since the router keeps its violation
+  markers only in memory.
 - The detailed route of the repaired RTL has not ended. In r39 the first
   repair pass after pass 1 (1,546 violations by the router's count) stopped
   the router with DRT-1231 on the D pin of a scan flop, whose pin includes
