@@ -120,7 +120,11 @@ ci-report-selftest: $(CI_SELFTEST_MISSES) scripts/ci_report.py  ## the CI report
 # RTL against the 256x128 build, and the shape check on the synthesized and
 # the final netlist. The run records its figures in runs/signoff.csv.
 .PHONY: signoff required-results shape-check-final
-signoff: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds views checks required-results power-sources-check  ## every stage to GDS and views, own checks, required results, recorded sign-off run
+# The checks and the final shape check read the final database without
+# naming it as a prerequisite, so they run in a make of their own once it
+# exists; as prerequisites, make -j started them before it and they failed.
+signoff: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds views power-sources-check  ## every stage to GDS and views, own checks, required results, recorded sign-off run
+	$(MAKE) --no-print-directory checks required-results
 	signoff run signoff/cxlha.toml --record --out $(BUILD)/signoff/full
 
 required-results: trace-compare trace-compare-selftest shape-check shape-check-final shape-check-selftest  ## trace comparison and shape checks
