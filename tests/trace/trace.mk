@@ -43,14 +43,16 @@ trace-compare: $(TRACE_DIR)/rebanked/Vcxlha_tb $(TRACE_DIR)/wide/Vcxlha_tb  ## p
 	done; \
 	exit $$failed
 
+# The selftest writes its traces into a folder of its own, so that it can run
+# beside trace-compare (make -j), which writes the rebanked build's traces.
 trace-compare-selftest: $(TRACE_DIR)/rebanked/Vcxlha_tb $(TRACE_DIR)/kit_or/Vcxlha_tb  ## the comparison fails on the OR-write build
-	@run=snoop_hit; \
+	@run=snoop_hit; mkdir -p $(TRACE_DIR)/selftest; \
 	for build in rebanked kit_or; do \
 	  timeout 300 $(TRACE_DIR)/$$build/Vcxlha_tb +test=$$run +trace +period_ns=$(SIM_PERIOD) \
-	    > $(TRACE_DIR)/$$build/$$run.trace 2>&1; \
+	    > $(TRACE_DIR)/selftest/$$build.$$run.trace 2>&1; \
 	done; \
 	if python3 scripts/trace_compare.py --name $$run \
-	    $(TRACE_DIR)/rebanked/$$run.trace $(TRACE_DIR)/kit_or/$$run.trace; then \
+	    $(TRACE_DIR)/selftest/rebanked.$$run.trace $(TRACE_DIR)/selftest/kit_or.$$run.trace; then \
 	  echo "trace-compare-selftest: the OR-write build matched"; exit 1; \
 	fi; \
 	echo "trace-compare-selftest: the OR-write build was told apart"
