@@ -65,29 +65,21 @@ if {$stage eq "full"} {
   drt::detailed_route_step_drt {*}$droute_second_full_pass 1 1
   set violations [detailed_route_num_drvs]
   puts "route: $stage: full pass 1, $violations violations, [expr {[clock seconds] - $start}] s"
-  # A repair pass can stop the router with DRT-1231 on a pin whose wire
-  # ends on its shape inside a clip while its access points lie outside the
-  # clip. The violation markers of the session cannot be saved, so the
-  # stage goes on with the next pass, whose clips are offset differently,
-  # and reports every stopped pass.
+  # A repair pass can stop the router with DRT-1231 on a pin whose wire ends
+  # on its shape inside a clip while its access points lie outside the clip.
+  # The stage then stops too: in r40 it went on with the next passes after
+  # such a stop, and step_end did not write the router's result
+  # (droute_settings.tcl).
   set pass 0
-  set stopped {}
   foreach settings $droute_repair_passes {
     if {$violations == 0} break
     set start [clock seconds]
-    if {[catch {drt::detailed_route_step_drt {*}$settings 0 0} message]} {
-      lappend stopped $pass
-      puts "route: $stage: repair pass $pass stopped after [expr {[clock seconds] - $start}] s: $message"
-    } else {
-      set violations [detailed_route_num_drvs]
-      puts "route: $stage: repair pass $pass, $violations violations, [expr {[clock seconds] - $start}] s"
-    }
+    drt::detailed_route_step_drt {*}$settings 0 0
+    set violations [detailed_route_num_drvs]
+    puts "route: $stage: repair pass $pass, $violations violations, [expr {[clock seconds] - $start}] s"
     incr pass
   }
   drt::step_end
-  if {[llength $stopped] > 0} {
-    puts "route: $stage: repair passes stopped by the router: $stopped"
-  }
 }
 
 set antennas [check_antennas -report_file [file join $reports ${output}_antennas.rpt]]
