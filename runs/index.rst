@@ -552,6 +552,21 @@ r30, r31, r32, r34 and r36 reached detailed routing, and the DRC column gives th
      - 93,102 after pass 0, 1,546 after pass 1, 528 after the fourth
        repair pass (not saved)
      - 20,797 at global route
+   * - r40
+     - 7d7e811
+     - ``make signoff`` from an empty build folder of the same RTL and flow
+       as r39 (flow of 72caffe; ``make signoff`` fix of 7358482) on a faster
+       machine, to its end: SIGNOFF FAIL; the repair stage caught the
+       stopped first repair pass and went on, but the routed database that
+       it wrote held pass 0's violations (sign-off 72,449 routing markers,
+       2,838 LVS shorts); the gate simulation fails on the RTL
+     - -105.4 (extracted, after the ECO; -177.3 before it)
+     - -4.89
+     - 23.5 (SS), 4.4 (FF) in func
+     - 10 edges, 0 after repair
+     - 416 by the router's count after the repair passes, not in the
+       written database; 93,102 after pass 0
+     - 20,797 at global route, as r39
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run. ``runs/signoff.csv`` is written by
@@ -592,4 +607,5 @@ estimated without the clock wires (r32, section 4).
 - `r37a, r37b and r37, the repaired RTL and the CAM exit gap <r37_repaired_rtl.rst>`_
 - `r38a, r38b and r38, fair bank arbitration RTL and a new machine <r38_bank_arbitration_rtl.rst>`_
 - `r39, the set wait RTL on a slower machine <r39_set_wait_rtl.rst>`_
+- `r40, the set wait RTL from an empty build folder <r40_set_wait_rtl_full_run.rst>`_
 - `Project state up to run r21 <history.rst>`_

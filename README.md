@@ -18,13 +18,15 @@ responses ahead of miss answers, a pick of their own for read grants, and
 turns for steps that lose the tracker's read stage or `h2d_rsp` (from
 6b52930), and a wait at the request queue's head for a read whose set has
 a grant not yet written (from 7d7e811). The shift constraints time
-`scan_en`. Run r39 lays out the RTL of 7d7e811. Its detailed route's
-second stage stopped in its first repair pass with the router's DRT-1231
-(a pin without an access point in its clip) after 2 h 5 min of pass 1.
-Started again with a stage that reports such a pass and goes on with the
-next, it was in its later repair passes when the session's stop ended it,
-before it wrote its database; see the open list. The
-last finished layout, and the views in `views/`, are therefore those of
+`scan_en`. Run r40 ran `make signoff` of the RTL of 7d7e811 from an empty
+build folder to its end (SIGNOFF FAIL), but its routed database is not the
+router's result: after the route's first repair pass was stopped by the
+router (DRT-1231) and the stage went on, the database that it wrote held
+pass 0's violations, and sign-off counted 72,449 routing markers and 2,838
+LVS shorts. r40 also found a fault in the repaired RTL: from two of three
+random power-up states the AHB bridge is not idle in the second cycle of
+reset, so the gate simulation fails (see the open list). The
+last usable layout, and the views in `views/`, are therefore those of
 r36, the run of the RTL before the repairs, and every fault that those
 repairs mend (the deadlock, the starved requests, the two AHB reset faults
 and the ambiguous RspV among them) is still in its GDS, netlist and views.
@@ -47,8 +49,9 @@ of centre.
 
 The table holds the requirements' targets against run r36 (flow of 1b5af36,
 from an empty build folder, RTL before the repairs of d560803) unless a row
-names another run. No row is yet a figure of the repaired RTL. The runs are
-described in [runs/](runs/index.rst).
+names another run. No row is yet a figure of the repaired RTL: r40's sign-off
+figures are in its run record and not in the table, since its route is not
+the router's result. The runs are described in [runs/](runs/index.rst).
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
@@ -100,24 +103,40 @@ Open, each with its figure in `signoff/pending`:
   branches.
 - Slew: 3,473 pins at SS need sizes or buffers, which the flavour-only ECO
   cannot give.
-- `make signoff` from an empty build folder does not fit in a session on
-  the present machine. It took 6 h 31 min in r36 on the old machine (4 h 29
-  min of detailed route). Here r39 took 1 h 37 min to global route, the
-  detailed route's pass 0 80 minutes and its pass 1 2 h 5 min. The route
-  runs as two saved stages: pass 0 (`5_2_1_full`), then pass 1 and the
-  repair passes (`5_2_route`), so that a stopped `make signoff` resumes at
-  the second while the machine and its build folder are kept. The second
-  stage cannot be split further, since the router keeps its violation
-  markers only in memory.
-- The detailed route of the repaired RTL has not ended. In r39 the first
+- `make signoff` from an empty build folder took about 4 h 10 min in r40
+  on the present machine (23:48 to 03:59 UTC): 41 minutes to global
+  route, 44 minutes of pass 0, 1 h 46 min of pass 1 and the repair passes,
+  and about 60 minutes of ECO, final stages, views, checks and sign-off.
+  On r39's machine the stages to global route took 1 h 37 min and pass 1
+  alone 2 h 5 min. The route runs as two saved stages: pass 0
+  (`5_2_1_full`), then pass 1 and the repair passes (`5_2_route`), so
+  that a stopped `make signoff` resumes at the second while the machine and
+  its build folder are kept. The second stage cannot be split further
+  without an incremental pass, since the router keeps its violation markers
+  only in memory.
+- The route of the repaired RTL is not usable. In r39 and r40 the first
   repair pass after pass 1 (1,546 violations by the router's count) stopped
-  the router with DRT-1231 on the D pin of a scan flop, whose pin includes
-  an M2 bar, and the stage wrote nothing. The repair stage now reports a
-  pass that the router stops and goes on with the next. Started again, it
-  stopped on the same pin, went on, and its next repair passes took the
-  router's count to 875, 619 and 528; the session's stop ended it before it wrote its
-  database, and whether the stopped pass's finished clips are sound is not
-  known (run r39, section 4).
+  the router with DRT-1231 on the D pin of `u_snoop.response_op[55]_reg`,
+  a scan flop whose pin includes an M2 bar. r40's stage (flow of 72caffe)
+  caught the stop and went on; its next six passes took the router's count
+  to 416. But the database that it wrote is not the router's result:
+  OpenROAD's checker (`drt::check_drc`) finds the same 2,294 markers at
+  the same places in a 20 um square of pass 0's database, the routed
+  database and the final one, and sign-off counted 72,449 routing markers,
+  2,838 LVS shorts and DRC markers beyond a stock block's in 24 rules
+  (run r40, section 4). Whether the caught stop alone causes this is not
+  known. From 79f60dc a stopped pass stops the stage again, so that no such
+  database is written, and the repair passes begin at the clip offset of
+  -1, where r40's pass ran without a stop; that flow has not been run.
+- The gate simulation fails on the repaired RTL (r40: 0 of 24 items). From
+  seeds 1 and 3 of the synthesized netlist and seed 3 of the final one,
+  every bench run fails at cycle 3 with `AHB bridge not idle at edge 1 of
+  hrst_n`: the AHB bridge's record of address phases taken in reset
+  (`reset_take`, from 6dd3762, the mend of the bridge's reset) has no
+  reset, so from a random power-up state the bridge can hold a data phase
+  (HREADYOUT low) or answer ERROR in the second hclk cycle of reset. The
+  RTL bench starts every flop at 0 and does not see it. r36's RTL, before
+  that record, passed.
 - Review finding 17 stays open: a faulty device's bogus RspIFwdM data leaves
   the fabric waiting; `test=snoop_hit` now checks the frozen behaviour.
 - Late read grants are mended in the RTL of 7d7e811, which has not been
@@ -133,25 +152,24 @@ Open, each with its figure in `signoff/pending`:
   of 536 before the wait). Grants of one bank still drain at one every
   three to five cycles, and while a read waits for one every request behind
   it waits too.
-- The sign-off function checks pass on 8957284, the RTL with the set wait
-  (`signoff run --only design,bench,mutants,coverage`): design 14 of 14,
-  bench 16 of 16, coverage 4 of 4, and mutants 29 of 30 and 18 of 20 in
-  control. The survivors are mutant 21 (a parked filter grant dropped after
-  one retry, listed below) and the equivalent pair argued in the plan. The twelve bench runs took 41
-  s together in that check, which ran beside a layout run, over the 40 s
-  that the sign-off command asks for; `make sim` gave 26.8 to 34.3 s on
-  the same RTL under lighter load. Both protocol
-  models pass (`make model`). On r39's global-route database the scan
-  shift (16 chains), four-state and SLVT checks pass (`make checks
-  CHECK_ODB=build/pnr/5_1_groute.odb`), and the shape check passes on its
-  synthesized and global-route netlists. Layout, sign-off, the trace
-  comparison and the checks of the final database have not run on the
-  repaired RTL.
+- In r40's sign-off run (RTL of 7d7e811) the function checks pass except
+  the gate simulation: design 14 of 14, bench 16 of 16 (the twelve runs in
+  19.6 s), coverage 4 of 4, and mutants 29 of 30 and 18 of 20 in control.
+  The survivors are mutant 21 (a parked filter grant dropped after one
+  retry, listed below) and the equivalent pair argued in the plan. Both
+  protocol models passed when last run (`make model`; not run in r40). In r40 the
+  trace comparison (twelve runs identical at every port) and its selftest
+  pass, the shape check passes on the synthesized and the final netlists,
+  and the scan shift (16 chains, 15,485 stages), four-state and SLVT
+  (7.57%) checks pass on the final database; that database's route is not
+  the router's result (above), so they say nothing of the routed wires.
 - `scan_en` is unchecked against its budget of 30% of the period on the
   delivered layout (r36): r36's constraints held it constant by case
   analysis in func and in shift, so it was timed in no mode, while r36's
-  sign-off reports slews of up to 2.2 ns at scan-enable pins. The shift
-  constraints on main time it, but they have reached no finished layout.
+  sign-off reports slews of up to 2.2 ns at scan-enable pins. On r40's
+  layout, whose route held pass 0's wires, shift timed it: setup met by
+  6.150 ns at SS, hold missed by 146.0, 130.4 and 124.6 ps at SS, TT and FF
+  (from `scan_en` to the SE pins of 6,793, 7,053 and 8,973 endpoints).
 - Weaknesses, not mended:
   - Mutant 21 (a parked filter grant dropped after one retry and picked
     again) survives, and no bound of the interface document distinguishes
@@ -206,18 +224,16 @@ of its own (`tests/cases/ci_misses_case.tsv`).
 checkout, including the routed ECO, runs the project's scan shift,
 four-state and SLVT checks, the bump feed-point check and the two required
 results (trace comparison and shape check), and then `signoff run
-signoff/cxlha.toml --record`. From an empty build folder it took 6 hours 31
-minutes in r36 on the old machine (4 hours 31 minutes in r34): 26 minutes to
-global route, 4 hours 29 minutes of detailed route on 12 threads (46.3 GB
-peak of the machine's 47), 20 minutes of ECO, final stages and views, and
-about 80 minutes of checks, trace comparison and sign-off. On the machine
-of r37 the stages to global route took 80 minutes and the two full routing
-passes 3 hours 22 minutes (47.1 GB peak), on the machine of r38 r38a took
-about an hour to global route, and on the present one r39 took 1 hour 37
-minutes, its route's pass 0 80 minutes and pass 1 2 hours 5 minutes. The
-detailed route runs as two saved stages (`5_2_1_full` with pass 0,
-`5_2_route` with pass 1 and the repair passes), each of which a stopped run
-resumes at.
+signoff/cxlha.toml --record`. From an empty build folder it took about 4
+hours 10 minutes in r40 on the present machine (41 minutes to global route,
+2 hours 30 minutes of detailed route on 14 threads, up to 47.8 GB in use of
+the machine's 48, with 16 GB of swap added by hand, and about an hour of ECO, final stages,
+views, checks and sign-off), and 6 hours 31 minutes in r36 on an older
+machine. The detailed route runs as two saved stages (`5_2_1_full` with
+pass 0, `5_2_route` with pass 1 and the repair passes), each of which a
+stopped run resumes at. `make -j3 signoff` runs the stages after the route
+side by side; the checks and the required results then run after the final
+database in a make of their own.
 No other large job can run beside the detailed route.
 `make help` lists every target, among them `make sim`, `make model`,
 `make synth`, `make place`, `make cts`, `make global-route`,
