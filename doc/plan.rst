@@ -1007,8 +1007,9 @@ Each reset is synchronized in its own domain by two flops (DFFASRHQNx1, not
 scan flops) that the pin clears directly. A domain is thus in reset as soon as
 its pin is low, and it leaves reset two edges after the pin is first sampled
 high. The rest of the logic uses the synchronized reset synchronously, because
-no ASAP7 scan flop has an asynchronous reset. In ``test_mode`` the synchronizer
-is bypassed by the pin.
+no ASAP7 scan flop has an asynchronous reset; the AHB bridge's two flops
+below are the only others that a pin clears. In ``test_mode`` the
+synchronizer is bypassed by the pin.
 ``rst_n`` is the port's reset. It is asserted with the link layer's reset
 (link down, device cache invalidated) and with the fabric port's reset of the
 credits, tags and snoops it holds for this agent, while ``hclk`` and ``hrst_n``
@@ -1024,7 +1025,11 @@ the request level qualifies them. At the first ``hclk`` edge at which
 ``hrst_n`` is low the bridge raises no request, drops an access not yet issued
 and does not load its write data register. An address phase sampled with
 ``hrst_n`` high is kept while the synchronized reset still holds, and then
-completes or ends with ERROR. After ``hrst_n`` the bridge takes no new access
+completes or ends with ERROR. The bridge's record of such address phases is
+two flops that the ``hrst_n`` pin clears directly (DFFASRHQNx1, not scan
+flops), as it clears the synchronizer, so that the record holds only
+address phases sampled after the pin rises and is clear from the first
+power-up reset on. After ``hrst_n`` the bridge takes no new access
 until the synchronized acknowledge reads low. The exact timing is in the
 interface document, section 13.
 

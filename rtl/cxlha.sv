@@ -761,6 +761,7 @@ module cxlha
   cxlha_ahb_bridge u_bridge (
     .hclk          (hclk),
     .hrst_n        (hrst_n_sync),
+    .hrst_pin_n    (hrst_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

@@ -5,6 +5,7 @@
 module cxlha_ahb_bridge (
   input  logic        hclk,
   input  logic        hrst_n,
+  input  logic        hrst_pin_n,
 
   // ---------------------------------------------------------------- AHB-Lite slave
   input  logic        ahb_hsel,
@@ -95,8 +96,16 @@ module cxlha_ahb_bridge (
   logic [1:0] reset_take;
   logic       hold_take;
 
-  always_ff @(posedge hclk) begin
-    reset_take <= {reset_take[0], !hrst_n && take};
+  // The pin clears the record, so that it holds only takes of the release
+  // window (pin high, synchronized reset still low). Without the clear it
+  // started at power-up with any value, and the bridge could answer during
+  // the reset that followed.
+  always_ff @(posedge hclk or negedge hrst_pin_n) begin
+    if (!hrst_pin_n) begin
+      reset_take <= 2'b00;
+    end else begin
+      reset_take <= {reset_take[0], !hrst_n && take};
+    end
   end
 
   assign hold_take = |reset_take;

@@ -134,9 +134,9 @@ reason = "rst_n is asynchronous at the pin and reaches only the clear pins of th
 [[crossing]]
 scheme = "reset"
 from   = ["hrst_n"]
-to     = ["u_hrst_sync.meta_reg", "u_hrst_sync.stable_reg"]
+to     = ["u_hrst_sync.meta_reg", "u_hrst_sync.stable_reg", "u_bridge.reset_take[0]_reg", "u_bridge.reset_take[1]_reg"]
 modes  = ["func"]
-reason = "hrst_n is asynchronous at the pin and reaches only the clear pins of the two stages of the hclk domain's reset synchronizer, so the domain enters reset at the pin and leaves it two edges after the pin rises."
+reason = "hrst_n is asynchronous at the pin and reaches only clear pins: those of the two stages of the hclk domain's reset synchronizer, so the domain enters reset at the pin and leaves it two edges after the pin rises, and those of the AHB bridge's record of address phases taken in reset, whose input is 0 until a master out of reset starts an access, an edge after the pin rises."
 
 # ---------------------------------------------------------------- hand-off views
 # make views writes them and make views-update copies them into views/.

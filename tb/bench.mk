@@ -19,9 +19,12 @@ TEST        ?= $(SIM_RUNS)
 # Power-up state
 # Flops, memory rows and bench variables start at 0. START=ones starts them
 # all at 1, as the sign-off gate simulation does.
+# START=random starts them from Verilator's random values for SEED, as the
+# gate simulation's random starts do.
 START       ?= zeros
-$(if $(filter-out zeros ones,$(START)),$(error START is zeros or ones, not $(START)))
-SIM_START   := $(if $(filter ones,$(START)),+verilator+rand+reset+1,+verilator+rand+reset+0)
+SEED        ?= 1
+$(if $(filter-out zeros ones random,$(START)),$(error START is zeros, ones or random, not $(START)))
+SIM_START   := $(if $(filter ones,$(START)),+verilator+rand+reset+1,$(if $(filter random,$(START)),+verilator+rand+reset+2 +verilator+seed+$(SEED),+verilator+rand+reset+0))
 
 .PHONY: sim sim-build
 
@@ -47,5 +50,32 @@ sim: $(SIM_BIN) ## run every bench run, or TEST=name
 	  else \
 	    printf '%-12s FAIL %6.2f s (%s)\n' $$run $$seconds "$$last"; failed=1; \
 	  fi; \
+	done; \
+	exit $$failed
+
+# ---------------------------------------------------------------- random starts
+# The runs above start every flop at 0. The gate simulation of sign-off starts
+# the netlists from random states, and from some of them the AHB bridge's
+# record of address phases taken in reset came up set (run r40). These runs
+# start the RTL from Verilator's random values for each seed.
+START_SEEDS ?= 1 2 3 4 5 6 7 8
+START_RUNS  := reset_hclk reset_clk regs
+
+.PHONY: sim-starts
+sim-starts: $(SIM_BIN) ## the reset and register runs from random power-up states, seeds 1 to 8
+	@failed=0; \
+	for seed in $(START_SEEDS); do \
+	  for run in $(START_RUNS); do \
+	    log=$(SIM_DIR)/$$run.start$$seed.log; \
+	    timeout 120 $(SIM_BIN) +test=$$run +period_ns=$(SIM_PERIOD) +verilator+rand+reset+2 +verilator+seed+$$seed \
+	      > $$log 2>&1; \
+	    status=$$?; \
+	    last=$$(grep -v '^- ' $$log | tail -1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	      printf '%-12s seed %s pass\n' $$run $$seed; \
+	    else \
+	      printf '%-12s seed %s FAIL (%s)\n' $$run $$seed "$$(grep -m1 'BENCH FAIL' $$log)"; failed=1; \
+	    fi; \
+	  done; \
 	done; \
 	exit $$failed
