@@ -233,3 +233,25 @@ of reset, so the bridge can drive HREADYOUT low or HRESP high in the second
 hclk cycle of reset. The RTL bench starts every flop at 0, so it did not see
 this, and r39's function check did not run the gate simulation. r36's RTL,
 before the record, passed.
+
+The mend (9699a8b) clears the record from the ``hrst_n`` pin, as the pin
+clears the reset synchronizer. ``make sim-starts`` runs ``test=reset_hclk``,
+``reset_clk`` and ``regs`` from Verilator's random values for seeds 1 to 8.
+On the RTL of 7d7e811 12 of its 24 runs fail with the same check (seeds 3, 5,
+6 and 7); on 9699a8b all pass. ``signoff run signoff/cxlha.toml --only
+design,bench,coverage,mutants,gatesim,crossings -j 4`` on 9699a8b's RTL in a
+worktree without a layout (04:10 to 04:27 UTC): design 14 of 14, bench 16 of
+16, coverage 4 of 4, mutants 29 of 30 and 18 of 20 in control (survivors 21,
+100 and 109, as before), gate simulation 12 of 12 items of the synthesized
+netlist; the final netlist's item and the crossing check stopped for want of
+a final database. The mend has not been laid out.
+
+8. Outcome
+----------
+
+r40 shows that ``make signoff`` from an empty build folder fits in a session
+on this machine (about 4 h 10 min), but it delivered no usable layout: the
+repair stage wrote a database that is not the router's result, and the gate
+simulation found a fault in the RTL. The next run is ``make signoff`` of
+9699a8b or later from an empty build folder, with the repair passes of
+79f60dc, which stop the stage if the router stops a pass.

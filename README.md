@@ -17,15 +17,17 @@ their port event (all from d560803), fair filter bank arbitration, snoop
 responses ahead of miss answers, a pick of their own for read grants, and
 turns for steps that lose the tracker's read stage or `h2d_rsp` (from
 6b52930), and a wait at the request queue's head for a read whose set has
-a grant not yet written (from 7d7e811). The shift constraints time
-`scan_en`. Run r40 ran `make signoff` of the RTL of 7d7e811 from an empty
+a grant not yet written (from 7d7e811), and a reset from the `hrst_n` pin
+for the AHB bridge's record of address phases taken in reset (from
+9699a8b). The shift constraints time `scan_en`. Run r40 ran `make signoff` of the RTL of 7d7e811 from an empty
 build folder to its end (SIGNOFF FAIL), but its routed database is not the
 router's result: after the route's first repair pass was stopped by the
 router (DRT-1231) and the stage went on, the database that it wrote held
 pass 0's violations, and sign-off counted 72,449 routing markers and 2,838
-LVS shorts. r40 also found a fault in the repaired RTL: from two of three
-random power-up states the AHB bridge is not idle in the second cycle of
-reset, so the gate simulation fails (see the open list). The
+LVS shorts. r40 also found a fault in the RTL of 7d7e811: from two of
+three random power-up states the AHB bridge is not idle in the second cycle
+of reset, so the gate simulation fails; it is mended in the RTL on main,
+which has not been laid out (see the open list). The
 last usable layout, and the views in `views/`, are therefore those of
 r36, the run of the RTL before the repairs, and every fault that those
 repairs mend (the deadlock, the starved requests, the two AHB reset faults
@@ -128,15 +130,26 @@ Open, each with its figure in `signoff/pending`:
   known. From 79f60dc a stopped pass stops the stage again, so that no such
   database is written, and the repair passes begin at the clip offset of
   -1, where r40's pass ran without a stop; that flow has not been run.
-- The gate simulation fails on the repaired RTL (r40: 0 of 24 items). From
+- The gate simulation failed on the RTL of 7d7e811 (r40: 0 of 24 items). From
   seeds 1 and 3 of the synthesized netlist and seed 3 of the final one,
   every bench run fails at cycle 3 with `AHB bridge not idle at edge 1 of
   hrst_n`: the AHB bridge's record of address phases taken in reset
   (`reset_take`, from 6dd3762, the mend of the bridge's reset) has no
   reset, so from a random power-up state the bridge can hold a data phase
   (HREADYOUT low) or answer ERROR in the second hclk cycle of reset. The
-  RTL bench starts every flop at 0 and does not see it. r36's RTL, before
-  that record, passed.
+  RTL bench starts every flop at 0 and did not see it. r36's RTL, before
+  that record, passed. On main the `hrst_n` pin clears the record (two
+  DFFASRHQNx1, not scan flops), as it clears the reset synchronizer.
+  `make sim-starts` runs `test=reset_hclk`, `reset_clk` and `regs` from
+  Verilator's random power-up values for seeds 1 to 8: on the RTL of
+  7d7e811 12 of its 24 runs fail with that check (seeds 3, 5, 6 and 7), on
+  main all pass. `signoff run --only design,bench,coverage,mutants,gatesim`
+  on main's RTL (no layout, so the crossing check and the final netlist's
+  gate simulation could not run): design 14 of 14, bench 16 of 16,
+  coverage 4 of 4, the synthesized netlist's gate simulation 12 of 12
+  items; mutants 29 of 30 and 18 of 20 in control, the
+  same survivors. The mend has not been laid out, and its reset
+  crossing entry in `signoff/cxlha.toml` has not been checked on a layout.
 - Review finding 17 stays open: a faulty device's bogus RspIFwdM data leaves
   the fabric waiting; `test=snoop_hit` now checks the frozen behaviour.
 - Late read grants are mended in the RTL of 7d7e811, which has not been
