@@ -1698,7 +1698,9 @@ engineer other than the RTL's author. The verification items are the following.
        ``test=snoop_miss``, ``test=snoop_hit`` (host snoops of lines held
        shared, exclusive and modified), ``test=conflict``,
        ``test=victim_full``, ``test=ordering``, ``test=reset_clk``,
-       ``test=reset_hclk``, ``test=regs`` (register accesses, errors and
+       ``test=reset_hclk`` (``hrst_n`` during accesses, and accesses of
+       size 2 and of other sizes at the first edges with ``hrst_n`` high),
+       ``test=regs`` (register accesses, errors and
        credits), ``test=mixed``, ``test=random`` (reads, evictions, snoops
        and stalls drawn from a seed) and ``test=contracts`` (the neighbours'
        credit start after ``rst_n`` and reads completed just after the answer
@@ -1926,6 +1928,22 @@ kept value are the same. The argument holds in every mode. ``test_mode`` and
 bit is behind a clock gate, and the RTL has no scan path through which another
 state could be loaded. The proof of the sign-off command leaves both undecided
 within its time limit, so both remain counted as survivors.
+
+A one-line fault outside the draw removes the move to the ERROR phase of an
+address phase of a size other than 2 that the AHB bridge takes in its
+synchronized reset, which ends two ``hclk`` edges after ``hrst_n`` rises at
+the pin. The bridge then answers such an access with a zero-wait OKAY, where
+the interface document (sections 12 and 13.3) requires ERROR. The bench
+made accesses of other sizes only out of reset, and only word accesses at
+those edges, so none of its checks could see the fault.
+``test=reset_hclk`` now also makes a byte write and a doubleword read of
+CTRL with the address phase at each of the first three edges with
+``hrst_n`` high, and requires ERROR and CTRL unchanged. Made by hand in a
+copy of the RTL, the fault fails ``test=reset_hclk`` with 8 failures: the
+reference model's check and the run's own check, each for the two accesses
+at edges 1 and 2, which end OKAY with no wait state. Edge 3 is out of reset
+and the fault does not act there. On the RTL the twelve runs pass, and so do
+``make sim-starts`` (24 runs) and ``test=reset_hclk`` from all ones.
 
 18. Model check results
 -----------------------

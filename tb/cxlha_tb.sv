@@ -3661,18 +3661,21 @@ module cxlha_tb;
   // ================================================================ run: ahb_reset_edges
   // Edges are counted in rising hclk edges at the pins. A transfer whose
   // address phase is sampled at an edge with hrst_n high must complete, with
-  // wait states if need be, or end with ERROR. A write caught by hrst_n at the
-  // pin must leave CTRL with its own data or its old value.
+  // wait states if need be, or end with ERROR; one of a size other than 2
+  // must end with ERROR and leave CTRL unchanged. A write caught by hrst_n at
+  // the pin must leave CTRL with its own data or its old value.
   localparam int RESET_LOW_CYCLES = 6;
 
   task automatic run_ahb_reset_edges();
     power_up();
     ahb.reset_at_pin = 1;
 
-    // release
+    // release: word accesses, then a byte write and a doubleword read
     for (int edge_index = 1; edge_index <= 3; edge_index++) begin
       release_access(1'b1, edge_index);
       release_access(1'b0, edge_index);
+      release_access(1'b1, edge_index, 3'd0);
+      release_access(1'b0, edge_index, 3'd3);
     end
 
     // assertion
@@ -3681,14 +3684,17 @@ module cxlha_tb;
     ahb.reset_at_pin = 0;
   endtask
 
-  // An access to CTRL, which holds 3, with its address phase at edge
-  // edge_index after the release (1 is the first edge with hrst_n high).
-  task automatic release_access(bit write, int edge_index);
+  // An access of the given size to CTRL, which holds 3, with its address
+  // phase at edge edge_index after the release (1 is the first edge with
+  // hrst_n high). Edges 1 and 2 fall inside the bridge's synchronized reset.
+  task automatic release_access(bit write, int edge_index, logic [2:0] size = 3'd2);
     logic [31:0] data;
     logic [31:0] after;
     bit          error;
     bit          aborted;
     longint      first_high;
+    longint      end_edge;
+    int unsigned end_waits;
     string       what;
 
     reg_write(REG_CTRL, 32'h3);
@@ -3698,24 +3704,35 @@ module cxlha_tb;
     #(hperiod_ns / 4.0) hrst_n = 1'b1;
     first_high = ahb.edges + 1;
     wait_hclk(edge_index - 1);
-    ahb.transfer(write, REG_CTRL, 32'h1, 3'd2, data, error, aborted);
-    what = $sformatf("%s CTRL with its address phase at hclk edge %0d (hrst_n high at the pin from edge %0d)",
-                     text_if(write, "write of 1 to", "read of"), ahb.address_edge, first_high);
+    ahb.transfer(write, REG_CTRL, 32'h1, size, data, error, aborted);
+    end_edge  = ahb.end_edge;
+    end_waits = ahb.end_waits;
+    what = $sformatf("%s CTRL of size %0d with its address phase at hclk edge %0d (hrst_n high at the pin from edge %0d)",
+                     text_if(write, "write of 1 to", "read of"), size, ahb.address_edge, first_high);
     if (aborted || ahb.address_edge != first_high + edge_index - 1) begin
       fail("bench", $sformatf("%s: address phase expected at edge %0d", what, first_high + edge_index - 1));
       return;
     end
 
     reg_read(REG_CTRL, after);
+    if (size != 3'd2) begin
+      if (!error)
+        fail("ahb_reset_edges", $sformatf("%s ended OKAY at edge %0d after %0d wait states: a size other than 2 must end with ERROR (interface document, sections 12 and 13.3)",
+                                          what, end_edge, end_waits));
+      if (after != 32'h3)
+        fail("ahb_reset_edges", $sformatf("%s: CTRL then reads %h, expected 3, since a size other than 2 accesses no register (interface document, section 12)",
+                                          what, after));
+      return;
+    end
     if (write && !error && after != 32'h1)
       fail("ahb_reset_edges", $sformatf("%s ended OKAY at edge %0d after %0d wait states, but CTRL then reads %h, expected 1: an OKAY with HREADYOUT high completes the transfer (AHB-Lite), so the write must take effect or end with ERROR",
-                                        what, ahb.end_edge, ahb.end_waits, after));
+                                        what, end_edge, end_waits, after));
     if (write && error && after != 32'h3)
       fail("ahb_reset_edges", $sformatf("%s ended with ERROR at edge %0d, but CTRL then reads %h, expected 3",
-                                        what, ahb.end_edge, after));
+                                        what, end_edge, after));
     if (!write && !error && data != 32'h3)
       fail("ahb_reset_edges", $sformatf("%s ended OKAY at edge %0d after %0d wait states with data %h, expected 3: an OKAY read returns the register, or the access must end with ERROR",
-                                        what, ahb.end_edge, ahb.end_waits, data));
+                                        what, end_edge, end_waits, data));
   endtask
 
   // A write of 3 to CTRL, which holds 3, whose address phase is taken and

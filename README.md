@@ -90,6 +90,15 @@ global-route overflow; static IR drop; the sign-off clocks check (clock slew
 and port skew, r36); hold in func mode; clock skew within 80 ps at SS and FF
 (r36).
 
+`test=reset_hclk` also makes accesses of sizes other than 2 at the first
+three hclk edges with `hrst_n` high, which must end with ERROR (interface
+document, sections 12 and 13.3). A one-line fault of the AHB bridge that
+drops the ERROR phase of such an access taken in the bridge's synchronized
+reset passed the bench before; made by hand in a copy of the RTL, it fails
+that run with 8 failures, and the RTL passes the twelve runs and `make
+sim-starts` (design specification, section 17.3; bench of the commit that
+adds this paragraph).
+
 Open, each with its figure in `signoff/pending`:
 
 - Detailed route: 154 violations after ten passes in r36 (25 in r34), 145
