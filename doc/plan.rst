@@ -1933,10 +1933,8 @@ A one-line fault outside the draw removes the move to the ERROR phase of an
 address phase of a size other than 2 that the AHB bridge takes in its
 synchronized reset, which ends two ``hclk`` edges after ``hrst_n`` rises at
 the pin. The bridge then answers such an access with a zero-wait OKAY, where
-the interface document (sections 12 and 13.3) requires ERROR. The bench
-made accesses of other sizes only out of reset, and only word accesses at
-those edges, so none of its checks could see the fault.
-``test=reset_hclk`` now also makes a byte write and a doubleword read of
+the interface document (sections 12 and 13.3) requires ERROR.
+``test=reset_hclk`` makes a byte write and a doubleword read of
 CTRL with the address phase at each of the first three edges with
 ``hrst_n`` high, and requires ERROR and CTRL unchanged. Made by hand in a
 copy of the RTL, the fault fails ``test=reset_hclk`` with 8 failures: the

@@ -94,13 +94,13 @@ and port skew, r36); hold in func mode; clock skew within 80 ps at SS and FF
 three hclk edges with `hrst_n` high, which must end with ERROR (interface
 document, sections 12 and 13.3). A one-line fault of the AHB bridge that
 drops the ERROR phase of such an access taken in the bridge's synchronized
-reset passed the bench before; made by hand in a copy of the RTL, it fails
-that run with 8 failures, and the RTL passes the twelve runs and `make
+reset, made by hand in a copy of the RTL, fails that run with 8 failures,
+and the RTL passes the twelve runs and `make
 sim-starts` (design specification, section 17.3; bench of 5f8e661). `make
 ci` of 5f8e661 from a clean clone with an empty HOME passed (15 passed, 0
 listed misses, 0 failed; bench 16 of 16, mutants 29 of 30 and 18 of 20 with
 the survivors 21, 100 and 109). The gate simulation of sign-off has not run
-the new accesses.
+these accesses.
 
 Open, each with its figure in `signoff/pending`:
 
