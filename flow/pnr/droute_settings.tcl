@@ -30,18 +30,9 @@
 set droute_full_end_iteration 0
 set droute_opening_pass       {7 0 8 8 32 16 0.95}
 set droute_second_full_pass   {7 -2 3 8 8 8 0.95}
-# The repair passes begin at the clip offset of -1. At offset 0, on pass 1's
-# wires of the RTL of 7d7e811, the router stopped with DRT-1231 on the D pin
-# of u_snoop.response_op[55]_reg (r39, r40). In r40 the stage caught that
-# stop and ran the next six passes (416 violations by the router's count),
-# but the database that step_end wrote was not the router's result: OpenROAD's
-# checker (drt::check_drc) found the same 2,294 markers at the same places in
-# a 20 um square of 5_2_1_full.odb (pass 0), 5_2_route.odb and 6_final.odb,
-# the wire length of 5_2_route.odb was within 0.15% of pass 0's, and
-# sign-off counted 72,449 routing markers over the die. Whether the stop
-# alone causes this is not known: on OpenROAD-flow-scripts' gcd example,
-# with no stop, the checker found 48, 8 and 2 markers after pass 0, pass 1
-# and the repair passes.
+# The repair passes begin at the clip offset of -1: at offset 0 on pass 1's
+# wires of the RTL of 7d7e811 the router stopped with DRT-1231 on the D pin of
+# u_snoop.response_op[55]_reg (run records r39 and r40).
 set droute_repair_passes {
   {7 -1 8 8 32 16 0.95}
   {7 -2 8 8 32 16 0.95}

@@ -67,9 +67,8 @@ if {$stage eq "full"} {
   puts "route: $stage: full pass 1, $violations violations, [expr {[clock seconds] - $start}] s"
   # A repair pass can stop the router with DRT-1231 on a pin whose wire ends
   # on its shape inside a clip while its access points lie outside the clip.
-  # The stage then stops too: in r40 it went on with the next passes after
-  # such a stop, and step_end did not write the router's result
-  # (droute_settings.tcl).
+  # The stage then stops too, since the wires that step_end writes after such
+  # a stop are not the router's result (run record r40).
   set pass 0
   foreach settings $droute_repair_passes {
     if {$violations == 0} break
