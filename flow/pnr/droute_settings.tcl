@@ -24,15 +24,19 @@
 # pass 1 then runs as the router's pass 1.
 # Each pass is one line of the router's own settings: clip size in
 # global-route cells, clip offset, maze iterations, costs of a violation, of a
-# marker and of a fixed shape, marker decay. The repair passes are its passes
-# 3 to 9. The third full pass is left out: in r36 it took 61 minutes and took
-# the violations from 26,725 to 24,003, where pass 3 took them to 2,746.
+# marker and of a fixed shape, marker decay. The third full pass is left
+# out: in r36 it took 61 minutes and took the violations from 26,725 to
+# 24,003, where pass 3 took them to 2,746.
 set droute_full_end_iteration 0
 set droute_opening_pass       {7 0 8 8 32 16 0.95}
 set droute_second_full_pass   {7 -2 3 8 8 8 0.95}
-# The repair passes begin at the clip offset of -1: at offset 0 on pass 1's
-# wires of the RTL of 7d7e811 the router stopped with DRT-1231 on the D pin of
-# u_snoop.response_op[55]_reg (run records r39 and r40).
+# No repair pass uses a clip offset that is a multiple of the clip size (0,
+# or -7 at size 7): at those clip boundaries a repair pass stopped the router
+# with DRT-1231 on each RTL laid out with this stage, at offset 0 on the D pin
+# of u_snoop.response_op[55]_reg (run records r39 and r40, RTL of 7d7e811)
+# and at offset -7 on the D pin of u_tracker.prior[1]_reg (run record r41,
+# RTL of 9699a8b), while offsets -1 to -6 ran without a stop. The passes
+# are the router's passes 3 to 8.
 set droute_repair_passes {
   {7 -1 8 8 32 16 0.95}
   {7 -2 8 8 32 16 0.95}
@@ -40,5 +44,10 @@ set droute_repair_passes {
   {7 -4 8 8 32 16 0.95}
   {7 -5 8 8 32 16 0.95}
   {7 -6 8 8 32 16 0.95}
-  {7 -7 8 8 32 16 0.95}
+}
+foreach settings $droute_repair_passes {
+  lassign $settings size offset
+  if {$offset % $size == 0} {
+    error "droute_settings: repair pass {$settings} has a clip offset that is a multiple of its clip size"
+  }
 }

@@ -68,12 +68,20 @@ if {$stage eq "full"} {
   # A repair pass can stop the router with DRT-1231 on a pin whose wire ends
   # on its shape inside a clip while its access points lie outside the clip.
   # The stage then stops too, since the wires that step_end writes after such
-  # a stop are not the router's result (run record r40).
+  # a stop were not the router's result in run r40, where six more passes
+  # followed the stop. What step_end writes right after a stop is kept as
+  # ${output}_stopped.odb, which no stage reads, to be compared with pass 0's
+  # wires.
   set pass 0
   foreach settings $droute_repair_passes {
     if {$violations == 0} break
     set start [clock seconds]
-    drt::detailed_route_step_drt {*}$settings 0 0
+    if {[catch {drt::detailed_route_step_drt {*}$settings 0 0} message]} {
+      puts "route: $stage: repair pass $pass stopped after [expr {[clock seconds] - $start}] s: $message"
+      drt::step_end
+      write_db [file join $pnr_dir ${output}_stopped.odb]
+      error "route: $stage: repair pass $pass ({$settings}) stopped by the router; ${output}_stopped.odb holds what step_end wrote after the stop, for diagnosis only"
+    }
     set violations [detailed_route_num_drvs]
     puts "route: $stage: repair pass $pass, $violations violations, [expr {[clock seconds] - $start}] s"
     incr pass
