@@ -9,7 +9,7 @@ Each run that decided something is listed below, failed ones too. Slack is
 setup at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of
 uncertainty, from placement parasitics unless the stage says otherwise. Hold
 is not judged before the clock tree. Only r17, r18, r23, r24, r26, r27, r28,
-r30, r31, r32, r34 and r36 reached detailed routing, and the DRC column gives the router's own count of violations.
+r30, r31, r32, r34 and r36 to r41 reached detailed routing, and the DRC column gives the router's own count of violations.
 
 .. list-table::
    :header-rows: 1
@@ -567,6 +567,21 @@ r30, r31, r32, r34 and r36 reached detailed routing, and the DRC column gives th
      - 416 by the router's count after the repair passes, not in the
        written database; 93,102 after pass 0
      - 20,797 at global route, as r39
+   * - r41
+     - 9699a8b
+     - ``make synth``, ``global-route`` and ``detailed-route`` from an
+       empty build folder of main's RTL (every mend of issue 47) with the
+       flow of 79f60dc (checkout 0a9f2f5) on a slower machine; the seventh
+       repair pass (clip offset -7) stopped the router with DRT-1231 on
+       ``u_tracker.prior[1]_reg/D`` and the stage stopped without writing
+       its database; nothing after the route ran
+     - -33.6 (global route, after repair)
+     - -0.91
+     - 10.6 (SS), 0.2 (FF) at global route
+     - 9 edges, 0 after repair
+     - 95,185 after pass 0, 1,528 after pass 1, 354 after the sixth
+       repair pass (not saved)
+     - 20,762 at global route
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run. ``runs/signoff.csv`` is written by
@@ -608,4 +623,5 @@ estimated without the clock wires (r32, section 4).
 - `r38a, r38b and r38, fair bank arbitration RTL and a new machine <r38_bank_arbitration_rtl.rst>`_
 - `r39, the set wait RTL on a slower machine <r39_set_wait_rtl.rst>`_
 - `r40, the set wait RTL from an empty build folder <r40_set_wait_rtl_full_run.rst>`_
+- `r41, the mended RTL of main from an empty build folder <r41_mended_rtl_full_run.rst>`_
 - `Project state up to run r21 <history.rst>`_

@@ -19,19 +19,21 @@ turns for steps that lose the tracker's read stage or `h2d_rsp` (from
 6b52930), and a wait at the request queue's head for a read whose set has
 a grant not yet written (from 7d7e811), and a reset from the `hrst_n` pin
 for the AHB bridge's record of address phases taken in reset (from
-9699a8b). The shift constraints time `scan_en`. Run r40 ran `make signoff` of the RTL of 7d7e811 from an empty
-build folder to its end (SIGNOFF FAIL), but its routed database is not the
-router's result: after the route's first repair pass was stopped by the
-router (DRT-1231) and the stage went on, the database that it wrote held
-pass 0's violations, and sign-off counted 72,449 routing markers and 2,838
-LVS shorts. r40 also found a fault in the RTL of 7d7e811: from two of
-three random power-up states the AHB bridge is not idle in the second cycle
-of reset, so the gate simulation fails; it is mended in the RTL on main,
-which has not been laid out (see the open list). The
-last usable layout, and the views in `views/`, are therefore those of
-r36, the run of the RTL before the repairs, and every fault that those
-repairs mend (the deadlock, the starved requests, the two AHB reset faults
-and the ambiguous RspV among them) is still in its GDS, netlist and views.
+9699a8b). The shift constraints time `scan_en`. No layout of that RTL
+has been finished. Run r41 laid out main's RTL (the `rtl/` of 9699a8b)
+with the flow of 79f60dc from an empty build folder up to the detailed
+route, whose seventh repair pass (clip offset -7) stopped the router with
+DRT-1231 after 354 violations by the router's count; as that flow asks, the
+stage then stopped without writing its database. From 376b6f2 the repair
+passes leave out every clip offset that is a multiple of the clip size,
+where the router has stopped in r39, r40 and r41; that flow has not been
+run. Run r40 (RTL of 7d7e811) ran to its end, but its routed database is
+not the router's result (72,449 routing markers and 2,838 LVS shorts at
+sign-off). The last usable layout, and the views in `views/`, are
+therefore those of r36, the run of the RTL before the mends, and every
+fault that those mends mend (the deadlock, the starved requests, the two
+AHB reset faults and the ambiguous RspV among them) is still in its GDS,
+netlist and views.
 The layout figures below are r36's (`make signoff` with the flow of commit 1b5af36, record
 row in commit dee664b), which ended SIGNOFF FAIL with 22 checks passed. Its
 clock checks pass and hold is met in func at every corner, but its route
@@ -53,7 +55,7 @@ The table holds the requirements' targets against run r36 (flow of 1b5af36,
 from an empty build folder, RTL before the repairs of d560803) unless a row
 names another run. No row is yet a figure of the repaired RTL: r40's sign-off
 figures are in its run record and not in the table, since its route is not
-the router's result. The runs are described in [runs/](runs/index.rst).
+the router's result, and r41 stopped in the detailed route, before sign-off. The runs are described in [runs/](runs/index.rst).
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
@@ -117,31 +119,34 @@ Open, each with its figure in `signoff/pending`:
   branches.
 - Slew: 3,473 pins at SS need sizes or buffers, which the flavour-only ECO
   cannot give.
-- `make signoff` from an empty build folder took about 4 h 10 min in r40
-  on the present machine (23:48 to 03:59 UTC): 41 minutes to global
-  route, 44 minutes of pass 0, 1 h 46 min of pass 1 and the repair passes,
-  and about 60 minutes of ECO, final stages, views, checks and sign-off.
-  On r39's machine the stages to global route took 1 h 37 min and pass 1
-  alone 2 h 5 min. The route runs as two saved stages: pass 0
-  (`5_2_1_full`), then pass 1 and the repair passes (`5_2_route`), so
-  that a stopped `make signoff` resumes at the second while the machine and
-  its build folder are kept. The second stage cannot be split further
-  without an incremental pass, since the router keeps its violation markers
-  only in memory.
-- The route of the repaired RTL is not usable. In r39 and r40 the first
-  repair pass after pass 1 (1,546 violations by the router's count) stopped
-  the router with DRT-1231 on the D pin of `u_snoop.response_op[55]_reg`,
-  a scan flop whose pin includes an M2 bar. r40's stage (flow of 72caffe)
-  caught the stop and went on; its next six passes took the router's count
-  to 416. But the database that it wrote is not the router's result:
-  OpenROAD's checker (`drt::check_drc`) finds the same 2,294 markers at
-  the same places in a 20 um square of pass 0's database, the routed
-  database and the final one, and sign-off counted 72,449 routing markers,
-  2,838 LVS shorts and DRC markers beyond a stock block's in 24 rules
-  (run r40, section 4). Whether the caught stop alone causes this is not
-  known. From 79f60dc a stopped pass stops the stage again, so that no such
-  database is written, and the repair passes begin at the clip offset of
-  -1, where r40's pass ran without a stop; that flow has not been run.
+- Run time: `make signoff` from an empty build folder took about 4 h 10
+  min in r40 (41 minutes to global route, 44 minutes of pass 0, 1 h 46 min
+  of pass 1 and the repair passes, about 60 minutes after the route). On
+  r41's machine the stages to global route took 72 minutes, pass 0's stage
+  53 minutes and the second stage 2 h 28 min until its stop. The route runs
+  as two saved stages: pass 0 (`5_2_1_full`), then pass 1 and the repair
+  passes (`5_2_route`), so that a stopped `make signoff` resumes at the
+  second while the machine and its build folder are kept. The second stage
+  cannot be split further without an incremental pass, since the router
+  keeps its violation markers only in memory, and a stop inside it loses
+  all of its work.
+- No routed database of the mended RTL exists. In r41 (RTL of 9699a8b,
+  flow of 79f60dc) pass 1 left 1,528 violations and the repair passes at
+  clip offsets -1 to -6 took the router's count to 354; the seventh, at
+  -7, stopped the router with DRT-1231 on the D pin of
+  `u_tracker.prior[1]_reg`, and the stage stopped without writing its
+  database (run r41, section 4). In r39 and r40 (RTL of 7d7e811) the first
+  repair pass, at offset 0, stopped on the D pin of
+  `u_snoop.response_op[55]_reg`; r40's stage went on after the stop, and
+  the database that it wrote held pass 0's wires (OpenROAD's checker,
+  `drt::check_drc`, found the same 2,294 markers at the same places in a 20
+  um square of pass 0's database and of the routed one; sign-off counted
+  72,449 routing markers and 2,838 LVS shorts). At a clip size of 7, an
+  offset of -7 has offset 0's clip boundaries. From 376b6f2 the repair
+  passes are those at -1 to -6 and the settings file fails on an offset
+  that is a multiple of the clip size; a stopped pass still stops the
+  stage, and first writes what the router gives after the stop as
+  `5_2_route_stopped.odb` for diagnosis only. That flow has not been run.
 - The gate simulation failed on the RTL of 7d7e811 (r40: 0 of 24 items). From
   seeds 1 and 3 of the synthesized netlist and seed 3 of the final one,
   every bench run fails at cycle 3 with `AHB bridge not idle at edge 1 of
@@ -195,6 +200,11 @@ Open, each with its figure in `signoff/pending`:
   layout, whose route held pass 0's wires, shift timed it: setup met by
   6.150 ns at SS, hold missed by 146.0, 130.4 and 124.6 ps at SS, TT and FF
   (from `scan_en` to the SE pins of 6,793, 7,053 and 8,973 endpoints).
+  r41 stopped before sign-off, so the slack has not been read on a layout
+  of main's RTL. Not checked on a path report: the size of r40's hold miss
+  matches `scan_en`'s input delay on `hclk` (insertion about 47 ps) held
+  against `clk` flops (about 390 ps at SS), a path that shift times, since
+  it runs both clocks at 10 ns, and the flow's mode holds false.
 - Weaknesses, not mended:
   - Mutant 21 (a parked filter grant dropped after one retry and picked
     again) survives, and no bound of the interface document distinguishes
