@@ -151,4 +151,33 @@ should (``make shape-check shape-check-selftest``). SELFTEST_LINE
 The ECO, fill, extraction, GDS, views, the project's checks on the final
 database, the final netlist's shape check and ``signoff run``: each needs
 the routed database. The scan_en slack in shift has therefore not been read
-on a layout of this RTL. SCAN_LINE
+on a layout of this RTL.
+
+7. scan_en in shift, estimated at global route
+----------------------------------------------
+
+In place of the layout, the shift constraints (``flow/sdc/cxlha_shift.sdc``)
+were read on r41's global-routed database (``5_1_groute.odb``) with the
+global route's parasitic estimate, in one OpenROAD session with both
+corners loaded, and ``report_checks`` from ``scan_en`` (a diagnostic
+script outside the repository; not a sign-off figure). Setup meets its
+budget of 30% of the 10 ns period with 6,173.7 ps to spare at SS
+(``u_bridge.access_addr[3]_reg/SE``; 6,259.2 ps on ``clk``). Hold
+misses on every corner read::
+
+   slow  u_snoop.response_op[28]_reg/SE   required 471.00  actual 313.67  slack -157.33 (VIOLATED)
+   fast  u_snoop.update_to[12]_reg/SE     required 308.42  actual 175.94  slack -132.48 (VIOLATED)
+
+Each worst path starts at ``scan_en``'s input delay on ``hclk`` (the
+``-add_delay`` entry, at ``hclk``'s mean arrival, 50.9 ps at FF) and ends
+at an SE pin of a ``clk`` flop, whose clock arrives at 297.6 ps at FF
+through four of the tree builder's delay buffers and the register tree;
+``scan_en`` reaches the SE pin through an input buffer and two levels of
+the scan-enable tree in 125 ps at FF. The same input delay on ``hclk``
+flops meets hold by 117.6 ps at FF and 213.7 ps at SS. The flow's mode
+holds paths between ``clk`` and ``hclk`` through ``test_mode`` and
+``scan_en`` false, so its hold repair never sees these; r40's sign-off
+misses (-146.0, -130.4 and -124.6 ps) are of the same size. A change of
+the flow's constraints that lets its hold repair see them would make every
+stage from the floorplan on stale, r41's pass 0 among them; it has not been
+made.

@@ -201,10 +201,13 @@ Open, each with its figure in `signoff/pending`:
   6.150 ns at SS, hold missed by 146.0, 130.4 and 124.6 ps at SS, TT and FF
   (from `scan_en` to the SE pins of 6,793, 7,053 and 8,973 endpoints).
   r41 stopped before sign-off, so the slack has not been read on a layout
-  of main's RTL. Not checked on a path report: the size of r40's hold miss
-  matches `scan_en`'s input delay on `hclk` (insertion about 47 ps) held
-  against `clk` flops (about 390 ps at SS), a path that shift times, since
-  it runs both clocks at 10 ns, and the flow's mode holds false.
+  of main's RTL. Read on r41's global route with its parasitic estimate
+  (run r41, section 7; not a sign-off figure): setup met by 6,173.7 ps
+  at SS, hold missed by 157.3 ps at SS and 132.5 ps at FF. The worst paths
+  start at `scan_en`'s input delay on `hclk` (clock at about 51 ps at FF)
+  and end at SE pins of `clk` flops (clock at about 298 ps), a path that
+  shift times and that the flow's mode holds false, so the flow's hold
+  repair does not see it.
 - Weaknesses, not mended:
   - Mutant 21 (a parked filter grant dropped after one retry and picked
     again) survives, and no bound of the interface document distinguishes
