@@ -21,7 +21,7 @@ builds and runs went beside the stages up to the route (``make
 trace-compare trace-compare-selftest THREADS=4``). The twelve runs passed
 (section 5); the selftest's build was ended at 04:11 UTC, when the router's
 pass 1 left less than 300 MB of memory free, and made again after the
-route had stopped.
+route had stopped; the selftest then passed.
 
 2. Stage times
 --------------
@@ -143,7 +143,12 @@ both (``make trace-compare``, 02:38 to 03:36 UTC)::
 
 (three of the twelve lines shown). The shape check passed on the
 synthesized netlist, and its selftest failed on the 256x128 case as it
-should (``make shape-check shape-check-selftest``). SELFTEST_LINE
+should (``make shape-check shape-check-selftest``). The trace comparison's
+selftest, built again after the route had stopped (06:15 to 07:12 UTC),
+told the OR-write build apart, as it should::
+
+   FAIL snoop_hit: bench verdicts differ, BENCH PASS and BENCH FAIL
+   trace-compare-selftest: the OR-write build was told apart
 
 6. Not run
 ----------

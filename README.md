@@ -147,6 +147,12 @@ Open, each with its figure in `signoff/pending`:
   that is a multiple of the clip size; a stopped pass still stops the
   stage, and first writes what the router gives after the stop as
   `5_2_route_stopped.odb` for diagnosis only. That flow has not been run.
+  In r41 the trace comparison of main's RTL against its 256x128 build
+  (twelve runs identical at every port) and its selftest passed, and the
+  shape check passed on the synthesized netlist; the final netlist's shape
+  check and sign-off need the layout. `make ci` of a7cbbcb from a clean
+  clone with an empty HOME passed (15 passed, 0 listed misses, 0 failed;
+  mutants with the survivors 21, 100 and 109).
 - The gate simulation failed on the RTL of 7d7e811 (r40: 0 of 24 items). From
   seeds 1 and 3 of the synthesized netlist and seed 3 of the final one,
   every bench run fails at cycle 3 with `AHB bridge not idle at edge 1 of
