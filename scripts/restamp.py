@@ -40,10 +40,14 @@ def main():
         else:
             record[name] = {"sha": digest, "mtime": os.stat(name).st_mtime}
 
+    # Each make call writes its own temporary file, since two calls started
+    # together (make signoff's stages beside the trace comparison) shared one
+    # and the second rename found it gone.
     os.makedirs(os.path.dirname(record_path), exist_ok=True)
-    with open(record_path + ".tmp", "w") as handle:
+    temporary = f"{record_path}.{os.getpid()}.tmp"
+    with open(temporary, "w") as handle:
         json.dump(record, handle)
-    os.replace(record_path + ".tmp", record_path)
+    os.replace(temporary, record_path)
     if restored:
         print(f"restamp: {restored} unchanged files given their recorded dates", file=sys.stderr)
     return 0
