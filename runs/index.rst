@@ -9,7 +9,7 @@ Each run that decided something is listed below, failed ones too. Slack is
 setup at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of
 uncertainty, from placement parasitics unless the stage says otherwise. Hold
 is not judged before the clock tree. Only r17, r18, r23, r24, r26, r27, r28,
-r30, r31, r32, r34 and r36 to r41 reached detailed routing, and the DRC column gives the router's own count of violations.
+r30, r31, r32, r34 and r36 to r42 reached detailed routing, and the DRC column gives the router's own count of violations.
 
 .. list-table::
    :header-rows: 1
@@ -582,11 +582,26 @@ r30, r31, r32, r34 and r36 to r41 reached detailed routing, and the DRC column g
      - 95,185 after pass 0, 1,528 after pass 1, 354 after the sixth
        repair pass (not saved)
      - 20,762 at global route
+   * - r42
+     - 9699a8b
+     - the second stage of the detailed route again on r41's pass 0 with
+       the flow of 376b6f2 (checkout 430baeb), then every stage to the
+       views and ``signoff run``: SIGNOFF FAIL; the stage ended without a
+       stop, but the routed database is not the router's result (sign-off
+       74,057 routing markers, 2,919 LVS shorts); crossings fails on the
+       AHB bridge's reset_take record
+     - -94.7 (extracted, after the ECO; -224.7 before it)
+     - -4.82
+     - 25.8 (SS), 0.4 (FF) in func; -145.2 (SS) in shift, scan_en
+     - 9 edges, 0 after repair (r41's)
+     - 354 by the router's count after the sixth repair pass, not in the
+       written database
+     - 20,762 at global route (r41's)
 
 Synthesis slack (r01, r02) is without wires. The records below give the cause
 and the fix that followed each run. ``runs/signoff.csv`` is written by
 ``signoff run --record`` and holds the figures of the last recorded run
-(r36; r31 ran in a worktree where the record check was not applicable).
+(r42; r31 ran in a worktree where the record check was not applicable).
 Hold and setup at the tree stage and at global route up to r32 were
 estimated without the clock wires (r32, section 4).
 
@@ -624,4 +639,5 @@ estimated without the clock wires (r32, section 4).
 - `r39, the set wait RTL on a slower machine <r39_set_wait_rtl.rst>`_
 - `r40, the set wait RTL from an empty build folder <r40_set_wait_rtl_full_run.rst>`_
 - `r41, the mended RTL of main from an empty build folder <r41_mended_rtl_full_run.rst>`_
+- `r42, the route's second stage on r41's pass 0, and sign-off <r42_mended_rtl_second_stage.rst>`_
 - `Project state up to run r21 <history.rst>`_
