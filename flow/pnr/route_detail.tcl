@@ -67,11 +67,13 @@ if {$stage eq "full"} {
   puts "route: $stage: full pass 1, $violations violations, [expr {[clock seconds] - $start}] s"
   # A repair pass can stop the router with DRT-1231 on a pin whose wire ends
   # on its shape inside a clip while its access points lie outside the clip.
-  # The stage then stops too, since the wires that step_end writes after such
-  # a stop were not the router's result in run r40, where six more passes
-  # followed the stop. What step_end writes right after a stop is kept as
-  # ${output}_stopped.odb, which no stage reads, to be compared with pass 0's
-  # wires.
+  # The stage then stops too. What step_end writes right after a stop is kept
+  # as ${output}_stopped.odb, which no stage reads, for diagnosis.
+  # The database that this stage writes has not held the router's result in
+  # either run that reached its end (r40 after a stop, r42 without one; run
+  # record r42, section 5): OpenROAD's checker and sign-off find about as
+  # many markers as on pass 0's wires, where the router counted a few
+  # hundred. The cause is not known.
   set pass 0
   foreach settings $droute_repair_passes {
     if {$violations == 0} break
