@@ -1029,7 +1029,11 @@ completes or ends with ERROR. The bridge's record of such address phases is
 two flops that the ``hrst_n`` pin clears directly (DFFASRHQNx1, not scan
 flops), as it clears the synchronizer, so that the record holds only
 address phases sampled after the pin rises and is clear from the first
-power-up reset on. After ``hrst_n`` the bridge takes no new access
+power-up reset on. That structure fails sign-off's crossings check, which
+takes a raw reset into synchronizer chains only, while the record's first
+flop also feeds the phase logic; the pin's release of that flop is not
+timed against an address phase sampled at the first edge with the pin
+high. It is listed as open in the README. After ``hrst_n`` the bridge takes no new access
 until the synchronized acknowledge reads low. The exact timing is in the
 interface document, section 13.
 

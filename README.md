@@ -14,14 +14,15 @@ The RTL on main (`rtl/` of 9699a8b) mends a snoop-cap deadlock, requests
 starved by snoops of their line, the reset synchronizers' late assertion
 and the AHB bridge's release, an ambiguous fab_srsp code for RspVFwdV,
 filter updates sent apart from their port event, unfair filter bank
-arbitration, snoop responses behind miss answers, late read grants and the
-wait at the request queue's head, and the AHB bridge's record of address
-phases taken in reset, which the `hrst_n` pin now clears. Run r42 laid
+arbitration, snoop responses behind miss answers, late read grants (by a
+wait at the request queue's head), and the AHB bridge's record of address
+phases taken in reset, which the `hrst_n` pin clears. Run r42 laid
 that RTL out to the end and ran `signoff run` on it: SIGNOFF FAIL, and its
 routed database is not the router's result. The router counted 354
 violations after its last repair pass, while sign-off counts 74,057
 routing markers and 2,919 LVS shorts on the database that the detailed
 route's second stage wrote (run r42, section 5); the cause is not found.
+Its crossings check fails on the last of the mends (below).
 The last usable layout, and the views in `views/`, are therefore r36's
 (`make signoff` with the flow of 1b5af36, RTL before the mends), and
 every fault that the mends mend, the deadlock, the starved requests, the
