@@ -155,9 +155,8 @@ Further diagnostics:
   2 markers where the router counted 0; a one-session route of three
   passes gave 13 against 8, pass 0 alone 48 against 63. The fault does not
   show at that size.
-- A run of the stepped router with the empty pass and pass 1 only, then
-  ``step_end`` and ``write_db``, on r41's pass 0, to tell whether pass 1
-  or the repair passes lose the wires, is in section 6.
+- A run of the stepped router with the empty pass and pass 1 only shows
+  the fault after pass 1 (section 6).
 
 The cause is not found. The route has run as saved stages, with the
 repair passes stepped one at a time in a session of their own, from
@@ -171,7 +170,16 @@ violations (31 shorts there).
 6. Pass 1 alone
 ---------------
 
-Not finished when this record was written; see the run index.
+The stepped router was run on r41's pass 0 with the empty repair-mode pass
+and pass 1 only (14 threads, 11:15 to 12:49 UTC), then ``drt::step_end``
+and ``write_db`` (a diagnostic script outside the repository). The router
+counted 1,528 violations, as in the second stage, and its report lists 27
+of them in the square from (20, 20) to (40, 40) um. OpenROAD's checker
+finds 585 markers in that square on the written database (334 inside 22
+to 38 um), and 24,514 of 95,528 nets (25.7%) have wires other than pass
+0's. The written database is therefore already not the router's result
+after pass 1, the one pass that reroutes every net of each clip; the
+repair passes are not needed to show the fault.
 
 7. Not done
 -----------

@@ -100,9 +100,11 @@ Open, each with its figure in `signoff/pending`:
   counted 354 violations, sign-off 74,057 routing markers, and OpenROAD's
   checker 530 markers in a 20 um square where the router's report lists
   10 (pass 0's database: 684 there). A round trip through the stepped
-  router without a pass keeps pass 0's wires, and on OpenROAD-flow-scripts'
-  gcd example the same sequence writes a database that the checker counts
-  2 markers on against the router's 0. r40's database (RTL of 7d7e811)
+  router without a pass keeps pass 0's wires; after pass 1 alone the
+  written database already differs from the router's count (585 markers
+  in that square against 27 listed). On OpenROAD-flow-scripts' gcd example
+  the same sequence writes a database that the checker counts 2 markers on
+  against the router's 0. r40's database (RTL of 7d7e811)
   had the same size of fault. The DRC markers and LVS shorts of r42 come
   from it. The delivered route (r36), which ran in one session of the
   router, leaves 154 violations, 145 of them at x 83 to 88 um, y 70 to 84
